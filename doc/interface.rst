@@ -1,0 +1,303 @@
+Interface specification
+=======================
+
+This is what is seen at the ports and registers of ``ufd_pool`` and
+``ufd_tile``. Times are in cycles of the clock named. The functions behind them
+are described in the specification (``doc/plan.rst``).
+
+Pool ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 850 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, low active, at least 8 core_clk cycles
+   * - ``syn_valid``
+     - in
+     - 1
+     - core_clk
+     - syndrome word offered
+   * - ``syn_ready``
+     - out
+     - 1
+     - core_clk
+     - syndrome word taken when valid and ready are both high
+   * - ``syn_data``
+     - in
+     - 64
+     - core_clk
+     - {3'b0, patch[4:0], round[7:0], z_checks[23:0], x_checks[23:0]}
+   * - ``frm_req_valid``
+     - in
+     - 1
+     - core_clk
+     - frame read request
+   * - ``frm_req_ready``
+     - out
+     - 1
+     - core_clk
+     - request taken when valid and ready are both high
+   * - ``frm_req_row``
+     - in
+     - 6
+     - core_clk
+     - frame row, 2 patch + type
+   * - ``frm_rsp_valid``
+     - out
+     - 1
+     - core_clk
+     - high exactly 4 cycles after a request is taken
+   * - ``frm_rsp_data``
+     - out
+     - 64
+     - core_clk
+     - bits 48:0 the frame, bits 63:49 zero; valid with ``frm_rsp_valid``
+   * - ``ahb_hclk``
+     - in
+     - 1
+     -
+     - fabric clock, 500 MHz
+   * - ``ahb_hresetn``
+     - in
+     - 1
+     - ahb_hclk
+     - fabric reset, low active, released synchronously, at least 2 cycles
+   * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``,
+       ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     -
+     - ahb_hclk
+     - AHB-Lite slave inputs
+   * - ``ahb_hreadyout``, ``ahb_hrdata[31:0]``, ``ahb_hresp``
+     - out
+     -
+     - ahb_hclk
+     - AHB-Lite slave outputs
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in scan shift and capture
+   * - ``scan_en``
+     - in
+     - 1
+     - scan_clk
+     - 1 to shift, 0 to capture
+   * - ``scan_in``
+     - in
+     - 116
+     - scan_clk
+     - chain inputs: tile k chain i at bit 12 k + i, top chain j at 96 + j
+   * - ``scan_out``
+     - out
+     - 116
+     - scan_clk
+     - chain outputs, numbered as ``scan_in``, low when ``test_mode`` is low
+   * - ``scan_clk``
+     - out
+     - 1
+     -
+     - shift_ph0 while ``test_mode`` is high, else low
+
+Every input except the clocks and resets is sampled by a register at the port,
+and every output except ``scan_clk`` comes from a register.
+
+Syndrome ingress
+~~~~~~~~~~~~~~~~
+
+``syn_ready`` is low while the core is in reset, until the core holds a valid
+configuration, and in any cycle the ingress cannot take a word. The sender may
+hold ``syn_valid`` high and change ``syn_data`` only after a transfer.
+
+Frame port
+~~~~~~~~~~
+
+A request taken in cycle t is answered in cycle t+4. ``frm_req_ready`` is low
+while the frames are cleared after a core reset (at least 64 cycles after the
+synchronized release), and in a cycle in which a drain takes the frame
+memory's read port. Responses come in request order, one a cycle at most.
+
+AHB-Lite
+~~~~~~~~
+
+Every transfer completes with no wait state (``ahb_hreadyout`` is always high)
+and an OKAY response (``ahb_hresp`` is always 0). Only word transfers
+(``ahb_hsize`` = 2) write. A read of any size returns the whole word. An
+address with no register reads as zero and ignores writes. A read in the data
+phase that follows a write to the same address returns the new value.
+
+Tile ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``clk``
+     - in
+     - 1
+     - core_clk, or the pair's shift phase in shift
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronized core reset, low active
+   * - ``dn_valid``, ``dn_data[63:0]``
+     - in
+     -
+     - down link from the top
+   * - ``dn_ready``
+     - out
+     - 1
+     - high whenever the tile is out of reset
+   * - ``up_valid``, ``up_data[63:0]``
+     - out
+     -
+     - up link to the top
+   * - ``up_ready``
+     - in
+     - 1
+     - advance notice from the top
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - scan controls from the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 12
+     - scan chains
+
+Every tile port is registered at the pin.
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses on the AHB-Lite port. Reset
+values apply after ``ahb_hresetn``. Status registers are snapshots of the
+core (see the specification, Registers and crossings).
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x55FD0501
+     - 31:16 design code, 15:8 window rounds D, 7:0 revision
+   * - 0x004
+     - PATCH_ENABLE
+     - RW
+     - 0
+     - bit p enables patch p
+   * - 0x008
+     - PATCH_IDLE
+     - RO
+     - 0xFFFFFFFF
+     - bit p: patch p is drained (see Patch enable and disable)
+   * - 0x00C
+     - PATCH_ERROR
+     - RW1C
+     - 0
+     - bit p: patch p dropped a word for its round or for overflow
+   * - 0x010
+     - BACKLOG_CREDIT
+     - RW
+     - 0
+     - 19:0 cycles of deadline credit for each further window in backlog
+   * - 0x014
+     - PREEMPT_THRESHOLD
+     - RW
+     - 0
+     - 19:0 distance to the effective deadline below which a job may preempt
+   * - 0x018
+     - CONFIG_STATUS
+     - RO
+     - 0
+     - bit 0 a configuration copy is in flight, bit 1 the core copy is valid
+   * - 0x020
+     - JOBS_DONE
+     - RO
+     - 0
+     - jobs answered by CARRY, modulo 2^32
+   * - 0x024
+     - DEADLINE_MISSES
+     - RO
+     - 0
+     - jobs whose CARRY arrived after their deadline
+   * - 0x028
+     - PREEMPTIONS
+     - RO
+     - 0
+     - jobs answered by SAVE
+   * - 0x02C
+     - ROUNDS_DROPPED
+     - RO
+     - 0
+     - words dropped for round order or overflow
+   * - 0x080 + 4 p
+     - DEADLINE_BUDGET[p]
+     - RW
+     - 0x00400
+     - 19:0 cycles from a window's completion to its deadline, patch p
+
+Counters clear on a core reset. PATCH_ERROR bit p is set by the core and
+cleared by writing 1. A set that arrives in the cycle of the clearing write
+wins.
+
+Shared resources
+----------------
+
+Where two requests meet on one resource, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - requests that meet
+     - outcome
+   * - ring macro port
+     - ingress write and window-loader read
+     - the write goes first; the read waits a cycle. They never address the
+       same row, because a needed row is never overwritten.
+   * - context macro port
+     - SAVE write, CARRY write, RELOAD read, carry read
+     - granted round robin in that order; the order is free, because no two
+       of them address the same row in flight (a slot has one owner, and an
+       entry's carry is read only after its write)
+   * - frame row
+     - drain write, pending delta, ``frm_`` read
+     - the read returns the stored row xor the pending delta of any tile, so
+       the result is the same before, during and after the drain
+   * - frame memory read port
+     - drain and ``frm_`` request
+     - the drain goes first; ``frm_req_ready`` is low in that cycle
+   * - dispatcher entry
+     - CARRY or SAVE result, PREEMPT decision, selection
+     - the result is applied first; a PREEMPT is not sent to a job whose
+       answer has arrived, and a selected entry is checked again when it is
+       dispatched
+   * - AHB register and its core copy
+     - a write while a copy is in flight
+     - the copy in flight keeps its values; a new copy follows with the new
+       ones. Writes between two copies reach the core together.

@@ -1,0 +1,552 @@
+Hummingbird-UFD decoder pool
+============================
+
+Hummingbird-UFD decodes 32 distance-7 surface-code patches with a union-find
+decoder. Eight identical growth-engine tiles (``ufd_tile``) stand around a top
+(``ufd_pool``) that accepts syndrome rounds, keeps them in a ring, schedules
+decoding jobs by deadline, saves and reloads preempted jobs, and applies the
+resulting corrections to a Pauli frame for each patch and check type. The pool
+is built in ASAP7 for 850 MHz at the slow corner. The chip carries four pools.
+
+Everything runs on the core clock except the AHB-Lite register file, which runs
+on the fabric clock. The port and register tables are in the interface
+specification (``doc/interface.rst``).
+
+Decoding job
+------------
+
+A job decodes one window of D consecutive syndrome rounds of one patch for one
+check type. D is the RTL parameter ``WINDOW_ROUNDS`` (4 to 6). The implemented
+value is 5.
+
+Patch layout
+~~~~~~~~~~~~
+
+Data qubit q = 7 r + c sits at row r and column c (0 to 6). Checks sit on the
+corners (i, j), i and j from 0 to 7, and touch the data qubits (i-1, j-1),
+(i-1, j), (i, j-1) and (i, j) that exist. A check is of type X when i + j is
+even and of type Z when it is odd. All 36 inner checks (i and j from 1 to 6)
+are used. Of the weight-2 checks, the X checks on rows 0 and 7 and the Z
+checks on columns 0 and 7 are used. Each type then has 24 checks, numbered 0 to
+23 in row-major order of (i, j). The syndrome word carries the X checks in bits
+23:0 and the Z checks in bits 47:24. Type 0 is X and type 1 is Z.
+
+Every data qubit touches one or two checks of each type (35 touch two, 14
+touch one).
+
+Decoding graph
+~~~~~~~~~~~~~~
+
+The graph of a window has V = 24 D vertices and one boundary vertex B. Vertex
+v = 24 k + c is check c in layer k. B has index V. Pointers are
+P = ceil(log2(V + 1)) bits wide.
+
+The E = 73 D edges are numbered as follows. Every edge e has endpoints a(e)
+and b(e) with a(e) < b(e).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edges
+     - index
+     - a
+     - b
+   * - space edge of qubit q in layer k
+     - 49 k + q
+     - 24 k + c1
+     - 24 k + c2, or B when q touches one check
+   * - time edge of check c between layers k and k+1
+     - 49 D + 24 k + c, k < D-1
+     - 24 k + c
+     - 24 (k+1) + c
+   * - future edge of check c
+     - 49 D + 24 (D-1) + c
+     - 24 (D-1) + c
+     - B
+
+c1 < c2 are the two checks of the type that qubit q touches.
+
+Detection events
+~~~~~~~~~~~~~~~~
+
+S(n) is the 24-bit syndrome of the job's type in the patch's n-th accepted
+round since it was enabled, with S(-1) = 0. Window w covers rounds D w to
+D w + D - 1. The defect of vertex 24 k + c is bit c of S(D w + k) xor
+S(D w + k - 1). Layer 0 is also xored with the 24-bit carry that the previous
+window of the same patch and type left (zero for window 0).
+
+Algorithm
+~~~~~~~~~
+
+The algorithm is fixed to the bit, so that the RTL and the reference model
+agree on every frame and carry bit. Microarchitecture may differ where the
+result cannot.
+
+State
+  Each edge has a 2-bit state: 0 empty, 1 half grown, 2 full and outside the
+  forest, 3 full and in the forest. Each vertex and B has a defect bit d, an
+  activity bit, a parent pointer, and a root entry of parity and boundary bits.
+
+Load
+  Every edge is empty. For v < V: d(v) is the defect, parent(v) = v,
+  parity(v) = d(v), boundary(v) = 0 and active(v) = d(v). For B: d = 0,
+  parent = B, parity = 0, boundary = 1, active = 0.
+
+Steps
+  While any vertex is active, the engine runs a grow step followed by a merge
+  phase. A job with no defect goes straight to peeling.
+
+Grow step
+  All edges change together. For an edge in state 0 or 1, let
+  n = active(a) + active(b). State 0 becomes 1 when n = 1 and 2 when n = 2.
+  State 1 becomes 2 when n >= 1. An edge that becomes full in this step is
+  marked new.
+
+Merge phase
+  The new edges are taken one at a time in increasing index. For edge e,
+  ra = parent(a) and rb = parent(b). If ra = rb the edge stays in state 2.
+  Otherwise it moves to state 3 and the clusters merge: the survivor s is the
+  lower of ra and rb, and the other root l is absorbed. parity(s) becomes
+  parity(ra) xor parity(rb) and boundary(s) becomes boundary(ra) or
+  boundary(rb). Every vertex whose parent is l gets parent s, and every vertex
+  whose parent is s or l gets active = parity(s) and not boundary(s), both
+  from the new values. The next edge sees all of these changes.
+
+  The parent pointer of a vertex is therefore always its root, so a find is
+  one read of the parent array and one compare. The merge loop cannot be
+  pipelined past that read, because each union can change the next edge's
+  roots.
+
+Peel
+  Peeling runs in rounds over the forest (edges in state 3). In a round,
+  deg(v) counts the forest edges at v, and v is a leaf when v < V and
+  deg(v) = 1. B is never a leaf. A forest edge is removed in this round when a
+  or b is a leaf. Its source is a if a is a leaf, else b, and its destination is
+  the other end. A removed edge moves to state 2 and its correction bit is
+  d(source). Every vertex then takes d(v) xor the d(source) of each removed
+  edge whose destination it is, all from the values before the round. Peeling
+  ends when the forest is empty.
+
+Result
+  Bit q of the frame delta is the xor of the correction bits of the space edges
+  of qubit q over all layers. Bit c of the carry is the correction bit of the
+  future edge of check c.
+
+The correction is the same for any peel order, because each forest edge is
+corrected exactly when the part of its tree that does not contain the root (B,
+where present) holds an odd number of defects. The round rule is fixed so that
+the peel unit is parallel and local.
+
+Saved state
+~~~~~~~~~~~
+
+A preempted job is saved at a step boundary: after a merge phase and before the
+next grow step, or before the first grow step. Nothing of a phase is in flight
+then, so the state is the list below. A preempt that reaches a tile in the
+peel or result phase is ignored, and the job finishes.
+
+.. list-table:: Saved state, in order from bit 0 of the first state beat
+   :header-rows: 1
+
+   * - field
+     - bits
+     - D = 4
+     - D = 5
+     - D = 6
+   * - grow steps done (saturating)
+     - 8
+     - 8
+     - 8
+     - 8
+   * - defect d, vertices 0 to V-1
+     - V
+     - 96
+     - 120
+     - 144
+   * - activity, vertices 0 to V-1
+     - V
+     - 96
+     - 120
+     - 144
+   * - edge states
+     - 2 E
+     - 584
+     - 730
+     - 876
+   * - parent pointers, vertices 0 to V
+     - P (V+1)
+     - 679
+     - 847
+     - 1,160
+   * - parity, vertices 0 to V
+     - V+1
+     - 97
+     - 121
+     - 145
+   * - boundary, vertices 0 to V
+     - V+1
+     - 97
+     - 121
+     - 145
+   * - total
+     -
+     - 1,657
+     - 2,067
+     - 2,622
+   * - state beats of 64 bits
+     -
+     - 26
+     - 33
+     - 41
+   * - context rows of 128 bits
+     -
+     - 13
+     - 17
+     - 21
+
+Field i of a vector is at offset base + i times the field width. The last beat
+is padded with zeros. Every size fits the 30 rows that the context slot gives.
+
+Growth-engine tile
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - link interface
+     - takes down-link beats, sends up-link beats, and runs the save and reload
+       sequences over the state registers
+   * - growth array
+     - one cell per edge with its 2-bit state and new mark, all stepping
+       together on a grow broadcast
+   * - vertex array
+     - defect and activity bits of every vertex, updated by the union unit's
+       broadcast
+   * - find-and-union
+     - parent array and root table, two find ports (one for each end of the
+       edge), the merge of one new edge at a time
+   * - peel unit
+     - the parallel peel rounds, the correction bits and the frame delta and
+       carry
+   * - job control
+     - load, grow, merge, peel and result, and the preempt request
+
+A tile takes one job at a time. It is idle after reset and after it has sent
+the CARRY beat or the last SAVE beat of a job. It accepts a JOB or RELOAD only
+when idle, and the top never sends one otherwise.
+
+Link protocol
+-------------
+
+Each tile has a 64-bit down link (``dn_valid``, ``dn_ready``, ``dn_data``) from
+the top and a 64-bit up link (``up_valid``, ``up_ready``, ``up_data``) to it.
+Bits 63:61 of a header beat give its kind. Bits 60:56 carry the patch and bit
+55 the type. Reserved bits are sent as 0 and ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - link
+     - beats
+     - content
+   * - 1 JOB
+     - down
+     - 3
+     - beat 0 bits 47:0 hold defects 47:0, beat 1 defects 111:48, beat 2
+       defects 175:112 (zero beyond V-1); the carry is already folded in
+   * - 2 RELOAD
+     - down
+     - 1 + S
+     - header, then the S state beats in the saved order
+   * - 3 PREEMPT
+     - down
+     - 1
+     - header only, patch and type are 0
+   * - 4 FRAME
+     - up
+     - 1
+     - bits 48:0 hold the frame delta
+   * - 5 CARRY
+     - up
+     - 1
+     - bits 23:0 hold the carry
+   * - 6 SAVE
+     - up
+     - 1 + S
+     - header, then the S state beats
+
+State beats carry no kind field. The receiver counts them after the header.
+S is 33 at D = 5.
+
+Transfers
+~~~~~~~~~
+
+A beat is transferred in every cycle in which its valid is high at the
+receiver's pin register. Both sides register every link pin, so a ready level
+takes effect one cycle after the sender's pin register has seen it.
+
+Down link
+  The tile takes every beat while it is out of reset, and holds ``dn_ready``
+  high from the first cycle after its reset ends. The top sends only while its
+  copy of ``dn_ready`` is high.
+
+Up link
+  ``up_ready`` is advance notice. The tile sends a SAVE or CARRY beat only in a
+  cycle in which its pin register of ``up_ready`` holds 1. The top takes every
+  beat that arrives, so it lowers ``up_ready`` while its receive buffer of that
+  tile still has room for the beats in flight. With the tile's pin registers,
+  the top's link register and the spine stage, at most five beats arrive after
+  the top's logic lowers ``up_ready``. The buffer holds 8 beats, and
+  ``up_ready`` is high only while at least 6 entries are free. A FRAME beat does
+  not wait for ``up_ready``: the tile sends it only when its output register is
+  empty, and the top steers it into the frame pipe, which never stalls.
+
+Answers and the preempt race
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A job ends with a FRAME beat followed by a CARRY beat, or with SAVE and its
+state beats. The top sends at most one PREEMPT to a job, and only after the
+job's first beat. A tile that receives PREEMPT between a JOB or RELOAD header
+and the start of its peel saves the job at the next step boundary. One that
+receives it in peel, in the result phase or while idle ignores it. Each job
+is therefore answered by exactly one of SAVE or FRAME and CARRY. The top
+recognizes which from the first answer beat.
+
+Top
+---
+
+Ingress
+~~~~~~~
+
+A syndrome word (``syn_data``) holds the patch in bits 60:56, the round in
+bits 55:48 and the 48 check bits in bits 47:0. Bits 63:61 are reserved. The
+ingress accepts a word in each cycle in which ``syn_valid`` and ``syn_ready``
+are high. ``syn_ready`` is low while the core is in reset and until the core
+holds a valid copy of the configuration.
+
+An accepted word is written to the ring when its patch is enabled, its round
+equals the patch's expected round (0 after the patch is enabled, then counting
+modulo 256), and the ring row it would overwrite is no longer needed. A word
+of a disabled patch is dropped without an error. A word with a wrong round, or
+one that would overwrite a needed row, is dropped, sets the patch's bit in
+PATCH_ERROR and counts in ROUNDS_DROPPED. A patch with its error bit set drops
+every later word until the bit is cleared. Its expected round does not
+advance on a dropped word.
+
+Every D-th round written completes a window. Both entries of the patch (X and
+Z) then gain one window of backlog, and the window's completion stamp is the
+cycle count at which its last round was written.
+
+Syndrome ring
+~~~~~~~~~~~~~
+
+Two ``fakeram_256x64`` hold 16 rounds of every patch. Patches 0 to 15 use the
+first and 16 to 31 the second. The row is {patch[3:0], n[3:0]} for the
+patch's n-th accepted round, and the word is {3'b0, patch, round, checks}.
+A row is needed while a window that has not been loaded for both types still
+reads it, including the last round before that window. The ingress writes in
+the cycle after it accepts a word, and the window loader reads in any cycle in
+which the ingress does not write the same macro.
+
+Dispatcher
+~~~~~~~~~~
+
+The dispatcher keeps 64 entries, one for each patch and type (entry
+2 patch + type). An entry holds its state (idle, ready, running, preempting,
+saved, reloading), the deadline of its oldest pending window, its backlog
+of complete windows not yet decoded (0 to 3), the tile that runs it, and
+whether a carry is stored for it.
+
+A window's deadline is its completion stamp plus the patch's DEADLINE_BUDGET,
+modulo 2^20. The effective deadline of an entry is its deadline minus
+BACKLOG_CREDIT times (backlog - 1). Deadlines are compared by their distance
+from the current stamp, as signed 20-bit numbers, so the smaller distance is
+more urgent, and a tie goes to the lower entry.
+
+An entry is eligible when its patch is enabled, its backlog is at least 1 and
+it is neither running nor being saved or reloaded. A pipelined tournament picks
+the most urgent eligible entry, first within each group of eight entries and
+then among the eight group winners. At most one job is dispatched every four
+cycles.
+
+When a tile is idle, the winner is sent to the lowest idle tile: a JOB for a
+fresh window, a RELOAD for a saved one. When no tile is idle, the winner's
+distance to its effective deadline is below PREEMPT_THRESHOLD, and a running
+job has a later deadline than the winner, the dispatcher sends PREEMPT to the
+running job with the latest deadline, provided that its patch's context slot is
+free. The slot is reserved when the PREEMPT is sent. It is released when the job
+answers with FRAME instead of SAVE, or when a RELOAD has read the last state
+row. A patch therefore never has more than one saved or saving job, whichever
+type it is.
+
+When a CARRY arrives, its entry's backlog falls by one, the carry is written
+to the context store and the entry becomes idle or ready. A job whose CARRY
+arrives after its deadline counts in DEADLINE_MISSES.
+
+Window loader
+~~~~~~~~~~~~~
+
+For a fresh window the loader reads the D+1 ring rows from the last round of
+the previous window (a zero syndrome for window 0) to the window's last round,
+and the patch's carry row when a carry is stored. It forms the 24 D defects of
+the job's type and holds the three JOB beats in a staging buffer, so that they
+leave as soon as a tile is idle. For a saved window it reads the slot's state
+rows and sends RELOAD with S state beats, the low 64 bits of a row first.
+
+Context store
+~~~~~~~~~~~~~
+
+Four ``fakeram_256x128`` hold one 32-row slot for each patch. The macro is
+patch[4:3] and the row {patch[2:0], slot row}. Rows 0 to 29 hold saved state,
+two beats a row with the first beat in bits 63:0. Row 30 holds the carry of
+type X and row 31 that of type Z, in bits 23:0. Each macro serves one access a
+cycle, granted round robin among SAVE writes, CARRY writes, RELOAD reads and
+carry reads.
+
+Frame path
+~~~~~~~~~~
+
+``fakeregfile_64x64`` holds the Pauli frame of each patch and type in row
+2 patch + type, bits 48:0. Its write mask is tied high. A FRAME beat passes
+through a pipe of the same depth from every tile: tile pin register (cycle 0),
+top link register (+1), spine stage (+2), and the tile's pending register in
+the frame unit (+3). From +3 on, every ``frm_`` read of that row returns the
+stored row xor the pending delta, so the update is visible within three cycles.
+A drain writes one pending delta a cycle into its row by read-modify-write, in
+tile order, and all eight are written by +11. Two pending deltas never belong
+to one row, because windows of one patch and type run one at a time.
+
+The control sequencer reads a frame with ``frm_req_valid`` and
+``frm_req_row``. The request is taken when ``frm_req_ready`` is high, and the
+row is returned on ``frm_rsp_data`` with ``frm_rsp_valid`` a fixed number of
+cycles later, given in the interface specification. A read that meets a drain
+of the same row in the same cycle returns the updated row. After a core reset
+the frame unit writes zeros to all 64 rows before ``frm_req_ready`` rises.
+
+Patch enable and disable
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Clearing a patch's enable stops its ingress at once and stops new dispatches
+of its entries. A job already running finishes, and its FRAME and CARRY are
+applied. A saved context of the patch is discarded and its slot released. Once
+neither entry has a job on a tile or in the loader, the patch is drained: its
+expected round, window count, backlogs, stored carries, completion stamps and
+error bit are cleared and its bit in PATCH_IDLE rises. The frame rows keep
+their values, so the control sequencer can still read them. Setting the enable
+again takes effect only once the bit is high. The patch then starts at round
+0, and its two frame rows are written to zero before its first word is taken.
+
+Registers and crossings
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The AHB-Lite register file runs on ``ahb_hclk`` and is reset by
+``ahb_hresetn`` directly, so a transfer in the first cycle after the reset ends
+is served. The configuration (patch enables, deadline budgets, backlog credit
+and preempt threshold) crosses to the core by a four-phase handshake: the
+fabric side copies its registers into a hold register, raises a request, and
+keeps the hold register still until the core's acknowledge returns. The core
+side synchronizes the request in two flops, loads its copy from the hold
+register, sets its configuration-valid bit and raises the acknowledge. The
+fabric side starts a copy whenever its registers differ from the hold register,
+after its own reset, and when the core reports that its copy is not valid. A
+copy takes at most 4 ahb_hclk plus 4 core_clk cycles once started.
+
+Status and counters cross the other way by the same handshake, started by the
+core whenever the fabric side has acknowledged the previous snapshot, so a read
+returns values at most 8 ahb_hclk plus 8 core_clk cycles old.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock (SDC name)
+     - source
+     - period
+     - domain
+   * - core_clk
+     - port ``core_clk``
+     - 1.176 ns
+     - ingress, scheduler, memories, tiles
+   * - ahb_clk
+     - port ``ahb_hclk``
+     - 2.0 ns
+     - register file, asynchronous to core_clk
+   * - shift_ph0 to shift_ph3
+     - divider on core_clk
+     - 4.704 ns, edges 1.176 ns apart
+     - defined in every mode, running in shift
+   * - tile clk
+     - tile port ``clk``
+     - core_clk, or shift_phk in shift
+     - whole tile
+
+A two-flop Johnson counter on core_clk gives the four phases. Tile pair k
+(tiles k and k+4) is clocked by shift_phk in shift and by core_clk otherwise.
+The top's core and fabric registers shift on shift_ph0. ``scan_clk`` carries
+shift_ph0 out of the pool, so the tester strobes and drives the scan pins
+against a clock it sees.
+
+Resets
+~~~~~~
+
+``core_rst_n`` is asserted asynchronously and released through a two-flop
+synchronizer on core_clk, then reaches each tile through two registered
+copies. It must stay low for at least 8 core_clk cycles. A core reset alone
+clears the ingress, ring pointers, dispatcher, loader, context bookkeeping,
+tiles and frames, and keeps the fabric registers. ``syn_ready`` stays low until
+the configuration has been copied into the core again, and ``frm_req_ready``
+until all 64 frame rows have been cleared (64 cycles).
+
+``ahb_hresetn`` resets the fabric registers directly and must stay low for at
+least 2 ahb_hclk cycles. A fabric reset alone restores the default
+configuration, and the core takes it through the crossing. The status snapshot
+restarts after either reset.
+
+Core and fabric registers take their reset synchronously, so every one of them
+can become a scan flop. Only the reset synchronizers, the clock-mux flops and
+the crossing synchronizers have asynchronous clears. In test mode the core
+reset bypasses its synchronizer and comes from ``core_rst_n`` directly, so the
+tester controls it.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - case analysis
+     - clocks
+   * - func
+     - test_mode 0, scan_en 0
+     - core_clk, ahb_clk; shift_ph0 to shift_ph3 idle
+   * - shift
+     - test_mode 1, controller at shift; scan_en free
+     - shift_ph0 to shift_ph3, core_clk, ahb_clk
+   * - capture
+     - test_mode 1, controller at capture, scan_en 0
+     - core_clk, ahb_clk; shift_ph0 to shift_ph3 idle
+
+Test control
+~~~~~~~~~~~~
+
+The on-chip clock controller runs on core_clk. ``scan_en`` is registered on
+shift_ph0 and the controller samples that register. When it falls, the
+controller stops every phase at its falling edge, lowers every pair's scan
+enable, and switches all clock muxes to core_clk on one core_clk edge. It then
+passes exactly two core_clk pulses (launch and capture) to the core registers
+and tiles, stops them, and passes exactly one shift_ph0 pulse to the fabric
+registers, which shift and capture on shift_ph0 throughout test mode. When
+``scan_en`` rises again it runs the same steps in reverse. Each pair's scan
+enable, which also drives its clock gates' test enables, is held for at least
+four core cycles around any phase edge.
+
+The divider runs while ``test_mode`` is high or while any mux selects a phase.
+The mux flops are cleared to core_clk asynchronously by the raw core reset, so
+power-up and test exit always return to core_clk. Pair enables, mux selects,
+``scan_clk`` and every ``scan_out`` are gated with ``test_mode``.
