@@ -116,6 +116,16 @@ Pool ports
 Every input except the clocks and resets is sampled by a register at the port,
 and every output except ``scan_clk`` comes from a register.
 
+Scan pins
+~~~~~~~~~
+
+In shift the tester drives ``scan_in`` and ``scan_en`` and strobes ``scan_out``
+against ``scan_clk``. Chains of tile pair k shift on shift_phk, whose rising
+edge follows the rising edge of ``scan_clk`` by k core_clk periods. An input
+must be stable from 2 ns before to 0 ns after the rising edge of its chain's
+phase, and an output is stable for the 2 ns before the next rising edge of
+its chain's phase.
+
 Syndrome ingress
 ~~~~~~~~~~~~~~~~
 

@@ -1,0 +1,159 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and who reported faults that they could show with a
+failing case. A second reading of the plan added cases S1 to S5. The table
+gives each case, its severity, the fix or the reason for none, and the test or
+run that covers it. Runs named ``+test=...`` are testbench runs. Runs that need
+a layout are named as planned and do not exist yet where marked so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Eight tiles finish together. With a single frame read port and a grant
+       sent back to the tiles, the eighth update lands at +11 or later, beyond
+       the six cycles allowed, and unequal pipe depths put two reads on one
+       port in one cycle.
+     - serious
+     - FRAME beats never stall. An equal-depth pipe from every tile ends in a
+       pending register per tile, and reads of a row xor its pending delta, so
+       the update is visible at +3. Drains write the memory by +11.
+     - ``+test=frame_port``; RTL assertion in the frame unit on visibility from
+       the pending register on
+   * - R2
+     - At D = 6 the saved state with an 8-bit cluster size runs into the carry
+       rows of the context slot.
+     - serious
+     - The union keeps every parent pointer at its root, so neither size nor
+       rank is stored. The saved state is derived field by field for D = 4, 5
+       and 6 and needs at most 21 of the 30 rows.
+     - Saved state table in the specification; ``+test=preempt`` compares
+       preempted results with unpreempted ones
+   * - R3
+     - After CARRY a tile idles about 16 cycles for dispatch, ring reads and
+       the JOB beats, which leaves too little of the 288 cycles per job.
+     - minor
+     - The loader stages the next JOB before a tile frees. The model reports
+       the cycles per job at D = 4, 5 and 6 against the limit of 270.
+     - model cycle report; ``+test=workload`` prints cycles_per_job
+   * - R4
+     - The first die of 160 x 510 um gives the top 41% utilization, not 52%,
+       and the tile estimate was low because the platform bars the xp cells.
+     - serious
+     - Tile and top areas are taken from synthesis. The spine width is solved
+       from the free top area, and the die follows from it.
+     - floorplan target check in CI (tile and top utilization)
+   * - R5
+     - Scan pins held to 2 ns in func and capture against a 1.176 ns clock
+       fail, because case analysis on ``scan_en`` stops at the scan-enable
+       register.
+     - serious
+     - Scan pin budgets apply in shift only. Enables, mux selects and scan
+       outputs are gated with ``test_mode``, and capture false-paths the
+       unobserved scan outputs with that reason.
+     - ``signoff run --early`` on both levels in every mode, in CI
+   * - R6
+     - The phase registers and mux flops have no clock in func and capture, so
+       check_setup reports unclocked registers.
+     - serious
+     - shift_ph0 to shift_ph3 are defined in every mode.
+     - ``signoff run --early``, check constrained
+   * - R7
+     - ``test_mode`` falls while muxes select phases, the divider stops with two
+       phases high, and the pool loses its clock. Power-up can hang the same
+       way.
+     - serious
+     - The divider runs while ``test_mode`` is high or any mux selects a phase.
+       The mux flops clear to core_clk on the raw core reset.
+     - ``+test=test_mode`` (test exit with each mux on its phase, power-up from
+       a random state)
+   * - R8
+     - A per-pair scan-enable pipeline drops the pairs' enables a core period
+       apart, so capture is staggered across the pool.
+     - serious
+     - The clock controller stops all phases, changes every enable, switches
+       all muxes on one core_clk edge, and passes exactly two capture pulses.
+     - ``+test=test_mode``; RTL assertion on enable hold around phase edges;
+       the netlist capture simulation is planned with scan insertion
+   * - R9
+     - After a core reset alone, a round in the first cycle is judged against
+       the reset value of its patch enable.
+     - serious
+     - A core configuration-valid bit holds ``syn_ready`` low until the
+       configuration is copied back.
+     - ``+test=reset_core``
+   * - R10
+     - A release synchronizer on ``ahb_hresetn`` keeps the register file in
+       reset for two edges, so a write in the first cycle after reset is lost
+       while the bus answers OKAY.
+     - serious
+     - The fabric registers take ``ahb_hresetn`` directly as a synchronous
+       reset. It is synchronized only where it enters the core.
+     - ``+test=reset_fabric``
+   * - R11
+     - Hold on 842 SRAM inputs at 50 ps each needs about 9% of the top's cell
+       area in buffers.
+     - serious
+     - SRAM clock pins on an early tap about 50 ps ahead, frame memory mask
+       tied high, and a hold-buffer line in the area estimate.
+     - hold-buffer share check at both levels (planned with the clock tree)
+   * - R12
+     - Tile chains of 317 and top chains of 335 flops differ by 5.8%.
+     - minor
+     - One chain length L for the pool; each level has ceil(flops / L) chains.
+     - scan chain target check in CI (planned with scan insertion)
+   * - R13
+     - A VDD and VSS checkerboard gives each bump twice the area, and shift
+       draws as much average current as func, so a share sized on functional
+       power alone can fail in shift.
+     - minor
+     - The top's share is sized for the larger of func and shift, and the
+       straps under each bump carry the current.
+     - IR reports in func and shift at both levels (planned)
+   * - S1
+     - Both check types of one patch run on two tiles. PREEMPT goes to both
+       before the first SAVE returns, and both save into the same slot.
+     - serious
+     - The slot is reserved per patch when PREEMPT is sent, and released when
+       FRAME answers instead or when a RELOAD has read the last row. The
+       message model has both types of each patch.
+     - Murphi message model; ``+test=preempt``
+   * - S2
+     - Ready registered at both ends: a top that lowers ``up_ready`` during
+       three saves to one context macro drops the beats already in flight.
+     - serious
+     - ``up_ready`` is advance notice. The receiver takes every beat, holds an
+       8-beat buffer and raises ready only while 6 entries are free.
+     - RTL assertion on the receive buffer; ``+test=preempt`` saves several
+       jobs at once
+   * - S3
+     - The tester cannot know the phase of the internal shift divider, so scan
+       data can change 0.35 ns before the real edge.
+     - serious
+     - ``scan_clk`` carries shift_ph0 out on the south edge, and scan pins are
+       specified against it.
+     - ``+test=test_mode``; shift-mode port budgets in ``signoff run``
+   * - S4
+     - In capture the fabric flops run on the asynchronous ahb_clk and receive
+       two or three pulses, depending on phase.
+     - serious
+     - In test mode the fabric registers run on shift_ph0. Capture gives the
+       core two core_clk pulses and then the fabric one shift_ph0 pulse, one
+       domain at a time.
+     - ``+test=test_mode``; netlist capture simulation (planned)
+   * - S5
+     - No rule covers a patch that is disabled and enabled again while its
+       jobs run or are saved.
+     - serious
+     - Disable drops the patch's words, lets running jobs finish, discards a
+       saved context and then clears its history (PATCH_IDLE). A new enable
+       takes effect only after that, and clears the frame rows first.
+     - ``+test=overflow``
