@@ -357,7 +357,8 @@ Dispatcher
 The dispatcher keeps 64 entries, one for each patch and type (entry
 2 patch + type). An entry holds its state (idle, ready, running, preempting,
 saved, reloading), the deadline of its oldest pending window, its backlog
-of complete windows not yet decoded (0 to 3), the tile that runs it, and
+of complete windows not yet decoded (0 to 4, because the ring can hold three
+unloaded windows behind the one being decoded), the tile that runs it, and
 whether a carry is stored for it.
 
 A window's deadline is its completion stamp plus the patch's DEADLINE_BUDGET,
@@ -550,3 +551,19 @@ The divider runs while ``test_mode`` is high or while any mux selects a phase.
 The mux flops are cleared to core_clk asynchronously by the raw core reset, so
 power-up and test exit always return to core_clk. Pair enables, mux selects,
 ``scan_clk`` and every ``scan_out`` are gated with ``test_mode``.
+
+Verification
+------------
+
+The Python reference model (``model/ufd_model.py``) decodes windows bit for bit
+as the Algorithm section gives it, folds carries between windows, and
+schedules jobs at transaction level. ``model/gen_cases.py`` writes the
+testbench's stimulus and expected frames into ``tests/cases/``. Two Murphi
+models check the link and context protocol and the dispatcher pipeline
+(``make model``, see the model-checking notes in ``doc/model_check.rst``).
+
+The top-level testbench (``tb/ufd_pool_tb.sv``) drives the pool's ports only
+and checks every frame row against the model. Its runs are listed in the
+design review table against the cases they cover. ``FIGURE cycles_per_job`` is
+printed by the saturated workload run and ``FIGURE deadline_misses`` by each
+run below 90% offered load.

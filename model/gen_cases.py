@@ -1,0 +1,189 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import ufd_model as model
+
+CASES_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+DEFAULT_BUDGET = 0x400
+ALL_PATCHES = list(range(model.PATCHES))
+
+# the ring has no back-pressure, so a stimulus that outruns the pool loses rounds.
+# every case must keep its ring clear with tile cycles from half to twice the cost model.
+SCALES = (0.5, 1.0, 1.5, 2.0)
+
+# pause before each wave of sat, so that a pool at half the modelled speed still keeps up
+SAT_WAVE_GAP = 320
+
+
+def patch_rounds(patches, windows, p, rng):
+    return {patch: model.noisy_rounds(windows * model.WINDOW_ROUNDS, p, rng) for patch in patches}
+
+
+def interleave(checks, patches, rounds, idle):
+    stimulus = []
+    for n in rounds:
+        for patch in patches:
+            stimulus.append((idle(n, patch), model.syndrome_word(patch, n, checks[patch][n])))
+    return stimulus
+
+
+def config(patches, credit, threshold, budgets, windows):
+    budget = [DEFAULT_BUDGET] * model.PATCHES
+    for patch in patches:
+        budget[patch] = budgets[patch]
+    enable = 0
+    for patch in patches:
+        enable |= 1 << patch
+    return {
+        "enable": enable,
+        "credit": credit,
+        "threshold": threshold,
+        "budget": budget,
+        "windows": windows * len(patches),
+    }
+
+
+# cases
+
+def case_sat():
+    rng = random.Random(101)
+    windows = 6
+    checks = patch_rounds(ALL_PATCHES, windows, 0.01, rng)
+
+    def idle(n, patch):
+        starts_wave = n > 0 and n % model.WINDOW_ROUNDS == 0 and patch == 0
+        return SAT_WAVE_GAP if starts_wave else 0
+
+    stimulus = interleave(checks, ALL_PATCHES, range(windows * model.WINDOW_ROUNDS), idle)
+    budgets = {patch: 100000 for patch in ALL_PATCHES}
+    return stimulus, config(ALL_PATCHES, 0, 0, budgets, windows)
+
+
+def case_load90():
+    rng = random.Random(202)
+    windows = 6
+    checks = patch_rounds(ALL_PATCHES, windows, 0.01, rng)
+
+    # one word in 16 cycles gives two jobs in 80 cycles, 90% of one job in 36
+    stimulus = interleave(checks, ALL_PATCHES, range(windows * model.WINDOW_ROUNDS),
+                          lambda n, patch: rng.randint(7, 23))
+    budgets = {patch: rng.randint(600, 3000) for patch in ALL_PATCHES}
+    return stimulus, config(ALL_PATCHES, 50, 300, budgets, windows)
+
+
+def case_preempt():
+    rng = random.Random(303)
+    windows = 4
+    patches = list(range(0, model.PATCHES, 4))
+    tight = patches[0::2]
+    loose = patches[1::2]
+    checks = patch_rounds(patches, windows, 0.02, rng)
+
+    # loose windows fill the tiles, then the tight windows complete behind them
+    stimulus = []
+    for window in range(windows):
+        rounds = range(window * model.WINDOW_ROUNDS, (window + 1) * model.WINDOW_ROUNDS)
+        burst = interleave(checks, loose, rounds, lambda n, patch: 0)
+        burst += interleave(checks, tight, rounds, lambda n, patch: 0)
+        if window > 0:
+            burst[0] = (600, burst[0][1])
+        stimulus += burst
+
+    budgets = {patch: 150 if patch in tight else 4000 for patch in patches}
+    return stimulus, config(patches, 0, 2000, budgets, windows)
+
+
+def case_dense():
+    rng = random.Random(404)
+    windows = 3
+    patches = [3, 12, 21, 30]
+    checks = patch_rounds(patches, windows, 0.05, rng)
+    stimulus = interleave(checks, patches, range(windows * model.WINDOW_ROUNDS), lambda n, patch: 0)
+    budgets = {patch: 4000 for patch in patches}
+    return stimulus, config(patches, 0, 0, budgets, windows)
+
+
+def case_short():
+    rng = random.Random(505)
+    windows = 2
+    patches = [0, 9, 18, 31]
+    checks = patch_rounds(patches, windows, 0.01, rng)
+    stimulus = interleave(checks, patches, range(windows * model.WINDOW_ROUNDS), lambda n, patch: 0)
+    budgets = {patch: 4000 for patch in patches}
+    return stimulus, config(patches, 0, 0, budgets, windows)
+
+
+CASES = {
+    "sat": case_sat,
+    "load90": case_load90,
+    "preempt": case_preempt,
+    "dense": case_dense,
+    "short": case_short,
+}
+
+
+# output
+
+def write_lines(path, lines):
+    with open(path, "w") as handle:
+        handle.write("".join(line + "\n" for line in lines))
+
+
+def write_case(name, stimulus, settings, frames):
+    directory = os.path.join(CASES_DIR, name)
+    os.makedirs(directory, exist_ok=True)
+    write_lines(os.path.join(directory, "rounds.hex"),
+                ["%020x" % ((idle << 64) | word) for idle, word in stimulus])
+    write_lines(os.path.join(directory, "frames.hex"), ["%016x" % frame for frame in frames])
+    registers = [settings["enable"], settings["credit"], settings["threshold"], settings["windows"]]
+    write_lines(os.path.join(directory, "config.hex"), ["%08x" % value for value in registers + settings["budget"]])
+
+
+def check_case(name, stimulus, settings):
+    failures = []
+    results = {}
+    for scale in SCALES:
+        summary = model.simulate_pool(stimulus, settings, scale=scale)
+        results[scale] = summary
+        if summary["rounds_dropped"]:
+            failures.append("%s: %d rounds dropped at %g times the tile cycles" % (name, summary["rounds_dropped"], scale))
+        if summary["jobs"] != 2 * settings["windows"]:
+            failures.append("%s: %d jobs answered, %d expected at %g times the tile cycles"
+                            % (name, summary["jobs"], 2 * settings["windows"], scale))
+    if name == "preempt" and not all(results[scale]["preemptions"] for scale in SCALES):
+        failures.append("preempt: no preemption at some tile speed")
+    return results, failures
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("cases", nargs="*", default=list(CASES))
+    args = parser.parse_args()
+
+    failures = []
+    print("%-8s %5s %6s %6s %7s %7s %8s %7s %8s %7s" % (
+        "case", "cost", "words", "jobs", "misses", "saves", "dropped", "backlog", "cyc/job", "job/cyc"))
+    for name in args.cases:
+        stimulus, settings = CASES[name]()
+        frames, _ = model.decode_stimulus(stimulus)
+        results, case_failures = check_case(name, stimulus, settings)
+        failures += case_failures
+        for scale, summary in results.items():
+            print("%-8s %5g %6d %6d %7d %7d %8d %7d %8.1f %7.4f" % (
+                name, scale, len(stimulus), summary["jobs"], summary["deadline_misses"],
+                summary["preemptions"], summary["rounds_dropped"], summary["max_backlog"],
+                summary["cycles_per_job"], summary["jobs_per_cycle"]))
+        if not case_failures:
+            write_case(name, stimulus, settings, frames)
+
+    for failure in failures:
+        print("FAIL " + failure)
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
