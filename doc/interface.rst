@@ -138,8 +138,9 @@ Frame port
 
 A request taken in cycle t is answered in cycle t+4. ``frm_req_ready`` is low
 while the frames are cleared after a core reset (at least 64 cycles after the
-synchronized release), and in a cycle in which a drain takes the frame
-memory's read port. Responses come in request order, one a cycle at most.
+synchronized release), and in the cycle in which a drain is selected, because
+the drain then reads the frame memory in the cycle that a request taken there
+would. Responses come in request order, one a cycle at most.
 
 AHB-Lite
 ~~~~~~~~
@@ -301,7 +302,8 @@ Where two requests meet on one resource, the outcome is as follows.
        the result is the same before, during and after the drain
    * - frame memory read port
      - drain and ``frm_`` request
-     - the drain goes first; ``frm_req_ready`` is low in that cycle
+     - the drain goes first; ``frm_req_ready`` is low in the cycle before its
+       read
    * - dispatcher entry
      - CARRY or SAVE result, PREEMPT decision, selection
      - the result is applied first; a PREEMPT is not sent to a job whose

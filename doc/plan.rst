@@ -452,12 +452,20 @@ keeps the hold register still until the core's acknowledge returns. The core
 side synchronizes the request in two flops, loads its copy from the hold
 register, sets its configuration-valid bit and raises the acknowledge. The
 fabric side starts a copy whenever its registers differ from the hold register,
-after its own reset, and when the core reports that its copy is not valid. A
-copy takes at most 4 ahb_hclk plus 4 core_clk cycles once started.
+after its own reset, and when the core reports that its copy is not valid.
+
+The request rises one ahb_hclk cycle after the data phase of the write, and
+the core copy lands 2 to 3 core_clk cycles later. The handshake is idle again
+at most 6 ahb_hclk plus 3 core_clk cycles after the copy lands, which is at
+most 10 ahb_hclk cycles from the data phase at the nominal periods. After a
+core reset, a pending copy lands 2 to 9 core_clk cycles after the request.
 
 Status and counters cross the other way by the same handshake, started by the
-core whenever the fabric side has acknowledged the previous snapshot, so a read
-returns values at most 8 ahb_hclk plus 8 core_clk cycles old.
+core whenever the fabric side has acknowledged the previous snapshot. A
+snapshot takes at most 6 ahb_hclk plus 7 core_clk cycles, so a read returns
+values at most 9 ahb_hclk plus 7 core_clk cycles old. A PATCH_ERROR bit
+cleared by software reads as clear from the second snapshot after the clear
+has reached the core.
 
 Clocks, resets and modes
 ------------------------
@@ -551,6 +559,146 @@ The divider runs while ``test_mode`` is high or while any mux selects a phase.
 The mux flops are cleared to core_clk asynchronously by the raw core reset, so
 power-up and test exit always return to core_clk. Pair enables, mux selects,
 ``scan_clk`` and every ``scan_out`` are gated with ``test_mode``.
+
+Test protocol
+~~~~~~~~~~~~~
+
+The clock controller in ``ufd_test_control`` runs on core_clk and counts the
+shift phases with the two-flop Johnson divider. Every step of a mode change
+happens at a fixed core_clk edge relative to the rising edge of ``scan_clk``
+at which the change of ``scan_en`` is registered, so the tester can count
+every clock pulse from ``scan_clk`` alone. Cycle numbers below are core_clk
+cycles after that edge.
+
+.. list-table:: Clock outputs of the controller
+   :header-rows: 1
+
+   * - output
+     - func
+     - shift
+     - capture
+   * - ``top_clk``
+     - core_clk
+     - shift_ph0
+     - two core_clk pulses
+   * - ``pair_clk[k]``
+     - core_clk
+     - shift_phk
+     - the same two core_clk pulses
+   * - ``fabric_clk``
+     - ahb_hclk
+     - shift_ph0
+     - one shift_ph0 pulse after the core pulses
+   * - ``scan_clk``
+     - low
+     - shift_ph0, free running
+     - shift_ph0, free running
+
+In shift, each rising edge of ``scan_clk`` at cycle S gives one edge to the
+top, the fabric registers and pair 0 at S, and to pair k at S + k.
+
+Shift to capture
+^^^^^^^^^^^^^^^^
+
+Cycle 0 is the rising edge of ``scan_clk`` at which ``scan_en`` is first
+registered low. The shift cycle that starts there still completes, so every
+chain takes the same number of shift edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - 0 to 3
+     - last shift edges of the top, the fabric registers and pair 0 (0), and
+       of pairs 1, 2 and 3 (1, 2, 3)
+   * - 2
+     - the controller leaves shift, and the phase gates close at cycles 3 to
+       6, each while its phase is low
+   * - 10
+     - ``top_scan_en`` and every ``pair_scan_en`` fall
+   * - 11
+     - every clock mux is told to select core_clk and has switched by cycle
+       19, with its core_clk gate still closed
+   * - 20, 21
+     - launch and capture edges on ``top_clk`` and every ``pair_clk``
+   * - 24
+     - one shift_ph0 pulse on ``fabric_clk``
+   * - 28
+     - the controller waits for ``scan_en`` to rise
+
+Capture to shift
+^^^^^^^^^^^^^^^^
+
+Cycle F is the first rising edge of ``scan_clk`` at or after cycle 28 at which
+``scan_en`` is registered high. ``scan_en`` may rise as early as the rising
+edge of ``scan_clk`` that follows cycle 0, and the controller then starts at
+F = 28.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - F + 2
+     - every clock mux is told to select its phase and has switched by F + 9,
+       with its phase gate still closed
+   * - F + 6
+     - ``top_scan_en`` and every ``pair_scan_en`` rise
+   * - F + 10
+     - the controller enters shift, and the phase gates open at F + 11 to
+       F + 14
+   * - F + 12 to F + 15
+     - first shift edges of the top, the fabric registers and pair 0, then of
+       pairs 1, 2 and 3
+
+A capture with ``scan_en`` low for a single ``scan_clk`` edge therefore takes
+ten ``scan_clk`` periods from cycle 0 to the first shift edge at cycle 40.
+The scan enables change at least six core_clk cycles away from any rising
+edge of the clock that they serve, and at least five away from any falling
+edge. The design asserts at least four, which is the multicycle that the
+shift constraints give these paths.
+
+Entry, exit and reset
+^^^^^^^^^^^^^^^^^^^^^
+
+When ``test_mode`` rises, ``top_clk`` and every ``pair_clk`` give at most
+four more core_clk pulses and stop, ``fabric_clk`` moves to the stopped
+shift_ph0 branch, and the divider starts. The design then waits in capture
+until ``scan_en`` is registered high. When ``test_mode`` falls, the scan
+enables and mux selects fall with it, the divider keeps running until every
+mux has left its phase, and every clock runs from core_clk or ahb_hclk again
+within nine core_clk cycles.
+
+``core_rst_n`` clears the divider, the controller and the clock muxes to
+core_clk asynchronously, in test mode too. It must stay high from the entry
+into test mode to the exit from it, so ATPG takes it as a constant 1.
+
+.. list-table:: Controller state in each mode, for case analysis
+   :header-rows: 1
+
+   * - mode
+     - sequencer
+     - mux branch
+     - phase gates
+   * - func
+     - ``CONTROL_FUNC``
+     - core_clk (``func_on`` 1)
+     - closed
+   * - shift
+     - ``CONTROL_SHIFT``
+     - phase (``test_on`` 1)
+     - open (``phase_run``, ``fabric_run`` 1)
+   * - capture
+     - ``CONTROL_HOLD`` or ``CONTROL_STOP``
+     - core_clk for the top and pairs, phase for the fabric
+     - closed
+
+The four phases leave the divider through ``u_phase_0`` to ``u_phase_3``
+(BUFx2 for shift_ph0 and shift_ph1, INVx2 for shift_ph2 and shift_ph3), where
+their generated clocks are defined, and ``scan_clk`` leaves through the AND2
+cell ``u_scan_clock``. The controller's own flip-flops are clock logic and
+are not scanned.
 
 Verification
 ------------

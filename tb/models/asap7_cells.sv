@@ -16,3 +16,41 @@ module ICGx2_ASAP7_75t_R (
   assign GCLK = CLK & enable_latched;
 
 endmodule
+
+module OR2x2_ASAP7_75t_R (
+  output logic Y,
+  input  logic A,
+  input  logic B
+);
+
+  assign Y = A | B;
+
+endmodule
+
+module AND2x2_ASAP7_75t_R (
+  output logic Y,
+  input  logic A,
+  input  logic B
+);
+
+  assign Y = A & B;
+
+endmodule
+
+module BUFx2_ASAP7_75t_R (
+  output logic Y,
+  input  logic A
+);
+
+  assign Y = A;
+
+endmodule
+
+module INVx2_ASAP7_75t_R (
+  output logic Y,
+  input  logic A
+);
+
+  assign Y = ~A;
+
+endmodule
