@@ -1,0 +1,598 @@
+module ufd_dispatcher (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             test_enable,
+  input  logic             config_valid,
+  input  logic [31:0]      config_enable,
+  input  logic [32*20-1:0] config_budget,
+  input  logic [19:0]      config_credit,
+  input  logic [19:0]      config_threshold,
+  output logic [31:0]      patch_active,
+  output logic [31:0]      patch_idle,
+  output logic [31:0]      patch_drain,
+  output logic             clear_valid,
+  output logic [5:0]       clear_row,
+  input  logic             clear_ready,
+  input  logic             frame_ready,
+  input  logic             complete_valid,
+  input  logic [4:0]       complete_patch,
+  output logic             claim_valid,
+  output logic [5:0]       claim_entry,
+  output logic             claim_reload,
+  output logic             claim_carry,
+  output logic [3:0]       claim_window,
+  output logic             claim_first,
+  input  logic             claim_ready,
+  output logic [7:0]       tile_idle,
+  input  logic             dispatch_valid,
+  input  logic [2:0]       dispatch_tile,
+  input  logic             drop_valid,
+  input  logic             reload_release_valid,
+  input  logic [4:0]       reload_release_patch,
+  input  logic             reload_end_valid,
+  input  logic [2:0]       reload_end_tile,
+  output logic             preempt_valid,
+  output logic [2:0]       preempt_tile,
+  input  logic             preempt_sent,
+  input  logic [7:0]       frame_seen,
+  input  logic             answer_valid,
+  input  logic             answer_save,
+  input  logic [2:0]       answer_tile,
+  output logic             job_done,
+  output logic             deadline_miss,
+  output logic             preemption
+);
+
+  import ufd_pkg::*;
+
+  typedef enum logic [1:0] {
+    ENABLE_IDLE,
+    ENABLE_CLEAR_X,
+    ENABLE_CLEAR_Z
+  } enable_state_t;
+
+  logic [19:0] now;
+
+  // entries
+  logic [ENTRIES-1:0] entry_running;
+  logic [ENTRIES-1:0] entry_saved;
+  logic [19:0] entry_deadline [ENTRIES];
+  logic [2:0] entry_backlog [ENTRIES];
+  logic entry_carry [ENTRIES];
+  logic [3:0] entry_window [ENTRIES];
+  logic entry_first [ENTRIES];
+  logic [ENTRIES-1:0] entry_eligible;
+  logic [ENTRIES-1:0] entry_touch;
+  logic [7:0] entry_group_clock;
+
+  // window deadlines of each patch
+  logic [19:0] window_deadline [PATCHES][4];
+  logic [1:0] window_count [PATCHES];
+
+  // patches
+  logic [PATCHES-1:0] active;
+  logic [PATCHES-1:0] idle;
+  logic [PATCHES-1:0] enable_effective;
+  logic [PATCHES-1:0] drain_now;
+  logic [PATCHES-1:0] slot_reserved;
+  logic [PATCHES-1:0] slot_set;
+  logic [PATCHES-1:0] slot_clear;
+  enable_state_t enable_state;
+  logic [4:0] enable_patch;
+  logic enable_found;
+  logic [4:0] enable_candidate;
+
+  // tiles
+  logic [TILES-1:0] tile_busy;
+  logic [5:0] tile_entry [TILES];
+  logic [19:0] tile_deadline [TILES];
+  logic [1:0] tile_window [TILES];
+  logic [TILES-1:0] tile_preempted;
+  logic [TILES-1:0] tile_answered;
+  logic [TILES-1:0] tile_loading;
+  logic [TILES-1:0] tile_slot_free;
+  logic [TILES-1:0] tile_candidate;
+  logic [8*20-1:0] tile_deadline_flat;
+
+  // window completion pipe
+  logic [19:0] budget [PATCHES];
+  logic x1_valid;
+  logic [4:0] x1_patch;
+  logic [19:0] x1_stamp;
+  logic [19:0] x1_budget;
+  logic x2_valid;
+  logic [4:0] x2_patch;
+  logic [19:0] x2_deadline;
+  logic x2_apply;
+
+  // answer pipe
+  logic a1_valid;
+  logic a1_save;
+  logic [2:0] a1_tile;
+  logic [5:0] a1_entry;
+  logic [19:0] a1_deadline;
+  logic [19:0] a1_next;
+  logic [5:0] a0_entry;
+  logic [1:0] a0_window;
+  logic a1_late;
+
+  // selection and staging
+  logic [64*20-1:0] deadline_flat;
+  logic [64*3-1:0] backlog_flat;
+  logic [2:0] group;
+  logic [2:0] capture_group;
+  logic [7:0] capture_eligible;
+  logic [8*20-1:0] capture_deadline;
+  logic [8*3-1:0] capture_backlog;
+  logic [55:0] group_fields [8];
+  logic [7:0] capture_saved;
+  logic [7:0] capture_carry;
+  logic [3:0] capture_window [8];
+  logic [7:0] capture_first;
+  logic winner_strobe;
+  logic winner_valid;
+  logic [5:0] winner_entry;
+  logic target_strobe;
+  logic target_valid;
+  logic [2:0] target_tile;
+  logic signed [19:0] target_distance;
+  logic signed [19:0] staged_distance;
+
+  logic pending_valid;
+  logic [5:0] pending_entry;
+  logic [2:0] pending_slot;
+  logic claim_fire;
+
+  logic staged_valid;
+  logic [5:0] staged_entry;
+  logic [19:0] staged_deadline;
+  logic [2:0] staged_backlog;
+  logic [1:0] staged_window;
+  logic staged_reload;
+  logic [19:0] staged_effective;
+  logic [19:0] staged_credit;
+  logic [19:0] credit_triple;
+
+  logic preempt_pending;
+  logic [2:0] preempt_pending_tile;
+  logic preempt_wanted;
+  logic urgent;
+  logic [TILES-1:0] tile_event;
+
+  // cycle stamp
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      now <= 20'd0;
+    end else begin
+      now <= now + 20'd1;
+    end
+  end
+
+  // window completion: stamp, then deadline
+  for (genvar p = 0; p < PATCHES; p++) begin : g_budget
+    assign budget[p] = config_budget[20*p +: 20];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      x1_valid <= 1'b0;
+      x2_valid <= 1'b0;
+    end else begin
+      x1_valid <= complete_valid;
+      x2_valid <= x1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (complete_valid) begin
+      x1_patch <= complete_patch;
+      x1_stamp <= now;
+      x1_budget <= budget[complete_patch];
+    end
+    if (x1_valid) begin
+      x2_patch <= x1_patch;
+      x2_deadline <= x1_stamp + x1_budget;
+    end
+  end
+
+  // a window that completes after its patch was disabled is dropped with the patch's history
+  assign x2_apply = x2_valid && active[x2_patch];
+
+  // one clock gate per slot, so the slots need no hold multiplexers
+  for (genvar p = 0; p < PATCHES; p++) begin : g_window
+    for (genvar i = 0; i < 4; i++) begin : g_slot
+      logic slot_clock;
+      logic [19:0] slot;
+
+      ufd_clock_gate u_gate (
+        .clk(clk),
+        .enable(x2_apply && x2_patch == p[4:0] && window_count[p] == i[1:0]),
+        .test_enable(test_enable),
+        .gated_clk(slot_clock)
+      );
+
+      always_ff @(posedge slot_clock) begin
+        slot <= x2_deadline;
+      end
+
+      assign window_deadline[p][i] = slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PATCHES; p++) begin
+      if (!rst_n || drain_now[p]) begin
+        window_count[p] <= 2'd0;
+      end else if (x2_apply && x2_patch == 5'(p)) begin
+        window_count[p] <= window_count[p] + 2'd1;
+      end
+    end
+  end
+
+  // answers: look up the tile, then the deadline of the entry's next window
+  assign a0_entry = tile_entry[answer_tile];
+  assign a0_window = tile_window[answer_tile] + 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      a1_valid <= 1'b0;
+    end else begin
+      a1_valid <= answer_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (answer_valid) begin
+      a1_save <= answer_save;
+      a1_tile <= answer_tile;
+      a1_entry <= a0_entry;
+      a1_deadline <= tile_deadline[answer_tile];
+      if (x2_apply && x2_patch == a0_entry[5:1] && window_count[x2_patch] == a0_window) begin
+        a1_next <= x2_deadline;
+      end else begin
+        a1_next <= window_deadline[a0_entry[5:1]][a0_window];
+      end
+    end
+  end
+
+  assign a1_late = $signed(a1_deadline - now) < 0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job_done <= 1'b0;
+      deadline_miss <= 1'b0;
+      preemption <= 1'b0;
+    end else begin
+      job_done <= a1_valid && !a1_save;
+      deadline_miss <= a1_valid && !a1_save && a1_late;
+      preemption <= a1_valid && a1_save;
+    end
+  end
+
+  // entries
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    assign entry_eligible[e] = active[e/2] && entry_backlog[e] != 3'd0
+                               && !entry_running[e];
+    assign entry_touch[e] = (x2_apply && x2_patch == 5'(e/2))
+                            || (claim_fire && pending_entry == 6'(e))
+                            || (drop_valid && staged_entry == 6'(e))
+                            || (a1_valid && a1_entry == 6'(e))
+                            || drain_now[e/2];
+    assign deadline_flat[20*e +: 20] = entry_deadline[e];
+    assign backlog_flat[3*e +: 3] = entry_backlog[e];
+  end
+
+  for (genvar g = 0; g < 8; g++) begin : g_entry_gate
+    ufd_clock_gate u_gate (
+      .clk(clk),
+      .enable(entry_touch[8*g +: 8] != 8'd0 || !rst_n),
+      .test_enable(test_enable),
+      .gated_clk(entry_group_clock[g])
+    );
+  end
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry_state
+    ufd_dispatch_entry u_entry (
+      .clk(entry_group_clock[e/8]),
+      .clear(!rst_n || drain_now[e/2]),
+      .complete_hit(x2_apply && x2_patch == 5'(e/2)),
+      .complete_deadline(x2_deadline),
+      .claim_hit(claim_fire && pending_entry == 6'(e)),
+      .drop_hit(drop_valid && staged_entry == 6'(e)),
+      .drop_reload(staged_reload),
+      .carry_hit(a1_valid && !a1_save && a1_entry == 6'(e)),
+      .save_hit(a1_valid && a1_save && a1_entry == 6'(e)),
+      .next_deadline(a1_next),
+      .running(entry_running[e]),
+      .saved(entry_saved[e]),
+      .deadline(entry_deadline[e]),
+      .backlog(entry_backlog[e]),
+      .carry(entry_carry[e]),
+      .window(entry_window[e]),
+      .first(entry_first[e])
+    );
+  end
+
+  // selection
+  assign tile_deadline_flat = {tile_deadline[7], tile_deadline[6], tile_deadline[5], tile_deadline[4],
+                               tile_deadline[3], tile_deadline[2], tile_deadline[1], tile_deadline[0]};
+
+  ufd_tournament u_tournament (
+    .clk(clk),
+    .rst_n(rst_n),
+    .now(now),
+    .credit(config_credit),
+    .eligible(entry_eligible),
+    .deadline(deadline_flat),
+    .backlog(backlog_flat),
+    .tile_candidate(tile_candidate),
+    .tile_deadline(tile_deadline_flat),
+    .staged_effective(staged_effective),
+    .group(group),
+    .capture_group(capture_group),
+    .capture_eligible(capture_eligible),
+    .capture_deadline(capture_deadline),
+    .capture_backlog(capture_backlog),
+    .winner_strobe(winner_strobe),
+    .winner_valid(winner_valid),
+    .winner_entry(winner_entry),
+    .target_strobe(target_strobe),
+    .target_valid(target_valid),
+    .target_tile(target_tile),
+    .target_distance(target_distance),
+    .staged_distance(staged_distance)
+  );
+
+  // loader fields of the group in stage a of the tournament
+  for (genvar g = 0; g < 8; g++) begin : g_capture
+    for (genvar i = 0; i < 8; i++) begin : g_slot
+      assign group_fields[g][7*i +: 7] = {entry_saved[8*g+i], entry_carry[8*g+i], entry_window[8*g+i], entry_first[8*g+i]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      {capture_saved[i], capture_carry[i], capture_window[i], capture_first[i]} <= group_fields[group][7*i +: 7];
+    end
+  end
+
+  // claim of the round's winner when its group comes round again
+  assign pending_slot = pending_entry[2:0];
+  assign claim_fire = pending_valid && capture_group == pending_entry[5:3] && capture_eligible[pending_slot]
+                      && active[pending_entry[5:1]] && claim_ready && !staged_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_valid <= 1'b0;
+    end else if (winner_strobe) begin
+      pending_valid <= winner_valid;
+    end else if (claim_fire) begin
+      pending_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (winner_strobe) begin
+      pending_entry <= winner_entry;
+    end
+  end
+
+  assign claim_valid = claim_fire;
+  assign claim_entry = pending_entry;
+  assign claim_reload = capture_saved[pending_slot];
+  assign claim_carry = capture_carry[pending_slot];
+  assign claim_window = capture_window[pending_slot];
+  assign claim_first = capture_first[pending_slot];
+
+  // staged job, from its claim to its dispatch
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      staged_valid <= 1'b0;
+    end else if (claim_fire) begin
+      staged_valid <= 1'b1;
+    end else if (dispatch_valid || drop_valid) begin
+      staged_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (claim_fire) begin
+      staged_entry <= pending_entry;
+      staged_deadline <= capture_deadline[20*pending_slot +: 20];
+      staged_backlog <= capture_backlog[3*pending_slot +: 3];
+      staged_window <= capture_window[pending_slot][1:0];
+      staged_reload <= capture_saved[pending_slot];
+    end
+  end
+
+  always_comb begin
+    case (staged_backlog)
+      3'd0, 3'd1: staged_credit = 20'd0;
+      3'd2: staged_credit = config_credit;
+      3'd3: staged_credit = {config_credit[18:0], 1'b0};
+      default: staged_credit = credit_triple;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    credit_triple <= {config_credit[18:0], 1'b0} + config_credit;
+    staged_effective <= staged_deadline - staged_credit;
+  end
+
+  // tiles
+  for (genvar k = 0; k < TILES; k++) begin : g_tile
+    assign tile_slot_free[k] = !slot_reserved[tile_entry[k][5:1]];
+    assign tile_candidate[k] = tile_busy[k] && !tile_answered[k] && !tile_preempted[k] && !tile_loading[k]
+                               && tile_slot_free[k] && active[tile_entry[k][5:1]];
+    assign tile_event[k] = (dispatch_valid && dispatch_tile == 3'(k)) || (a1_valid && a1_tile == 3'(k))
+                           || frame_seen[k] || (reload_end_valid && reload_end_tile == 3'(k));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile_busy <= '0;
+      tile_preempted <= '0;
+      tile_answered <= '0;
+      tile_loading <= '0;
+    end else begin
+      for (int k = 0; k < TILES; k++) begin
+        if (dispatch_valid && dispatch_tile == 3'(k)) begin
+          tile_busy[k] <= 1'b1;
+          tile_preempted[k] <= 1'b0;
+          tile_answered[k] <= 1'b0;
+          tile_loading[k] <= staged_reload;
+        end else begin
+          if (a1_valid && a1_tile == 3'(k)) begin
+            tile_busy[k] <= 1'b0;
+          end
+          if (frame_seen[k] || (a1_valid && a1_tile == 3'(k))) begin
+            tile_preempted[k] <= 1'b0;
+          end else if (preempt_sent && preempt_tile == 3'(k)) begin
+            tile_preempted[k] <= 1'b1;
+          end
+          if (frame_seen[k]) begin
+            tile_answered[k] <= 1'b1;
+          end
+          if (reload_end_valid && reload_end_tile == 3'(k)) begin
+            tile_loading[k] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < TILES; k++) begin
+      if (dispatch_valid && dispatch_tile == 3'(k)) begin
+        tile_entry[k] <= staged_entry;
+        tile_deadline[k] <= staged_deadline;
+        tile_window[k] <= staged_window;
+      end
+    end
+  end
+
+  assign tile_idle = ~tile_busy;
+
+  // context slots: reserved by PREEMPT, released by FRAME instead of SAVE or by the last reload read
+  always_comb begin
+    slot_set = '0;
+    slot_clear = drain_now;
+    if (preempt_sent) begin
+      slot_set[tile_entry[preempt_tile][5:1]] = 1'b1;
+    end
+    for (int k = 0; k < TILES; k++) begin
+      if (frame_seen[k] && tile_preempted[k]) begin
+        slot_clear[tile_entry[k][5:1]] = 1'b1;
+      end
+    end
+    if (reload_release_valid) begin
+      slot_clear[reload_release_patch] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_reserved <= '0;
+    end else begin
+      slot_reserved <= (slot_reserved & ~slot_clear) | slot_set;
+    end
+  end
+
+  // preemption, decided once a round for the staged job
+  assign urgent = staged_distance[19] || staged_distance < $signed({1'b0, config_threshold[18:0]})
+                  || config_threshold[19];
+  assign preempt_wanted = staged_valid && tile_busy == '1 && tile_preempted == '0 && target_valid
+                          && urgent && target_distance > staged_distance;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      preempt_pending <= 1'b0;
+    end else if (target_strobe) begin
+      preempt_pending <= preempt_wanted;
+    end else if (preempt_sent || tile_event[preempt_pending_tile]) begin
+      preempt_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (target_strobe) begin
+      preempt_pending_tile <= target_tile;
+    end
+  end
+
+  assign preempt_valid = preempt_pending && tile_candidate[preempt_pending_tile] && tile_busy == '1;
+  assign preempt_tile = preempt_pending_tile;
+
+  // patch enable, drain and re-enable
+  assign enable_effective = config_valid ? config_enable : '0;
+
+  for (genvar p = 0; p < PATCHES; p++) begin : g_drain
+    assign drain_now[p] = !active[p] && !idle[p]
+                          && !entry_running[2*p] && !entry_running[2*p+1];
+  end
+
+  always_comb begin
+    enable_found = 1'b0;
+    enable_candidate = 5'd0;
+    for (int p = PATCHES - 1; p >= 0; p--) begin
+      if (enable_effective[p] && !active[p] && idle[p]) begin
+        enable_found = 1'b1;
+        enable_candidate = 5'(p);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable_state <= ENABLE_IDLE;
+      active <= '0;
+      idle <= '1;
+      patch_drain <= '0;
+    end else begin
+      patch_drain <= drain_now;
+      for (int p = 0; p < PATCHES; p++) begin
+        if (!enable_effective[p]) begin
+          active[p] <= 1'b0;
+        end
+        if (drain_now[p]) begin
+          idle[p] <= 1'b1;
+        end
+      end
+
+      case (enable_state)
+        ENABLE_IDLE: begin
+          if (enable_found && frame_ready) begin
+            enable_state <= ENABLE_CLEAR_X;
+          end
+        end
+        ENABLE_CLEAR_X: begin
+          if (clear_ready) begin
+            enable_state <= ENABLE_CLEAR_Z;
+          end
+        end
+        default: begin
+          if (clear_ready) begin
+            enable_state <= ENABLE_IDLE;
+            if (enable_effective[enable_patch]) begin
+              active[enable_patch] <= 1'b1;
+              idle[enable_patch] <= 1'b0;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (enable_state == ENABLE_IDLE) begin
+      enable_patch <= enable_candidate;
+    end
+  end
+
+  assign clear_valid = enable_state != ENABLE_IDLE;
+  assign clear_row = {enable_patch, enable_state == ENABLE_CLEAR_Z};
+
+  assign patch_active = active;
+  assign patch_idle = idle;
+
+endmodule

@@ -1,0 +1,78 @@
+module ufd_receive_buffer #(
+  parameter int DEPTH = 8,
+  parameter int READY_FREE = 6
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_enable,
+  input  logic        push,
+  input  logic [63:0] push_data,
+  input  logic        pop,
+  output logic [63:0] head,
+  output logic [3:0]  count,
+  output logic        ready
+);
+
+  localparam int POINTER_BITS = $clog2(DEPTH);
+
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [3:0] count_q;
+  logic [3:0] count_next;
+  logic [DEPTH-1:0] entry_clock;
+  logic [63:0] entry [DEPTH];
+
+  // entries, one clock gate each
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    ufd_clock_gate u_gate (
+      .clk(clk),
+      .enable(push && write_pointer == i[POINTER_BITS-1:0]),
+      .test_enable(test_enable),
+      .gated_clk(entry_clock[i])
+    );
+
+    logic [63:0] value;
+
+    always_ff @(posedge entry_clock[i]) begin
+      value <= push_data;
+    end
+
+    assign entry[i] = value;
+  end
+
+  // pointers and count
+  always_comb begin
+    count_next = count_q;
+    if (push && !pop) begin
+      count_next = count_q + 4'd1;
+    end else if (pop && !push) begin
+      count_next = count_q - 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count_q <= 4'd0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 1'b1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 1'b1;
+      end
+      count_q <= count_next;
+    end
+  end
+
+  assign head = entry[read_pointer];
+  assign count = count_q;
+
+  // counts the beat arriving in this cycle as taken, since five more can follow once ready falls
+  assign ready = count_next <= 4'(DEPTH - READY_FREE);
+
+  overflow: assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && count_q == 4'(DEPTH)));
+  underflow: assert property (@(posedge clk) disable iff (!rst_n) !(pop && count_q == 4'd0));
+
+endmodule
