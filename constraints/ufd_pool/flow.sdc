@@ -1,0 +1,13 @@
+source [file join [file dirname [info script]] clocks.tcl]
+
+# forwarded scan clock
+create_generated_clock -name scan_clk -source [get_pins u_test_control.u_phase_0/Y] -divide_by 1 [get_ports scan_clk]
+set_clock_uncertainty -setup 141.2 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# test_mode and scan_en stay free, so that both clocks of every mux reach
+# their registers and the flow repairs the shift paths with the functional ones
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] ports.tcl]
+source [file join [file dirname [info script]] enables.tcl]
+source [file join [file dirname [info script]] scan.tcl]

@@ -1,0 +1,491 @@
+set level $::env(LEVEL)
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "placed"}]
+read_db $::env(ODB)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set micron [$block getDefUnits]
+set passed 0
+set failed 0
+
+proc judge {ok name text} {
+  global passed failed
+  if {$ok} {
+    incr passed
+    puts "pass  $name: $text"
+  } else {
+    incr failed
+    puts "FAIL  $name: $text"
+  }
+}
+
+# the first few offenders, if any
+proc listing {label items} {
+  if {[llength $items] == 0} {
+    return ""
+  }
+  return "; $label: [lrange $items 0 9]"
+}
+
+proc um {value} {
+  return [expr {double($value) / $::micron}]
+}
+
+proc box_of {box} {
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# area covered by a list of boxes, overlaps counted once
+proc union_area {boxes} {
+  set xs {}
+  foreach box $boxes {
+    lappend xs [lindex $box 0] [lindex $box 2]
+  }
+  set xs [lsort -integer -unique $xs]
+  set area 0.0
+  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    set left [lindex $xs $i]
+    set right [lindex $xs $i+1]
+    set spans {}
+    foreach box $boxes {
+      if {[lindex $box 0] <= $left && [lindex $box 2] >= $right} {
+        lappend spans [list [lindex $box 1] [lindex $box 3]]
+      }
+    }
+    set covered 0
+    set top -1
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span low high
+      if {$high <= $top} continue
+      set covered [expr {$covered + $high - max($low, $top)}]
+      set top $high
+    }
+    set area [expr {$area + double($right - $left) * $covered}]
+  }
+  return $area
+}
+
+proc clip {box frame} {
+  lassign $box x0 y0 x1 y1
+  lassign $frame left bottom right top
+  set x0 [expr {max($x0, $left)}]
+  set y0 [expr {max($y0, $bottom)}]
+  set x1 [expr {min($x1, $right)}]
+  set y1 [expr {min($y1, $top)}]
+  if {$x1 <= $x0 || $y1 <= $y0} {
+    return {}
+  }
+  return [list $x0 $y0 $x1 $y1]
+}
+
+# edge of a box that a pin shape touches
+proc edge_of {shape frame} {
+  lassign $shape x0 y0 x1 y1
+  lassign $frame left bottom right top
+  if {$x0 <= $left} {
+    return west
+  }
+  if {$x1 >= $right} {
+    return east
+  }
+  if {$y0 <= $bottom} {
+    return south
+  }
+  if {$y1 >= $top} {
+    return north
+  }
+  return inside
+}
+
+proc is_physical {master} {
+  return [expr {[$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST}
+    || [string match -nocase "*FILL*" [$master getName]]
+    || [string match -nocase "*DECAP*" [$master getName]]
+    || [string match -nocase "TAPCELL*" [$master getName]]}]
+}
+
+proc is_scan_flop {master} {
+  return [expr {[$master findMTerm SI] ne "NULL" && [$master findMTerm SE] ne "NULL"}]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+# the next chain element after a net: a scan flop's SI, a tile's scan input
+# or a scan output port, searched through buffers, lockup latches and gating
+proc next_link {net} {
+  set front [list $net]
+  set seen [dict create]
+  for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
+    set after {}
+    foreach net $front {
+      if {[dict exists $seen $net]} continue
+      dict set seen $net 1
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT" && [string match "scan_out*" [$bterm getName]]} {
+          return [list port [$bterm getName]]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set pin [[$iterm getMTerm] getName]
+        if {[is_scan_flop $master]} {
+          if {$pin eq "SI"} {
+            return [list flop $inst]
+          }
+        } elseif {[$master isBlock]} {
+          if {[regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
+            return [list tile $inst $index]
+          }
+        } elseif {[llength [$master getMTerms]] <= 6 && [output_net $inst] ne "NULL"} {
+          lappend after [output_net $inst]
+        }
+      }
+    }
+    set front $after
+  }
+  return {}
+}
+
+# flops from a scan input to its scan output
+proc trace_chain {net} {
+  set flops 0
+  set passes {}
+  while {$flops < 100000} {
+    set link [next_link $net]
+    switch -- [lindex $link 0] {
+      flop {
+        incr flops
+        set net [output_net [lindex $link 1]]
+      }
+      tile {
+        lassign $link kind inst index
+        lappend passes [list [$inst getName] $index]
+        set net [[$inst findITerm "scan_out\[$index\]"] getNet]
+      }
+      port {
+        return [list $flops [lindex $link 1] $passes]
+      }
+      default {
+        return [list $flops "" $passes]
+      }
+    }
+    if {$net eq "NULL"} {
+      return [list $flops "" $passes]
+    }
+  }
+  return [list $flops "" $passes]
+}
+
+proc chain_lengths {block} {
+  set lengths {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} continue
+    lassign [trace_chain [$bterm getNet]] flops end passes
+    dict set lengths $index [list $flops $end $passes]
+  }
+  return $lengths
+}
+
+set targets [dict create \
+  ufd_tile {utilization 54 aspect 2.0 signal_layer M6 supply_layer M6 chains 12} \
+  ufd_pool {utilization 52 keepout 60 channel 10 signal_layer M7 supply_layer M9 chains 20}]
+set target [dict get $targets $level]
+
+# die and core
+set die_box [box_of [$block getDieArea]]
+set core_box [box_of [$block getCoreArea]]
+lassign $die_box die_left die_bottom die_right die_top
+set width [um [expr {$die_right - $die_left}]]
+set height [um [expr {$die_top - $die_bottom}]]
+puts [format "die %.2f x %.2f um" $width $height]
+
+# instances by kind
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+set tiles {}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[is_physical $master]} continue
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {[$master getName] eq "ufd_tile"} {
+    lappend tiles $inst
+  } elseif {[$master isBlock]} {
+    lappend macros $inst
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+    if {[is_scan_flop $master]} {
+      incr scan_flops
+    }
+  }
+}
+
+# hard blockages
+set blocked {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    lappend blocked [box_of [$blockage getBBox]]
+  }
+}
+
+# utilization
+# The top counts its own cells and memories over the core less the tile
+# outlines and the hard blockages of the channels and the keep-out.
+set excluded {}
+foreach box [concat $blocked [lmap tile $tiles {box_of [$tile getBBox]}]] {
+  set inside [clip $box $core_box]
+  if {$inside ne {}} {
+    lappend excluded $inside
+  }
+}
+set free [expr {[union_area [list $core_box]] - [union_area $excluded]}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $free}]
+set tolerance 2.0
+set wanted [dict get $target utilization]
+judge [expr {abs($utilization - $wanted) <= $tolerance}] utilization \
+  [format "%.1f%% of %.0f um2 (target %g +- %g)" $utilization [expr {$free / $micron / $micron}] $wanted $tolerance]
+
+# outline
+if {[dict exists $target aspect]} {
+  set aspect [expr {$height / $width}]
+  set wanted [dict get $target aspect]
+  judge [expr {abs($aspect - $wanted) <= 0.02 * $wanted}] aspect \
+    [format "height over width %.3f (target %g, portrait)" $aspect $wanted]
+}
+
+# pin sides
+set sides [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set edges {}
+  foreach bpin [$bterm getBPins] {
+    foreach shape [$bpin getBoxes] {
+      lappend edges [edge_of [box_of $shape] $die_box]
+    }
+  }
+  dict set sides [$bterm getName] [lsort -unique $edges]
+}
+if {$level eq "ufd_tile"} {
+  set wrong {}
+  dict for {name edges} $sides {
+    if {$edges ne "east"} {
+      lappend wrong "$name ($edges)"
+    }
+  }
+  judge [expr {[dict size $sides] > 0 && [llength $wrong] == 0}] pin_side \
+    "[dict size $sides] pins, all on the east edge, which faces the spine in the west column[listing off $wrong]"
+} else {
+  set wrong {}
+  dict for {name edges} $sides {
+    set wanted [expr {[regexp {^(core_clk|core_rst_n|syn_|frm_)} $name] ? "west" : "south"}]
+    if {$edges ne $wanted} {
+      lappend wrong "$name ($edges)"
+    }
+  }
+  judge [expr {[dict size $sides] > 0 && [llength $wrong] == 0}] pin_side \
+    "[dict size $sides] pins, ingress, frame port, core clock and reset west, AHB-Lite and test south[listing off $wrong]"
+}
+
+# keep-out
+if {[dict exists $target keepout]} {
+  set side [expr {[dict get $target keepout] * $micron}]
+  set corner [list [expr {$die_right - $side}] [expr {$die_top - $side}] $die_right $die_top]
+  set covered [union_area [lmap box $blocked {set box [clip $box $corner]; if {$box eq {}} continue; set box}]]
+  judge [expr {$covered >= double($side) * $side}] keepout_placement \
+    [format "hard placement blockage over %.0f%% of the %g um square at the northeast corner" \
+      [expr {100.0 * $covered / $side / $side}] [dict get $target keepout]]
+  set layers {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[clip [box_of $box] $corner] eq $corner} {
+      lappend layers [[$box getTechLayer] getName]
+    }
+  }
+  set missing {}
+  foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+    if {$layer ni $layers} {
+      lappend missing $layer
+    }
+  }
+  judge [expr {[llength $missing] == 0}] keepout_routing "routing obstructions over the square on M1 to M7[listing missing $missing]"
+  set intruders {}
+  foreach inst [$block getInsts] {
+    if {[$inst isPlaced] && [clip [box_of [$inst getBBox]] $corner] ne {}} {
+      lappend intruders [$inst getName]
+    }
+  }
+  judge [expr {[llength $intruders] == 0}] keepout_cells "no instance in the square[listing inside $intruders]"
+}
+
+# tiles
+if {$level eq "ufd_pool"} {
+  set columns {}
+  set wrong {}
+  foreach tile $tiles {
+    regexp {(\d+)$} [$tile getName] -> index
+    set wanted [expr {$index < 4 ? "R0" : "MY"}]
+    if {[$tile getOrient] ne $wanted || ![$tile isFixed]} {
+      lappend wrong "[$tile getName] [$tile getOrient] [$tile getPlacementStatus]"
+    }
+    dict lappend columns [expr {$index < 4}] [list $index {*}[box_of [$tile getBBox]]]
+  }
+  judge [expr {[llength $tiles] == 8 && [llength $wrong] == 0}] tile_orientation \
+    "[llength $tiles] tiles, west column R0 with pins east, east column MY with pins west, all fixed[listing off $wrong]"
+  set gaps {}
+  set order_ok 1
+  dict for {west column} $columns {
+    set column [lsort -integer -index 0 $column]
+    for {set i 1} {$i < [llength $column]} {incr i} {
+      set below [lindex $column $i-1]
+      set above [lindex $column $i]
+      lappend gaps [expr {[lindex $above 2] - [lindex $below 4]}]
+      if {[lindex $above 2] <= [lindex $below 2]} {
+        set order_ok 0
+      }
+    }
+  }
+  set widest [expr {[llength $gaps] ? [um [tcl::mathfunc::max {*}$gaps]] : 0}]
+  judge [expr {$order_ok && [llength $gaps] && $widest <= [dict get $target channel]}] tile_columns \
+    [format "tiles numbered south to north, widest gap between tiles %.2f um (at most %g)" $widest [dict get $target channel]]
+  set wide {}
+  foreach box $blocked {
+    lassign $box x0 y0 x1 y1
+    set narrow [um [expr {min($x1 - $x0, $y1 - $y0)}]]
+    if {$narrow > [dict get $target channel] && [clip $box $corner] ne $box} {
+      lappend wide [format "%.1f um" $narrow]
+    }
+  }
+  judge [expr {[llength $wide] == 0}] channels "hard blockages other than the keep-out at most [dict get $target channel] um wide[listing wider $wide]"
+}
+
+# memories
+# A memory's pins face the cells that it serves: the centre of its signal
+# nets' other cells lies beyond the edge that holds its pins.
+foreach macro $macros {
+  set frame [box_of [$macro getBBox]]
+  set edges {}
+  set xs {}
+  set ys {}
+  foreach iterm [$macro getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+    lappend edges [edge_of [box_of [$iterm getBBox]] $frame]
+    foreach other [[$iterm getNet] getITerms] {
+      set inst [$other getInst]
+      if {$inst ne $macro && [$inst isPlaced]} {
+        lassign [$inst getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+  }
+  set edges [lsort -unique $edges]
+  set name [$macro getName]
+  if {[llength $xs] == 0 && $stage eq "floorplan"} {
+    puts "note  macro_side/$name: [$macro getOrient], pins on the $edges edge; its cells are not placed yet, so the placed database is judged"
+    continue
+  }
+  if {[llength $xs] == 0} {
+    judge 0 macro_side/$name "no placed cell on its nets, so its side can't be judged"
+    continue
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+  lassign $frame x0 y0 x1 y1
+  set facing 0
+  switch -- $edges {
+    west { set facing [expr {$x < $x0}] }
+    east { set facing [expr {$x > $x1}] }
+    south { set facing [expr {$y < $y0}] }
+    north { set facing [expr {$y > $y1}] }
+  }
+  judge [expr {[llength $edges] == 1 && $facing && [$macro isFixed]}] macro_side/$name \
+    [format "%s, pins on the %s edge, its cells centred at (%.1f, %.1f) um" [$macro getOrient] $edges [um $x] [um $y]]
+}
+
+# layers
+set limit_signal [[$tech findLayer [dict get $target signal_layer]] getRoutingLevel]
+set limit_supply [[$tech findLayer [dict get $target supply_layer]] getRoutingLevel]
+set high {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach shape [$bpin getBoxes] {
+      set layer [$shape getTechLayer]
+      set limit [expr {[$bterm getSigType] in {POWER GROUND} ? $limit_supply : $limit_signal}]
+      if {[$layer getRoutingLevel] > $limit} {
+        lappend high "[$bterm getName] [$layer getName]"
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      set layer [$shape getTechLayer]
+      if {![$shape isVia] && [$layer getRoutingLevel] > $limit_supply} {
+        lappend high "[$net getName] [$layer getName]"
+      }
+    }
+  }
+}
+set high [lsort -unique $high]
+judge [expr {[llength $high] == 0}] layers \
+  "pins and supply wires within [dict get $target signal_layer] for signals and [dict get $target supply_layer] for supplies[listing above $high]"
+set routed [$block getMaxRoutingLayer]
+set routed_name [expr {$routed > 0 ? [[$tech findRoutingLayer $routed] getName] : "unset"}]
+judge [expr {$routed == $limit_signal}] routing_setting \
+  "the flow routes signals up to $routed_name (target [dict get $target signal_layer])"
+
+# scan chains
+set chains [chain_lengths $block]
+set lengths {}
+set broken {}
+dict for {index chain} $chains {
+  lassign $chain flops end passes
+  if {$end eq ""} {
+    lappend broken "scan_in\[$index\]"
+  } elseif {$flops > 0} {
+    lappend lengths $flops
+  }
+}
+set on_chains [tcl::mathop::+ 0 {*}$lengths]
+if {$scan_flops == 0 && $stage eq "floorplan"} {
+  puts "note  chains: no scan flops before placement, so the placed database is judged"
+  puts "$passed passed, $failed failed"
+  exit [expr {$failed > 0}]
+}
+judge [expr {$scan_flops > 0 && [llength $broken] == 0 && $on_chains == $scan_flops}] chains_stitched \
+  "$scan_flops scan flops, $on_chains of them on [llength $lengths] chains[listing {reaching no scan output} $broken]"
+if {$level eq "ufd_pool"} {
+  set tile_db [odb::dbDatabase_create]
+  odb::read_db $tile_db $::env(TILE_ODB)
+  set tile_lengths {}
+  dict for {index chain} [chain_lengths [[$tile_db getChip] getBlock]] {
+    lappend tile_lengths [lindex $chain 0]
+  }
+  judge [expr {[llength $tile_lengths] == [dict get [dict get $targets ufd_tile] chains]}] tile_chains \
+    "the tile's own chains hold [lsort -integer -unique $tile_lengths] flops, and join the pool-wide balance"
+  set pool_lengths [concat $lengths $tile_lengths]
+} else {
+  set pool_lengths $lengths
+}
+if {[llength $lengths]} {
+  set longest [tcl::mathfunc::max {*}$pool_lengths]
+  set shortest [tcl::mathfunc::min {*}$pool_lengths]
+  judge [expr {[llength $lengths] == [dict get $target chains]}] chain_count \
+    "[llength $lengths] chains of this level's own flops (planned [dict get $target chains])"
+  judge [expr {$longest <= 350 && $shortest >= 0.95 * $longest}] chain_length \
+    "chains of $shortest to $longest flops across the pool (at most 350, within 5%)"
+}
+
+puts "$passed passed, $failed failed"
+exit [expr {$failed > 0}]

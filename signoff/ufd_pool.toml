@@ -1,0 +1,97 @@
+include = "signoff/ufd_pool.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/ufd_pool/synth.v"
+odb = "build/ufd_pool/final.odb"
+gds = "build/ufd_pool/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/ufd_pool/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ufd_pool/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/ufd_pool/capture.sdc"]
+
+# memories
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+# hardened tile
+[[macro]]
+name = "ufd_tile"
+lef = "build/ufd_tile/views/ufd_tile.lef"
+gds = "build/ufd_tile/final.gds"
+lib = { slow = "build/ufd_tile/views/ufd_tile_slow.lib", typical = "build/ufd_tile/views/ufd_tile_typical.lib", fast = "build/ufd_tile/views/ufd_tile_fast.lib" }
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops and stitches the chains after synthesis"
+
+# core reset
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset_sync.u_sync.*"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through a two-flop synchronizer on core_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_test_control.*"]
+modes = ["func"]
+reason = "the clock controller and its mux flops clear on the raw reset, so that power-up returns every clock mux to core_clk; they leave reset with the divider stopped and test_mode low"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift", "capture"]
+reason = "in test mode the tester drives the core reset straight to the core registers, past the synchronizer"
+
+# test mode
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "the tester holds test_mode for a whole test, and the controller takes it through its own synchronizer"
+
+# configuration copy, fabric to core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.copy_request*", "u_regs.status_acknowledge*"]
+reason = "request and acknowledge of the four-phase handshakes, into two-flop synchronizers on core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.core_acknowledge*", "u_regs.cfg_valid*", "u_regs.status_request*"]
+reason = "acknowledge, copy-valid and request of the four-phase handshakes, into two-flop synchronizers on the fabric clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_*"]
+reason = "the hold registers stay still from request to acknowledge, and are loaded only when the synchronized request arrives"
+
+# fabric clock mux
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_test_control.u_fabric_mux.func_on*", "u_test_control.u_fabric_mux.test_on*"]
+reason = "each branch of the glitch-free mux samples the other branch's enable on its own clock before it opens"
