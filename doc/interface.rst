@@ -114,7 +114,8 @@ Pool ports
      - shift_ph0 while ``test_mode`` is high, else low
 
 Every input except the clocks and resets is sampled by a register at the port,
-and every output except ``scan_clk`` comes from a register.
+and every output except ``scan_clk`` comes from a register (``syn_ready`` and
+``dn_ready`` are a register and the synchronized reset through one gate).
 
 Scan pins
 ~~~~~~~~~
@@ -201,7 +202,9 @@ Registers
 
 Registers are 32 bits wide at word addresses on the AHB-Lite port. Reset
 values apply after ``ahb_hresetn``. Status registers are snapshots of the
-core (see the specification, Registers and crossings).
+core (see the specification, Registers and crossings). After a fabric reset
+alone they read their reset values until the first new snapshot arrives, and
+the core's values from then on.
 
 .. list-table::
    :header-rows: 1

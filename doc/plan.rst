@@ -333,8 +333,8 @@ modulo 256), and the ring row it would overwrite is no longer needed. A word
 of a disabled patch is dropped without an error. A word with a wrong round, or
 one that would overwrite a needed row, is dropped, sets the patch's bit in
 PATCH_ERROR and counts in ROUNDS_DROPPED. A patch with its error bit set drops
-every later word until the bit is cleared. Its expected round does not
-advance on a dropped word.
+every later word until the bit is cleared, and those words count in
+ROUNDS_DROPPED too. Its expected round does not advance on a dropped word.
 
 Every D-th round written completes a window. Both entries of the patch (X and
 Z) then gain one window of backlog, and the window's completion stamp is the
@@ -347,8 +347,8 @@ Two ``fakeram_256x64`` hold 16 rounds of every patch. Patches 0 to 15 use the
 first and 16 to 31 the second. The row is {patch[3:0], n[3:0]} for the
 patch's n-th accepted round, and the word is {3'b0, patch, round, checks}.
 A row is needed while a window that has not been loaded for both types still
-reads it, including the last round before that window. The ingress writes in
-the cycle after it accepts a word, and the window loader reads in any cycle in
+reads it, including the last round before that window. The ingress writes two
+cycles after it accepts a word, and the window loader reads in any cycle in
 which the ingress does not write the same macro.
 
 Dispatcher
@@ -378,7 +378,9 @@ fresh window, a RELOAD for a saved one. When no tile is idle, the winner's
 distance to its effective deadline is below PREEMPT_THRESHOLD, and a running
 job has a later deadline than the winner, the dispatcher sends PREEMPT to the
 running job with the latest deadline, provided that its patch's context slot is
-free. The slot is reserved when the PREEMPT is sent. It is released when the job
+free. The winner compared is the job held in the loader's staging buffer,
+because that job takes the freed tile. At most one PREEMPT is outstanding at a
+time. The slot is reserved when the PREEMPT is sent. It is released when the job
 answers with FRAME instead of SAVE, or when a RELOAD has read the last state
 row. A patch therefore never has more than one saved or saving job, whichever
 type it is.
