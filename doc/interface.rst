@@ -114,8 +114,8 @@ Pool ports
      - shift_ph0 while ``test_mode`` is high, else low
 
 Every input except the clocks and resets is sampled by a register at the port,
-and every output except ``scan_clk`` comes from a register (``syn_ready`` and
-``dn_ready`` are a register and the synchronized reset through one gate).
+and every output except ``scan_clk`` comes from a register (``syn_ready`` is a
+register and the synchronized reset through one gate).
 
 Scan pins
 ~~~~~~~~~

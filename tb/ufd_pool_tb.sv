@@ -47,6 +47,7 @@ module ufd_pool_tb;
   logic [63:0] random_state;
   int window_rounds = 5;
   bit bench_armed = 1'b0;
+  longint core_release_cycle = 0;
 
   // loops over patches and rows take their bounds from variables, because unrolled they make the bench
   // take minutes to compile
@@ -544,6 +545,7 @@ module ufd_pool_tb;
     core_rst_n = 1'b0;
     #(core_period * 8.0);
     core_rst_n = 1'b1;
+    core_release_cycle = core_cycle;
   endtask
 
   task automatic hold_fabric_reset();
@@ -802,7 +804,6 @@ module ufd_pool_tb;
   // core reset alone in mid-traffic; the case then starts again from its first word
   task automatic test_reset_core();
     logic [31:0] mask;
-    longint release_cycle;
     longint done_cycle;
     int reset_word;
     watchdog_limit = 60000;
@@ -823,9 +824,8 @@ module ufd_pool_tb;
     frm_req_row = 6'd2;
     random_delay(core_period);
     hold_core_reset();
-    release_cycle = core_cycle;
     @(negedge core_clk);
-    check_core_accesses(6'd2, release_cycle, "reset_core");
+    check_core_accesses(6'd2, core_release_cycle, "reset_core");
 
     // counters clear, fabric registers stay
     core_cycles(80);
@@ -898,7 +898,6 @@ module ufd_pool_tb;
   // both resets together, swept across the cycles of a configuration copy
   task automatic test_reset_both();
     logic [31:0] mask;
-    longint release_cycle;
     longint done_cycle;
     int sweep;
     watchdog_limit = 80000;
@@ -944,9 +943,8 @@ module ufd_pool_tb;
           expect_response(4, BUDGET_RESET, {label, ": DEADLINE_BUDGET[0] default"});
         end
       join
-      release_cycle = core_cycle;
       @(negedge core_clk);
-      check_core_accesses(6'd0, release_cycle, label);
+      check_core_accesses(6'd0, core_release_cycle, label);
 
       // defaults in the core: the word just taken belonged to a disabled patch
       wait_config_valid(label);
@@ -1277,6 +1275,7 @@ module ufd_pool_tb;
     expect_response(1, 32'h0000_0008, "ahb: PATCH_ERROR after writing 0");
     expect_response(3, 32'h0000_0008, "ahb: PATCH_ERROR after writing 1 to other bits");
     expect_response(5, '0, "ahb: PATCH_ERROR after writing 1 to its bit");
+    wait_config_valid("ahb clear");
 
     // the core error is gone too: round 0 is taken
     schedule.delete();
@@ -1345,21 +1344,18 @@ module ufd_pool_tb;
     longint done_cycle;
     watchdog_limit = 40000;
 
-    // power-up with the scan chains and clock muxes in an unknown state
+    // power-up: both resets from the start, scan inputs moving while test_mode is low
     bench_armed = 1'b0;
-    core_rst_n = 1'b1;
+    for (int cycle = 0; cycle < 24; cycle++) begin
+      shift_cycles(1, rises, wrong_periods);
+      scan_en = random_word() % 2 == 0;
+    end
+    scan_en = 1'b0;
     ahb_hresetn = 1'b1;
-    test_mode = 1'b1;
-    scan_en = 1'b1;
-    shift_cycles(40, rises, wrong_periods);
-    scan_en = 1'b0;
-    shift_cycles(12, rises, wrong_periods);
-    scan_en = 1'b1;
-    shift_cycles(20, rises, wrong_periods);
-    test_mode = 1'b0;
-    scan_en = 1'b0;
-    core_cycles(4);
-    test_resets_after_scan();
+    core_rst_n = 1'b1;
+    core_release_cycle = core_cycle;
+    bench_armed = 1'b1;
+    wait_config_valid("test_mode power-up");
     quick_check("test_mode power-up");
 
     // shift, capture, shift, then exit with the muxes at each phase

@@ -12,8 +12,8 @@ module ufd_edge_scan
 
   output logic                 find_valid,
   output logic [EDGE_BITS-1:0] find_edge,
-  output logic [PTR_BITS-1:0]  find_low,
-  output logic [PTR_BITS-1:0]  find_high,
+  output logic [SELECT_BITS-1:0] find_low,
+  output logic [SELECT_BITS-1:0] find_high,
   output logic                 busy
 );
 
@@ -30,10 +30,10 @@ module ufd_edge_scan
   logic issue_valid;
   logic [EDGE_BITS-1:0] issue_edge;
 
-  logic [EDGES-1:0][PTR_BITS-1:0] low_x;
-  logic [EDGES-1:0][PTR_BITS-1:0] low_z;
-  logic [EDGES-1:0][PTR_BITS-1:0] high_x;
-  logic [EDGES-1:0][PTR_BITS-1:0] high_z;
+  logic [EDGES-1:0][SELECT_BITS-1:0] low_x;
+  logic [EDGES-1:0][SELECT_BITS-1:0] low_z;
+  logic [EDGES-1:0][SELECT_BITS-1:0] high_x;
+  logic [EDGES-1:0][SELECT_BITS-1:0] high_z;
 
   assign new_padded = (GROUPS*GROUP_EDGES)'(new_edge);
 
@@ -78,7 +78,6 @@ module ufd_edge_scan
     end
   end
 
-  // endpoint lookup
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       issue_valid <= 1'b0;
@@ -89,17 +88,17 @@ module ufd_edge_scan
     end
   end
 
-  // endpoints as elaboration constants, so simulators fold the tables
+  // endpoint lookup
   for (genvar e = 0; e < EDGES; e++) begin : g_endpoint
-    localparam int LOW_X = edge_low(0, e);
-    localparam int LOW_Z = edge_low(1, e);
-    localparam int HIGH_X = edge_high(0, e);
-    localparam int HIGH_Z = edge_high(1, e);
+    localparam logic [SELECT_BITS-1:0] LOW_X = vertex_select(edge_low(0, e));
+    localparam logic [SELECT_BITS-1:0] LOW_Z = vertex_select(edge_low(1, e));
+    localparam logic [SELECT_BITS-1:0] HIGH_X = vertex_select(edge_high(0, e));
+    localparam logic [SELECT_BITS-1:0] HIGH_Z = vertex_select(edge_high(1, e));
 
-    assign low_x[e] = PTR_BITS'(LOW_X);
-    assign low_z[e] = PTR_BITS'(LOW_Z);
-    assign high_x[e] = PTR_BITS'(HIGH_X);
-    assign high_z[e] = PTR_BITS'(HIGH_Z);
+    assign low_x[e] = LOW_X;
+    assign low_z[e] = LOW_Z;
+    assign high_x[e] = HIGH_X;
+    assign high_z[e] = HIGH_Z;
   end
 
   always_ff @(posedge clk) begin

@@ -17,8 +17,8 @@ module ufd_find_union
 
   input  logic                            find_valid,
   input  logic [EDGE_BITS-1:0]            find_edge,
-  input  logic [PTR_BITS-1:0]             find_low,
-  input  logic [PTR_BITS-1:0]             find_high,
+  input  logic [SELECT_BITS-1:0]          find_low,
+  input  logic [SELECT_BITS-1:0]          find_high,
   output logic                            hold,
 
   output logic                            forest_write,
@@ -34,6 +34,11 @@ module ufd_find_union
 );
 
   logic [VERTICES:0][PTR_BITS-1:0] parent;
+
+  logic [VERTICES:0] low_hit;
+  logic [VERTICES:0] high_hit;
+  logic [PTR_BITS-1:0] low_root;
+  logic [PTR_BITS-1:0] high_root;
 
   logic union_valid;
   logic union_same;
@@ -51,6 +56,21 @@ module ufd_find_union
   logic write_parity;
   logic write_boundary;
 
+  // the endpoints arrive as two one-hot parts, so each select bit drives few read-mux inputs
+  for (genvar v = 0; v <= VERTICES; v++) begin : g_find
+    assign low_hit[v] = find_low[v % LOW_PART] && find_low[LOW_PART + v / LOW_PART];
+    assign high_hit[v] = find_high[v % LOW_PART] && find_high[LOW_PART + v / LOW_PART];
+  end
+
+  always_comb begin
+    low_root = '0;
+    high_root = '0;
+    for (int v = 0; v <= VERTICES; v++) begin
+      low_root = low_root | (parent[v] & {PTR_BITS{low_hit[v]}});
+      high_root = high_root | (parent[v] & {PTR_BITS{high_hit[v]}});
+    end
+  end
+
   // find ports
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -62,8 +82,8 @@ module ufd_find_union
 
   always_ff @(posedge clk) begin
     if (find_valid && !hold) begin
-      root_low <= parent[find_low];
-      root_high <= parent[find_high];
+      root_low <= low_root;
+      root_high <= high_root;
       union_edge <= find_edge;
     end
   end

@@ -15,6 +15,11 @@ package ufd_graph_pkg;
   localparam int GROUP_BITS = $clog2(GROUPS);
   localparam int INDEX_BITS = $clog2(GROUP_EDGES);
 
+  // endpoint selects, one-hot low and high parts of the vertex number
+  localparam int LOW_PART = 16;
+  localparam int HIGH_PART = 2 ** (PTR_BITS - $clog2(LOW_PART));
+  localparam int SELECT_BITS = LOW_PART + HIGH_PART;
+
   // defect bits of a job beat
   localparam int FIRST_BEAT_DEFECTS = 48;
 
@@ -119,6 +124,14 @@ package ufd_graph_pkg;
       return SPACE_EDGES + CHECKS * (layer - 1) + check;
     end
     return SPACE_EDGES + CHECKS * layer + check;
+  endfunction
+
+  function automatic logic [SELECT_BITS-1:0] vertex_select(input int v);
+    logic [SELECT_BITS-1:0] select;
+    select = '0;
+    select[v % LOW_PART] = 1'b1;
+    select[LOW_PART + v / LOW_PART] = 1'b1;
+    return select;
   endfunction
 
 endpackage

@@ -107,6 +107,8 @@ module ufd_growth_array
     assign new_edge[e] = new_mark;
   end
 
-  assign any_forest = |forest_group;
+  always_ff @(posedge clk) begin
+    any_forest <= |forest;
+  end
 
 endmodule

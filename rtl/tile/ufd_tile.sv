@@ -55,8 +55,8 @@ module ufd_tile
 
   logic find_valid;
   logic [EDGE_BITS-1:0] find_edge;
-  logic [PTR_BITS-1:0] find_low;
-  logic [PTR_BITS-1:0] find_high;
+  logic [SELECT_BITS-1:0] find_low;
+  logic [SELECT_BITS-1:0] find_high;
   logic hold;
   logic forest_write;
   logic [EDGE_BITS-1:0] forest_edge;
