@@ -309,7 +309,8 @@ Answers and the preempt race
 
 A job ends with a FRAME beat followed by a CARRY beat, or with SAVE and its
 state beats. The top sends at most one PREEMPT to a job, and only after the
-job's first beat. A tile that receives PREEMPT between a JOB or RELOAD header
+job's last JOB or RELOAD beat, because a PREEMPT between the beats would be
+taken as data. A tile that receives PREEMPT between a JOB or RELOAD header
 and the start of its peel saves the job at the next step boundary. One that
 receives it in peel, in the result phase or while idle ignores it. Each job
 is therefore answered by exactly one of SAVE or FRAME and CARRY. The top
@@ -355,8 +356,8 @@ Dispatcher
 ~~~~~~~~~~
 
 The dispatcher keeps 64 entries, one for each patch and type (entry
-2 patch + type). An entry holds its state (idle, ready, running, preempting,
-saved, reloading), the deadline of its oldest pending window, its backlog
+2 patch + type). An entry holds its state (idle, ready, staged, running,
+preempting, saving, answered, saved, reloading), the deadline of its oldest pending window, its backlog
 of complete windows not yet decoded (0 to 4, because the ring can hold three
 unloaded windows behind the one being decoded), the tile that runs it, and
 whether a carry is stored for it.
@@ -367,8 +368,10 @@ BACKLOG_CREDIT times (backlog - 1). Deadlines are compared by their distance
 from the current stamp, as signed 20-bit numbers, so the smaller distance is
 more urgent, and a tie goes to the lower entry.
 
-An entry is eligible when its patch is enabled, its backlog is at least 1 and
-it is neither running nor being saved or reloaded. A pipelined tournament picks
+An entry is eligible when its patch is enabled, its backlog is at least 1, it
+is neither staged, running, being saved nor being reloaded, its last carry has
+been written to the context store, and, for a saved entry, every state row has
+been written. A staged job is checked again when it is dispatched. A pipelined tournament picks
 the most urgent eligible entry, first within each group of eight entries and
 then among the eight group winners. At most one job is dispatched every four
 cycles.
@@ -378,9 +381,12 @@ fresh window, a RELOAD for a saved one. When no tile is idle, the winner's
 distance to its effective deadline is below PREEMPT_THRESHOLD, and a running
 job has a later deadline than the winner, the dispatcher sends PREEMPT to the
 running job with the latest deadline, provided that its patch's context slot is
-free. The winner compared is the job held in the loader's staging buffer,
-because that job takes the freed tile. At most one PREEMPT is outstanding at a
-time. The slot is reserved when the PREEMPT is sent. It is released when the job
+free and its patch is enabled. Where that job's slot is taken, a running job
+with a later deadline and a free slot may be chosen instead. The winner
+compared is the job held in the loader's staging buffer, because that job
+takes the freed tile. At most one PREEMPT is outstanding at a time, and it
+stays outstanding until the preempted job's tile is idle, whether the job
+answered with SAVE or with FRAME and CARRY. The slot is reserved when the PREEMPT is sent. It is released when the job
 answers with FRAME instead of SAVE, or when a RELOAD has read the last state
 row. A patch therefore never has more than one saved or saving job, whichever
 type it is.
@@ -434,8 +440,10 @@ Patch enable and disable
 
 Clearing a patch's enable stops its ingress at once and stops new dispatches
 of its entries. A job already running finishes, and its FRAME and CARRY are
-applied. A saved context of the patch is discarded and its slot released. Once
-neither entry has a job on a tile or in the loader, the patch is drained: its
+applied. A saved context of the patch is discarded and its slot released,
+including one whose SAVE completes after the disable. Once neither entry has a
+job on a tile or in the loader, and no context write of the patch is still
+queued, the patch is drained: its
 expected round, window count, backlogs, stored carries, completion stamps and
 error bit are cleared and its bit in PATCH_IDLE rises. The frame rows keep
 their values, so the control sequencer can still read them. Setting the enable
@@ -453,8 +461,11 @@ fabric side copies its registers into a hold register, raises a request, and
 keeps the hold register still until the core's acknowledge returns. The core
 side synchronizes the request in two flops, loads its copy from the hold
 register, sets its configuration-valid bit and raises the acknowledge. The
-fabric side starts a copy whenever its registers differ from the hold register,
-after its own reset, and when the core reports that its copy is not valid.
+fabric side starts a copy after any write to PATCH_ENABLE, BACKLOG_CREDIT,
+PREEMPT_THRESHOLD or a DEADLINE_BUDGET register, even one that leaves the value
+as it was, after a write of 1 to a PATCH_ERROR bit, after its own reset, and
+when the core reports that its copy is not valid. A write in the cycle in which
+a copy starts is carried by the next copy.
 
 The request rises one ahb_hclk cycle after the data phase of the write, and
 the core copy lands 2 to 3 core_clk cycles later. The handshake is idle again
