@@ -11,3 +11,8 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] ports.tcl]
 source [file join [file dirname [info script]] enables.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+
+# test_mode is static within every mode, and each sign-off mode holds it by
+# case analysis; its shift-mode budget would otherwise be timed into the
+# reset bypass and the core registers against core_clk, which never happens
+set_false_path -from [get_ports test_mode]

@@ -1,6 +1,7 @@
 module ufd_context_store (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic         write_valid,
   input  logic         write_carry,
   input  logic [9:0]   write_row,
@@ -27,7 +28,9 @@ module ufd_context_store (
   logic [3:0] read_granted;
   logic [127:0] macro_data [4];
   logic read_issued;
-  logic [1:0] read_macro;
+  logic [3:0] read_select;
+  logic [127:0] read_value;
+  logic data_clock;
   logic data_valid;
   logic [127:0] data_q;
 
@@ -92,11 +95,26 @@ module ufd_context_store (
 
   always_ff @(posedge clk) begin
     if (read_grant) begin
-      read_macro <= read_row[9:8];
+      read_select <= read_granted;
     end
-    if (read_issued) begin
-      data_q <= macro_data[read_macro];
+  end
+
+  always_comb begin
+    read_value = '0;
+    for (int m = 0; m < 4; m++) begin
+      read_value |= macro_data[m] & {128{read_select[m]}};
     end
+  end
+
+  ufd_clock_gate u_data_gate (
+    .clk(clk),
+    .enable(read_issued),
+    .test_enable(test_enable),
+    .gated_clk(data_clock)
+  );
+
+  always_ff @(posedge data_clock) begin
+    data_q <= read_value;
   end
 
   assign read_data_valid = data_valid;

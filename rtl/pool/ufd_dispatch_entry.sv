@@ -1,28 +1,35 @@
 module ufd_dispatch_entry (
-  input  logic        clk,
-  input  logic        clear,
-  input  logic        complete_hit,
-  input  logic [19:0] complete_deadline,
-  input  logic        claim_hit,
-  input  logic        drop_hit,
-  input  logic        drop_reload,
-  input  logic        carry_hit,
-  input  logic        save_hit,
-  input  logic [19:0] next_deadline,
-  output logic        running,
-  output logic        saved,
-  output logic [19:0] deadline,
-  output logic [2:0]  backlog,
-  output logic        carry,
-  output logic [3:0]  window,
-  output logic        first
+  input  logic       clk,
+  input  logic       test_enable,
+  input  logic       clear,
+  input  logic       complete_hit,
+  input  logic       claim_hit,
+  input  logic       drop_hit,
+  input  logic       drop_reload,
+  input  logic       carry_hit,
+  input  logic       save_hit,
+  output logic       running,
+  output logic       saved,
+  output logic [2:0] backlog,
+  output logic       carry,
+  output logic [3:0] window,
+  output logic       first
 );
 
-  always_ff @(posedge clk) begin
+  logic entry_clock;
+
+  ufd_clock_gate u_gate (
+    .clk(clk),
+    .enable(clear || complete_hit || claim_hit || drop_hit || carry_hit || save_hit),
+    .test_enable(test_enable),
+    .gated_clk(entry_clock)
+  );
+
+  // the deadline of the oldest pending window is the patch's window slot that window[1:0] selects
+  always_ff @(posedge entry_clock) begin
     if (clear) begin
       running <= 1'b0;
       saved <= 1'b0;
-      deadline <= 20'd0;
       backlog <= 3'd0;
       carry <= 1'b0;
       window <= 4'd0;
@@ -43,18 +50,10 @@ module ufd_dispatch_entry (
 
       backlog <= backlog + {2'd0, complete_hit} - {2'd0, carry_hit};
 
-      // the oldest pending window sets the deadline
       if (carry_hit) begin
-        if (backlog > 3'd1) begin
-          deadline <= next_deadline;
-        end else if (complete_hit) begin
-          deadline <= complete_deadline;
-        end
         window <= window + 4'd1;
         first <= 1'b0;
         carry <= 1'b1;
-      end else if (complete_hit && backlog == 3'd0) begin
-        deadline <= complete_deadline;
       end
     end
   end

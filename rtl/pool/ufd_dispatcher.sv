@@ -56,17 +56,14 @@ module ufd_dispatcher (
   // entries
   logic [ENTRIES-1:0] entry_running;
   logic [ENTRIES-1:0] entry_saved;
-  logic [19:0] entry_deadline [ENTRIES];
   logic [2:0] entry_backlog [ENTRIES];
   logic entry_carry [ENTRIES];
   logic [3:0] entry_window [ENTRIES];
   logic entry_first [ENTRIES];
   logic [ENTRIES-1:0] entry_eligible;
-  logic [ENTRIES-1:0] entry_touch;
-  logic [7:0] entry_group_clock;
 
   // window deadlines of each patch
-  logic [19:0] window_deadline [PATCHES][4];
+  logic [PATCHES*4*20-1:0] window_deadline;
   logic [1:0] window_count [PATCHES];
 
   // patches
@@ -86,7 +83,6 @@ module ufd_dispatcher (
   logic [TILES-1:0] tile_busy;
   logic [5:0] tile_entry [TILES];
   logic [19:0] tile_deadline [TILES];
-  logic [1:0] tile_window [TILES];
   logic [TILES-1:0] tile_preempted;
   logic [TILES-1:0] tile_answered;
   logic [TILES-1:0] tile_loading;
@@ -96,6 +92,9 @@ module ufd_dispatcher (
 
   // window completion pipe
   logic [19:0] budget [PATCHES];
+  logic [19:0] complete_budget;
+  logic x1_clock;
+  logic x2_clock;
   logic x1_valid;
   logic [4:0] x1_patch;
   logic [19:0] x1_stamp;
@@ -111,20 +110,19 @@ module ufd_dispatcher (
   logic [2:0] a1_tile;
   logic [5:0] a1_entry;
   logic [19:0] a1_deadline;
-  logic [19:0] a1_next;
-  logic [5:0] a0_entry;
-  logic [1:0] a0_window;
   logic a1_late;
+  logic a1_clock;
 
   // selection and staging
-  logic [64*20-1:0] deadline_flat;
+  logic [64*2-1:0] slot_flat;
   logic [64*3-1:0] backlog_flat;
-  logic [2:0] group;
   logic [2:0] capture_group;
   logic [7:0] capture_eligible;
   logic [8*20-1:0] capture_deadline;
   logic [8*3-1:0] capture_backlog;
   logic [55:0] group_fields [8];
+  logic [55:0] selected_fields;
+  logic [7:0] group_select;
   logic [7:0] capture_saved;
   logic [7:0] capture_carry;
   logic [3:0] capture_window [8];
@@ -141,14 +139,25 @@ module ufd_dispatcher (
   logic pending_valid;
   logic [5:0] pending_entry;
   logic [2:0] pending_slot;
+  logic take_fire;
   logic claim_fire;
+
+  logic taken_valid;
+  logic taken_clock;
+  logic [5:0] taken_entry;
+  logic [19:0] taken_deadline;
+  logic [2:0] taken_backlog;
+  logic taken_reload;
+  logic taken_carry;
+  logic [3:0] taken_window;
+  logic taken_first;
 
   logic staged_valid;
   logic [5:0] staged_entry;
   logic [19:0] staged_deadline;
   logic [2:0] staged_backlog;
-  logic [1:0] staged_window;
   logic staged_reload;
+  logic staged_clock;
   logic [19:0] staged_effective;
   logic [19:0] staged_credit;
   logic [19:0] credit_triple;
@@ -183,16 +192,36 @@ module ufd_dispatcher (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (complete_valid) begin
-      x1_patch <= complete_patch;
-      x1_stamp <= now;
-      x1_budget <= budget[complete_patch];
+  always_comb begin
+    complete_budget = '0;
+    for (int p = 0; p < PATCHES; p++) begin
+      complete_budget |= budget[p] & {20{complete_patch == 5'(p)}};
     end
-    if (x1_valid) begin
-      x2_patch <= x1_patch;
-      x2_deadline <= x1_stamp + x1_budget;
-    end
+  end
+
+  ufd_clock_gate u_x1_gate (
+    .clk(clk),
+    .enable(complete_valid),
+    .test_enable(test_enable),
+    .gated_clk(x1_clock)
+  );
+
+  always_ff @(posedge x1_clock) begin
+    x1_patch <= complete_patch;
+    x1_stamp <= now;
+    x1_budget <= complete_budget;
+  end
+
+  ufd_clock_gate u_x2_gate (
+    .clk(clk),
+    .enable(x1_valid),
+    .test_enable(test_enable),
+    .gated_clk(x2_clock)
+  );
+
+  always_ff @(posedge x2_clock) begin
+    x2_patch <= x1_patch;
+    x2_deadline <= x1_stamp + x1_budget;
   end
 
   // a window that completes after its patch was disabled is dropped with the patch's history
@@ -215,7 +244,7 @@ module ufd_dispatcher (
         slot <= x2_deadline;
       end
 
-      assign window_deadline[p][i] = slot;
+      assign window_deadline[80*p + 20*i +: 20] = slot;
     end
   end
 
@@ -229,10 +258,7 @@ module ufd_dispatcher (
     end
   end
 
-  // answers: look up the tile, then the deadline of the entry's next window
-  assign a0_entry = tile_entry[answer_tile];
-  assign a0_window = tile_window[answer_tile] + 2'd1;
-
+  // answer lookup
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       a1_valid <= 1'b0;
@@ -241,18 +267,18 @@ module ufd_dispatcher (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (answer_valid) begin
-      a1_save <= answer_save;
-      a1_tile <= answer_tile;
-      a1_entry <= a0_entry;
-      a1_deadline <= tile_deadline[answer_tile];
-      if (x2_apply && x2_patch == a0_entry[5:1] && window_count[x2_patch] == a0_window) begin
-        a1_next <= x2_deadline;
-      end else begin
-        a1_next <= window_deadline[a0_entry[5:1]][a0_window];
-      end
-    end
+  ufd_clock_gate u_a1_gate (
+    .clk(clk),
+    .enable(answer_valid),
+    .test_enable(test_enable),
+    .gated_clk(a1_clock)
+  );
+
+  always_ff @(posedge a1_clock) begin
+    a1_save <= answer_save;
+    a1_tile <= answer_tile;
+    a1_entry <= tile_entry[answer_tile];
+    a1_deadline <= tile_deadline[answer_tile];
   end
 
   assign a1_late = $signed(a1_deadline - now) < 0;
@@ -273,39 +299,23 @@ module ufd_dispatcher (
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     assign entry_eligible[e] = active[e/2] && entry_backlog[e] != 3'd0
                                && !entry_running[e];
-    assign entry_touch[e] = (x2_apply && x2_patch == 5'(e/2))
-                            || (claim_fire && pending_entry == 6'(e))
-                            || (drop_valid && staged_entry == 6'(e))
-                            || (a1_valid && a1_entry == 6'(e))
-                            || drain_now[e/2];
-    assign deadline_flat[20*e +: 20] = entry_deadline[e];
+    assign slot_flat[2*e +: 2] = entry_window[e][1:0];
     assign backlog_flat[3*e +: 3] = entry_backlog[e];
-  end
-
-  for (genvar g = 0; g < 8; g++) begin : g_entry_gate
-    ufd_clock_gate u_gate (
-      .clk(clk),
-      .enable(entry_touch[8*g +: 8] != 8'd0 || !rst_n),
-      .test_enable(test_enable),
-      .gated_clk(entry_group_clock[g])
-    );
   end
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry_state
     ufd_dispatch_entry u_entry (
-      .clk(entry_group_clock[e/8]),
+      .clk(clk),
+      .test_enable(test_enable),
       .clear(!rst_n || drain_now[e/2]),
       .complete_hit(x2_apply && x2_patch == 5'(e/2)),
-      .complete_deadline(x2_deadline),
-      .claim_hit(claim_fire && pending_entry == 6'(e)),
+      .claim_hit(take_fire && pending_entry == 6'(e)),
       .drop_hit(drop_valid && staged_entry == 6'(e)),
       .drop_reload(staged_reload),
       .carry_hit(a1_valid && !a1_save && a1_entry == 6'(e)),
       .save_hit(a1_valid && a1_save && a1_entry == 6'(e)),
-      .next_deadline(a1_next),
       .running(entry_running[e]),
       .saved(entry_saved[e]),
-      .deadline(entry_deadline[e]),
       .backlog(entry_backlog[e]),
       .carry(entry_carry[e]),
       .window(entry_window[e]),
@@ -320,15 +330,17 @@ module ufd_dispatcher (
   ufd_tournament u_tournament (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(test_enable),
     .now(now),
     .credit(config_credit),
     .eligible(entry_eligible),
-    .deadline(deadline_flat),
+    .window_deadline(window_deadline),
+    .window_slot(slot_flat),
     .backlog(backlog_flat),
     .tile_candidate(tile_candidate),
     .tile_deadline(tile_deadline_flat),
     .staged_effective(staged_effective),
-    .group(group),
+    .group_select(group_select),
     .capture_group(capture_group),
     .capture_eligible(capture_eligible),
     .capture_deadline(capture_deadline),
@@ -350,23 +362,33 @@ module ufd_dispatcher (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 8; i++) begin
-      {capture_saved[i], capture_carry[i], capture_window[i], capture_first[i]} <= group_fields[group][7*i +: 7];
+  always_comb begin
+    selected_fields = '0;
+    for (int g = 0; g < 8; g++) begin
+      selected_fields |= group_fields[g] & {56{group_select[g]}};
     end
   end
 
-  // claim of the round's winner when its group comes round again
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      {capture_saved[i], capture_carry[i], capture_window[i], capture_first[i]} <= selected_fields[7*i +: 7];
+    end
+  end
+
+  // the round's winner is taken when its group comes round again, then waits there for the loader
   assign pending_slot = pending_entry[2:0];
-  assign claim_fire = pending_valid && capture_group == pending_entry[5:3] && capture_eligible[pending_slot]
-                      && active[pending_entry[5:1]] && claim_ready && !staged_valid;
+  assign take_fire = pending_valid && !taken_valid && capture_group == pending_entry[5:3] && capture_eligible[pending_slot]
+                     && active[pending_entry[5:1]];
+
+  // the loader may claim in the cycle that dispatches its staged job
+  assign claim_fire = taken_valid && claim_ready && (!staged_valid || dispatch_valid || drop_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_valid <= 1'b0;
     end else if (winner_strobe) begin
-      pending_valid <= winner_valid;
-    end else if (claim_fire) begin
+      pending_valid <= winner_valid && !(take_fire && winner_entry == pending_entry);
+    end else if (take_fire) begin
       pending_valid <= 1'b0;
     end
   end
@@ -377,12 +399,40 @@ module ufd_dispatcher (
     end
   end
 
+  // taken job, from its selection to its claim
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken_valid <= 1'b0;
+    end else if (take_fire) begin
+      taken_valid <= 1'b1;
+    end else if (claim_fire) begin
+      taken_valid <= 1'b0;
+    end
+  end
+
+  ufd_clock_gate u_taken_gate (
+    .clk(clk),
+    .enable(take_fire),
+    .test_enable(test_enable),
+    .gated_clk(taken_clock)
+  );
+
+  always_ff @(posedge taken_clock) begin
+    taken_entry <= pending_entry;
+    taken_deadline <= capture_deadline[20*pending_slot +: 20];
+    taken_backlog <= capture_backlog[3*pending_slot +: 3];
+    taken_reload <= capture_saved[pending_slot];
+    taken_carry <= capture_carry[pending_slot];
+    taken_window <= capture_window[pending_slot];
+    taken_first <= capture_first[pending_slot];
+  end
+
   assign claim_valid = claim_fire;
-  assign claim_entry = pending_entry;
-  assign claim_reload = capture_saved[pending_slot];
-  assign claim_carry = capture_carry[pending_slot];
-  assign claim_window = capture_window[pending_slot];
-  assign claim_first = capture_first[pending_slot];
+  assign claim_entry = taken_entry;
+  assign claim_reload = taken_reload;
+  assign claim_carry = taken_carry;
+  assign claim_window = taken_window;
+  assign claim_first = taken_first;
 
   // staged job, from its claim to its dispatch
   always_ff @(posedge clk) begin
@@ -395,14 +445,18 @@ module ufd_dispatcher (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (claim_fire) begin
-      staged_entry <= pending_entry;
-      staged_deadline <= capture_deadline[20*pending_slot +: 20];
-      staged_backlog <= capture_backlog[3*pending_slot +: 3];
-      staged_window <= capture_window[pending_slot][1:0];
-      staged_reload <= capture_saved[pending_slot];
-    end
+  ufd_clock_gate u_staged_gate (
+    .clk(clk),
+    .enable(claim_fire),
+    .test_enable(test_enable),
+    .gated_clk(staged_clock)
+  );
+
+  always_ff @(posedge staged_clock) begin
+    staged_entry <= taken_entry;
+    staged_deadline <= taken_deadline;
+    staged_backlog <= taken_backlog;
+    staged_reload <= taken_reload;
   end
 
   always_comb begin
@@ -461,14 +515,26 @@ module ufd_dispatcher (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < TILES; k++) begin
-      if (dispatch_valid && dispatch_tile == 3'(k)) begin
-        tile_entry[k] <= staged_entry;
-        tile_deadline[k] <= staged_deadline;
-        tile_window[k] <= staged_window;
-      end
+  for (genvar k = 0; k < TILES; k++) begin : g_tile_job
+    logic job_clock;
+
+    ufd_clock_gate u_gate (
+      .clk(clk),
+      .enable(dispatch_valid && dispatch_tile == 3'(k)),
+      .test_enable(test_enable),
+      .gated_clk(job_clock)
+    );
+
+    logic [5:0] job_entry;
+    logic [19:0] job_deadline;
+
+    always_ff @(posedge job_clock) begin
+      job_entry <= staged_entry;
+      job_deadline <= staged_deadline;
     end
+
+    assign tile_entry[k] = job_entry;
+    assign tile_deadline[k] = job_deadline;
   end
 
   assign tile_idle = ~tile_busy;

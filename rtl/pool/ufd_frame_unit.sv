@@ -68,7 +68,9 @@ module ufd_frame_unit (
 
   logic ram_read_enable;
   logic [5:0] ram_read_row;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] ram_read_data;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic ram_write_enable;
   logic [5:0] ram_write_row;
   logic [63:0] ram_write_data;

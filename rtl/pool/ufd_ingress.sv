@@ -46,7 +46,9 @@ module ufd_ingress (
   logic [31:0] drop;
   logic [31:0] window_done;
   logic [ENTRIES-1:0] release_hit;
+  logic [31:0] patch_clear;
   logic state_clock;
+  logic write_clock;
 
   // port registers
   always_ff @(posedge clk) begin
@@ -90,7 +92,36 @@ module ufd_ingress (
     assign release_hit[e] = release_valid && release_entry == e[5:0];
   end
 
-  // per-patch state, clocked only when something moves
+  // expected round and window phase, one clock gate per patch
+  for (genvar p = 0; p < PATCHES; p++) begin : g_round
+    logic round_clock;
+    logic [7:0] round_value;
+    logic [PHASE_BITS-1:0] phase_value;
+
+    assign patch_clear[p] = !rst_n || patch_drain[p];
+
+    ufd_clock_gate u_gate (
+      .clk(clk),
+      .enable(write[p] || patch_clear[p]),
+      .test_enable(test_enable),
+      .gated_clk(round_clock)
+    );
+
+    always_ff @(posedge round_clock) begin
+      if (patch_clear[p]) begin
+        round_value <= 8'd0;
+        phase_value <= '0;
+      end else begin
+        round_value <= next_round;
+        phase_value <= window_done[p] ? '0 : phase_value + 1'b1;
+      end
+    end
+
+    assign expected_round[p] = round_value;
+    assign phase[p] = phase_value;
+  end
+
+  // error bits and ring occupancy, clocked only when something moves
   ufd_clock_gate u_state_gate (
     .clk(clk),
     .enable(word_valid || release_valid || patch_drain != '0 || error_clear != '0 || !rst_n),
@@ -100,23 +131,16 @@ module ufd_ingress (
 
   always_ff @(posedge state_clock) begin
     for (int p = 0; p < PATCHES; p++) begin
-      if (!rst_n || patch_drain[p]) begin
-        expected_round[p] <= 8'd0;
-        phase[p] <= '0;
+      if (patch_clear[p]) begin
         error_q[p] <= 1'b0;
       end else begin
-        if (write[p]) begin
-          expected_round[p] <= next_round;
-          phase[p] <= window_done[p] ? '0 : phase[p] + 1'b1;
-        end
-
         // a set in the cycle of the clearing write wins
         error_q[p] <= (error_q[p] && !error_clear[p]) || drop[p];
       end
     end
 
     for (int e = 0; e < ENTRIES; e++) begin
-      if (!rst_n || patch_drain[e/2]) begin
+      if (patch_clear[e/2]) begin
         occupancy[e] <= 5'd0;
       end else begin
         occupancy[e] <= occupancy[e] + {4'd0, write[e/2]}
@@ -138,12 +162,17 @@ module ufd_ingress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (word_valid) begin
-      ring_write_row <= {word_patch, word_round[3:0]};
-      ring_write_data <= {3'b000, word};
-      complete_patch <= word_patch;
-    end
+  ufd_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(word_valid),
+    .test_enable(test_enable),
+    .gated_clk(write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
+    ring_write_row <= {word_patch, word_round[3:0]};
+    ring_write_data <= {3'b000, word};
+    complete_patch <= word_patch;
   end
 
   assign patch_error = error_q;

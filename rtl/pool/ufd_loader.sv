@@ -51,11 +51,8 @@ module ufd_loader (
   typedef enum logic [3:0] {
     EMPTY,
     CARRY_READ,
-    CARRY_WAIT,
     RING,
     STAGED,
-    SEND_SECOND,
-    SEND_THIRD,
     RELOAD_WAIT,
     RELOAD_READ,
     RELOAD_DATA,
@@ -70,6 +67,7 @@ module ufd_loader (
   logic first;
   logic [2:0] tile;
   logic [1:0] gap;
+  logic [1:0] trailing;
 
   logic [2:0] reads_issued;
   logic [2:0] reads_returned;
@@ -128,7 +126,14 @@ module ufd_loader (
       reads_issued <= 3'd0;
       reads_returned <= 3'd0;
       reload_row <= 5'd0;
+      trailing <= 2'd0;
     end else begin
+      if (dispatch_valid && state == STAGED) begin
+        trailing <= 2'd2;
+      end else if (trailing != 2'd0) begin
+        trailing <= trailing - 2'd1;
+      end
+
       if (start) begin
         gap <= 2'd3;
       end else if (gap != 2'd0) begin
@@ -147,13 +152,9 @@ module ufd_loader (
             state <= claim_state;
           end
         end
+        // the carry returns two cycles after its grant, ahead of the first ring row, so the ring reads need not wait for it
         CARRY_READ: begin
           if (context_read_grant) begin
-            state <= CARRY_WAIT;
-          end
-        end
-        CARRY_WAIT: begin
-          if (context_data_valid) begin
             state <= RING;
           end
         end
@@ -170,14 +171,8 @@ module ufd_loader (
         end
         STAGED: begin
           if (start) begin
-            state <= patch_active[patch] ? SEND_SECOND : EMPTY;
+            state <= claim_valid ? claim_state : EMPTY;
           end
-        end
-        SEND_SECOND: begin
-          state <= SEND_THIRD;
-        end
-        SEND_THIRD: begin
-          state <= claim_valid ? claim_state : EMPTY;
         end
         RELOAD_WAIT: begin
           if (start) begin
@@ -228,7 +223,7 @@ module ufd_loader (
   always_ff @(posedge clk) begin
     if (claim_valid && claim_ready) begin
       previous <= 24'd0;
-    end else if (state == CARRY_WAIT && context_data_valid) begin
+    end else if (state == RING && context_data_valid) begin
       previous <= context_data[23:0];
     end else if (state == RING && ring_data_valid) begin
       if (reads_returned == 3'd0 && !first) begin
@@ -243,8 +238,8 @@ module ufd_loader (
   assign job_bits = {{(JOB_BITS - DEFECT_BITS){1'b0}}, defects};
 
   // read ports
-  // the next claim may land while the last JOB beat leaves, since ring data returns two cycles later
-  assign claim_ready = state == EMPTY || state == SEND_THIRD;
+  // the next claim may land with a JOB header, since its first ring or carry data returns after the last JOB beat
+  assign claim_ready = state == EMPTY || (state == STAGED && start);
   assign ring_read_valid = state == RING && reads_issued != read_count;
   assign ring_read_row = {patch, read_round};
   assign context_read_valid = state == CARRY_READ || state == RELOAD_READ;
@@ -273,14 +268,6 @@ module ufd_loader (
         loader_send = dispatch_valid;
         loader_data = {KIND_JOB, patch, kind_type, 7'd0, job_bits[47:0]};
       end
-      SEND_SECOND: begin
-        loader_send = 1'b1;
-        loader_data = job_bits[111:48];
-      end
-      SEND_THIRD: begin
-        loader_send = 1'b1;
-        loader_data = job_bits[175:112];
-      end
       RELOAD_WAIT: begin
         loader_send = dispatch_valid;
         loader_data = {KIND_RELOAD, patch, kind_type, 55'd0};
@@ -297,6 +284,12 @@ module ufd_loader (
         loader_send = 1'b0;
       end
     endcase
+
+    // the last two JOB beats leave while the next claim starts its reads
+    if (trailing != 2'd0) begin
+      loader_send = 1'b1;
+      loader_data = trailing == 2'd2 ? job_bits[111:48] : job_bits[175:112];
+    end
   end
 
   assign preempt_sent = preempt_valid && !loader_send;

@@ -42,6 +42,7 @@ module ufd_pool (
 
   // configuration and status
   logic cfg_valid;
+  logic ingress_open;
   logic [31:0] cfg_patch_enable;
   logic [32*20-1:0] cfg_budget;
   logic [19:0] cfg_credit;
@@ -171,6 +172,7 @@ module ufd_pool (
     .ahb_hresp(ahb_hresp),
     .core_clk(top_clk),
     .core_rst_n(core_rst_n_sync),
+    .test_enable(top_scan_en),
     .cfg_valid(cfg_valid),
     .cfg_patch_enable(cfg_patch_enable),
     .cfg_budget(cfg_budget),
@@ -185,6 +187,9 @@ module ufd_pool (
     .st_rounds_dropped(rounds_dropped)
   );
 
+  // words wait while an enabled patch has its frame rows cleared, so that its first round is not dropped
+  assign ingress_open = cfg_valid && (cfg_patch_enable & patch_idle) == '0;
+
   ufd_ingress u_ingress (
     .clk(top_clk),
     .rst_n(core_rst_n_sync),
@@ -192,7 +197,7 @@ module ufd_pool (
     .syn_valid(syn_valid),
     .syn_ready(syn_ready),
     .syn_data(syn_data),
-    .config_valid(cfg_valid),
+    .config_valid(ingress_open),
     .patch_active(patch_active),
     .patch_drain(patch_drain),
     .error_clear(cfg_error_clear),
@@ -310,6 +315,7 @@ module ufd_pool (
   ufd_context_store u_context_store (
     .clk(top_clk),
     .rst_n(core_rst_n_sync),
+    .test_enable(top_scan_en),
     .write_valid(context_write_valid),
     .write_carry(context_write_carry),
     .write_row(context_write_row),
@@ -326,6 +332,7 @@ module ufd_pool (
   ufd_result u_result (
     .clk(top_clk),
     .rst_n(core_rst_n_sync),
+    .test_enable(top_scan_en),
     .receive_count(receive_count),
     .receive_head(receive_head),
     .receive_pop(receive_pop),

@@ -13,34 +13,32 @@ module ufd_receive_buffer #(
   output logic        ready
 );
 
-  localparam int POINTER_BITS = $clog2(DEPTH);
-
-  logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] read_pointer;
+  logic [DEPTH-1:0] write_select;
+  logic [DEPTH-1:0] read_select;
   logic [3:0] count_q;
   logic [3:0] count_next;
-  logic [DEPTH-1:0] entry_clock;
   logic [63:0] entry [DEPTH];
 
   // entries, one clock gate each
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    ufd_clock_gate u_gate (
-      .clk(clk),
-      .enable(push && write_pointer == i[POINTER_BITS-1:0]),
-      .test_enable(test_enable),
-      .gated_clk(entry_clock[i])
-    );
-
+    logic entry_clock;
     logic [63:0] value;
 
-    always_ff @(posedge entry_clock[i]) begin
+    ufd_clock_gate u_gate (
+      .clk(clk),
+      .enable(push && write_select[i]),
+      .test_enable(test_enable),
+      .gated_clk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
       value <= push_data;
     end
 
     assign entry[i] = value;
   end
 
-  // pointers and count
+  // one-hot pointers and count
   always_comb begin
     count_next = count_q;
     if (push && !pop) begin
@@ -52,21 +50,27 @@ module ufd_receive_buffer #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
+      write_select <= DEPTH'(1);
+      read_select <= DEPTH'(1);
       count_q <= 4'd0;
     end else begin
       if (push) begin
-        write_pointer <= write_pointer + 1'b1;
+        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
       end
       if (pop) begin
-        read_pointer <= read_pointer + 1'b1;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
       count_q <= count_next;
     end
   end
 
-  assign head = entry[read_pointer];
+  always_comb begin
+    head = 64'd0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head |= entry[i] & {64{read_select[i]}};
+    end
+  end
+
   assign count = count_q;
 
   // counts the beat arriving in this cycle as taken, since five more can follow once ready falls

@@ -2,8 +2,10 @@ module ufd_regs (
   input  logic             fabric_clk,
   input  logic             ahb_hresetn,
   input  logic             ahb_hsel,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0]      ahb_haddr,
   input  logic [1:0]       ahb_htrans,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic             ahb_hwrite,
   input  logic [2:0]       ahb_hsize,
   input  logic [31:0]      ahb_hwdata,
@@ -13,6 +15,7 @@ module ufd_regs (
   output logic             ahb_hresp,
   input  logic             core_clk,
   input  logic             core_rst_n,
+  input  logic             test_enable,
   output logic             cfg_valid,
   output logic [31:0]      cfg_patch_enable,
   output logic [32*20-1:0] cfg_budget,
@@ -60,23 +63,30 @@ module ufd_regs (
   logic write_budget;
   logic [4:0] write_patch;
 
-  // fabric registers and their next values
+  // fabric registers
   logic [31:0] patch_enable;
-  logic [32*20-1:0] budget;
+  logic [19:0] budget [PATCHES];
   logic [19:0] credit;
   logic [19:0] threshold;
   logic [31:0] error_clear_request;
-  logic [31:0] patch_enable_next;
-  logic [32*20-1:0] budget_next;
-  logic [19:0] credit_next;
-  logic [19:0] threshold_next;
   logic [31:0] error_clear_request_next;
+  logic write_patch_enable;
+  logic write_credit;
+  logic write_threshold;
+  logic write_config;
+  logic [31:0] write_value;
+  logic [19:0] budget_value;
+  logic patch_enable_clock;
+  logic credit_clock;
+  logic threshold_clock;
   logic [31:0] read_value;
   logic [31:0] read_data;
+  logic read_forward;
+  logic [19:0] budget_read;
 
   // configuration copy
   copy_state_t copy_state;
-  logic copy_pending_reset;
+  logic config_dirty;
   logic copy_request;
   logic copy_wanted;
   logic copy_start;
@@ -88,8 +98,17 @@ module ufd_regs (
   logic [19:0] hold_credit;
   logic [19:0] hold_threshold;
   logic [31:0] hold_error_clear;
+  logic [31:0] hold_patch_enable_inverted;
+  logic [32*20-1:0] hold_budget_inverted;
+  logic [19:0] hold_credit_inverted;
+  logic [19:0] hold_threshold_inverted;
+  logic [31:0] hold_error_clear_inverted;
+  logic hold_clock;
   logic core_request;
   logic core_acknowledge;
+  logic core_load;
+  logic core_enable_clock;
+  logic core_copy_clock;
 
   // error clears waiting for a later snapshot
   logic [31:0] error_settle;
@@ -103,12 +122,15 @@ module ufd_regs (
   logic status_acknowledge;
   logic status_acknowledge_seen;
   logic status_load;
+  logic status_hold_clock;
+  logic snapshot_clock;
   logic [31:0] hold_patch_idle;
   logic [31:0] hold_patch_error;
   logic [31:0] hold_jobs_done;
   logic [31:0] hold_deadline_misses;
   logic [31:0] hold_preemptions;
   logic [31:0] hold_rounds_dropped;
+  logic [6*32-1:0] status_hold_inverted;
   logic [31:0] snapshot_patch_idle;
   logic [31:0] snapshot_patch_error;
   logic [31:0] snapshot_jobs_done;
@@ -135,63 +157,103 @@ module ufd_regs (
   assign write_budget = write_valid & (write_word[9:5] == 5'd1);
   assign write_patch = write_word[4:0];
 
-  // data phase writes
+  // data phase writes, one clock gate per register
+  assign write_patch_enable = write_valid && write_word == WORD_PATCH_ENABLE;
+  assign write_credit = write_valid && write_word == WORD_BACKLOG_CREDIT;
+  assign write_threshold = write_valid && write_word == WORD_PREEMPT_THRESHOLD;
+  assign write_config = write_patch_enable || write_credit || write_threshold || write_budget;
+
+  // every register loads the bus word, or its reset value while the fabric reset is low
+  assign write_value = ahb_hresetn ? ahb_hwdata : 32'd0;
+  assign budget_value = ahb_hresetn ? ahb_hwdata[19:0] : BUDGET_RESET;
+
+  ufd_clock_gate u_patch_enable_gate (
+    .clk(fabric_clk),
+    .enable(write_patch_enable || !ahb_hresetn),
+    .test_enable(test_enable),
+    .gated_clk(patch_enable_clock)
+  );
+
+  always_ff @(posedge patch_enable_clock) begin
+    patch_enable <= write_value;
+  end
+
+  ufd_clock_gate u_credit_gate (
+    .clk(fabric_clk),
+    .enable(write_credit || !ahb_hresetn),
+    .test_enable(test_enable),
+    .gated_clk(credit_clock)
+  );
+
+  always_ff @(posedge credit_clock) begin
+    credit <= write_value[19:0];
+  end
+
+  ufd_clock_gate u_threshold_gate (
+    .clk(fabric_clk),
+    .enable(write_threshold || !ahb_hresetn),
+    .test_enable(test_enable),
+    .gated_clk(threshold_clock)
+  );
+
+  always_ff @(posedge threshold_clock) begin
+    threshold <= write_value[19:0];
+  end
+
+  for (genvar p = 0; p < PATCHES; p++) begin : g_budget
+    logic budget_clock;
+
+    ufd_clock_gate u_gate (
+      .clk(fabric_clk),
+      .enable((write_budget && write_patch == p[4:0]) || !ahb_hresetn),
+      .test_enable(test_enable),
+      .gated_clk(budget_clock)
+    );
+
+    logic [19:0] value;
+
+    always_ff @(posedge budget_clock) begin
+      value <= budget_value;
+    end
+
+    assign budget[p] = value;
+  end
+
   always_comb begin
-    patch_enable_next = patch_enable;
-    credit_next = credit;
-    threshold_next = threshold;
-    budget_next = budget;
     error_clear_request_next = copy_start ? 32'd0 : error_clear_request;
-
-    if (write_valid && write_word == WORD_PATCH_ENABLE) begin
-      patch_enable_next = ahb_hwdata;
-    end
-
-    if (write_valid && write_word == WORD_BACKLOG_CREDIT) begin
-      credit_next = ahb_hwdata[19:0];
-    end
-
-    if (write_valid && write_word == WORD_PREEMPT_THRESHOLD) begin
-      threshold_next = ahb_hwdata[19:0];
-    end
-
     if (write_valid && write_word == WORD_PATCH_ERROR) begin
       error_clear_request_next = error_clear_request_next | ahb_hwdata;
-    end
-
-    if (write_budget) begin
-      budget_next[20*write_patch +: 20] = ahb_hwdata[19:0];
     end
   end
 
   always_ff @(posedge fabric_clk) begin
     if (!ahb_hresetn) begin
-      patch_enable <= 32'd0;
-      credit <= 20'd0;
-      threshold <= 20'd0;
-      budget <= {PATCHES{BUDGET_RESET}};
       error_clear_request <= 32'd0;
     end else begin
-      patch_enable <= patch_enable_next;
-      credit <= credit_next;
-      threshold <= threshold_next;
-      budget <= budget_next;
       error_clear_request <= error_clear_request_next;
     end
   end
 
-  // read data, taken from next values so that a read right after a write sees it
+  // read data, with the write of the same data phase forwarded so that a read right after a write sees it
   assign error_hidden = error_clear_request_next | (copy_state == COPY_REQUEST ? hold_error_clear : 32'd0) | error_settle_next;
+  assign read_forward = write_config && write_word == address_word;
+
+  always_comb begin
+    budget_read = '0;
+    for (int p = 0; p < PATCHES; p++) begin
+      budget_read |= budget[p] & {20{address_word[4:0] == 5'(p)}};
+    end
+  end
 
   always_comb begin
     read_value = 32'd0;
     case (address_word)
       WORD_ID: read_value = {DESIGN_CODE, 8'(WINDOW_ROUNDS), REVISION};
-      WORD_PATCH_ENABLE: read_value = patch_enable_next;
+      WORD_PATCH_ENABLE: read_value = patch_enable;
       WORD_PATCH_IDLE: read_value = status_load ? hold_patch_idle : snapshot_patch_idle;
       WORD_PATCH_ERROR: read_value = (status_load ? hold_patch_error : snapshot_patch_error) & ~error_hidden;
-      WORD_BACKLOG_CREDIT: read_value = {12'd0, credit_next};
-      WORD_PREEMPT_THRESHOLD: read_value = {12'd0, threshold_next};
+      WORD_BACKLOG_CREDIT: read_value = {12'd0, credit};
+      WORD_PREEMPT_THRESHOLD: read_value = {12'd0, threshold};
       WORD_CONFIG_STATUS: read_value = {30'd0, core_valid_seen, copy_wanted || copy_state != COPY_IDLE};
       WORD_JOBS_DONE: read_value = status_load ? hold_jobs_done : snapshot_jobs_done;
       WORD_DEADLINE_MISSES: read_value = status_load ? hold_deadline_misses : snapshot_deadline_misses;
@@ -201,7 +263,11 @@ module ufd_regs (
     endcase
 
     if (address_word[9:5] == 5'd1) begin
-      read_value = {12'd0, budget_next[20*address_word[4:0] +: 20]};
+      read_value = {12'd0, budget_read};
+    end
+
+    if (read_forward) begin
+      read_value = write_patch_enable ? ahb_hwdata : {12'd0, ahb_hwdata[19:0]};
     end
   end
 
@@ -233,23 +299,28 @@ module ufd_regs (
     .q(core_valid_seen)
   );
 
-  assign copy_wanted = copy_pending_reset || !core_valid_seen || error_clear_request != 32'd0
-    || patch_enable != hold_patch_enable || budget != hold_budget
-    || credit != hold_credit || threshold != hold_threshold;
+  // a write in the cycle of a copy start is not in that copy, so it keeps the register dirty
+  always_ff @(posedge fabric_clk) begin
+    if (!ahb_hresetn) begin
+      config_dirty <= 1'b1;
+    end else begin
+      config_dirty <= write_config || (config_dirty && !copy_start);
+    end
+  end
+
+  assign copy_wanted = config_dirty || !core_valid_seen || error_clear_request != 32'd0;
   assign copy_start = copy_state == COPY_IDLE && !copy_acknowledged && copy_wanted;
   assign copy_done = copy_state == COPY_REQUEST && copy_acknowledged;
 
   always_ff @(posedge fabric_clk) begin
     if (!ahb_hresetn) begin
       copy_state <= COPY_IDLE;
-      copy_pending_reset <= 1'b1;
       copy_request <= 1'b0;
     end else begin
       case (copy_state)
         COPY_IDLE: begin
           if (copy_start) begin
             copy_state <= COPY_REQUEST;
-            copy_pending_reset <= 1'b0;
             copy_request <= 1'b1;
           end
         end
@@ -269,15 +340,30 @@ module ufd_regs (
   end
 
   // the hold register keeps no reset, so that a fabric reset never changes it under a copy the core is taking
-  always_ff @(posedge fabric_clk) begin
-    if (copy_start) begin
-      hold_patch_enable <= patch_enable;
-      hold_budget <= budget;
-      hold_credit <= credit;
-      hold_threshold <= threshold;
-      hold_error_clear <= error_clear_request;
+  ufd_clock_gate u_hold_gate (
+    .clk(fabric_clk),
+    .enable(copy_start),
+    .test_enable(test_enable),
+    .gated_clk(hold_clock)
+  );
+
+  // keep the hold registers inverted, since the kit's flip-flops have only an
+  // inverted output and a transfer between two registers then needs no inverter
+  always_ff @(posedge hold_clock) begin
+    hold_patch_enable_inverted <= ~patch_enable;
+    for (int p = 0; p < PATCHES; p++) begin
+      hold_budget_inverted[20*p +: 20] <= ~budget[p];
     end
+    hold_credit_inverted <= ~credit;
+    hold_threshold_inverted <= ~threshold;
+    hold_error_clear_inverted <= ~error_clear_request;
   end
+
+  assign hold_patch_enable = ~hold_patch_enable_inverted;
+  assign hold_budget = ~hold_budget_inverted;
+  assign hold_credit = ~hold_credit_inverted;
+  assign hold_threshold = ~hold_threshold_inverted;
+  assign hold_error_clear = ~hold_error_clear_inverted;
 
   // error bits stay hidden until a snapshot taken after the clear has arrived
   always_comb begin
@@ -312,29 +398,51 @@ module ufd_regs (
     .q(core_request)
   );
 
+  assign core_load = core_request && !core_acknowledge;
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       core_acknowledge <= 1'b0;
       cfg_valid <= 1'b0;
       cfg_error_clear <= 32'd0;
-      cfg_patch_enable <= 32'd0;
-      cfg_budget <= {PATCHES{BUDGET_RESET}};
-      cfg_credit <= 20'd0;
-      cfg_threshold <= 20'd0;
     end else begin
-      cfg_error_clear <= 32'd0;
-      if (core_request && !core_acknowledge) begin
+      cfg_error_clear <= core_load ? hold_error_clear : 32'd0;
+      if (core_load) begin
         core_acknowledge <= 1'b1;
         cfg_valid <= 1'b1;
-        cfg_error_clear <= hold_error_clear;
-        cfg_patch_enable <= hold_patch_enable;
-        cfg_budget <= hold_budget;
-        cfg_credit <= hold_credit;
-        cfg_threshold <= hold_threshold;
       end else if (!core_request) begin
         core_acknowledge <= 1'b0;
       end
     end
+  end
+
+  ufd_clock_gate u_core_enable_gate (
+    .clk(core_clk),
+    .enable(core_load || !core_rst_n),
+    .test_enable(test_enable),
+    .gated_clk(core_enable_clock)
+  );
+
+  always_ff @(posedge core_enable_clock) begin
+    if (!core_rst_n) begin
+      cfg_patch_enable <= 32'd0;
+    end else begin
+      cfg_patch_enable <= hold_patch_enable;
+    end
+  end
+
+  // budgets, credit and threshold take no reset, since nothing reads them while cfg_valid is low
+  ufd_clock_gate u_core_copy_gate (
+    .clk(core_clk),
+    .enable(core_load),
+    .test_enable(test_enable),
+    .gated_clk(core_copy_clock)
+  );
+
+  always_ff @(posedge core_copy_clock) begin
+    cfg_budget <= hold_budget;
+    cfg_credit <= hold_credit;
+    cfg_threshold <= hold_threshold;
   end
 
   // status snapshot, core side
@@ -355,16 +463,21 @@ module ufd_regs (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (!status_request && !status_acknowledge_seen) begin
-      hold_patch_idle <= st_patch_idle;
-      hold_patch_error <= st_patch_error;
-      hold_jobs_done <= st_jobs_done;
-      hold_deadline_misses <= st_deadline_misses;
-      hold_preemptions <= st_preemptions;
-      hold_rounds_dropped <= st_rounds_dropped;
-    end
+  ufd_clock_gate u_status_hold_gate (
+    .clk(core_clk),
+    .enable(!status_request && !status_acknowledge_seen),
+    .test_enable(test_enable),
+    .gated_clk(status_hold_clock)
+  );
+
+  // inverted like the configuration hold register
+  always_ff @(posedge status_hold_clock) begin
+    status_hold_inverted <= ~{st_patch_idle, st_patch_error, st_jobs_done,
+                              st_deadline_misses, st_preemptions, st_rounds_dropped};
   end
+
+  assign {hold_patch_idle, hold_patch_error, hold_jobs_done,
+          hold_deadline_misses, hold_preemptions, hold_rounds_dropped} = ~status_hold_inverted;
 
   // status snapshot, fabric side
   ufd_sync u_status_request_sync (
@@ -379,6 +492,22 @@ module ufd_regs (
   always_ff @(posedge fabric_clk) begin
     if (!ahb_hresetn) begin
       status_acknowledge <= 1'b0;
+    end else if (status_load) begin
+      status_acknowledge <= 1'b1;
+    end else if (!status_request_seen) begin
+      status_acknowledge <= 1'b0;
+    end
+  end
+
+  ufd_clock_gate u_snapshot_gate (
+    .clk(fabric_clk),
+    .enable(status_load || !ahb_hresetn),
+    .test_enable(test_enable),
+    .gated_clk(snapshot_clock)
+  );
+
+  always_ff @(posedge snapshot_clock) begin
+    if (!ahb_hresetn) begin
       snapshot_patch_idle <= 32'hFFFF_FFFF;
       snapshot_patch_error <= 32'd0;
       snapshot_jobs_done <= 32'd0;
@@ -386,17 +515,12 @@ module ufd_regs (
       snapshot_preemptions <= 32'd0;
       snapshot_rounds_dropped <= 32'd0;
     end else begin
-      if (status_load) begin
-        status_acknowledge <= 1'b1;
-        snapshot_patch_idle <= hold_patch_idle;
-        snapshot_patch_error <= hold_patch_error;
-        snapshot_jobs_done <= hold_jobs_done;
-        snapshot_deadline_misses <= hold_deadline_misses;
-        snapshot_preemptions <= hold_preemptions;
-        snapshot_rounds_dropped <= hold_rounds_dropped;
-      end else if (!status_request_seen) begin
-        status_acknowledge <= 1'b0;
-      end
+      snapshot_patch_idle <= hold_patch_idle;
+      snapshot_patch_error <= hold_patch_error;
+      snapshot_jobs_done <= hold_jobs_done;
+      snapshot_deadline_misses <= hold_deadline_misses;
+      snapshot_preemptions <= hold_preemptions;
+      snapshot_rounds_dropped <= hold_rounds_dropped;
     end
   end
 

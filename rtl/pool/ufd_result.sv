@@ -1,6 +1,7 @@
 module ufd_result (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                test_enable,
   input  logic [8*4-1:0]      receive_count,
   input  logic [8*64-1:0]     receive_head,
   output logic [7:0]          receive_pop,
@@ -35,7 +36,8 @@ module ufd_result (
   logic granted;
   logic [2:0] grant_tile;
   logic [2:0] last;
-  logic [63:0] granted_head;
+  logic [TILES-1:0] head_select;
+  logic [63:0] selected_head;
 
   item_state_t item_state;
   logic [2:0] item_tile;
@@ -45,6 +47,9 @@ module ufd_result (
   logic [63:0] item_low;
   logic [63:0] item_high;
   logic [4:0] row_index;
+  logic item_load;
+  logic item_clock;
+  logic high_clock;
 
   for (genvar k = 0; k < TILES; k++) begin : g_tile
     assign count[k] = receive_count[4*k +: 4];
@@ -70,7 +75,16 @@ module ufd_result (
     end
   end
 
-  assign granted_head = head[grant_tile];
+  // one AND-OR over the tiles' heads selects the granted tile while empty and the item's tile for its second beat
+  assign head_select = item_state == ITEM_HIGH ? TILES'(1) << item_tile : grant;
+
+  always_comb begin
+    selected_head = 64'd0;
+    for (int k = 0; k < TILES; k++) begin
+      selected_head |= head[k] & {64{head_select[k]}};
+    end
+  end
+
   assign row_index = 5'((STATE_BEATS - int'(beats_left[grant_tile])) / 2);
 
   always_comb begin
@@ -122,7 +136,7 @@ module ufd_result (
             last <= grant_tile;
             if (in_save[grant_tile]) begin
               item_state <= beats_left[grant_tile] > 6'd1 ? ITEM_HIGH : ITEM_FULL;
-            end else if (head_kind[grant_tile] == KIND_CARRY) begin
+            end else if (selected_head[63:61] == KIND_CARRY) begin
               item_state <= ITEM_FULL;
             end
           end
@@ -139,23 +153,39 @@ module ufd_result (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (item_state == ITEM_EMPTY && granted) begin
-      item_tile <= grant_tile;
-      item_low <= in_save[grant_tile] ? granted_head : {40'd0, granted_head[23:0]};
-      item_high <= 64'd0;
-      if (in_save[grant_tile]) begin
-        item_carry <= 1'b0;
-        item_last <= beats_left[grant_tile] <= 6'd2;
-        item_row <= {save_patch[grant_tile], row_index};
-      end else begin
-        item_carry <= 1'b1;
-        item_last <= 1'b0;
-        item_row <= {granted_head[60:56], 4'b1111, granted_head[55]};
-      end
-    end else if (item_state == ITEM_HIGH) begin
-      item_high <= head[item_tile];
+  assign item_load = item_state == ITEM_EMPTY && granted;
+
+  ufd_clock_gate u_item_gate (
+    .clk(clk),
+    .enable(item_load),
+    .test_enable(test_enable),
+    .gated_clk(item_clock)
+  );
+
+  always_ff @(posedge item_clock) begin
+    item_tile <= grant_tile;
+    item_low <= in_save[grant_tile] ? selected_head : {40'd0, selected_head[23:0]};
+    if (in_save[grant_tile]) begin
+      item_carry <= 1'b0;
+      item_last <= beats_left[grant_tile] <= 6'd2;
+      item_row <= {save_patch[grant_tile], row_index};
+    end else begin
+      item_carry <= 1'b1;
+      item_last <= 1'b0;
+      item_row <= {selected_head[60:56], 4'b1111, selected_head[55]};
     end
+  end
+
+  // the high half is zero for a carry and for the last row of an odd state
+  ufd_clock_gate u_high_gate (
+    .clk(clk),
+    .enable(item_load || item_state == ITEM_HIGH),
+    .test_enable(test_enable),
+    .gated_clk(high_clock)
+  );
+
+  always_ff @(posedge high_clock) begin
+    item_high <= selected_head & {64{item_state == ITEM_HIGH}};
   end
 
   assign write_valid = item_state == ITEM_FULL;

@@ -26,7 +26,7 @@ module ufd_tile_link (
   logic reset_link;
 
   logic down_spine_valid;
-  logic [63:0] down_spine_data;
+  logic [63:0] down_spine_inverted;
   logic down_link_valid;
   logic [63:0] down_link_data;
   logic ready_link;
@@ -40,6 +40,7 @@ module ufd_tile_link (
   logic link_is_frame;
   logic up_spine_frame;
   logic up_spine_buffer;
+  logic [63:0] up_spine_inverted;
   logic [63:0] up_spine_data;
   logic buffer_ready;
   logic up_ready_spine;
@@ -84,12 +85,14 @@ module ufd_tile_link (
     end
   end
 
+  // keep both spine stages inverted, since the kit's flip-flops have only an
+  // inverted output and a transfer between two registers then needs no inverter
   always_ff @(posedge down_spine_clock) begin
-    down_spine_data <= send_data;
+    down_spine_inverted <= ~send_data;
   end
 
   always_ff @(posedge down_link_clock) begin
-    down_link_data <= down_spine_data;
+    down_link_data <= ~down_spine_inverted;
   end
 
   assign dn_valid = down_link_valid;
@@ -136,7 +139,7 @@ module ufd_tile_link (
   );
 
   always_ff @(posedge up_spine_clock) begin
-    up_spine_data <= up_link_data;
+    up_spine_inverted <= ~up_link_data;
   end
 
   always_ff @(posedge clk) begin
@@ -157,6 +160,7 @@ module ufd_tile_link (
 
   // frame pipe
   assign frame_valid = up_spine_frame;
+  assign up_spine_data = ~up_spine_inverted;
   assign frame_row = up_spine_data[60:55];
   assign frame_delta = up_spine_data[48:0];
 

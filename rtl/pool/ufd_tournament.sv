@@ -1,15 +1,17 @@
 module ufd_tournament (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_enable,
   input  logic [19:0]          now,
   input  logic [19:0]          credit,
   input  logic [63:0]          eligible,
-  input  logic [64*20-1:0]     deadline,
+  input  logic [32*4*20-1:0]   window_deadline,
+  input  logic [64*2-1:0]      window_slot,
   input  logic [64*3-1:0]      backlog,
   input  logic [7:0]           tile_candidate,
   input  logic [8*20-1:0]      tile_deadline,
   input  logic [19:0]          staged_effective,
-  output logic [2:0]           group,
+  output logic [7:0]           group_select,
   output logic [2:0]           capture_group,
   output logic [7:0]           capture_eligible,
   output logic [8*20-1:0]      capture_deadline,
@@ -33,12 +35,23 @@ module ufd_tournament (
     logic signed [19:0] distance;
   } candidate_t;
 
+  logic [2:0] group;
   logic [19:0] base [4];
   logic [19:0] credit_double;
   logic [19:0] credit_triple;
+  logic base_clock;
 
   logic [7:0] group_eligible [8];
-  logic [159:0] group_deadline [8];
+  logic [319:0] group_windows [8];
+  logic [15:0] group_slots [8];
+  logic [319:0] patch_windows;
+  logic [15:0] entry_slots;
+  logic [7:0] selected_eligible;
+  logic [23:0] selected_backlog;
+  logic selected_tile_valid;
+  logic [19:0] selected_tile_deadline;
+  logic [19:0] entry_deadline [8];
+  logic [19:0] entry_base [8];
   logic [23:0] group_backlog [8];
   logic [19:0] tile_deadlines [8];
 
@@ -60,6 +73,8 @@ module ufd_tournament (
   logic best_valid;
   logic signed [19:0] best_distance;
   logic new_better;
+  logic e_fresh;
+  logic best_live;
 
   logic a_tile_valid;
   logic [19:0] a_tile_deadline;
@@ -84,12 +99,14 @@ module ufd_tournament (
     return windows == 3'd0 ? 2'd0 : 2'(windows - 3'd1);
   endfunction
 
-  // group counter
+  // group counter, also kept one-hot for the group multiplexers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       group <= 3'd0;
+      group_select <= 8'd1;
     end else begin
       group <= group + 3'd1;
+      group_select <= {group_select[6:0], group_select[7]};
     end
   end
 
@@ -98,31 +115,67 @@ module ufd_tournament (
 
   always_ff @(posedge clk) begin
     credit_triple <= credit_double + credit;
-    if (!rst_n || a_group == 3'd7) begin
-      base[0] <= now + REFERENCE_OFFSET;
-      base[1] <= now + REFERENCE_OFFSET + credit;
-      base[2] <= now + REFERENCE_OFFSET + credit_double;
-      base[3] <= now + REFERENCE_OFFSET + credit_triple;
+  end
+
+  ufd_clock_gate u_base_gate (
+    .clk(clk),
+    .enable(!rst_n || a_group == 3'd7),
+    .test_enable(test_enable),
+    .gated_clk(base_clock)
+  );
+
+  always_ff @(posedge base_clock) begin
+    base[0] <= now + REFERENCE_OFFSET;
+    base[1] <= now + REFERENCE_OFFSET + credit;
+    base[2] <= now + REFERENCE_OFFSET + credit_double;
+    base[3] <= now + REFERENCE_OFFSET + credit_triple;
+  end
+
+  // stage a: one group of eight entries, four patches
+  for (genvar g = 0; g < 8; g++) begin : g_group
+    assign group_eligible[g] = eligible[8*g +: 8];
+    assign group_windows[g] = window_deadline[320*g +: 320];
+    assign group_slots[g] = window_slot[16*g +: 16];
+    assign group_backlog[g] = backlog[24*g +: 24];
+    assign tile_deadlines[g] = tile_deadline[20*g +: 20];
+  end
+
+  // the group's window slots are selected first, then each entry's oldest pending window
+  always_comb begin
+    patch_windows = '0;
+    entry_slots = '0;
+    selected_eligible = '0;
+    selected_backlog = '0;
+    selected_tile_valid = 1'b0;
+    selected_tile_deadline = '0;
+    for (int g = 0; g < 8; g++) begin
+      patch_windows |= group_windows[g] & {320{group_select[g]}};
+      entry_slots |= group_slots[g] & {16{group_select[g]}};
+      selected_eligible |= group_eligible[g] & {8{group_select[g]}};
+      selected_backlog |= group_backlog[g] & {24{group_select[g]}};
+      selected_tile_valid |= tile_candidate[g] & group_select[g];
+      selected_tile_deadline |= tile_deadlines[g] & {20{group_select[g]}};
     end
   end
 
-  // stage a: one group of eight entries
-  for (genvar g = 0; g < 8; g++) begin : g_group
-    assign group_eligible[g] = eligible[8*g +: 8];
-    assign group_deadline[g] = deadline[160*g +: 160];
-    assign group_backlog[g] = backlog[24*g +: 24];
-    assign tile_deadlines[g] = tile_deadline[20*g +: 20];
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      entry_deadline[i] = '0;
+      for (int j = 0; j < 4; j++) begin
+        entry_deadline[i] |= patch_windows[80*(i/2) + 20*j +: 20] & {20{entry_slots[2*i +: 2] == 2'(j)}};
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     a_group <= group;
     for (int i = 0; i < 8; i++) begin
-      a_eligible[i] <= rst_n && group_eligible[group][i];
-      a_deadline[i] <= group_deadline[group][20*i +: 20];
-      a_backlog[i] <= group_backlog[group][3*i +: 3];
+      a_eligible[i] <= rst_n && selected_eligible[i];
+      a_deadline[i] <= entry_deadline[i];
+      a_backlog[i] <= selected_backlog[3*i +: 3];
     end
-    a_tile_valid <= rst_n && tile_candidate[group];
-    a_tile_deadline <= tile_deadlines[group];
+    a_tile_valid <= rst_n && selected_tile_valid;
+    a_tile_deadline <= selected_tile_deadline;
   end
 
   assign capture_group = a_group;
@@ -133,13 +186,22 @@ module ufd_tournament (
     assign capture_backlog[3*i +: 3] = a_backlog[i];
   end
 
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      entry_base[i] = '0;
+      for (int j = 0; j < 4; j++) begin
+        entry_base[i] |= base[j] & {20{depth(a_backlog[i]) == 2'(j)}};
+      end
+    end
+  end
+
   // stage b: distance to the effective deadline
   always_ff @(posedge clk) begin
     b_group <= a_group;
     for (int i = 0; i < 8; i++) begin
       b_candidate[i].valid <= a_eligible[i];
       b_candidate[i].index <= 3'(i);
-      b_candidate[i].distance <= a_deadline[i] - base[depth(a_backlog[i])];
+      b_candidate[i].distance <= a_deadline[i] - entry_base[i];
     end
     b_tile.valid <= a_tile_valid;
     b_tile.index <= a_group;
@@ -166,7 +228,11 @@ module ufd_tournament (
 
   // stage f: the eight group winners of one round
   assign e_next = e_candidate;
-  assign new_better = e_next.valid && (!best_valid || e_next.distance < best_distance);
+
+  // an entry claimed after its group was captured drops out here, so that later groups still give a winner
+  assign e_fresh = e_next.valid && eligible[{e_group, e_next.index}];
+  assign best_live = best_valid && eligible[best_entry];
+  assign new_better = e_fresh && (!best_live || e_next.distance < best_distance);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -175,13 +241,15 @@ module ufd_tournament (
       winner_valid <= 1'b0;
     end else begin
       if (e_group == 3'd0 || new_better) begin
-        best_valid <= e_next.valid;
+        best_valid <= e_fresh;
         best_entry <= {e_group, e_next.index};
         best_distance <= e_next.distance;
+      end else begin
+        best_valid <= best_live;
       end
       winner_strobe <= e_group == 3'd7;
       if (e_group == 3'd7) begin
-        winner_valid <= new_better || best_valid;
+        winner_valid <= new_better || best_live;
         winner_entry <= new_better ? {e_group, e_next.index} : best_entry;
       end
     end

@@ -1,0 +1,70 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 6
+BUILD ?= build
+STAGE = flow/stage.sh
+OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+LEVELS = ufd_tile ufd_pool
+
+.PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-gpl $(level)-place $(level)-report) ufd_tile-views
+
+# sources and constraints
+ufd_tile_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/tile/*.sv))
+ufd_pool_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/pool/*.sv))
+ufd_tile_SDC ?= $(firstword $(wildcard constraints/ufd_tile/flow.sdc constraints/ufd_tile/func.sdc))
+ufd_pool_SDC ?= $(firstword $(wildcard constraints/ufd_pool/flow.sdc constraints/ufd_pool/func.sdc))
+
+# The platform's config.mk overwrites DONT_USE_CELLS, so the list goes on the
+# command line. DFFHQx4 has no scan twin, and latches and xp cells stay out.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DHLx* DLLx*
+
+# synthesis
+$(LEVELS:%=%-synth): %-synth:
+	@test -n "$($*_SDC)" || { echo "$*: no constraints under constraints/$*" >&2; exit 1; }
+	$(STAGE) $(BUILD)/$*/synth.stamp $(BUILD)/$*/synth.v -- \
+	  $($*_RTL) $($*_SYNTH_INPUTS) flow/$*/config.mk -- \
+	  "rm -rf $(BUILD)/$*/orfs && \
+	   MAKEFLAGS= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	     DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk WORK_HOME=$(abspath $(BUILD))/$*/orfs \
+	     VERILOG_FILES='$(abspath $($*_RTL))' SDC_FILE=$(abspath $($*_SDC)) \
+	     DONT_USE_CELLS='$(DONT_USE_CELLS)' NUM_CORES=$(NUM_CORES) $($*_SYNTH_VARS) \
+	     $(abspath $(BUILD))/$*/orfs/results/asap7/$*/base/1_2_yosys.v && \
+	   cp $(BUILD)/$*/orfs/results/asap7/$*/base/1_2_yosys.v $(BUILD)/$*/synth.v"
+
+ufd_pool-synth: ufd_tile-views
+ufd_pool_SYNTH_INPUTS = $(BUILD)/ufd_tile/views/ufd_tile_slow.lib
+ufd_pool_SYNTH_VARS = UFD_TILE_LIB=$(abspath $(BUILD))/ufd_tile/views/ufd_tile_slow.lib
+
+# floorplan
+ufd_tile-floorplan: ufd_tile-synth
+ufd_pool-floorplan: ufd_pool-synth
+$(LEVELS:%=%-floorplan): %-floorplan:
+	$(STAGE) $(BUILD)/$*/floorplan.stamp $(BUILD)/$*/floorplan.odb -- \
+	  $(BUILD)/$*/synth.v flow/tcl/load.tcl flow/tcl/floorplan_$*.tcl $($*_FLOORPLAN_INPUTS) -- \
+	  "BUILD=$(BUILD) LEVEL=$* $(OPENROAD) -log $(BUILD)/$*/floorplan.log flow/tcl/floorplan_$*.tcl"
+ufd_pool_FLOORPLAN_INPUTS = $(BUILD)/ufd_tile/views/ufd_tile.lef
+
+# global placement
+$(LEVELS:%=%-gpl): %-gpl: %-floorplan
+	$(STAGE) $(BUILD)/$*/gpl.stamp $(BUILD)/$*/gpl.odb -- \
+	  $(BUILD)/$*/floorplan.odb flow/tcl/load.tcl flow/tcl/global_place.tcl $($*_SDC) $(wildcard constraints/$*/*.tcl) -- \
+	  "BUILD=$(BUILD) LEVEL=$* SDC_FILE=$($*_SDC) DONT_USE_CELLS='$(DONT_USE_CELLS)' $(OPENROAD) -log $(BUILD)/$*/gpl.log flow/tcl/global_place.tcl"
+
+# detailed placement
+$(LEVELS:%=%-place): %-place: %-gpl
+	$(STAGE) $(BUILD)/$*/place.stamp $(BUILD)/$*/place.odb -- \
+	  $(BUILD)/$*/gpl.odb flow/tcl/load.tcl flow/tcl/detail_place.tcl $($*_SDC) $(wildcard constraints/$*/*.tcl) -- \
+	  "BUILD=$(BUILD) LEVEL=$* SDC_FILE=$($*_SDC) DONT_USE_CELLS='$(DONT_USE_CELLS)' $(OPENROAD) -log $(BUILD)/$*/place.log flow/tcl/detail_place.tcl"
+
+# tile abstract for the top, one session a corner
+ufd_tile-views: ufd_tile-place
+	$(STAGE) $(BUILD)/ufd_tile/views.stamp \
+	  $(BUILD)/ufd_tile/views/ufd_tile.lef $(BUILD)/ufd_tile/views/ufd_tile_slow.lib \
+	  $(BUILD)/ufd_tile/views/ufd_tile_typical.lib $(BUILD)/ufd_tile/views/ufd_tile_fast.lib -- \
+	  $(BUILD)/ufd_tile/place.odb flow/tcl/load.tcl flow/tcl/views.tcl $(ufd_tile_SDC) $(wildcard constraints/ufd_tile/*.tcl) -- \
+	  "BUILD=$(BUILD) LEVEL=ufd_tile SDC_FILE=$(ufd_tile_SDC) CORNER=slow $(OPENROAD) -log $(BUILD)/ufd_tile/views_slow.log flow/tcl/views.tcl && \
+	   BUILD=$(BUILD) LEVEL=ufd_tile SDC_FILE=$(ufd_tile_SDC) CORNER=typical $(OPENROAD) -log $(BUILD)/ufd_tile/views_typical.log flow/tcl/views.tcl && \
+	   BUILD=$(BUILD) LEVEL=ufd_tile SDC_FILE=$(ufd_tile_SDC) CORNER=fast $(OPENROAD) -log $(BUILD)/ufd_tile/views_fast.log flow/tcl/views.tcl"
+
+# congestion and a layout picture of the placed level
+$(LEVELS:%=%-report): %-report: %-place
+	BUILD=$(BUILD) LEVEL=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(BUILD)/$*/report.log flow/tcl/report.tcl

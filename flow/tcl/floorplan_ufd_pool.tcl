@@ -1,0 +1,182 @@
+source flow/tcl/load.tcl
+
+read_verilog $build/synth.v
+link_design ufd_pool
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# blocks by master
+set tiles [instances_of_master $block ufd_tile]
+set rings [instances_of_master $block fakeram_256x64]
+set contexts [instances_of_master $block fakeram_256x128]
+set frames [instances_of_master $block fakeregfile_64x64]
+set srams [concat $rings $contexts $frames]
+set tile_master [[lindex $tiles 0] getMaster]
+set tile_width [expr {[$tile_master getWidth] / double($dbu)}]
+set tile_height [expr {[$tile_master getHeight] / double($dbu)}]
+
+# outline
+# The die height follows from the two tile columns, offset by the 70 um
+# pockets. Top utilization counts standard cells, taps and memories over the
+# core less tile outlines, channels and the keep-out, and the spine width S
+# is solved for 52%. Taps are taken as 1% of the cell area.
+set margin 1.08
+set pocket 70.0
+set channel 10.0
+set row 0.27
+set tile_pitch [expr {ceil(($tile_height + 2.0) / $row) * $row}]
+set column_height [expr {3 * $tile_pitch + $tile_height}]
+set die_height [expr {$pocket + $column_height + $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+set cell_area [expr {[master_area [instances_of_type $block CORE]] * 1.01}]
+set sram_area [master_area $srams]
+set fixed_area [expr {8 * $tile_width * $tile_height \
+  + 2 * $channel * $column_height \
+  + 2 * 3 * ($tile_pitch - $tile_height) * $tile_width \
+  + 60.0 * 60.0}]
+set free_area [expr {($cell_area + $sram_area) / 0.52}]
+set spine [expr {($free_area + $fixed_area) / $core_height - 2 * $tile_width - 2 * $channel}]
+set core_width [expr {ceil((2 * $tile_width + 2 * $channel + $spine) / 0.432) * 0.432}]
+set spine [expr {$core_width - 2 * $tile_width - 2 * $channel}]
+set die_width [expr {$core_width + 2 * $margin}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+source $platform/openRoad/make_tracks.tcl
+puts [format "floorplan: die %.3f x %.3f um, spine %.3f um, cells %.0f um2, memories %.0f um2" \
+  $die_width $die_height $spine $cell_area $sram_area]
+
+# tiles
+# West tiles 0-3 stand south to north from the pocket with their pins east.
+# East tiles 4-7 are mirrored so that their pins face west, and their column
+# ends one pocket below the north edge.
+set west_x $margin
+set east_x [expr {$die_width - $margin - $tile_width}]
+set west_y [expr {$margin + round(($pocket - $margin) / $row) * $row}]
+foreach tile $tiles {
+  set index [regsub {.*_} [$tile getName] {}]
+  if {$index < 4} {
+    place_macro -macro_name [$tile getName] -orientation R0 \
+      -location [list $west_x [expr {$west_y + $index * $tile_pitch}]]
+  } else {
+    place_macro -macro_name [$tile getName] -orientation MY \
+      -location [list $east_x [expr {$margin + ($index - 4) * $tile_pitch}]]
+  }
+}
+
+# channels, routing only
+# Rows are cut 10 um beside each tile and 2 um above and below it before the
+# memories are placed, so the channels and the gaps between tiles get no
+# rows, taps or cells.
+cut_rows -halo_width_x $channel -halo_width_y 2
+
+# memories
+# The ring and frame memories stand in a row along the south edge of the
+# pocket, pins west, each with a 12 um column of logic in front of its pins.
+# The context memories form a column in the middle of the spine with their
+# pins toward the dispatcher on the spine's west side.
+set x [expr {$margin + 12.0}]
+foreach sram [concat $rings $frames] {
+  place_macro -macro_name [$sram getName] -orientation R0 -location [list $x [expr {$margin + 2.0}]]
+  set master [$sram getMaster]
+  set x [expr {$x + [$master getWidth] / double($dbu) + 12.0}]
+}
+set context_master [[lindex $contexts 0] getMaster]
+set context_width [expr {[$context_master getWidth] / double($dbu)}]
+set context_pitch [expr {[$context_master getHeight] / double($dbu) + 2.0}]
+set spine_x [expr {$margin + $tile_width + $channel}]
+set x [expr {$spine_x + ($spine - $context_width) / 2}]
+set y [expr {($die_height - 4 * $context_pitch) / 2}]
+foreach context $contexts {
+  place_macro -macro_name [$context getName] -orientation R0 -location [list $x $y]
+  set y [expr {$y + $context_pitch}]
+}
+
+# keep-out for the process and voltage monitor
+set keepout [list [expr {$die_width - 60.0}] [expr {$die_height - 60.0}] $die_width $die_height]
+create_blockage -region $keepout
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+    {*}[lmap value $keepout {expr {round($value * $dbu)}}]
+}
+
+# A placement blockage does not cut rows, so the rows under the keep-out are
+# shortened to end at its west side, or taps would land in it.
+set keepout_x [expr {round(($die_width - 60.0) * $dbu)}]
+set keepout_y [expr {round(($die_height - 60.0) * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $keepout_y || [$box xMax] <= $keepout_x} {
+    continue
+  }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set x [$box xMin]
+  set y [$box yMin]
+  set sites [expr {($keepout_x - $x) / $site_width}]
+  odb::dbRow_destroy $row
+  if {$sites > 0} {
+    odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites $site_width
+  }
+}
+
+# taps
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_L \
+  -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x 2 -halo_width_y 2
+set tap_area [master_area [instances_of_type $block CORE_WELLTAP]]
+set core_area [expr {($die_width - 2 * $margin) * $core_height}]
+puts [format "floorplan: utilization %.1f%% of the free area" \
+  [expr {100 * ($cell_area / 1.01 + $tap_area + $sram_area) / ($core_area - $fixed_area)}]]
+
+# ties
+repair_tie_fanout -separation 5 [get_lib_pins TIELOx1_ASAP7_75t_L/L]
+repair_tie_fanout -separation 5 [get_lib_pins TIEHIx1_ASAP7_75t_L/H]
+
+# pins
+# Ingress, frame port, clock and reset use the west edge of the pocket.
+# AHB-Lite and the test pins use the south edge west of the east column.
+set pocket_top [expr {$west_y - 2.0}]
+set south_end [expr {$east_x - $channel}]
+set_io_pin_constraint -region left:$margin-$pocket_top \
+  -pin_names [get_ports {syn_* frm_* core_clk core_rst_n}]
+set_io_pin_constraint -region bottom:$margin-$south_end \
+  -pin_names [get_ports {ahb_* test_mode scan_*}]
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
+
+# power grid
+# M7 straps run over the tiles and join their M6 pins, and M8 and M9 carry
+# the supply from the bumps. The cut pitches keep pdngen's via arrays inside
+# the deck's V6 and V8 spacing.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+define_pdn_grid -name core -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 8.64 -offset 2.16
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+define_pdn_grid -name tiles -macro -cells ufd_tile -halo {0 0 0 0}
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+define_pdn_grid -name memories -macro -cells {fakeram_256x64 fakeram_256x128 fakeregfile_64x64} \
+  -halo {2 2 2 2}
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
+add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
+pdngen
+
+write_db $build/floorplan.odb
