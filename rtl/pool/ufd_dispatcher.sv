@@ -499,7 +499,9 @@ module ufd_dispatcher (
           if (a1_valid && a1_tile == 3'(k)) begin
             tile_busy[k] <= 1'b0;
           end
-          if (frame_seen[k] || (a1_valid && a1_tile == 3'(k))) begin
+          // a preempt that crossed the job's FRAME stays outstanding until the
+          // tile is idle, or a second job could be preempted for the same winner
+          if (a1_valid && a1_tile == 3'(k)) begin
             tile_preempted[k] <= 1'b0;
           end else if (preempt_sent && preempt_tile == 3'(k)) begin
             tile_preempted[k] <= 1'b1;
