@@ -16,3 +16,9 @@ source [file join [file dirname [info script]] scan.tcl]
 # case analysis; its shift-mode budget would otherwise be timed into the
 # reset bypass and the core registers against core_clk, which never happens
 set_false_path -from [get_ports test_mode]
+
+# The fabric registers run on ahb_clk or on shift_ph0 behind their clock mux,
+# never on both at once. With test_mode free the flow would otherwise time
+# every fabric path from one to the other; sign-off's modes cut the unused
+# branch by case analysis instead.
+set_clock_groups -logically_exclusive -group [get_clocks ahb_clk] -group [get_clocks shift_ph0]

@@ -6,6 +6,10 @@ link_design ufd_pool
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# The outline is sized from the cells without synthesis buffers, which
+# placement removes and rebuilds, so that utilization holds at placement.
+remove_buffers
+
 # blocks by master
 set tiles [instances_of_master $block ufd_tile]
 set rings [instances_of_master $block fakeram_256x64]

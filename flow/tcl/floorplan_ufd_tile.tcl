@@ -6,6 +6,10 @@ link_design ufd_tile
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# The outline is sized from the cells without synthesis buffers, which
+# placement removes and rebuilds, so that utilization holds at placement.
+remove_buffers
+
 # outline
 # The die is a 2:1 portrait rectangle, its width a multiple of 0.432 um so
 # that M4, M5 and the placement sites stay on grid when the top mirrors the
