@@ -387,6 +387,10 @@ if {$level eq "ufd_pool"} {
 # A memory's pins face the cells that it serves: the centre of its signal
 # nets' other cells lies beyond the edge that holds its pins.
 foreach macro $macros {
+  if {$stage eq "floorplan"} {
+    puts "note  macro_side/[$macro getName]: [$macro getOrient]; its cells are not placed yet, so the placed database is judged"
+    continue
+  }
   set frame [box_of [$macro getBBox]]
   set edges {}
   set xs {}
@@ -396,7 +400,7 @@ foreach macro $macros {
     lappend edges [edge_of [box_of [$iterm getBBox]] $frame]
     foreach other [[$iterm getNet] getITerms] {
       set inst [$other getInst]
-      if {$inst ne $macro && [$inst isPlaced]} {
+      if {$inst ne $macro && [$inst isPlaced] && ![[$inst getMaster] isBlock]} {
         lassign [$inst getLocation] x y
         lappend xs $x
         lappend ys $y

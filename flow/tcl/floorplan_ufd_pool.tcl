@@ -75,6 +75,28 @@ foreach tile $tiles {
 # rows, taps or cells.
 cut_rows -halo_width_x $channel -halo_width_y 2
 
+# The channel on the spine side of each tile and the gaps above and below it
+# carry hard placement blockages as well, so that they stay routing only.
+set core_box [$block getCoreArea]
+set channel_dbu [expr {round($channel * $dbu)}]
+set gap_dbu [expr {round(2.0 * $dbu)}]
+foreach tile $tiles {
+  set box [$tile getBBox]
+  set y0 [expr {max([$box yMin] - $gap_dbu, [$core_box yMin])}]
+  set y1 [expr {min([$box yMax] + $gap_dbu, [$core_box yMax])}]
+  if {[$tile getOrient] eq "R0"} {
+    odb::dbBlockage_create $block [$box xMax] $y0 [expr {[$box xMax] + $channel_dbu}] $y1
+  } else {
+    odb::dbBlockage_create $block [expr {[$box xMin] - $channel_dbu}] $y0 [$box xMin] $y1
+  }
+  if {$y0 < [$box yMin]} {
+    odb::dbBlockage_create $block [$box xMin] $y0 [$box xMax] [$box yMin]
+  }
+  if {$y1 > [$box yMax]} {
+    odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] $y1
+  }
+}
+
 # memories
 # The ring and frame memories stand in a row along the south edge of the
 # pocket, pins west, each with a 12 um column of logic in front of its pins.
@@ -182,5 +204,8 @@ add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 pdngen
+
+# routing layers, stored for the later stages and the target check
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 write_db $build/floorplan.odb
