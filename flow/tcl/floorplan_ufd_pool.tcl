@@ -6,9 +6,6 @@ link_design ufd_pool
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The outline is sized from the cells without synthesis buffers, which
-# placement removes and rebuilds, so that utilization holds at placement.
-remove_buffers
 
 # blocks by master
 set tiles [instances_of_master $block ufd_tile]
@@ -33,7 +30,9 @@ set tile_pitch [expr {ceil(($tile_height + 2.0) / $row) * $row}]
 set column_height [expr {3 * $tile_pitch + $tile_height}]
 set die_height [expr {$pocket + $column_height + $margin}]
 set core_height [expr {$die_height - 2 * $margin}]
-set cell_area [expr {[master_area [instances_of_type $block CORE]] * 1.01}]
+# The outline is sized from the cells less the synthesis buffers, which
+# placement removes and rebuilds, so that utilization holds at placement.
+set cell_area [expr {[master_area [logic_cells $block]] * 1.01}]
 set sram_area [master_area $srams]
 set fixed_area [expr {8 * $tile_width * $tile_height \
   + 2 * $channel * $column_height \

@@ -6,16 +6,14 @@ link_design ufd_tile
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The outline is sized from the cells without synthesis buffers, which
-# placement removes and rebuilds, so that utilization holds at placement.
-remove_buffers
-
 # outline
 # The die is a 2:1 portrait rectangle, its width a multiple of 0.432 um so
 # that M4, M5 and the placement sites stay on grid when the top mirrors the
 # tile. The core keeps a 1.08 um margin for the pins and the row ends.
 set margin 1.08
-set cell_area [master_area [$block getInsts]]
+# The outline is sized from the cells less the synthesis buffers, which
+# placement removes and rebuilds, so that utilization holds at placement.
+set cell_area [master_area [logic_cells $block]]
 set tap_area 0.0
 foreach pass {estimate final} {
   set core_area [expr {($cell_area + $tap_area) / 0.54}]

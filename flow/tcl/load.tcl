@@ -57,3 +57,13 @@ proc instances_of_master {block name} {
   }
   return $found
 }
+
+proc logic_cells {block} {
+  set found {}
+  foreach inst [instances_of_type $block CORE] {
+    if {![string match BUFx* [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
