@@ -78,3 +78,51 @@ The remaining cells were not listed in this run.
 
 Not built: the bump array on M9 (the grid ends in M9 straps every 25 um,
 which are the supply pins for now), scan, the clock tree and hold.
+
+Third run
+---------
+
+The taps that failed the row check stood under the keep-out, which carried a
+placement blockage but kept its rows. The floorplan now shortens every row
+that reaches into the 60 um square, puts hard blockages over the channels and
+the gaps beside each tile, and sizes the outline from the cells less the
+synthesis buffers. The flow SDC takes a false path from ``test_mode``, which
+is static in every mode, and declares ahb_clk and shift_ph0 logically
+exclusive at the fabric clock mux; both had made the flow time paths that no
+mode has (the -3.8 ns above). The top RTL is the one after the area pass
+(48,367 cells after synthesis) with all eleven bench runs passing. Detailed
+placement is legal, and global routing on M2 to M7 shows no overflow::
+
+    floorplan: die 184.896 x 561.400 um, spine 41.776 um, cells 7991 um2, memories 7256 um2
+    place: 51760 cells, 8564.8 um2, 6.9% SLVT
+    worst slack max -101.909
+    tns max -517.095
+    Total          5483538       1471909           26.84%             0 /  0 /  0
+
+The worst endpoint is the ``syn_ready`` output against its 470 ps budget
+(-102 ps). ``syn_ready`` is a register gated by the synchronized core reset,
+and that reset net fans out to every synchronous reset of the top, so its
+buffer tree sets the arrival. The next paths end at
+``u_dispatcher.u_tournament.best_entry`` (-72 ps), the last stage of the
+tournament. The milestone's mark of -59 ps is missed by 43 ps. The next run
+takes ``syn_ready`` from a register with its own copy of the reset and splits
+the tournament's last compare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - second run
+     - third run
+   * - cells after synthesis
+     - 57,754
+     - 48,367
+   * - setup WNS, slow corner
+     - -3.849 ns (global placement)
+     - -0.102 ns (detailed placement)
+   * - cells not in rows
+     - 437
+     - 0
+   * - global routing overflow
+     - not run
+     - 0

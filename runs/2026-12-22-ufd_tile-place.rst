@@ -65,3 +65,20 @@ the power grid's drop and the ``signoff run --early`` check. The tile RTL
 changed after this run and no longer synthesizes: Yosys turns several case
 tables into 24 x 512 ROMs and the flow stops at its memory check
 (``Synthesized memory size 4096 exceeds SYNTH_MEMORY_MAX_BITS``).
+
+Second run
+----------
+
+The outline is now sized from the cells less the synthesis buffers, which
+global placement removes. The first outline came out at 52.0% after global
+placement, at the edge of the 54% target; the second at 54.2% on the
+floorplan and 55.7% after global placement (60.48 x 120.96 um)::
+
+    floorplan: die 60.480 x 120.960 um, cells 3717.0 um2, taps 38.5 um2, utilization 54.2%
+    place: 31140 cells, 3862.1 um2, 16.7% SLVT
+    worst slack max 188.390
+    Total           895615        414360           46.27%             0 /  0 /  0
+
+The worst path between registers is still the union broadcast from
+``u_union.root_low`` to the parent pointers (+188 ps). Global routing has no
+overflow.

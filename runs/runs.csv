@@ -2,3 +2,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 2026-12-22-ufd_tile-place,ufd_tile,place,0.246,0.000,0.004,0,,3841,31744 cells; 15.0% SLVT; 53.9% utilization; ideal clocks; no scan
 2026-12-22-ufd_pool-place,ufd_pool,gpl,-3.858,-12205.096,,,,11136,83693 cells after synthesis; 4405 taps not in rows (DPL-0033); test_mode paths from the flow SDC
 2026-12-22-ufd_pool-place-2,ufd_pool,gpl,-3.849,-7278.099,,,,8660,57754 cells after synthesis; rows cut in channels; 437 cells not in rows (DPL-0033); test_mode paths from the flow SDC
+2026-12-22-ufd_tile-place-2,ufd_tile,place,0.188,0.000,0.003,0,,3862,31140 cells; 16.7% SLVT; 54.2% at the floorplan; outline sized without synthesis buffers; ideal clocks; no scan; commit 43b9145
+2026-12-22-ufd_pool-place-3,ufd_pool,place,-0.102,-0.517,0.001,0,,8565,51760 cells; 6.9% SLVT; 52.3% of the free area; rows cut under the keep-out; flow SDC with test_mode false path and exclusive fabric clocks; commit 43b9145

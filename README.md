@@ -20,20 +20,20 @@ item is listed in `signoff/pending`.
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`), on
-commit FIGURES_COMMIT of main.
+commit 43b9145 of main.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.176 ns, WNS >= 0 | TILE_WNS (tile), POOL_WNS (top), placed, ideal clocks | TILE_RUN, POOL_RUN |
-| placed timing for this stage | WNS within 5% of the period (-59 ps) | see above | TILE_RUN, POOL_RUN |
-| throughput | at most 36 cycles per job | CPJ cycles per job | bench `+test=workload` |
+| core clock, setup at SS | 1.176 ns, WNS >= 0 | +188 ps (tile), -102 ps (top), placed, ideal clocks | 2026-12-22-ufd_tile-place-2, 2026-12-22-ufd_pool-place-3 |
+| placed timing for this stage | WNS within 5% of the period (-59 ps) | met at the tile, missed at the top by 43 ps | 2026-12-22-ufd_tile-place-2, 2026-12-22-ufd_pool-place-3 |
+| throughput | at most 36 cycles per job | 11.85 cycles per job | bench `+test=workload` |
 | deadline misses below 90% load | 0 | 0 | bench `+test=load90` |
 | cycles from JOB to CARRY | at most 270 on average | 42.2 (model, D = 5); 49.7 (tile RTL) | `python3 model/ufd_model.py --cycles` |
-| tile size | about 25,000 instances | TILE_CELLS cells after placement | TILE_RUN |
-| top size | at most 54,000 synthesized cells (1.5 x 36,000) | POOL_CELLS | POOL_RUN |
-| tile utilization | 54%, 2:1 | TILE_UTIL, 62.64 x 125.28 um | TILE_RUN |
-| top utilization | 52% | POOL_UTIL | POOL_RUN |
-| SLVT share | at most 25% of cells | TILE_SLVT (tile), POOL_SLVT (top) | TILE_RUN, POOL_RUN |
+| tile size | about 25,000 instances | 34,684 after synthesis, 31,140 cells after placement | 2026-12-22-ufd_tile-place-2 |
+| top size | at most 54,000 synthesized cells (1.5 x 36,000) | 48,367 (45,327 without buffers and ties) | 2026-12-22-ufd_pool-place-3 |
+| tile utilization | 54%, 2:1 | 54.2% at the floorplan, 62.64 x 125.28 um | 2026-12-22-ufd_tile-place-2 |
+| top utilization | 52% | 52.3% of the free area | 2026-12-22-ufd_pool-place-3 |
+| SLVT share | at most 25% of cells | 16.7% (tile), 6.9% (top) | 2026-12-22-ufd_tile-place-2, 2026-12-22-ufd_pool-place-3 |
 | hold, scan, IR drop, DRC, LVS | see the specification | not run yet | |
 
 ## Layout of the repository
