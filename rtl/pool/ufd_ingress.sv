@@ -144,7 +144,7 @@ module ufd_ingress (
         occupancy[e] <= 5'd0;
       end else begin
         occupancy[e] <= occupancy[e] + {4'd0, write[e/2]}
-                        - (release_hit[e] ? (release_first ? 5'd4 : 5'd5) : 5'd0);
+                        - (release_hit[e] ? (release_first ? 5'(WINDOW_ROUNDS - 1) : 5'(WINDOW_ROUNDS)) : 5'd0);
       end
     end
   end

@@ -95,7 +95,7 @@ module ufd_loader (
   assign kind_type = entry[0];
 
   // ring rows of the window: the last round of the previous window, then its own rounds
-  assign window_row = 4'(window * 4'd5);
+  assign window_row = 4'(window * 4'(WINDOW_ROUNDS));
   assign read_count = first ? 3'(WINDOW_ROUNDS) : 3'(WINDOW_ROUNDS + 1);
   assign read_round = window_row - (first ? 4'd0 : 4'd1) + {1'b0, reads_issued};
   assign syndrome = kind_type ? ring_data[47:24] : ring_data[23:0];
