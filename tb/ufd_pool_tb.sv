@@ -521,8 +521,17 @@ module ufd_pool_tb;
   endfunction
 
   // resets
-  task automatic power_up();
+  task automatic read_window_rounds();
     logic [31:0] id;
+    ahb_read(ADDR_ID, id);
+    window_rounds = int'(id[15:8]);
+    if (id[31:16] != 16'h55FD || window_rounds < 4 || window_rounds > 6) begin
+      fail($sformatf("ID reads 0x%08h", id));
+      window_rounds = 5;
+    end
+  endtask
+
+  task automatic power_up();
     core_rst_n = 1'b0;
     ahb_hresetn = 1'b0;
     core_cycles(16);
@@ -531,12 +540,7 @@ module ufd_pool_tb;
     @(negedge core_clk);
     core_rst_n = 1'b1;
     bench_armed = 1'b1;
-    ahb_read(ADDR_ID, id);
-    window_rounds = int'(id[15:8]);
-    if (id[31:16] != 16'h55FD || window_rounds < 4 || window_rounds > 6) begin
-      fail($sformatf("ID reads 0x%08h", id));
-      window_rounds = 5;
-    end
+    read_window_rounds();
   endtask
 
   // each reset at its minimum length: 8 core cycles, and two rising edges of the fabric clock
@@ -1129,7 +1133,13 @@ module ufd_pool_tb;
     for (int p = 0; p < patch_count; p++)
       ahb_requests.push_back(ahb_transfer(1'b0, budget_address(p), '0));
     ahb_execute();
-    expect_response(0, 32'h55FD_0501, "ahb: ID");
+    expect_response(0, {16'h55FD, 8'(window_rounds), 8'h01}, "ahb: ID");
+
+    // the cases are written for one window depth, and the ID must state it
+    load_case("sat");
+    if (window_rounds * int'(case_config[3]) != case_words)
+      fail($sformatf("ahb: ID gives %0d rounds a window, the cases have %0d words for %0d windows",
+                     window_rounds, case_words, case_config[3]));
     expect_response(1, '0, "ahb: PATCH_ENABLE reset");
     expect_response(2, '1, "ahb: PATCH_IDLE reset");
     expect_response(3, '0, "ahb: PATCH_ERROR reset");
@@ -1176,7 +1186,7 @@ module ufd_pool_tb;
     ahb_requests.push_back(ahb_transfer(1'b0, ADDR_PREEMPTIONS, '0));
     ahb_requests.push_back(ahb_transfer(1'b0, ADDR_ROUNDS_DROPPED, '0));
     ahb_execute();
-    expect_response(7, 32'h55FD_0501, "ahb: ID after a write");
+    expect_response(7, {16'h55FD, 8'(window_rounds), 8'h01}, "ahb: ID after a write");
     expect_response(8, value, "ahb: PATCH_IDLE after a write");
     for (int i = 9; i < 13; i++)
       expect_response(i, '0, "ahb: counter after a write");
@@ -1207,7 +1217,7 @@ module ufd_pool_tb;
     expect_response(4, 32'hA5C3_0000, "ahb: PATCH_ENABLE after byte and halfword writes");
     expect_response(5, FIELD_20_BITS, "ahb: BACKLOG_CREDIT after a halfword write");
     expect_response(6, 32'(5 * 4099 + 17) & FIELD_20_BITS, "ahb: DEADLINE_BUDGET[5] after a byte write");
-    expect_response(7, 32'h55FD_0501, "ahb: ID by a halfword read");
+    expect_response(7, {16'h55FD, 8'(window_rounds), 8'h01}, "ahb: ID by a halfword read");
 
     // transfers that are not selected, idle, or not ready
     ahb_requests.push_back(ahb_transfer(1'b1, ADDR_PREEMPT_THRESHOLD, 32'h1));
@@ -1355,6 +1365,7 @@ module ufd_pool_tb;
     core_rst_n = 1'b1;
     core_release_cycle = core_cycle;
     bench_armed = 1'b1;
+    read_window_rounds();
     wait_config_valid("test_mode power-up");
     quick_check("test_mode power-up");
 
