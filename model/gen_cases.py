@@ -68,9 +68,10 @@ def case_load90():
     windows = 6
     checks = patch_rounds(ALL_PATCHES, windows, 0.01, rng)
 
-    # one word in 16 cycles gives two jobs in 80 cycles, 90% of one job in 36
+    # a window of D words gives two jobs, so one word in 80 / D cycles is 90% of one job in 36
+    spacing = 80 // model.WINDOW_ROUNDS
     stimulus = interleave(checks, ALL_PATCHES, range(windows * model.WINDOW_ROUNDS),
-                          lambda n, patch: rng.randint(7, 23))
+                          lambda n, patch: rng.randint(spacing - 9, spacing + 7))
     budgets = {patch: rng.randint(600, 3000) for patch in ALL_PATCHES}
     return stimulus, config(ALL_PATCHES, 50, 300, budgets, windows)
 

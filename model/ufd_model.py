@@ -3,7 +3,7 @@ import argparse
 import random
 import sys
 
-WINDOW_ROUNDS = 5
+WINDOW_ROUNDS = 4
 CHECKS = 24
 QUBITS = 49
 SIDE = 7

@@ -1,7 +1,7 @@
 package ufd_pkg;
 
   // window and graph sizes
-  localparam int WINDOW_ROUNDS = 5;
+  localparam int WINDOW_ROUNDS = 4;
   localparam int CHECKS = 24;
   localparam int QUBITS = 49;
   localparam int VERTICES = CHECKS * WINDOW_ROUNDS;
