@@ -217,7 +217,7 @@ the core's values from then on.
    * - 0x000
      - ID
      - RO
-     - 0x55FD0501
+     - 0x55FD0401
      - 31:16 design code, 15:8 window rounds D, 7:0 revision
    * - 0x004
      - PATCH_ENABLE

@@ -17,7 +17,8 @@ Decoding job
 
 A job decodes one window of D consecutive syndrome rounds of one patch for one
 check type. D is the RTL parameter ``WINDOW_ROUNDS`` (4 to 6). The implemented
-value is 5.
+value is 4, the depth at which the synthesized tile comes nearest its planned
+size.
 
 Patch layout
 ~~~~~~~~~~~~
@@ -279,7 +280,7 @@ Bits 63:61 of a header beat give its kind. Bits 60:56 carry the patch and bit
      - header, then the S state beats
 
 State beats carry no kind field. The receiver counts them after the header.
-S is 33 at D = 5.
+S is 26 at D = 4.
 
 Transfers
 ~~~~~~~~~
@@ -823,42 +824,58 @@ Signals route on M2 to M7.
 Sizes and window depth
 ----------------------
 
-The first synthesis at full size, D = 5, ASAP7 with LVT, RVT and SLVT cells at
-the slow corner and no scan, gave the counts below (ORFS synthesis, runs
-``2026-12-22-ufd_tile-place`` and ``2026-12-22-ufd_pool-place``).
+The window depth is chosen from the size of the synthesized tile, since the
+growth array, the vertex array, the parent array and the endpoint tables all
+grow with D. ORFS synthesis at full size, ASAP7 with LVT, RVT and SLVT cells
+at the slow corner and no scan, gave the counts below. The D = 5 figures are
+those of runs ``2026-12-22-ufd_tile-place`` and ``2026-12-22-ufd_pool-place``,
+and the tile was synthesized again alone at D = 4.
 
 .. list-table::
    :header-rows: 1
 
    * - level
+     - D
      - cells after synthesis
      - flops
      - cell area
      - planned
    * - ``ufd_tile``
+     - 4
+     - 25,526
+     - 2,620
+     - 3,165 um2
+     - about 25,000 instances, 3,800 flops
+   * - ``ufd_tile``
+     - 5
      - 34,684
      - 3,010
      - 3,973 um2
      - about 25,000 instances, 3,800 flops
    * - ``ufd_pool`` without tiles and memories
+     - 5
      - 48,367 (45,327 without buffers and ties)
      - 16,330
      - 8,696 um2
      - about 18,000 instances, 6,700 flops
 
-The top's flops are mostly the tile link and spine stages (2,170), the eight
-up-link receive buffers (4,256), the dispatcher's window stamps and entries
-and the three copies of the configuration in the register file (2,711). The
-tile holds fewer flops than planned, but more logic, because the peel and
-endpoint logic is built for both check types.
+D is 4. The tile is then 2% above the planned 25,000 instances, against 39%
+at D = 5, and D = 6 would be larger still. The shorter window also shortens
+the job. The reference model gives 36.8 cycles from JOB to CARRY on average at
+D = 4 and 42.2 at D = 5, at p = 1%.
 
-D stays at 5. The tile is about 40% above the instance estimate at D = 5, and
-a window of four rounds would shrink the growth array, the vertex array and
-the parent array by a fifth, which by that share alone would bring the tile to
-about 28,000 cells (an estimate, not synthesized).
-That change was not made for the trial netlist, because the job rate and the
-reference cases follow D and the placed tile meets timing at D = 5. It stays
-open until the first routed tile gives the final area.
+The top was not synthesized again at D = 4. Its depth-dependent logic is
+small (the loader's defect register of 24 D bits and the ring occupancy
+counts), so its counts above stand for both depths as an estimate. Its flops
+are mostly the tile link and spine stages (2,170), the eight up-link receive
+buffers (4,256), the dispatcher's window stamps and entries and the three
+copies of the configuration in the register file (2,711). The tile holds
+fewer flops than planned, but more logic, because the peel and endpoint logic
+is built for both check types.
+
+The tile and top outlines in the floorplan section were computed from the
+D = 5 netlists. The floorplan scripts derive them from the synthesized areas,
+so they shrink when the flow runs on the D = 4 tile.
 
 Verification
 ------------

@@ -3,7 +3,7 @@
 Hummingbird-UFD is a union-find decoder pool for a quantum-control chip. One
 pool decodes 32 distance-7 surface-code patches: syndrome rounds arrive on a
 64-bit stream, are kept in a 16-round ring per patch, and are decoded in
-five-round windows by eight identical growth-engine tiles (`ufd_tile`,
+four-round windows by eight identical growth-engine tiles (`ufd_tile`,
 hardened). The top (`ufd_pool`) schedules jobs by deadline, preempts and
 reloads jobs through a context store, and applies every correction to a
 Pauli frame per patch and check type, which the control sequencer reads. It
@@ -26,10 +26,10 @@ commit 43b9145 of main.
 |---|---|---|---|
 | core clock, setup at SS | 1.176 ns, WNS >= 0 | +188 ps (tile), -102 ps (top), placed, ideal clocks | 2026-12-22-ufd_tile-place-2, 2026-12-22-ufd_pool-place-3 |
 | placed timing for this stage | WNS within 5% of the period (-59 ps) | met at the tile, missed at the top by 43 ps | 2026-12-22-ufd_tile-place-2, 2026-12-22-ufd_pool-place-3 |
-| throughput | at most 36 cycles per job | 11.85 cycles per job | bench `+test=workload` |
+| throughput | at most 36 cycles per job | 11.06 cycles per job (D = 4) | bench `+test=workload` |
 | deadline misses below 90% load | 0 | 0 | bench `+test=load90` |
-| cycles from JOB to CARRY | at most 270 on average | 42.2 (model, D = 5); 49.7 (tile RTL) | `python3 model/ufd_model.py --cycles` |
-| tile size | about 25,000 instances | 34,684 after synthesis, 31,140 cells after placement | 2026-12-22-ufd_tile-place-2 |
+| cycles from JOB to CARRY | at most 270 on average | 36.8 (model, D = 4); 45.2 (tile RTL, D = 4) | `python3 model/ufd_model.py --cycles` |
+| tile size | about 25,000 instances | 25,526 after synthesis at D = 4 (at D = 5, 34,684 after synthesis and 31,140 after placement) | synthesis at D = 4; 2026-12-22-ufd_tile-place-2 |
 | top size | at most 54,000 synthesized cells (1.5 x 36,000) | 48,367 (45,327 without buffers and ties) | 2026-12-22-ufd_pool-place-3 |
 | tile utilization | 54%, 2:1 | 54.2% at the floorplan, 62.64 x 125.28 um | 2026-12-22-ufd_tile-place-2 |
 | top utilization | 52% | 52.3% of the free area | 2026-12-22-ufd_pool-place-3 |
