@@ -864,9 +864,10 @@ at D = 5, and D = 6 would be larger still. The shorter window also shortens
 the job. The reference model gives 36.8 cycles from JOB to CARRY on average at
 D = 4 and 42.2 at D = 5, at p = 1%.
 
-The top was not synthesized again at D = 4. Its depth-dependent logic is
-small (the loader's defect register of 24 D bits and the ring occupancy
-counts), so its counts above stand for both depths as an estimate. Its flops
+The top was not synthesized again at D = 4. Its only storage that follows D
+is the loader's register of 24 D defect bits and the window phase of each
+patch in the ingress, so its counts above are taken for D = 4 as well, as an
+estimate. Its flops
 are mostly the tile link and spine stages (2,170), the eight up-link receive
 buffers (4,256), the dispatcher's window stamps and entries and the three
 copies of the configuration in the register file (2,711). The tile holds
