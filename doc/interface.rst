@@ -115,7 +115,7 @@ Pool ports
 
 Every input except the clocks and resets is sampled by a register at the port,
 and every output except ``scan_clk`` comes from a register (``syn_ready`` is a
-register and the synchronized reset through one gate).
+register gated by ``core_rst_n``, so it falls as soon as the reset is asserted).
 
 Scan pins
 ~~~~~~~~~

@@ -65,8 +65,15 @@ reason = "the clock controller and its mux flops clear on the raw reset, so that
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n"]
+to = ["syn_ready"]
+modes = ["func"]
+reason = "syn_ready is its register gated by the reset pin, so the port closes as soon as the reset is asserted; it rises only from the register, after the synchronized release and the configuration copy"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
 modes = ["shift", "capture"]
-reason = "in test mode the tester drives the core reset straight to the core registers, past the synchronizer"
+reason = "in test mode the tester drives the core reset past the synchronizer into one register on the core clock, and the pin still clears the synchronizer and gates syn_ready"
 
 # test mode
 [[crossing]]

@@ -1,6 +1,7 @@
 module ufd_ingress (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_n_raw,
   input  logic        test_enable,
   input  logic        syn_valid,
   output logic        syn_ready,
@@ -72,8 +73,10 @@ module ufd_ingress (
     word <= syn_data[60:0];
   end
 
-  // the reset asserts asynchronously, so this gate closes the port in the first cycle of a reset
-  assign syn_ready = ready_q && rst_n;
+  // The port closes as soon as the pin asserts, ahead of the first edge that
+  // resets the logic behind it. The pin is used here, not the synchronized
+  // reset, so that the gate does not hang on the reset tree.
+  assign syn_ready = ready_q && rst_n_raw;
 
   // order and overflow checks, one patch each
   assign word_patch = word[60:56];

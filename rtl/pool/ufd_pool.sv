@@ -193,6 +193,7 @@ module ufd_pool (
   ufd_ingress u_ingress (
     .clk(top_clk),
     .rst_n(core_rst_n_sync),
+    .rst_n_raw(core_rst_n),
     .test_enable(top_scan_en),
     .syn_valid(syn_valid),
     .syn_ready(syn_ready),

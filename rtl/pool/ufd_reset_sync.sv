@@ -6,6 +6,7 @@ module ufd_reset_sync (
 );
 
   logic released;
+  logic test_rst_n;
 
   ufd_sync #(
     .RESET_VALUE(1'b0)
@@ -16,7 +17,13 @@ module ufd_reset_sync (
     .q(released)
   );
 
-  // the tester drives the reset directly in test mode
-  assign rst_n = test_mode ? rst_n_raw : released;
+  // The tester's reset passes one register before the reset tree, so that no
+  // path runs from the pin through the whole tree in one cycle. The register is
+  // a scan flop, so the tester controls the reset from the pin or the chain.
+  always_ff @(posedge clk) begin
+    test_rst_n <= rst_n_raw;
+  end
+
+  assign rst_n = test_mode ? test_rst_n : released;
 
 endmodule
