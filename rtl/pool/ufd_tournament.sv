@@ -69,9 +69,14 @@ module ufd_tournament (
   candidate_t e_candidate;
   logic [2:0] e_group;
   candidate_t e_next;
+  logic d_second;
+  logic e_before_loaded;
+  logic e_before_held;
   logic [5:0] best_entry;
   logic best_valid;
+  logic best_loaded;
   logic signed [19:0] best_distance;
+  logic e_before_best;
   logic new_better;
   logic e_fresh;
   logic best_live;
@@ -226,13 +231,34 @@ module ufd_tournament (
     e_candidate <= earlier(d_candidate[0], d_candidate[1]);
   end
 
+  // The candidate that enters stage f is compared here with both values that
+  // the best distance can hold in its cycle, so that stage f only selects a
+  // result and its 20-bit compare leaves the loop through best_distance.
+  assign d_second = d_candidate[1].valid
+                    && (!d_candidate[0].valid || d_candidate[1].distance < d_candidate[0].distance);
+
+  always_ff @(posedge clk) begin
+    if (d_second) begin
+      e_before_loaded <= d_candidate[1].distance < e_candidate.distance;
+      e_before_held <= d_candidate[1].distance < best_distance;
+    end else begin
+      e_before_loaded <= d_candidate[0].distance < e_candidate.distance;
+      e_before_held <= d_candidate[0].distance < best_distance;
+    end
+  end
+
   // stage f: the eight group winners of one round
   assign e_next = e_candidate;
+  assign e_before_best = best_loaded ? e_before_loaded : e_before_held;
 
   // an entry claimed after its group was captured drops out here, so that later groups still give a winner
   assign e_fresh = e_next.valid && eligible[{e_group, e_next.index}];
   assign best_live = best_valid && eligible[best_entry];
-  assign new_better = e_fresh && (!best_live || e_next.distance < best_distance);
+  assign new_better = e_fresh && (!best_live || e_before_best);
+
+  always_ff @(posedge clk) begin
+    best_loaded <= rst_n && (e_group == 3'd0 || new_better);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
