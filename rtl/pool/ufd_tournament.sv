@@ -76,6 +76,10 @@ module ufd_tournament (
   logic best_valid;
   logic best_loaded;
   logic signed [19:0] best_distance;
+  logic [5:0] last_entry;
+  logic signed [19:0] last_distance;
+  logic [5:0] held_entry;
+  logic signed [19:0] held_distance;
   logic e_before_best;
   logic new_better;
   logic e_fresh;
@@ -256,9 +260,19 @@ module ufd_tournament (
   assign best_live = best_valid && eligible[best_entry];
   assign new_better = e_fresh && (!best_live || e_before_best);
 
+  // The running best is kept as the last candidate and the last best, both
+  // registered every cycle, and best_loaded picks one after the edge. The
+  // decision then loads a single register instead of 26 enables.
   always_ff @(posedge clk) begin
     best_loaded <= rst_n && (e_group == 3'd0 || new_better);
+    last_entry <= {e_group, e_next.index};
+    last_distance <= e_next.distance;
+    held_entry <= best_entry;
+    held_distance <= best_distance;
   end
+
+  assign best_entry = best_loaded ? last_entry : held_entry;
+  assign best_distance = best_loaded ? last_distance : held_distance;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -268,8 +282,6 @@ module ufd_tournament (
     end else begin
       if (e_group == 3'd0 || new_better) begin
         best_valid <= e_fresh;
-        best_entry <= {e_group, e_next.index};
-        best_distance <= e_next.distance;
       end else begin
         best_valid <= best_live;
       end
