@@ -40,6 +40,8 @@ module ufd_ingress (
   logic [7:0] expected_round [PATCHES];
   logic [PHASE_BITS-1:0] phase [PATCHES];
   logic [4:0] occupancy [ENTRIES];
+  logic [4:0] occupancy_kept [ENTRIES];
+  logic [4:0] occupancy_freed [ENTRIES];
   logic [31:0] error_q;
 
   logic [31:0] hit;
@@ -124,6 +126,14 @@ module ufd_ingress (
     assign phase[p] = phase_value;
   end
 
+  // Every next occupancy is formed from the register alone, and the release
+  // from the loader, which arrives late, only selects among them.
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_occupancy
+    assign occupancy_kept[e] = write[e/2] ? occupancy[e] + 5'd1 : occupancy[e];
+    assign occupancy_freed[e] = release_first ? (write[e/2] ? occupancy[e] - 5'd3 : occupancy[e] - 5'd4)
+                                              : (write[e/2] ? occupancy[e] - 5'd4 : occupancy[e] - 5'd5);
+  end
+
   // error bits and ring occupancy, clocked only when something moves
   ufd_clock_gate u_state_gate (
     .clk(clk),
@@ -146,8 +156,7 @@ module ufd_ingress (
       if (patch_clear[e/2]) begin
         occupancy[e] <= 5'd0;
       end else begin
-        occupancy[e] <= occupancy[e] + {4'd0, write[e/2]}
-                        - (release_hit[e] ? (release_first ? 5'd4 : 5'd5) : 5'd0);
+        occupancy[e] <= release_hit[e] ? occupancy_freed[e] : occupancy_kept[e];
       end
     end
   end
