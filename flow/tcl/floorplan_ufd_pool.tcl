@@ -28,8 +28,11 @@ set channel 10.0
 set row 0.27
 set tile_pitch [expr {ceil(($tile_height + 2.0) / $row) * $row}]
 set column_height [expr {3 * $tile_pitch + $tile_height}]
-set die_height [expr {$pocket + $column_height + $margin}]
-set core_height [expr {$die_height - 2 * $margin}]
+# The core height is a whole number of rows, since the floorplan would cut it
+# down to one and push the top of the west column out of the core.
+set pocket_rows [expr {round(($pocket - $margin) / $row)}]
+set core_height [expr {($pocket_rows + ceil($column_height / $row)) * $row}]
+set die_height [expr {$core_height + 2 * $margin}]
 # The outline is sized from the cells less the synthesis buffers, which
 # placement removes and rebuilds, so that utilization holds at placement.
 set cell_area [expr {[master_area [logic_cells $block]] * 1.01}]
@@ -56,7 +59,7 @@ puts [format "floorplan: die %.3f x %.3f um, spine %.3f um, cells %.0f um2, memo
 # ends one pocket below the north edge.
 set west_x $margin
 set east_x [expr {$die_width - $margin - $tile_width}]
-set west_y [expr {$margin + round(($pocket - $margin) / $row) * $row}]
+set west_y [expr {$margin + $pocket_rows * $row}]
 foreach tile $tiles {
   set index [regsub {.*_} [$tile getName] {}]
   if {$index < 4} {
