@@ -5,7 +5,7 @@ STAGE = flow/stage.sh
 OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 LEVELS = ufd_tile ufd_pool
 
-.PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-gpl $(level)-place $(level)-report) ufd_tile-views
+.PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-scan $(level)-gpl $(level)-stitch $(level)-place $(level)-report) ufd_tile-views
 
 # sources and constraints
 ufd_tile_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/tile/*.sv))
@@ -39,20 +39,34 @@ ufd_tile-floorplan: ufd_tile-synth
 ufd_pool-floorplan: ufd_pool-synth
 $(LEVELS:%=%-floorplan): %-floorplan:
 	$(STAGE) $(BUILD)/$*/floorplan.stamp $(BUILD)/$*/floorplan.odb -- \
-	  $(BUILD)/$*/synth.v flow/tcl/load.tcl flow/tcl/floorplan_$*.tcl $($*_FLOORPLAN_INPUTS) -- \
+	  $(BUILD)/$*/synth.v flow/tcl/load.tcl flow/tcl/scan_cells.tcl flow/tcl/floorplan_$*.tcl $($*_FLOORPLAN_INPUTS) -- \
 	  "BUILD=$(BUILD) LEVEL=$* $(OPENROAD) -log $(BUILD)/$*/floorplan.log flow/tcl/floorplan_$*.tcl"
 ufd_pool_FLOORPLAN_INPUTS = $(BUILD)/ufd_tile/views/ufd_tile.lef
 
+# scan flops in place of the plain ones, before placement sees their size
+$(LEVELS:%=%-scan): %-scan: %-floorplan
+	$(STAGE) $(BUILD)/$*/scan.stamp $(BUILD)/$*/scan.odb -- \
+	  $(BUILD)/$*/floorplan.odb flow/tcl/load.tcl flow/tcl/scan_cells.tcl flow/tcl/scan_swap.tcl -- \
+	  "BUILD=$(BUILD) LEVEL=$* $(OPENROAD) -log $(BUILD)/$*/scan.log flow/tcl/scan_swap.tcl"
+
 # global placement
-$(LEVELS:%=%-gpl): %-gpl: %-floorplan
+$(LEVELS:%=%-gpl): %-gpl: %-scan
 	$(STAGE) $(BUILD)/$*/gpl.stamp $(BUILD)/$*/gpl.odb -- \
-	  $(BUILD)/$*/floorplan.odb flow/tcl/load.tcl flow/tcl/global_place.tcl $($*_SDC) $(wildcard constraints/$*/*.tcl) -- \
+	  $(BUILD)/$*/scan.odb flow/tcl/load.tcl flow/tcl/global_place.tcl $($*_SDC) $(wildcard constraints/$*/*.tcl) -- \
 	  "BUILD=$(BUILD) LEVEL=$* SDC_FILE=$($*_SDC) DONT_USE_CELLS='$(DONT_USE_CELLS)' $(OPENROAD) -log $(BUILD)/$*/gpl.log flow/tcl/global_place.tcl"
 
+# scan chains stitched by location
+$(LEVELS:%=%-stitch): %-stitch: %-gpl
+	$(STAGE) $(BUILD)/$*/stitch.stamp $(BUILD)/$*/stitch.odb -- \
+	  $(BUILD)/$*/gpl.odb flow/tcl/load.tcl flow/tcl/scan_stitch.tcl $($*_STITCH_INPUTS) -- \
+	  "BUILD=$(BUILD) LEVEL=$* $($*_STITCH_VARS) $(OPENROAD) -log $(BUILD)/$*/stitch.log flow/tcl/scan_stitch.tcl"
+ufd_pool_STITCH_INPUTS = $(BUILD)/ufd_tile/place.odb
+ufd_pool_STITCH_VARS = TILE_ODB=$(BUILD)/ufd_tile/place.odb
+
 # detailed placement
-$(LEVELS:%=%-place): %-place: %-gpl
+$(LEVELS:%=%-place): %-place: %-stitch
 	$(STAGE) $(BUILD)/$*/place.stamp $(BUILD)/$*/place.odb -- \
-	  $(BUILD)/$*/gpl.odb flow/tcl/load.tcl flow/tcl/detail_place.tcl $($*_SDC) $(wildcard constraints/$*/*.tcl) -- \
+	  $(BUILD)/$*/stitch.odb flow/tcl/load.tcl flow/tcl/detail_place.tcl $($*_SDC) $(wildcard constraints/$*/*.tcl) -- \
 	  "BUILD=$(BUILD) LEVEL=$* SDC_FILE=$($*_SDC) DONT_USE_CELLS='$(DONT_USE_CELLS)' $(OPENROAD) -log $(BUILD)/$*/place.log flow/tcl/detail_place.tcl"
 
 # tile abstract for the top, one session a corner

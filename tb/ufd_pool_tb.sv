@@ -1295,14 +1295,14 @@ module ufd_pool_tb;
   task automatic shift_cycles(int count, output int rises, output int wrong_periods);
     logic last;
     longint last_rise;
-    logic [127:0] pattern;
+    logic [159:0] pattern;
     last = scan_clk;
     last_rise = -1;
     rises = 0;
     wrong_periods = 0;
     repeat (count) begin
       @(negedge core_clk);
-      pattern = {random_word(), random_word(), random_word(), random_word()};
+      pattern = {random_word(), random_word(), random_word(), random_word(), random_word()};
       scan_in = pattern[SCAN_PINS-1:0];
       if (scan_clk && !last) begin
         if (last_rise >= 0 && core_cycle - last_rise != 4)

@@ -11,7 +11,7 @@ module ufd_port_monitor (
   input  logic         ahb_hreadyout,
   input  logic         ahb_hresp,
   input  logic         test_mode,
-  input  logic [115:0] scan_out,
+  input  logic [130:0] scan_out,
   input  logic         scan_clk,
   output int           errors
 );

@@ -2,16 +2,20 @@
 # The tester drives each chain input 2 ns ahead of its phase's edge and
 # strobes each output 2 ns ahead of the next, so inputs have what the outside
 # leaves of the 4.704 ns period and outputs keep 2 ns outside.
+# Tile k chain i is at bit TILE_CHAINS k + i and the top's own chains follow
+# the tiles', so the counts are taken from the ports.
+set tile_chains [llength [get_pins u_tile_0/scan_in*]]
+set scan_chains [llength [get_ports scan_in*]]
 for {set pair 0} {$pair < 4} {incr pair} {
   set phase [at_mean_arrival shift_ph$pair]
   set bits {}
   foreach tile [list $pair [expr {$pair + 4}]] {
-    for {set chain 0} {$chain < 12} {incr chain} {
-      lappend bits [expr {12 * $tile + $chain}]
+    for {set chain 0} {$chain < $tile_chains} {incr chain} {
+      lappend bits [expr {$tile_chains * $tile + $chain}]
     }
   }
   if {$pair == 0} {
-    for {set chain 96} {$chain < 116} {incr chain} {
+    for {set chain [expr {8 * $tile_chains}]} {$chain < $scan_chains} {incr chain} {
       lappend bits $chain
     }
   }

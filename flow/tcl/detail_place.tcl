@@ -1,6 +1,6 @@
 source flow/tcl/load.tcl
 
-read_db $build/gpl.odb
+read_db $build/stitch.odb
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)

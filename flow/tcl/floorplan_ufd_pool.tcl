@@ -32,7 +32,10 @@ set die_height [expr {$pocket + $column_height + $margin}]
 set core_height [expr {$die_height - 2 * $margin}]
 # The outline is sized from the cells less the synthesis buffers, which
 # placement removes and rebuilds, so that utilization holds at placement.
-set cell_area [expr {[master_area [logic_cells $block]] * 1.01}]
+# The flops count at the size of the scan flops that replace them before
+# placement.
+source flow/tcl/scan_cells.tcl
+set cell_area [expr {([master_area [logic_cells $block]] + [scan_growth $block]) * 1.01}]
 set sram_area [master_area $srams]
 set fixed_area [expr {8 * $tile_width * $tile_height \
   + 2 * $channel * $column_height \

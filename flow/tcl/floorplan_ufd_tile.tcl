@@ -13,12 +13,16 @@ set dbu [$block getDbUnitsPerMicron]
 set margin 1.08
 # The outline is sized from the cells less the synthesis buffers, which
 # placement removes and rebuilds, so that utilization holds at placement.
-set cell_area [master_area [logic_cells $block]]
+# The flops count at the size of the scan flops that replace them before
+# placement, and the width is rounded up because placement adds the scan
+# enable's buffer tree.
+source flow/tcl/scan_cells.tcl
+set cell_area [expr {[master_area [logic_cells $block]] + [scan_growth $block]}]
 set tap_area 0.0
 foreach pass {estimate final} {
   set core_area [expr {($cell_area + $tap_area) / 0.54}]
   set width [expr {(6 * $margin + sqrt(36 * $margin ** 2 - 8 * (4 * $margin ** 2 - $core_area))) / 4}]
-  set width [expr {round($width / 0.432) * 0.432}]
+  set width [expr {ceil($width / 0.432) * 0.432}]
   set height [expr {2 * $width}]
   foreach tap [instances_of_type $block CORE_WELLTAP] {
     odb::dbInst_destroy $tap
