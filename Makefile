@@ -36,12 +36,12 @@ ci-placed: ufd_tile-gpl
 	LEVEL=ufd_tile BUILD=$(BUILD) ODB=$(BUILD)/ufd_tile/floorplan.odb CHECKS=grid \
 	  $(CHECK) -log $(BUILD)/ci/ufd_tile-grid.log flow/checks/placed.tcl
 
-# floorplan and scan targets
-ci-targets: ufd_tile-gpl ufd_pool-floorplan
+# floorplan and scan targets, the top with its scan flops swapped in
+ci-targets: ufd_tile-stitch ufd_pool-scan
 	mkdir -p $(BUILD)/ci
-	LEVEL=ufd_tile ODB=$(BUILD)/ufd_tile/gpl.odb \
+	LEVEL=ufd_tile ODB=$(BUILD)/ufd_tile/stitch.odb \
 	  $(CHECK) -log $(BUILD)/ci/ufd_tile-targets.log flow/checks/targets.tcl
-	LEVEL=ufd_pool STAGE=floorplan ODB=$(BUILD)/ufd_pool/floorplan.odb TILE_ODB=$(BUILD)/ufd_tile/gpl.odb \
+	LEVEL=ufd_pool STAGE=floorplan ODB=$(BUILD)/ufd_pool/scan.odb TILE_ODB=$(BUILD)/ufd_tile/stitch.odb \
 	  $(CHECK) -log $(BUILD)/ci/ufd_pool-targets.log flow/checks/targets.tcl
 
 # protocol models, outside CI

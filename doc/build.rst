@@ -19,9 +19,11 @@ Make targets
      - synthesis with ORFS Yosys, giving ``build/LEVEL/synth.v``
    * - ``LEVEL-floorplan``
      - floorplan, macros, pins, power grid and taps (``floorplan.odb``)
-   * - ``LEVEL-gpl``, ``LEVEL-place``
-     - global placement (``gpl.odb``), then detailed placement
-       (``place.odb``)
+   * - ``LEVEL-scan``
+     - scan flops in place of the plain flops (``scan.odb``)
+   * - ``LEVEL-gpl``, ``LEVEL-stitch``, ``LEVEL-place``
+     - global placement (``gpl.odb``), scan chains stitched by location
+       (``stitch.odb``), then detailed placement (``place.odb``)
    * - ``ci``
      - the checks run on every landing, listed below
    * - ``model``
@@ -65,8 +67,8 @@ holds every landing to the following checks. A failing check fails the run.
        illegal macro, a supply pin on no supply net, a supply grid that
        ``check_power_grid`` rejects
    * - floorplan and scan targets
-     - ``flow/checks/targets.tcl`` on the placed tile and the top's
-       floorplan
+     - ``flow/checks/targets.tcl`` on the tile's stitched database and on
+       the top's floorplan with its scan flops
      - a target of the table below missed
 
 The bench runs are the ones in ``design.json``. The tile is tested where it
@@ -112,13 +114,26 @@ and ``ODB`` in the environment, ``TILE_ODB`` for the top, and
      - pins and supply wires up to M6, signals routed up to M6
      - signal pins up to M7, supplies up to M9, signals routed up to M7
    * - scan chains
-     - every scan flop on one of 12 chains from ``scan_in`` to ``scan_out``
-     - every scan flop on one of 20 chains, and every chain, the tile's
-       included, at most 350 flops and within 5% of the longest
+     - every flop without an asynchronous set or clear on exactly one chain
+       from ``scan_in[b]`` to ``scan_out[b]``, every flop clocked from the
+       ``clk`` pin
+     - the same for the top's own flops, each bit of tile k chain i passing
+       tile k alone, top chains on the top and fabric clock muxes with at
+       most one change between them, each tile on its pair's clock mux
+   * - chain length
+     - every chain of the pool, the tile's included, at most 350 flops and
+       within 5% of the longest
+     - the same
+   * - synchronizers
+     - no chain ends on a synchronizer's first stage, which is followed by
+       its own second stage
+     - the same
 
-On the top's floorplan the memories' cells and the chains do not exist yet.
-The check says so on a line of its own, and judges them on the placed top in
-``make targets``.
+Chains are traced backward from each ``scan_out`` bit through buffers,
+inverters, AND gates with ``test_mode`` and the tiles, and a check that
+finds no chain fails. On the top's floorplan the memories' cells and the
+chains do not exist yet. The check says so on a line of its own, and judges
+them on the placed top in ``make targets``.
 
 Constraints
 -----------

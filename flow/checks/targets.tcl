@@ -122,96 +122,148 @@ proc is_scan_flop {master} {
   return [expr {[$master findMTerm SI] ne "NULL" && [$master findMTerm SE] ne "NULL"}]
 }
 
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      return [$iterm getNet]
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list pin $iterm]
     }
   }
-  return "NULL"
-}
-
-# the next chain element after a net: a scan flop's SI, a tile's scan input
-# or a scan output port, searched through buffers, lockup latches and gating
-proc next_link {net} {
-  set front [list $net]
-  set seen [dict create]
-  for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
-    set after {}
-    foreach net $front {
-      if {[dict exists $seen $net]} continue
-      dict set seen $net 1
-      foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT" && [string match "scan_out*" [$bterm getName]]} {
-          return [list port [$bterm getName]]
-        }
-      }
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        set pin [[$iterm getMTerm] getName]
-        if {[is_scan_flop $master]} {
-          if {$pin eq "SI"} {
-            return [list flop $inst]
-          }
-        } elseif {[$master isBlock]} {
-          if {[regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
-            return [list tile $inst $index]
-          }
-        } elseif {[llength [$master getMTerms]] <= 6 && [output_net $inst] ne "NULL"} {
-          lappend after [output_net $inst]
-        }
-      }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [list port $bterm]
     }
-    set front $after
   }
   return {}
 }
 
-# flops from a scan input to its scan output
-proc trace_chain {net} {
-  set flops 0
-  set passes {}
-  while {$flops < 100000} {
-    set link [next_link $net]
-    switch -- [lindex $link 0] {
-      flop {
-        incr flops
-        set net [output_net [lindex $link 1]]
-      }
-      tile {
-        lassign $link kind inst index
-        lappend passes [list [$inst getName] $index]
-        set net [[$inst findITerm "scan_out\[$index\]"] getNet]
-      }
-      port {
-        return [list $flops [lindex $link 1] $passes]
-      }
-      default {
-        return [list $flops "" $passes]
-      }
-    }
-    if {$net eq "NULL"} {
-      return [list $flops "" $passes]
-    }
-  }
-  return [list $flops "" $passes]
+proc is_buffer {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
 
-proc chain_lengths {block} {
-  set lengths {}
-  foreach bterm [$block getBTerms] {
-    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} continue
-    lassign [trace_chain [$bterm getNet]] flops end passes
-    dict set lengths $index [list $flops $end $passes]
+proc inputs_of {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend found [$iterm getNet]
+    }
   }
-  return $lengths
+  return $found
+}
+
+proc plain_name {object} {
+  return [string map {\\ ""} [$object getName]]
+}
+
+# clock root of a register: a port, or the cell behind its clock pin past
+# clock gates, buffers and inverters
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    lassign [driver_of $net] kind driver
+    if {$kind eq "port"} {
+      return "port [$driver getName]"
+    } elseif {$kind ne "pin"} {
+      return "undriven"
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[is_buffer $inst]} {
+      set net [lindex [inputs_of $inst] 0]
+    } else {
+      return [plain_name $inst]
+    }
+  }
+  return "unresolved"
+}
+
+# nets that carry test_mode, from its port through buffers
+proc test_mode_nets {block} {
+  set bterm [$block findBTerm test_mode]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    return {}
+  }
+  set nets [list [$bterm getNet]]
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    foreach iterm [[lindex $nets $i] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [is_buffer $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Each chain is traced backward from scan_out[b] to a scan input, through
+# buffers and inverters, AND gates with test_mode and the tiles' own chains.
+# The result holds, for each bit, the flops from input to output, the tile
+# pins passed, the port reached and the fault that stopped the trace.
+proc trace_chains {block} {
+  set gating [test_mode_nets $block]
+  set chains [dict create]
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> bit]} continue
+    set flops {}
+    set tiles {}
+    set reached ""
+    set fault ""
+    set seen [dict create]
+    set net [$bterm getNet]
+    while {$reached eq "" && $fault eq ""} {
+      if {$net eq "NULL"} {
+        set fault "open"
+        break
+      }
+      if {[dict exists $seen $net]} {
+        set fault "loop at [$net getName]"
+        break
+      }
+      dict set seen $net 1
+      lassign [driver_of $net] kind driver
+      if {$kind eq "port"} {
+        set reached [$driver getName]
+        break
+      } elseif {$kind ne "pin"} {
+        set fault "undriven net [$net getName]"
+        break
+      }
+      set inst [$driver getInst]
+      set master [$inst getMaster]
+      set pin [[$driver getMTerm] getName]
+      if {[is_scan_flop $master] && $pin eq "QN"} {
+        lappend flops $inst
+        set net [[$inst findITerm SI] getNet]
+      } elseif {[$master isBlock] && [regexp {^scan_out\[(\d+)\]$} $pin -> index]} {
+        lappend tiles [list $inst $index]
+        set net [[$inst findITerm "scan_in\[$index\]"] getNet]
+      } elseif {[is_buffer $inst]} {
+        set net [lindex [inputs_of $inst] 0]
+      } elseif {[string match AND2* [$master getName]] && [llength [inputs_of $inst]] == 2} {
+        lassign [inputs_of $inst] a b
+        if {$a in $gating} {
+          set net $b
+        } elseif {$b in $gating} {
+          set net $a
+        } else {
+          set fault "reaches [$inst getName]/$pin"
+        }
+      } else {
+        set fault "reaches [$inst getName]/$pin"
+      }
+    }
+    dict set chains $bit [list [lreverse $flops] [lreverse $tiles] $reached $fault]
+  }
+  return $chains
 }
 
 set targets [dict create \
-  ufd_tile {utilization 54 aspect 2.0 signal_layer M6 supply_layer M6 chains 12} \
-  ufd_pool {utilization 52 keepout 60 channel 10 signal_layer M7 supply_layer M9 chains 20}]
+  ufd_tile {utilization 54 aspect 2.0 signal_layer M6 supply_layer M6} \
+  ufd_pool {utilization 52 keepout 60 channel 10 signal_layer M7 supply_layer M9}]
 set target [dict get $targets $level]
 
 # die and core
@@ -465,46 +517,180 @@ judge [expr {$routed == $limit_signal}] routing_setting \
   "the flow routes signals up to $routed_name (target [dict get $target signal_layer])"
 
 # scan chains
-set chains [chain_lengths $block]
-set lengths {}
-set broken {}
-dict for {index chain} $chains {
-  lassign $chain flops end passes
-  if {$end eq ""} {
-    lappend broken "scan_in\[$index\]"
-  } elseif {$flops > 0} {
-    lappend lengths $flops
+# Every flop of the level is on exactly one chain, except those with an
+# asynchronous set or clear, which have no scan twin. The tile's chains are
+# read from its own database and join the pool-wide length and balance.
+set flops {}
+set excluded 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![regexp {^(DFF|SDF)} [$master getName]]} continue
+  if {[$master findMTerm RESETN] ne "NULL" || [$master findMTerm SETN] ne "NULL"} {
+    incr excluded
+  } else {
+    lappend flops $inst
   }
 }
-set on_chains [tcl::mathop::+ 0 {*}$lengths]
-if {$scan_flops == 0 && $stage eq "floorplan"} {
-  puts "note  chains: no scan flops before placement, so the placed database is judged"
+if {$stage eq "floorplan"} {
+  puts "note  chains: $scan_flops of [llength $flops] flops are scan flops, stitched after global placement, so the placed database is judged"
   puts "$passed passed, $failed failed"
   exit [expr {$failed > 0}]
 }
-judge [expr {$scan_flops > 0 && [llength $broken] == 0 && $on_chains == $scan_flops}] chains_stitched \
-  "$scan_flops scan flops, $on_chains of them on [llength $lengths] chains[listing {reaching no scan output} $broken]"
+
+set chains [trace_chains $block]
+set faults {}
+set own {}
+set through {}
+set count [dict create]
+dict for {bit chain} $chains {
+  lassign $chain members tiles reached fault
+  if {$fault eq "" && $reached ne "scan_in\[$bit\]"} {
+    set fault "reaches [expr {$reached eq "" ? "nothing" : $reached}]"
+  }
+  if {$fault eq "" && [llength $tiles] && [llength $members]} {
+    set fault "holds the top's flops and a tile's chain"
+  }
+  if {$fault ne ""} {
+    lappend faults "scan_out\[$bit\] $fault"
+    continue
+  }
+  if {[llength $tiles]} {
+    dict set through $bit $tiles
+  } else {
+    dict set own $bit $members
+  }
+  foreach inst $members {
+    dict incr count $inst
+  }
+}
+set missing {}
+set repeated {}
+foreach inst $flops {
+  if {![dict exists $count $inst]} {
+    lappend missing [$inst getName]
+  } elseif {[dict get $count $inst] > 1} {
+    lappend repeated [$inst getName]
+  }
+}
+set on_chains [dict size $count]
+judge [expr {[dict size $chains] > 0 && [dict size $own] > 0 && [llength $faults] == 0 && [llength $missing] == 0 && [llength $repeated] == 0}] chains_stitched \
+  "[llength $flops] flops, $on_chains of them on [dict size $own] chains, $excluded with an asynchronous clear left out, [dict size $chains] scan outputs traced[listing broken $faults][listing {on no chain} $missing][listing {on two chains} $repeated]"
+
+# tile chains at the top
 if {$level eq "ufd_pool"} {
   set tile_db [odb::dbDatabase_create]
   odb::read_db $tile_db $::env(TILE_ODB)
+  set tile_block [[$tile_db getChip] getBlock]
+  set tile_chains [trace_chains $tile_block]
   set tile_lengths {}
-  dict for {index chain} [chain_lengths [[$tile_db getChip] getBlock]] {
-    lappend tile_lengths [lindex $chain 0]
+  set tile_faults {}
+  dict for {bit chain} $tile_chains {
+    lassign $chain members tiles reached fault
+    if {$fault ne "" || $reached ne "scan_in\[$bit\]" || [llength $members] == 0} {
+      lappend tile_faults "scan_out\[$bit\]"
+    }
+    lappend tile_lengths [llength $members]
   }
-  judge [expr {[llength $tile_lengths] == [dict get [dict get $targets ufd_tile] chains]}] tile_chains \
-    "the tile's own chains hold [lsort -integer -unique $tile_lengths] flops, and join the pool-wide balance"
-  set pool_lengths [concat $lengths $tile_lengths]
+  set width [dict size $tile_chains]
+  set wrong {}
+  dict for {bit tiles} $through {
+    lassign [lindex $tiles 0] inst index
+    regexp {(\d+)$} [$inst getName] -> number
+    if {[llength $tiles] != 1 || $number * $width + $index != $bit} {
+      lappend wrong "scan_in\[$bit\]"
+    }
+  }
+  judge [expr {$width > 0 && [llength $tile_faults] == 0 && [llength $wrong] == 0 && [dict size $through] == 8 * $width}] tile_chains \
+    "[dict size $through] bits pass one tile each, tile k chain i at bit $width k + i; the tile's own $width chains hold [lsort -integer -unique $tile_lengths] flops[listing broken $tile_faults][listing misplaced $wrong]"
+  set pool_lengths {}
+  dict for {bit members} $own {
+    lappend pool_lengths [llength $members]
+  }
+  lappend pool_lengths {*}$tile_lengths
 } else {
-  set pool_lengths $lengths
+  set pool_lengths {}
+  dict for {bit members} $own {
+    lappend pool_lengths [llength $members]
+  }
 }
-if {[llength $lengths]} {
+
+# length and balance
+if {[llength $pool_lengths]} {
   set longest [tcl::mathfunc::max {*}$pool_lengths]
   set shortest [tcl::mathfunc::min {*}$pool_lengths]
-  judge [expr {[llength $lengths] == [dict get $target chains]}] chain_count \
-    "[llength $lengths] chains of this level's own flops (planned [dict get $target chains])"
-  judge [expr {$longest <= 350 && $shortest >= 0.95 * $longest}] chain_length \
-    "chains of $shortest to $longest flops across the pool (at most 350, within 5%)"
+} else {
+  set longest 0
+  set shortest 0
 }
+judge [expr {$longest > 0 && $longest <= 350 && $shortest >= 0.95 * $longest}] chain_length \
+  "[llength $pool_lengths] chains of $shortest to $longest flops across the pool (at most 350, within 5%)"
+
+# clocks
+# Tile chains shift on the tile's clock pin. The top's chains shift on the
+# top's and the fabric's clock muxes, both on shift_ph0, and change between
+# them at most once. A tile pair's chains pass tiles on its own clock mux.
+set mux u_test_control.g_core_mux
+if {$level eq "ufd_tile"} {
+  set allowed [list "port clk"]
+} else {
+  set allowed [list "$mux\[0\].u_mux.u_output" u_test_control.u_fabric_mux.u_output]
+}
+set wrong {}
+set changes 0
+dict for {bit members} $own {
+  set previous ""
+  set turns 0
+  foreach inst $members {
+    set root [clock_root [$inst findITerm CLK]]
+    if {$root ni $allowed} {
+      lappend wrong "[$inst getName] ($root)"
+    }
+    if {$previous ne "" && $root ne $previous} {
+      incr turns
+    }
+    set previous $root
+  }
+  if {$turns > 1} {
+    lappend wrong "scan_out\[$bit\] changes clock $turns times"
+  }
+  incr changes $turns
+}
+dict for {bit tiles} $through {
+  lassign [lindex $tiles 0] inst index
+  regexp {(\d+)$} [$inst getName] -> number
+  set root [clock_root [$inst findITerm clk]]
+  if {$root ne "$mux\[[expr {$number % 4 + 1}]\].u_mux.u_output"} {
+    lappend wrong "[$inst getName] ($root)"
+  }
+}
+judge [expr {[dict size $own] > 0 && [llength $wrong] == 0}] chain_clock \
+  "own chains on [join $allowed { and }], $changes clock changes[expr {$level eq "ufd_pool" ? ", tile pair k on $mux\[k+1\]" : ""}][listing off $wrong]"
+
+# synchronizers
+# A synchronizer's first stage must never end a chain. It is followed by its
+# own second stage, so that its output reaches no other register.
+set wrong {}
+set stages 0
+dict for {bit members} $own {
+  foreach inst $members next [lrange $members 1 end] {
+    if {![string match *_sync.stage1* [$inst getName]]} continue
+    incr stages
+    if {$next eq ""} {
+      lappend wrong "[$inst getName] ends scan_out\[$bit\]"
+      continue
+    }
+    set net [[$next findITerm D] getNet]
+    lassign [driver_of $net] kind driver
+    if {$kind eq "pin" && [is_buffer [$driver getInst]]} {
+      set net [lindex [inputs_of [$driver getInst]] 0]
+    }
+    if {$net ne [[$inst findITerm QN] getNet]} {
+      lappend wrong "[$inst getName] followed by [$next getName]"
+    }
+  }
+}
+judge [expr {[dict size $own] > 0 && [llength $wrong] == 0}] chain_ends \
+  "$stages synchronizer first stages on chains, each followed by its second stage, none at a chain's end[listing wrong $wrong]"
 
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0}]
