@@ -99,12 +99,12 @@ Pool ports
      - 1 to shift, 0 to capture
    * - ``scan_in``
      - in
-     - 116
+     - 131
      - scan_clk
-     - chain inputs: tile k chain i at bit 12 k + i, top chain j at 96 + j
+     - chain inputs: tile k chain i at bit 10 k + i, top chain j at 80 + j
    * - ``scan_out``
      - out
-     - 116
+     - 131
      - scan_clk
      - chain outputs, numbered as ``scan_in``, low when ``test_mode`` is low
    * - ``scan_clk``
@@ -192,7 +192,7 @@ Tile ports
      - scan controls from the top
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 12
+     - 10
      - scan chains
 
 Every tile port is registered at the pin.

@@ -713,6 +713,60 @@ their generated clocks are defined, and ``scan_clk`` leaves through the AND2
 cell ``u_scan_clock``. The controller's own flip-flops are clock logic and
 are not scanned.
 
+Scan
+~~~~
+
+Every flop without an asynchronous set or clear is a scan flop. Synthesis maps
+the registers to ``DFFHQNx1``, and a flow stage after the floorplan replaces
+each with the ``SDFH`` cell of the same drive and threshold voltage, so that
+placement sees the larger cell. The reset synchronizers, the clock-mux flops,
+the test-mode synchronizer and the controller's own flops have asynchronous
+clears and no scan twin, so they stay out of the chains (51 flops at the top,
+none in the tile). Each scan flop's ``SE`` is on the level's scan enable, the
+net that the RTL already ties to every clock gate's test enable (``scan_en``
+in the tile, ``top_scan_en`` at the top).
+
+One chain length L serves the whole pool. Each level splits its flops into
+its own chains within one flop of each other, and the chain counts are chosen
+so that the longest chain of the pool holds at most 350 flops and the
+shortest is within 5% of it. ``TILE_CHAINS`` and ``TOP_CHAINS`` in
+``ufd_pkg`` set the port widths, and the flow takes the counts from the
+ports and stops if the lengths break that rule. When the netlist changes (at
+another D, say), the two values are chosen again by the same rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - scan flops
+     - chains
+     - flops a chain
+   * - ``ufd_tile``
+     - 3,185
+     - 10 (``TILE_CHAINS``)
+     - 318 or 319
+   * - ``ufd_pool`` without tiles
+     - 16,279
+     - 51 (``TOP_CHAINS``)
+     - 319 or 320
+
+Chains are stitched after global placement. Each clock's flops are ordered
+along a Hilbert curve over the core and the sequence is cut into the chain
+count, so that each chain fills a compact region with short links. The chains
+are matched to their port pairs in the same order, and each runs in the
+direction that keeps its two port links shorter. At the top the 1,768 flops on
+``fabric_clk`` come first and the 14,511 on ``top_clk`` follow. Both shift on
+shift_ph0, and one chain changes from the fabric clock to the core clock once,
+because 1,768 flops fit neither five nor six chains of length L. A
+synchronizer's first stage is followed by its own second stage, so that its
+output reaches no other register and never ends a chain.
+
+``SDFH`` has only an inverted output, so every stage inverts. A register takes
+the complement of the register ahead of it in the chain, the first takes the
+complement of ``scan_in``, and ``scan_out`` shows the complement of the last.
+The top's own chains leave through an AND gate with ``test_mode``, as the
+tiles' chains do in the RTL, and the gate does not invert.
+
 Floorplan
 ---------
 

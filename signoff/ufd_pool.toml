@@ -45,7 +45,7 @@ lib = { slow = "build/ufd_tile/views/ufd_tile_slow.lib", typical = "build/ufd_ti
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps in scan flops and stitches the chains after synthesis"
+reason = "the flow swaps the flops for scan flops after the floorplan, with SE on top_scan_en, and stitches the top's own chains after global placement, each ending in an AND gate with test_mode that drives its scan_out bit"
 
 # core reset
 [[crossing]]

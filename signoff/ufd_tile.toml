@@ -60,4 +60,4 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps in scan flops and stitches the chains after synthesis"
+reason = "the flow swaps the flops for scan flops after the floorplan, with SE on scan_en, and stitches the chains from scan_in to scan_out after global placement"
