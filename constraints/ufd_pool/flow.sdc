@@ -22,3 +22,11 @@ set_false_path -from [get_ports test_mode]
 # every fabric path from one to the other; sign-off's modes cut the unused
 # branch by case analysis instead.
 set_clock_groups -logically_exclusive -group [get_clocks ahb_clk] -group [get_clocks shift_ph0]
+
+# The chains shift only in shift mode, where every register and tile on a
+# chain runs on its shift phase. The core and fabric clocks reach them only
+# while the scan enables are low and test_mode holds scan_out low, so the
+# scan ports are not timed against those clocks here. Sign-off's modes set
+# the clock muxes by case analysis instead.
+set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks {core_clk ahb_clk}]
+set_false_path -from [get_clocks {core_clk ahb_clk}] -to [get_ports {scan_out[*]}]

@@ -6,13 +6,26 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # scan enable
-# The RTL ties every clock gate's test enable to the level's scan enable, so
-# the scan flops take the net found on those pins.
+# The RTL ties every register group's clock gate to the level's scan enable,
+# so the scan flops take the net found on those pins. The clock muxes' gates
+# have their test enable tied low and are left aside.
 set enables {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set net [[$inst findITerm SE] getNet]
-  lappend enables [expr {$net eq "NULL" ? "unconnected" : [$net getName]}]
+  if {$net eq "NULL"} {
+    lappend enables unconnected
+    continue
+  }
+  set tied 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      set tied 1
+    }
+  }
+  if {!$tied} {
+    lappend enables [$net getName]
+  }
 }
 set enables [lsort -unique $enables]
 if {[llength $enables] != 1 || $enables eq "unconnected"} {
