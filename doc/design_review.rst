@@ -109,7 +109,8 @@ a layout are named as planned and do not exist yet where marked so.
      - Tile chains of 317 and top chains of 335 flops differ by 5.8%.
      - minor
      - One chain length L for the pool; each level has ceil(flops / L) chains.
-     - scan chain target check in CI (planned with scan insertion)
+     - scan chain target check in CI (``make ci-targets``): 327 or 328
+       flops in each tile chain and 322 or 323 in each top chain
    * - R13
      - A VDD and VSS checkerboard gives each bump twice the area, and shift
        draws as much average current as func, so a share sized on functional

@@ -99,12 +99,12 @@ Pool ports
      - 1 to shift, 0 to capture
    * - ``scan_in``
      - in
-     - 131
+     - 114
      - scan_clk
-     - chain inputs: tile k chain i at bit 10 k + i, top chain j at 80 + j
+     - chain inputs: tile k chain i at bit 8 k + i, top chain j at 64 + j
    * - ``scan_out``
      - out
-     - 131
+     - 114
      - scan_clk
      - chain outputs, numbered as ``scan_in``, low when ``test_mode`` is low
    * - ``scan_clk``

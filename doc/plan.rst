@@ -746,20 +746,20 @@ another D, say), the two values are chosen again by the same rule.
      - chains
      - flops a chain
    * - ``ufd_tile``
-     - 3,185
-     - 10 (``TILE_CHAINS``)
-     - 318 or 319
+     - 2,620
+     - 8 (``TILE_CHAINS``)
+     - 327 or 328
    * - ``ufd_pool`` without tiles
-     - 16,279
-     - 51 (``TOP_CHAINS``)
-     - 319 or 320
+     - 16,105
+     - 50 (``TOP_CHAINS``)
+     - 322 or 323
 
 Chains are stitched after global placement. Each clock's flops are ordered
 along a Hilbert curve over the core and the sequence is cut into the chain
 count, so that each chain fills a compact region with short links. The chains
 are matched to their port pairs in the same order, and each runs in the
 direction that keeps its two port links shorter. At the top the 1,768 flops on
-``fabric_clk`` come first and the 14,511 on ``top_clk`` follow. Both shift on
+``fabric_clk`` come first and the 14,337 on ``top_clk`` follow. Both shift on
 shift_ph0, and one chain changes from the fabric clock to the core clock once,
 because 1,768 flops fit neither five nor six chains of length L. A
 synchronizer's first stage is followed by its own second stage, so that its

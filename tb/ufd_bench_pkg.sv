@@ -5,7 +5,7 @@ package ufd_bench_pkg;
   localparam int SIDE = 7;
   localparam int PATCHES = 32;
   localparam int FRAME_ROWS = 64;
-  localparam int SCAN_PINS = 131;
+  localparam int SCAN_PINS = 114;
   localparam int ROUND_CAPACITY = 4096;
 
   // register map

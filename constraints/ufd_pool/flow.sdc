@@ -23,6 +23,14 @@ set_false_path -from [get_ports test_mode]
 # branch by case analysis instead.
 set_clock_groups -logically_exclusive -group [get_clocks ahb_clk] -group [get_clocks shift_ph0]
 
+# The core registers and the tiles run on core_clk or on their shift phase
+# behind a clock mux, never on both at once, so the flow would otherwise time
+# core_clk launches into phase captures with the shift uncertainty. The few
+# real crossings between the two, in the test controller and the scan enable
+# stages, are timed by the shift mode's sign-off.
+set_clock_groups -logically_exclusive -group [get_clocks core_clk] \
+  -group [get_clocks {shift_ph0 shift_ph1 shift_ph2 shift_ph3}]
+
 # The chains shift only in shift mode, where every register and tile on a
 # chain runs on its shift phase. The core and fabric clocks reach them only
 # while the scan enables are low and test_mode holds scan_out low, so the

@@ -28,8 +28,8 @@ package ufd_pkg;
   localparam int ENTRIES = 2 * PATCHES;
 
   // scan chains
-  localparam int TILE_CHAINS = 10;
-  localparam int TOP_CHAINS = 51;
+  localparam int TILE_CHAINS = 8;
+  localparam int TOP_CHAINS = 50;
   localparam int SCAN_CHAINS = TILES * TILE_CHAINS + TOP_CHAINS;
 
 endpackage
