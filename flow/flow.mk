@@ -4,8 +4,10 @@ BUILD ?= build
 STAGE = flow/stage.sh
 OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 LEVELS = ufd_tile ufd_pool
+PYTHON_EXE ?= python3
 
-.PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-gpl $(level)-place $(level)-report) ufd_tile-views
+.PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-gpl $(level)-place $(level)-cts \
+	$(level)-grt $(level)-route $(level)-final $(level)-report) ufd_tile-views
 
 # sources and constraints
 ufd_tile_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/tile/*.sv))
@@ -55,12 +57,60 @@ $(LEVELS:%=%-place): %-place: %-gpl
 	  $(BUILD)/$*/gpl.odb flow/tcl/load.tcl flow/tcl/detail_place.tcl $($*_SDC) $(wildcard constraints/$*/*.tcl) -- \
 	  "BUILD=$(BUILD) LEVEL=$* SDC_FILE=$($*_SDC) DONT_USE_CELLS='$(DONT_USE_CELLS)' $(OPENROAD) -log $(BUILD)/$*/place.log flow/tcl/detail_place.tcl"
 
-# tile abstract for the top, one session a corner
-ufd_tile-views: ufd_tile-place
+# clock tree, with setup repaired at the slow corner and hold at the fast one
+$(LEVELS:%=%-cts): %-cts: %-place
+	$(STAGE) $(BUILD)/$*/cts.stamp $(BUILD)/$*/cts.odb -- \
+	  $(BUILD)/$*/place.odb flow/tcl/load.tcl flow/tcl/cts.tcl $($*_CTS_STEPS) \
+	  $($*_SDC) $(wildcard constraints/$*/*.tcl) $($*_VIEWS) -- \
+	  "BUILD=$(BUILD) LEVEL=$* SDC_FILE=$($*_SDC) CORNERS='slow fast' DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	   $(OPENROAD) -log $(BUILD)/$*/cts.log flow/tcl/cts.tcl"
+ufd_pool_CTS_STEPS = flow/tcl/cts_memories.tcl flow/tcl/cts_balance.tcl
+ufd_pool_VIEWS = $(BUILD)/ufd_tile/views/ufd_tile_slow.lib $(BUILD)/ufd_tile/views/ufd_tile_fast.lib
+
+# global route and repair on its wires
+$(LEVELS:%=%-grt): %-grt: %-cts
+	$(STAGE) $(BUILD)/$*/grt.stamp $(BUILD)/$*/grt.odb -- \
+	  $(BUILD)/$*/cts.odb flow/tcl/load.tcl flow/tcl/route_global.tcl $($*_SDC) $(wildcard constraints/$*/*.tcl) -- \
+	  "BUILD=$(BUILD) LEVEL=$* SDC_FILE=$($*_SDC) CORNERS='slow fast' DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	   $(OPENROAD) -log $(BUILD)/$*/grt.log flow/tcl/route_global.tcl"
+
+# detailed route
+$(LEVELS:%=%-route): %-route: %-grt
+	$(STAGE) $(BUILD)/$*/route.stamp $(BUILD)/$*/route.odb -- \
+	  $(BUILD)/$*/grt.odb flow/tcl/load.tcl flow/tcl/route_detail.tcl -- \
+	  "BUILD=$(BUILD) LEVEL=$* $(OPENROAD) -log $(BUILD)/$*/route.log flow/tcl/route_detail.tcl"
+
+# fill, final database, netlist, DEF, parasitics and GDS
+# klayout finds the LEFs of its technology file relative to the DEF's folder,
+# so the file is written next to the DEF.
+LIBRARY_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+LIBRARY_GDS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+ufd_pool_LEFS = $(foreach macro,fakeram_256x64 fakeram_256x128 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef) \
+  $(BUILD)/ufd_tile/views/ufd_tile.lef
+ufd_pool_GDS = $(BUILD)/ufd_tile/final.gds
+$(LEVELS:%=%-final): %-final: %-route
+	$(STAGE) $(BUILD)/$*/final.stamp \
+	  $(BUILD)/$*/final.odb $(BUILD)/$*/final.gds $(BUILD)/$*/final.v $(BUILD)/$*/final.def $(BUILD)/$*/final.spef -- \
+	  $(BUILD)/$*/route.odb flow/tcl/load.tcl flow/tcl/finish.tcl $($*_SDC) $(wildcard constraints/$*/*.tcl) $($*_GDS) -- \
+	  "BUILD=$(BUILD) LEVEL=$* SDC_FILE=$($*_SDC) CORNERS='slow fast' QT_QPA_PLATFORM=offscreen \
+	   $(OPENROAD) -log $(BUILD)/$*/final.log flow/tcl/finish.tcl && \
+	   $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	     --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(BUILD)/$*/klayout.lyt \
+	     --lef-files $(LIBRARY_LEFS) $($*_LEFS) --reference-dir $(BUILD)/$* && \
+	   GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$* -rd in_def=$(BUILD)/$*/final.def \
+	     -rd in_files='$(LIBRARY_GDS) $($*_GDS)' -rd seal_file= -rd layer_map= \
+	     -rd out_file=$(BUILD)/$*/final.gds -rd tech_file=$(BUILD)/$*/klayout.lyt \
+	     -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$*/gds.log 2>&1"
+ufd_pool-final: ufd_tile-final
+
+# tile abstract for the top from the routed tile, one session a corner
+ufd_tile-views: ufd_tile-final
 	$(STAGE) $(BUILD)/ufd_tile/views.stamp \
 	  $(BUILD)/ufd_tile/views/ufd_tile.lef $(BUILD)/ufd_tile/views/ufd_tile_slow.lib \
 	  $(BUILD)/ufd_tile/views/ufd_tile_typical.lib $(BUILD)/ufd_tile/views/ufd_tile_fast.lib -- \
-	  $(BUILD)/ufd_tile/place.odb flow/tcl/load.tcl flow/tcl/views.tcl $(ufd_tile_SDC) $(wildcard constraints/ufd_tile/*.tcl) -- \
+	  $(BUILD)/ufd_tile/final.odb $(BUILD)/ufd_tile/final.spef flow/tcl/load.tcl flow/tcl/views.tcl \
+	  $(ufd_tile_SDC) $(wildcard constraints/ufd_tile/*.tcl) -- \
 	  "BUILD=$(BUILD) LEVEL=ufd_tile SDC_FILE=$(ufd_tile_SDC) CORNER=slow $(OPENROAD) -log $(BUILD)/ufd_tile/views_slow.log flow/tcl/views.tcl && \
 	   BUILD=$(BUILD) LEVEL=ufd_tile SDC_FILE=$(ufd_tile_SDC) CORNER=typical $(OPENROAD) -log $(BUILD)/ufd_tile/views_typical.log flow/tcl/views.tcl && \
 	   BUILD=$(BUILD) LEVEL=ufd_tile SDC_FILE=$(ufd_tile_SDC) CORNER=fast $(OPENROAD) -log $(BUILD)/ufd_tile/views_fast.log flow/tcl/views.tcl"

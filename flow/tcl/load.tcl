@@ -9,12 +9,26 @@ foreach vt {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 
-# timing views of one corner
+# timing views of one corner, or of the slow and fast corners together from
+# the clock tree on, where setup is repaired at SS and hold at FF
 source $platform/liberty_suppressions.tcl
-set process [dict get {slow SS typical TT fast FF} $corner]
-foreach vt {LVT RVT SLVT} {
-  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_$date.lib*]
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner_name $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner_name] : {}}]
+  set process [dict get {slow SS typical TT fast FF} $corner_name]
+  foreach vt {LVT RVT SLVT} {
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+      read_liberty {*}$corner_option [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_$date.lib*]
+    }
+  }
+  if {$level eq "ufd_pool"} {
+    foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_64x64} {
+      read_liberty {*}$corner_option $platform/lib/NLDM/$macro.lib
+    }
+    read_liberty {*}$corner_option $::env(BUILD)/ufd_tile/views/ufd_tile_$corner_name.lib
   }
 }
 
@@ -22,10 +36,8 @@ foreach vt {LVT RVT SLVT} {
 if {$level eq "ufd_pool"} {
   foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_64x64} {
     read_lef $platform/lef/$macro.lef
-    read_liberty $platform/lib/NLDM/$macro.lib
   }
   read_lef $::env(BUILD)/ufd_tile/views/ufd_tile.lef
-  read_liberty $::env(BUILD)/ufd_tile/views/ufd_tile_$corner.lib
 }
 
 proc master_area {instances} {
@@ -66,4 +78,25 @@ proc logic_cells {block} {
     }
   }
   return $found
+}
+
+# cells, hold buffers, SLVT share and slack of a stage, in one line each
+proc report_stage {stage} {
+  set cells [instances_of_type [ord::get_db_block] CORE]
+  set masters [lmap inst $cells {[$inst getMaster] getName}]
+  set slvt [llength [lsearch -all $masters *_ASAP7_75t_SL]]
+  set hold_buffers {}
+  foreach inst $cells {
+    if {[string match hold* [$inst getName]]} {
+      lappend hold_buffers $inst
+    }
+  }
+  set area [master_area $cells]
+  set hold_area [master_area $hold_buffers]
+  puts [format "%s: %d cells, %.1f um2, %.1f%% SLVT, %d hold buffers, %.2f%% of cell area" \
+    $stage [llength $cells] $area [expr {100.0 * $slvt / [llength $cells]}] \
+    [llength $hold_buffers] [expr {100.0 * $hold_area / $area}]]
+  puts [format "%s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" $stage \
+    [expr {1e9 * [sta::worst_slack_cmd max]}] [expr {1e9 * [sta::total_negative_slack_cmd max]}] \
+    [expr {1e9 * [sta::worst_slack_cmd min]}] [expr {1e9 * [sta::total_negative_slack_cmd min]}]]
 }

@@ -1,15 +1,16 @@
 source flow/tcl/load.tcl
 
-read_db $build/place.odb
+read_db $build/final.odb
 
 # The top reads the tile's arcs without the port driver, which
 # write_timing_model would otherwise count into every arc, so the SDC's
 # set_driving_cell is read as a no-op here.
 rename set_driving_cell {}
 proc set_driving_cell {args} {}
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $platform/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $build/final.spef
 
 file mkdir $build/views
 if {$corner eq "slow"} {

@@ -1,0 +1,152 @@
+set dbu [$block getDbUnitsPerMicron]
+
+set top_root [[$block findInst {u_test_control.g_core_mux\[0\].u_mux.u_output}] findITerm Y]
+
+# core_clk latency of a pin at one corner, midway between early and late, in ps
+proc latency {name corner_name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    error "no pin $name"
+  }
+  sta::worst_slack_cmd max
+  set times {}
+  foreach side {min max} {
+    set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) \S+ core_clk \^ \(clock prop\)} [$path tag] -> corner] && $corner eq $corner_name} {
+        lappend times [$path arrival]
+      }
+    }
+    $paths finish
+  }
+  if {![llength $times]} {
+    error "$name has no core_clk latency at $corner_name"
+  }
+  return [expr {1e12 * ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+}
+
+proc mean_latency {} {
+  return [expr {1e12 * [dict get [lindex [::clock_arrival::measure core_clk] 2] slow]}]
+}
+
+proc insertion_delay {corner_name} {
+  set handle [open $::env(BUILD)/ufd_tile/views/ufd_tile_$corner_name.lib]
+  set text [read $handle]
+  close $handle
+  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value]} {
+    error "no max_clock_tree_path in the tile's $corner_name view"
+  }
+  return $value
+}
+
+# Inserts delay buffers in front of one load pin, or after the driver of a
+# net. A BUFx12 in such a chain adds about 20 ps at SS.
+proc add_delay {delay pin_name net_name location prefix} {
+  set count [expr {max(0, int(round($delay / 20.0)))}]
+  for {set index 0} {$index < $count} {incr index} {
+    if {$net_name eq ""} {
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [list $pin_name] -location $location \
+        -buffer_name ${prefix}_delay -net_name ${prefix}_delay
+    } else {
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net $net_name -location $location \
+        -buffer_name ${prefix}_delay -net_name ${prefix}_delay
+    }
+  }
+  estimate_parasitics -placement
+  return $count
+}
+
+proc pin_location {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+# latencies of the built tree
+# Every count and choice below is taken from the latencies of the built tree
+# before any buffer goes in. A tile's registers are clocked at the latency of
+# its clock pin plus the tile's insertion delay, which its routed view gives
+# as the clock pin's max_clock_tree_path.
+set insertion [insertion_delay slow]
+set tiles [instances_of_master $block ufd_tile]
+set mean [mean_latency]
+set clocked {}
+foreach tile $tiles {
+  dict set clocked [$tile getName] [expr {[latency [$tile getName]/clk slow] + $insertion}]
+}
+set latest [tcl::mathfunc::max {*}[dict values $clocked]]
+puts [format "balance: top registers at %.1f ps, tiles at %.1f to %.1f ps with %.1f ps of insertion delay, at SS" \
+  $mean [tcl::mathfunc::min {*}[dict values $clocked]] $latest $insertion]
+
+# Taps are the tree's nets below the root that drive further tree buffers.
+set root_net [$top_root getNet]
+set taps {}
+set nets [list $root_net]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  set upper 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUFx* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL"} {
+      lappend nets $output
+      set upper 1
+    }
+  }
+  if {$upper && $net ne $root_net} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        lappend taps [list $net [pin_location $iterm] [latency $driver slow]]
+      }
+    }
+  }
+}
+
+# tiles against the top registers
+# The top tree is delayed at its root until the latest tile matches the mean
+# of the top registers, and every earlier tile gets delay buffers in front of
+# its clock pin.
+set root_count [add_delay [expr {$latest - $mean}] "" [$root_net getName] [pin_location $top_root] top_clock]
+set root_delay [expr {20.0 * $root_count}]
+puts [format "balance: %d delay buffers at the top tree's root" $root_count]
+foreach tile $tiles {
+  set name [$tile getName]
+  lassign [pin_location [$tile findITerm clk]] x y
+  set x [expr {$x + ([$tile getOrient] eq "R0" ? 4.0 : -4.0)}]
+  set early [expr {$mean + $root_delay - [dict get $clocked $name]}]
+  set count [add_delay $early $name/clk "" [list $x $y] ${name}_clock]
+  puts [format "balance: %s %.1f ps early, %d delay buffers" $name $early $count]
+}
+
+# memory clock pins on an early tap
+# Each memory clock pin joins a tap near it whose latency is about 50 ps ahead
+# of the mean register latency, so that the memories' hold needs few buffers
+# and their read paths gain the same time.
+set wanted [expr {$mean - 50.0}]
+foreach entry $memory_pins {
+  set pin [lindex $entry 0]
+  lassign [pin_location $pin] pin_x pin_y
+  set best {}
+  set best_cost 1e30
+  foreach tap $taps {
+    lassign $tap net location arrival
+    lassign $location x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    # a ps of latency error weighs as much as 2 um of wire
+    set cost [expr {abs($arrival - $wanted) + $distance / 2.0}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $tap
+    }
+  }
+  lassign $best net location arrival
+  $pin connect $net
+  puts [format "balance: %s/%s on %s at %.1f ps, %.1f ps ahead of the registers" [[$pin getInst] getName] \
+    [[$pin getMTerm] getName] [$net getName] $arrival [expr {$mean - $arrival}]]
+}
+estimate_parasitics -placement

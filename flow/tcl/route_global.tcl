@@ -1,0 +1,43 @@
+source flow/tcl/load.tcl
+
+read_db $build/cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# layers
+set top_layer [dict get {ufd_tile M6 ufd_pool M7} $level]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+
+# global route
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $build/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage grt
+
+# repair on the routed wires
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/grt_congestion_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/grt_congestion_timing.rpt
+
+# ASAP7's technology LEF has no antenna rules, so this must find nothing
+check_antennas -report_file $build/grt_antennas.rpt
+
+global_connect
+write_db $build/grt.odb
+
+# reports
+estimate_parasitics -global_routing
+report_stage grt-repaired
+report_clock_skew -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
