@@ -1,4 +1,4 @@
-include = "signoff/ufd_pool.limits.toml"
+include = ["signoff/ufd_pool.limits.toml", "signoff/ufd_pool.sources.toml"]
 design = "design.json"
 patience = 3
 

@@ -1,4 +1,4 @@
-include = "signoff/ufd_tile.limits.toml"
+include = ["signoff/ufd_tile.limits.toml", "signoff/ufd_tile.sources.toml"]
 design = "designs/ufd_tile.json"
 
 [files]

@@ -173,22 +173,64 @@ set_io_pin_constraint -region bottom:$margin-$south_end \
   -pin_names [get_ports {ahb_* test_mode scan_*}]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
 
+# bump array
+# Bumps stand on a 50 um array centred on the die, VDD and VSS in a
+# checkerboard, and a bump whose pad would reach over the keep-out is left
+# out. The straps below are laid out from the same origin.
+set die [$block getDieArea]
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M7" && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+    set keepout_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set bump_pitch 50.0
+set pad 18.0
+set columns [expr {int(([$die dx] / double($dbu) - $pad) / $bump_pitch) + 1}]
+set rows [expr {int(([$die dy] / double($dbu) - $pad) / $bump_pitch) + 1}]
+set bump_x [expr {round(([$die dx] / double($dbu) - ($columns - 1) * $bump_pitch) / 2 / 0.08) * 0.08}]
+set bump_y [expr {round(([$die dy] / double($dbu) - ($rows - 1) * $bump_pitch) / 2 / 0.08) * 0.08}]
+set bumps {}
+set dropped 0
+for {set column 0} {$column < $columns} {incr column} {
+  for {set row 0} {$row < $rows} {incr row} {
+    set x [expr {$bump_x + $column * $bump_pitch}]
+    set y [expr {$bump_y + $row * $bump_pitch}]
+    set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+    set box [lmap value [list [expr {$x - $pad / 2}] [expr {$y - $pad / 2}] \
+      [expr {$x + $pad / 2}] [expr {$y + $pad / 2}]] {expr {round($value * $dbu)}}]
+    lassign $keepout_box left bottom right top
+    if {[lindex $box 2] > $left && [lindex $box 3] > $bottom} {
+      incr dropped
+      continue
+    }
+    lappend bumps [list $net {*}$box]
+  }
+}
+puts [format "floorplan: %d bumps on a %g um array from (%.2f, %.2f), %d left out over the keep-out" \
+  [llength $bumps] $bump_pitch $bump_x $bump_y $dropped]
+
 # power grid
-# M7 straps run over the tiles and join their M6 pins, and M8 and M9 carry
-# the supply from the bumps. The cut pitches keep pdngen's via arrays inside
-# the deck's V6 and V8 spacing.
+# M7 straps run over the tiles and join their M6 pins. M8 straps alternate
+# VDD and VSS every 5 um, placed so that each pad covers two of its own net.
+# M9 holds the pads and a pair of 8 um straps between bump columns.
+# The cut pitches keep pdngen's via arrays inside the deck's V6 and V8 spacing.
+set core_x [expr {[$core_box xMin] / double($dbu)}]
+set core_y [expr {[$core_box yMin] / double($dbu)}]
+set m8_offset [expr {fmod($bump_y - 7.5 - $core_y + 100.0, 10.0)}]
+set m9_offset [expr {$bump_x + $bump_pitch / 2 - 5.0 - $core_x}]
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
-define_pdn_grid -name core -pins M9
+define_pdn_grid -name core
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 8.64 -offset 2.16
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width 8.0 -spacing 2.0 -pitch $bump_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -202,6 +244,33 @@ define_pdn_grid -name memories -macro -cells {fakeram_256x64 fakeram_256x128 fak
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
+pdngen
+
+# pads
+# Each pad is drawn on M9 as a pin of its net, and a second pdngen pass over
+# the existing shapes drops V8 arrays onto the M8 straps of that net.
+set m9 [[ord::get_db_tech] findLayer M9]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set bterm [$block findBTerm $net_name]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net $net_name]
+  }
+  $bterm setSigType [$net getSigType]
+  $bterm setIoType INOUT
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach bump $bumps {
+    lassign $bump bump_net x0 y0 x1 y1
+    if {$bump_net ne $net_name} continue
+    odb::dbSBox_create $swire $m9 $x0 $y0 $x1 $y1 STRIPE
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $m9 $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus FIRM
+  }
+}
+pdngen -reset
+define_pdn_grid -name pads -existing
+add_pdn_connect -grid pads -layers {M8 M9} -cut_pitch 0.114
 pdngen
 
 # routing layers, stored for the later stages and the target check
