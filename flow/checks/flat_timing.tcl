@@ -1,0 +1,44 @@
+source flow/checks/verdict.tcl
+need_env {CORNER MODE}
+set corner $::env(CORNER)
+set mode $::env(MODE)
+need_file constraints/ufd_pool/$mode.sdc
+source flow/checks/flat_design.tcl
+
+# clocks stay ideal until the netlists come with their trees
+read_sdc constraints/ufd_pool/$mode.sdc
+if {[info exists ::clock_tree_built]} {
+  set_propagated_clock [all_clocks]
+  append parasitics ", clocks propagated"
+} else {
+  append parasitics ", ideal clocks"
+}
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# the tiles' own registers must be in the timing graph, or the run is not flat
+set tile_registers 0
+foreach register [all_registers] {
+  if {[string match u_tile_* [get_full_name $register]]} {
+    incr tile_registers
+  }
+}
+if {$tile_registers == 0} {
+  puts "FAIL  setup: no register inside a tile is timed"
+  exit 1
+}
+
+# setup at the slow corner, hold at the fast one
+set kind [dict get {slow setup fast hold} $corner]
+set limit [dict get {slow max fast min} $corner]
+set worst [worst_slack -$limit]
+set total [total_negative_slack -$limit]
+if {![string is double -strict $worst]} {
+  unreadable flat_timing-$kind-$mode "no $kind slack was found"
+  finish
+}
+report_checks -path_delay $limit -group_path_count 5 -digits 1
+judge [expr {$worst >= 0}] flat_timing-$kind-$mode \
+  [format "%s at %s, worst %.1f ps, total %.1f ps, %d tile registers among the endpoints, parasitics %s" \
+    $kind $corner $worst $total $tile_registers $parasitics]
+finish
