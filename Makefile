@@ -67,3 +67,71 @@ targets-ufd_tile: ufd_tile-place
 targets-ufd_pool: ufd_pool-place ufd_tile-place
 	LEVEL=ufd_pool ODB=$(BUILD)/ufd_pool/place.odb TILE_ODB=$(BUILD)/ufd_tile/place.odb \
 	  $(CHECK) flow/checks/targets.tcl
+
+# own target checks, outside CI
+# CHECK_DB is the database that they judge at each level: final, or place
+# until the levels are routed. The flat checks read netlists written from it,
+# and with final each level's SPEF from its sign-off run.
+CHECK_DB ?= final
+CHECKS = $(BUILD)/checks
+STA = sta -no_init -no_splash -exit -threads $(NUM_CORES)
+ifeq ($(CHECK_DB),final)
+FLAT_SPEF = POOL_SPEF=$(BUILD)/signoff/ufd_pool/parasitics/$$corner.spef \
+  TILE_SPEF=$(BUILD)/signoff/ufd_tile/parasitics/$$corner.spef
+endif
+
+.PHONY: power-sources checks checks-shares checks-floorplan checks-ir checks-netlists \
+	checks-flat-timing checks-clock-phases
+
+checks: checks-shares checks-floorplan checks-ir checks-flat-timing checks-clock-phases
+
+# IR feed points for sign-off, from the top's bumps and its straps over u_tile_0
+power-sources: ufd_pool-floorplan
+	ODB=$(BUILD)/ufd_pool/floorplan.odb $(OPENROAD) flow/tcl/power_sources.tcl
+
+checks-shares:
+	mkdir -p $(CHECKS)
+	status=0; for level in $(LEVELS); do \
+	  LEVEL=$$level ODB=$(BUILD)/$$level/$(CHECK_DB).odb \
+	    $(CHECK) -log $(CHECKS)/shares-$$level.log flow/checks/shares.tcl || status=1; \
+	done; exit $$status
+
+checks-floorplan:
+	mkdir -p $(CHECKS)
+	status=0; for level in $(LEVELS); do \
+	  LEVEL=$$level ODB=$(BUILD)/$$level/$(CHECK_DB).odb \
+	    $(CHECK) -log $(CHECKS)/floorplan-$$level.log flow/checks/floorplan.tcl || status=1; \
+	done; exit $$status
+
+# the tile first, whose power the top's run takes for each tile
+checks-ir:
+	mkdir -p $(CHECKS)
+	status=0; for mode in func shift; do for level in $(LEVELS); do \
+	  LEVEL=$$level MODE=$$mode ODB=$(BUILD)/$$level/$(CHECK_DB).odb BUILD=$(BUILD) \
+	    $(CHECK) -log $(CHECKS)/ir-$$level-$$mode.log flow/checks/ir.tcl || status=1; \
+	done; done; exit $$status
+
+checks-netlists:
+	mkdir -p $(CHECKS)
+	for level in $(LEVELS); do \
+	  NETLIST=$(CHECKS)/$$level-$(CHECK_DB).v ODB=$(BUILD)/$$level/$(CHECK_DB).odb \
+	    $(OPENROAD) flow/tcl/netlist.tcl || exit 1; \
+	done
+
+# one session for each mode and corner
+checks-flat-timing: checks-netlists
+	status=0; for mode in func shift capture; do for corner in slow fast; do \
+	  MODE=$$mode CORNER=$$corner $(FLAT_SPEF) \
+	    POOL_NETLIST=$(CHECKS)/ufd_pool-$(CHECK_DB).v TILE_NETLIST=$(CHECKS)/ufd_tile-$(CHECK_DB).v \
+	    $(STA) flow/checks/flat_timing.tcl > $(CHECKS)/flat_timing-$$mode-$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|OPEN|note) ' $(CHECKS)/flat_timing-$$mode-$$corner.log; \
+	done; done; exit $$status
+
+# shift phases in shift, link registers in func
+checks-clock-phases: checks-netlists
+	status=0; for mode in shift func; do for corner in slow fast; do \
+	  MODE=$$mode CORNER=$$corner $(FLAT_SPEF) \
+	    POOL_NETLIST=$(CHECKS)/ufd_pool-$(CHECK_DB).v TILE_NETLIST=$(CHECKS)/ufd_tile-$(CHECK_DB).v \
+	    $(STA) flow/checks/clock_phases.tcl > $(CHECKS)/clock_phases-$$mode-$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|OPEN|note) ' $(CHECKS)/clock_phases-$$mode-$$corner.log; \
+	done; done; exit $$status

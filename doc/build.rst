@@ -137,3 +137,91 @@ A link between the top and a tile then has one core period, 1,176 ps. After
 outside of every tile pin holds 626 ps. In shift a tile on shift_phk meets the
 top on shift_ph0 one core period apart at the closest, so the tile keeps its
 550 ps and its port delays are 4,154 ps of the 4,704 ps period.
+
+Own target checks
+-----------------
+
+The specification's targets that ``signoff`` does not measure are judged by
+five scripts under ``flow/checks/``. Each prints one line for each target,
+PASS or FAIL with its figure, then the count of both, and exits with 1 on a
+miss or on any input that it cannot read. A miss that ``signoff/pending``
+lists under the line's key (``shares-slvt-ufd_pool``, for example) prints
+OPEN instead and does not fail the run, as in the floorplan target check.
+Setting ``PENDING=/dev/null`` judges every line. ``make checks`` runs all five
+on ``build/LEVEL/$(CHECK_DB).odb``, where ``CHECK_DB`` is ``final`` by default
+and ``place`` until the levels are routed. ``make checks-shares``,
+``checks-floorplan``, ``checks-ir``, ``checks-flat-timing`` and
+``checks-clock-phases`` run one of them, with logs in ``build/checks/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - targets
+     - reads
+   * - ``shares.tcl``
+     - hold buffers under 8% of the cell area, SLVT at most 25% of the
+       cells, at each level
+     - the level's database
+   * - ``floorplan.tcl``
+     - plain channels no wider than 10 um, bumps on the 50 um array in a
+       checkerboard, none over the keep-out, every bump landed on a strap,
+       sign-off's feed points on the bumps
+     - the level's database and ``signoff/LEVEL.sources.toml``
+   * - ``clock_phases.tcl``
+     - each shift phase within 0.15 ns of its nominal offset, arrival spread
+       within a phase under 100 ps, link registers near the mean arrival
+     - the top's netlist and the tile's, flat, with SPEF when routed
+   * - ``flat_timing.tcl``
+     - setup at SS and hold at FF in every mode, across the hierarchy
+     - the same netlists and SPEF
+   * - ``ir.tcl``
+     - static drop of each rail within the level's share, in func and shift
+     - the level's database, its limits and feed points
+
+``shares.tcl`` counts every standard cell but taps, fill and decap. Hold
+buffers are the cells that ``repair_timing -hold`` inserts, which OpenROAD
+names ``holdN``, so the check finds them by that name. On a copy of the placed
+tile repaired for hold with a 250 ps margin it found 9,745 of them, 15.5% of
+the cell area, and failed.
+
+``floorplan.tcl`` measures a channel as the widest strip beside a macro that
+holds no row and no other macro, sampled every micron along each side. It
+finds the bumps as the M9 pins of VDD and VSS, and requires every point of
+the level's sources file to lie on a pad (at the tile, on an M6 pin) of its
+net. Utilization stays in ``targets.tcl``, which judges it with the other
+floorplan targets in CI. A copy of the top with one VDD pad added in the
+keep-out and one VSS pad moved by 1 um failed every bump line.
+
+``clock_phases.tcl`` and ``flat_timing.tcl`` run in OpenSTA on the top's
+netlist with the eight tiles as their own netlist, written from the chosen
+databases by ``make checks-netlists``. Each tile's SPEF is read under its
+instance name (``read_spef -path``). The phases are timed in shift with
+propagated clocks. A phase's offset is the mean arrival of its registers,
+less k core periods, against the mean of phase 0, which holds the top's
+registers as well as tiles 0 and 4. In func the registers at both ends of
+every tile link are held within 5% of the period of the mean arrival of all
+registers. ``flat_timing.tcl`` times one mode at one corner in each session
+with 5% derates. Until the levels are routed both read placed netlists
+without SPEF. The clocks are then ideal in the timing check, and in the clock
+check they are the unbuffered nets, so its figures only show that the
+arrivals are read. The real figures await the clock trees.
+
+``ir.tcl`` runs ``analyze_power_grid`` on each rail at the typical corner,
+as sign-off does, and compares the worst drop with 1.25 times the level's
+share in its locked limits. The top is fed at its bump pads and the tile at
+the points in ``signoff/ufd_tile.sources.toml``. The memories take the
+specification's estimates and each tile instance at the top takes the power
+of the tile's own run, so the tile runs first. With ``ACTIVITY`` naming a VCD
+or SAIF file of the workload (``SCOPE`` for its instance path) the drop is
+scaled by 1.25. Without one, a fixed toggle rate of 0.2 a core cycle in func
+and 0.5 a shift cycle in shift, raised by 1.25, stands in, and the figures
+are estimates.
+
+``make power-sources`` writes ``signoff/ufd_pool.sources.toml`` and
+``signoff/ufd_tile.sources.toml`` from the top's floorplan with
+``flow/tcl/power_sources.tcl``. The top's points lie 4 um apart along the V8
+arrays under each bump pad, and the tile's are the landings of the top's M7
+straps on the M6 pins of ``u_tile_0``, in the tile's coordinates. Both files
+are included by the level's sign-off configuration and must be written again
+whenever the grid or the bump array changes, which ``floorplan.tcl`` shows.

@@ -815,10 +815,27 @@ the rest of it.
 
 The top's grid has M1 and M2 rails and M5 and M6 straps over its own logic as
 in the tile, M7 straps every 8.64 um over the whole die joined to the tiles'
-M6 pins, and M8 and M9 straps every 25 um. Vias from M6 to M7 use a cut pitch
-of 0.078 um and those from M8 to M9 0.114 um, to keep the via arrays within
-the deck's spacing. The memories get M5 straps over their M4 supply pins.
-Signals route on M2 to M7.
+M6 pins, and M8 straps 1.6 um wide that alternate between VDD and VSS every
+5 um. The memories get M5 straps over their M4 supply pins. Signals route on
+M2 to M7.
+
+Bumps stand on a 50 um array centred on the die, VDD and VSS in a
+checkerboard. A bump is an 18 um square pad on M9, which is the supply pin of
+the top. The M8 straps are placed from the same origin, so every pad covers
+two straps of its own net and lands on them with V8 arrays. Because a column
+of the checkerboard holds both nets, M9 carries no strap through the pads. A
+pair of 8 um M9 straps, one of each net, runs between neighbouring bump
+columns instead. A bump whose pad would reach over the keep-out is left out.
+With the present die of 184.9 x 561.4 um the array has 4 columns and 11 rows,
+and two of its 44 sites fall on the keep-out, which leaves 21 bumps of each
+net. Vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9
+0.114 um, to keep the via arrays within the deck's spacing.
+
+The static drop is shared between the levels, because a tile's drop adds to
+the top's. At 1.25 times the workload the top may drop 2.25% and a tile
+0.75%, which is 1.8% and 0.6% at the workload's own power. Sign-off feeds the
+top at its bump pads and the tile where the top's M7 straps land on the M6
+pins of ``u_tile_0``.
 
 Sizes and window depth
 ----------------------

@@ -127,12 +127,15 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
 }
 
 # A placement blockage does not cut rows, so the rows under the keep-out are
-# shortened to end at its west side, or taps would land in it.
+# shortened to end at its west side, or taps would land in it. The row just
+# below it is shortened too, because pdngen leaves out the part of its top
+# rail that runs beside the M1 obstruction, which left its taps unpowered.
 set keepout_x [expr {round(($die_width - 60.0) * $dbu)}]
 set keepout_y [expr {round(($die_height - 60.0) * $dbu)}]
+set row_height [expr {round($row * $dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= $keepout_y || [$box xMax] <= $keepout_x} {
+  if {[$box yMax] + $row_height <= $keepout_y || [$box xMax] <= $keepout_x} {
     continue
   }
   set site [$row getSite]
