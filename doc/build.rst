@@ -216,7 +216,15 @@ of the tile's own run, so the tile runs first. With ``ACTIVITY`` naming a VCD
 or SAIF file of the workload (``SCOPE`` for its instance path) the drop is
 scaled by 1.25. Without one, a fixed toggle rate of 0.2 a core cycle in func
 and 0.5 a shift cycle in shift, raised by 1.25, stands in, and the figures
-are estimates.
+are estimates. The running clocks of each mode are declared in the script,
+because this OpenROAD build crashes in its power analysis on the mode SDCs'
+case analysis and returns NaN on their generated clocks. Fed at a single point
+on each rail, the placed tile failed at 29.9% on VDD and 28.3% on VSS.
+
+On today's placed databases the flat checks fail on their own figures: hold
+by 21 ps at FF in every mode, setup in shift and capture on the recovery of
+``core_rst_n`` at the clock-mux flops, and every phase and port-skew line for
+want of clock trees. These misses stand in ``signoff/pending``.
 
 ``make power-sources`` writes ``signoff/ufd_pool.sources.toml`` and
 ``signoff/ufd_tile.sources.toml`` from the top's floorplan with
