@@ -29,6 +29,11 @@ Make targets
        (needs the Debian package ``rumur``)
    * - ``targets``
      - the floorplan and scan target check on both placed levels
+   * - ``checks``
+     - the own target checks on both levels (shares, floorplan, IR, flat
+       timing, shift phases), described below
+   * - ``power-sources``
+     - sign-off's IR feed points of both levels, from the top's floorplan
    * - ``signoff``
      - every level to GDS and a whole ``signoff run``, the tile first, then
        the target check; it takes hours and runs outside CI

@@ -179,12 +179,13 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
 # bump array
 # Bumps stand on a 50 um array centred on the die, VDD and VSS in a
 # checkerboard, and a bump whose pad would reach over the keep-out is left
-# out. The straps below are laid out from the same origin.
+# out. The origin is rounded to the 0.08 um track grid of M8 and M9, and the
+# straps below are laid out from it.
 set die [$block getDieArea]
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
   if {[[$box getTechLayer] getName] eq "M7" && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
-    set keepout_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lassign [list [$box xMin] [$box yMin]] keepout_left keepout_bottom
   }
 }
 set bump_pitch 50.0
@@ -202,8 +203,7 @@ for {set column 0} {$column < $columns} {incr column} {
     set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
     set box [lmap value [list [expr {$x - $pad / 2}] [expr {$y - $pad / 2}] \
       [expr {$x + $pad / 2}] [expr {$y + $pad / 2}]] {expr {round($value * $dbu)}}]
-    lassign $keepout_box left bottom right top
-    if {[lindex $box 2] > $left && [lindex $box 3] > $bottom} {
+    if {[lindex $box 2] > $keepout_left && [lindex $box 3] > $keepout_bottom} {
       incr dropped
       continue
     }
@@ -220,7 +220,7 @@ puts [format "floorplan: %d bumps on a %g um array from (%.2f, %.2f), %d left ou
 # The cut pitches keep pdngen's via arrays inside the deck's V6 and V8 spacing.
 set core_x [expr {[$core_box xMin] / double($dbu)}]
 set core_y [expr {[$core_box yMin] / double($dbu)}]
-set m8_offset [expr {fmod($bump_y - 7.5 - $core_y + 100.0, 10.0)}]
+set m8_offset [expr {fmod($bump_y - 7.5 - $core_y, 10.0)}]
 set m9_offset [expr {$bump_x + $bump_pitch / 2 - 5.0 - $core_x}]
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
