@@ -188,7 +188,8 @@ and ``place`` until the levels are routed. ``make checks-shares``,
 buffers are the cells that ``repair_timing -hold`` inserts, which OpenROAD
 names ``holdN``, so the check finds them by that name. On a copy of the placed
 tile repaired for hold with a 250 ps margin it found 9,745 of them, 15.5% of
-the cell area, and failed.
+the cell area, and failed. A copy with every second RVT cell swapped to its
+SLVT twin failed at 49.4% SLVT.
 
 ``floorplan.tcl`` measures a channel as the widest strip beside a macro that
 holds no row and no other macro, sampled every micron along each side. It
