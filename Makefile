@@ -1,4 +1,5 @@
 include flow/flow.mk
+include flow/scan.mk
 
 SIGNOFF_CORES ?= 4
 SIGNOFF = signoff run -j $(SIGNOFF_CORES)

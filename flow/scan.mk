@@ -1,0 +1,70 @@
+.PHONY: scan-shift reset-check $(LEVELS:%=scan-shift-%) $(LEVELS:%=reset-check-%)
+
+NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CELL_LIBERTY = $(NLDM)/asap7sc7p5t_*_TT_nldm_2*.lib*
+MACROS = fakeram_256x64 fakeram_256x128 fakeregfile_64x64
+MACRO_LIBERTY = $(MACROS:%=$(NLDM)/%.lib)
+MACRO_MODELS = $(MACROS:%=tb/models/%.sv)
+CELL_MODELS = tb/cells/cell_models.py --liberty '$(CELL_LIBERTY)' $(MACROS:%=--skip %)
+CHAINS = tb/scan/chains.py --liberty '$(CELL_LIBERTY)' $(MACRO_LIBERTY:%=--liberty %)
+VERILATE = verilator --binary --timing -j $(NUM_CORES) -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+  --trace-saif --trace-underscore
+BIG_MEMORY = flock /tmp/hb-bigmem.lock
+
+# scan netlists, written from each level's database
+ufd_tile_SCAN_ODB ?= $(BUILD)/ufd_tile/place.odb
+ufd_pool_SCAN_ODB ?= $(BUILD)/ufd_pool/place.odb
+ufd_tile_SCAN_NETLIST ?= $(BUILD)/scan/ufd_tile/netlist.v
+ufd_pool_SCAN_NETLIST ?= $(BUILD)/scan/ufd_pool/netlist.v
+
+$(BUILD)/scan/ufd_tile/netlist.v: $(ufd_tile_SCAN_ODB) tb/scan/write_netlist.tcl
+$(BUILD)/scan/ufd_pool/netlist.v: $(ufd_pool_SCAN_ODB) tb/scan/write_netlist.tcl
+$(LEVELS:%=$(BUILD)/scan/%/netlist.v):
+	mkdir -p $(@D)
+	ODB=$< NETLIST=$@ $(OPENROAD) -log $(@D)/netlist.log tb/scan/write_netlist.tcl
+
+# scan shift through every chain, with the activity of the shift run
+scan-shift: $(LEVELS:%=scan-shift-%)
+
+scan-shift-ufd_tile: SHIFT = $(BUILD)/scan/ufd_tile/shift
+scan-shift-ufd_tile: $(ufd_tile_SCAN_NETLIST)
+	mkdir -p $(SHIFT)
+	$(CELL_MODELS) --output $(SHIFT)/cells.v $^
+	$(CHAINS) --top ufd_tile --output $(SHIFT)/chains.svh $^ > $(SHIFT)/chains.log; status=$$?; cat $(SHIFT)/chains.log; exit $$status
+	$(VERILATE) --top-module tile_shift_tb -Mdir $(SHIFT)/obj -I$(SHIFT) -Itb/scan \
+	  tb/scan/tile_shift_tb.sv $(SHIFT)/cells.v $^ > $(SHIFT)/build.log
+	$(SHIFT)/obj/Vtile_shift_tb +activity=$(SHIFT)/shift.saif > $(SHIFT)/run.log; status=$$?; cat $(SHIFT)/run.log; exit $$status
+	grep -q "^SCAN SHIFT PASS" $(SHIFT)/run.log
+
+# the pool netlist instantiates the tile, so both are compiled
+scan-shift-ufd_pool: SHIFT = $(BUILD)/scan/ufd_pool/shift
+scan-shift-ufd_pool: $(ufd_pool_SCAN_NETLIST) $(ufd_tile_SCAN_NETLIST)
+	mkdir -p $(SHIFT)
+	$(CELL_MODELS) --output $(SHIFT)/cells.v $^
+	$(CHAINS) --top ufd_pool --output $(SHIFT)/chains.svh $^ > $(SHIFT)/chains.log; status=$$?; cat $(SHIFT)/chains.log; exit $$status
+	$(BIG_MEMORY) $(VERILATE) --top-module pool_shift_tb -Mdir $(SHIFT)/obj -I$(SHIFT) -Itb/scan \
+	  tb/scan/pool_shift_tb.sv $(SHIFT)/cells.v $(MACRO_MODELS) $^ > $(SHIFT)/build.log
+	$(SHIFT)/obj/Vpool_shift_tb +activity=$(SHIFT)/shift.saif > $(SHIFT)/run.log; status=$$?; cat $(SHIFT)/run.log; exit $$status
+	grep -q "^SCAN SHIFT PASS" $(SHIFT)/run.log
+
+# four-state reset of each synthesized netlist
+ufd_tile_RESET_NETLIST ?= $(BUILD)/ufd_tile/synth.v
+ufd_pool_RESET_NETLIST ?= $(BUILD)/ufd_pool/synth.v $(ufd_tile_RESET_NETLIST)
+
+reset-check: $(LEVELS:%=reset-check-%)
+
+reset-check-ufd_tile: RESET = $(BUILD)/scan/ufd_tile/reset
+reset-check-ufd_tile: $(ufd_tile_RESET_NETLIST)
+	mkdir -p $(RESET)
+	$(CELL_MODELS) --output $(RESET)/cells.v $^
+	iverilog -g2012 -s tile_reset_tb -o $(RESET)/sim.vvp tb/reset/tile_reset_tb.sv $(RESET)/cells.v $^
+	vvp -n $(RESET)/sim.vvp > $(RESET)/run.log; status=$$?; cat $(RESET)/run.log; exit $$status
+	grep -q "^RESET CHECK PASS" $(RESET)/run.log
+
+reset-check-ufd_pool: RESET = $(BUILD)/scan/ufd_pool/reset
+reset-check-ufd_pool: $(ufd_pool_RESET_NETLIST)
+	mkdir -p $(RESET)
+	$(CELL_MODELS) --output $(RESET)/cells.v $^
+	iverilog -g2012 -s pool_reset_tb -o $(RESET)/sim.vvp tb/reset/pool_reset_tb.sv $(RESET)/cells.v $(MACRO_MODELS) $^
+	vvp -n $(RESET)/sim.vvp > $(RESET)/run.log; status=$$?; cat $(RESET)/run.log; exit $$status
+	grep -q "^RESET CHECK PASS" $(RESET)/run.log

@@ -1,0 +1,19 @@
+read_db $::env(ODB)
+
+# taps, fillers and other cells without signal pins have no simulation model
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set signals 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        incr signals
+      }
+    }
+    if {$signals == 0} {
+      lappend physical [$master getName]
+    }
+  }
+}
+
+write_verilog -remove_cells $physical $::env(NETLIST)
