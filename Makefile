@@ -50,7 +50,7 @@ model:
 	model/murphi/run.sh
 
 # sign-off of every level, the tile first
-signoff: signoff-levels targets
+signoff: signoff-levels targets scan-shift reset-check
 
 signoff-levels:
 	$(MAKE) signoff-ufd_tile

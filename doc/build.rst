@@ -29,9 +29,16 @@ Make targets
        (needs the Debian package ``rumur``)
    * - ``targets``
      - the floorplan and scan target check on both placed levels
+   * - ``scan-shift-ufd_tile``, ``scan-shift-ufd_pool``
+     - scan shift simulation of the level's netlist through every chain,
+       with the activity of the shift run (``scan-shift`` runs both)
+   * - ``reset-check-ufd_tile``, ``reset-check-ufd_pool``
+     - four-state reset simulation of the level's synthesized netlist in
+       Icarus (``reset-check`` runs both)
    * - ``signoff``
      - every level to GDS and a whole ``signoff run``, the tile first, then
-       the target check; it takes hours and runs outside CI
+       the target check, the scan shift and the reset check; it takes hours
+       and runs outside CI
 
 ``NUM_CORES`` sets the threads of each flow stage and ``SIGNOFF_CORES`` those
 of each ``signoff`` run.
@@ -137,3 +144,87 @@ A link between the top and a tile then has one core period, 1,176 ps. After
 outside of every tile pin holds 626 ps. In shift a tile on shift_phk meets the
 top on shift_ph0 one core period apart at the closest, so the tile keeps its
 550 ps and its port delays are 4,154 ps of the 4,704 ps period.
+
+Netlist simulations
+-------------------
+
+The scan shift simulation and the reset check run on netlists with cell
+models that ``tb/cells/cell_models.py`` writes from the ASAP7 Liberty files
+(the ``ff``, ``latch`` and ``statetable`` groups and the pin functions) for
+the cells that the netlists use. The memories use the models in
+``tb/models``. Under Verilator the flip-flops are plain edge-triggered
+models. Under Icarus an edge from or to X, or an unknown clear or preset,
+makes the state unknown unless it would not change, and a latch or clock
+gate with an unknown enable does the same.
+
+Scan shift
+~~~~~~~~~~
+
+``make scan-shift-LEVEL`` writes the netlist of the level's database with
+``tb/scan/write_netlist.tcl`` (without taps and other cells that have no
+signal pins) and simulates it in Verilator. The database is
+``build/LEVEL/final.odb`` and can be changed with ``LEVEL_SCAN_ODB``, or a
+netlist can be given directly with ``LEVEL_SCAN_NETLIST``. The pool netlist
+is compiled together with the tile netlist, and its Verilator build takes
+the lock ``/tmp/hb-bigmem.lock`` because of its size.
+
+``tb/scan/chains.py`` first traces every chain in the netlist from
+``scan_in[i]`` to ``scan_out[i]``, through the tiles at the top, and counts
+its flip-flops and inversions. It follows buffers, inverters and any gate
+whose other inputs are constant in shift (``test_mode`` high), so the gating
+of ``scan_out`` is passed. A chain that ends, forks, reaches another output
+or passes a tile other than the one its number gives (tile k, chain i at
+``scan_in[M k + i]``) fails the target before simulation.
+
+The testbench then shifts a pseudo-random stream 64 bits longer than the
+longest chain into every chain and compares every bit that leaves each chain
+with its input delayed by the traced length and inverted when the traced
+inversion count is odd. At the tile level ``clk`` runs at the shift period
+(4.704 ns) with ``scan_en`` and ``test_mode`` high. At the top the pool is
+reset, ``test_mode`` is raised with ``core_rst_n`` high, and ``scan_en`` is
+raised after a rising edge of ``scan_clk`` while ``core_clk`` and
+``ahb_hclk`` run. Pair k shifts first 12 + k core cycles after the edge of
+``scan_clk`` that registers ``scan_en`` and every 4 cycles from then on, as
+the test protocol gives. Each chain is driven half a core cycle after the
+nominal edge of its phase and strobed half a core cycle before the next, so a
+chain that shifts one core cycle early or late fails. A chain of length zero
+or with any mismatch fails, and the testbench then prints the length and
+polarity that the observed stream fits, if any.
+
+The results are in ``build/scan/LEVEL/shift``: ``chains.log`` from the
+trace, ``run.log`` with one line per chain (phase, flip-flops, polarity, bits
+compared, mismatches) and ``SCAN SHIFT PASS`` or ``FAIL``, and
+``shift.saif``, the toggle counts of every net and cell pin from the start
+of shifting (at the top, the edge of ``scan_clk`` that registers
+``scan_en``) to the end of the run. Verilator counts the duration from time
+0, so the reset and test entry before it lower the activity slightly (under
+3% of the run at the top). OpenROAD reads the file with
+``read_saif -scope tile_shift_tb/dut`` (or ``pool_shift_tb/dut``) for power
+and IR drop in shift mode.
+
+Reset check
+~~~~~~~~~~~
+
+``make reset-check-LEVEL`` simulates ``build/LEVEL/synth.v`` (the top with
+the tile netlist) in Icarus with every flip-flop unknown at the start. The
+resets are asserted just after time 0 and held for their minimum lengths
+(8 core_clk cycles for ``core_rst_n``, 2 ahb_hclk cycles for
+``ahb_hresetn``), then released. Every data input is unknown and every valid,
+select and mode input is low. From the release on, for 200 core cycles, the
+check fails on any unknown sample of a control output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - control outputs
+   * - ``ufd_pool``
+     - ``syn_ready``, ``frm_req_ready``, ``frm_rsp_valid``, ``scan_clk``,
+       every ``scan_out`` bit (``test_mode`` low), ``ahb_hreadyout`` and
+       ``ahb_hresp`` on every ahb_hclk cycle
+   * - ``ufd_tile``
+     - ``dn_ready``, ``up_valid``
+
+Data outputs (``frm_rsp_data``, ``ahb_hrdata``, ``up_data``) are not
+checked, because their valid is low. Other netlists are given with
+``LEVEL_RESET_NETLIST``. Icarus comes from the Debian package ``iverilog``.

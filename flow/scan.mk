@@ -12,8 +12,8 @@ VERILATE = verilator --binary --timing -j $(NUM_CORES) -Wno-fatal -Wno-lint -Wno
 BIG_MEMORY = flock /tmp/hb-bigmem.lock
 
 # scan netlists, written from each level's database
-ufd_tile_SCAN_ODB ?= $(BUILD)/ufd_tile/place.odb
-ufd_pool_SCAN_ODB ?= $(BUILD)/ufd_pool/place.odb
+ufd_tile_SCAN_ODB ?= $(BUILD)/ufd_tile/final.odb
+ufd_pool_SCAN_ODB ?= $(BUILD)/ufd_pool/final.odb
 ufd_tile_SCAN_NETLIST ?= $(BUILD)/scan/ufd_tile/netlist.v
 ufd_pool_SCAN_NETLIST ?= $(BUILD)/scan/ufd_pool/netlist.v
 
