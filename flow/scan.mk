@@ -17,6 +17,8 @@ ufd_pool_SCAN_ODB ?= $(BUILD)/ufd_pool/final.odb
 ufd_tile_SCAN_NETLIST ?= $(BUILD)/scan/ufd_tile/netlist.v
 ufd_pool_SCAN_NETLIST ?= $(BUILD)/scan/ufd_pool/netlist.v
 
+# written on every run, because a database given on the command line can be older than the last netlist
+.PHONY: $(LEVELS:%=$(BUILD)/scan/%/netlist.v)
 $(BUILD)/scan/ufd_tile/netlist.v: $(ufd_tile_SCAN_ODB) tb/scan/write_netlist.tcl
 $(BUILD)/scan/ufd_pool/netlist.v: $(ufd_pool_SCAN_ODB) tb/scan/write_netlist.tcl
 $(LEVELS:%=$(BUILD)/scan/%/netlist.v):
