@@ -1,4 +1,5 @@
 include flow/flow.mk
+include flow/scan.mk
 
 SIGNOFF_CORES ?= 4
 SIGNOFF = signoff run -j $(SIGNOFF_CORES)
@@ -49,7 +50,7 @@ model:
 	model/murphi/run.sh
 
 # sign-off of every level, the tile first
-signoff: signoff-levels targets
+signoff: signoff-levels targets scan-shift reset-check
 
 signoff-levels:
 	$(MAKE) signoff-ufd_tile
