@@ -76,11 +76,16 @@ package ufd_graph_pkg;
   // qubits at a check
   function automatic int check_qubit(input int check_type, input int check, input int slot);
     int corner;
+    int row;
+    int column;
     int found;
     corner = check_corner(check_type, check);
+    // keep the column in an int, because slang folds a signed % as unsigned and takes -1 <= 8 % 8 as false
+    row = corner / (SIDE + 1);
+    column = corner % (SIDE + 1);
     found = 0;
-    for (int r = corner / (SIDE + 1) - 1; r <= corner / (SIDE + 1); r++) begin
-      for (int c = corner % (SIDE + 1) - 1; c <= corner % (SIDE + 1); c++) begin
+    for (int r = row - 1; r <= row; r++) begin
+      for (int c = column - 1; c <= column; c++) begin
         if (r >= 0 && r < SIDE && c >= 0 && c < SIDE) begin
           if (found == slot) return SIDE * r + c;
           found++;
