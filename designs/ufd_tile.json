@@ -64,6 +64,7 @@
       "+test=load90",
       "+test=preempt",
       "+test=dense",
+      "+test=dense_all",
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_both",

@@ -17,6 +17,7 @@ SCALES = (0.5, 1.0, 1.5, 2.0)
 
 # pause before each wave of sat, so that a pool at half the modelled speed still keeps up
 SAT_WAVE_GAP = 320
+DENSE_WAVE_GAP = 2500
 
 
 def patch_rounds(patches, windows, p, rng):
@@ -107,6 +108,20 @@ def case_dense():
     return stimulus, config(patches, 0, 0, budgets, windows)
 
 
+def case_dense_all():
+    rng = random.Random(606)
+    windows = 6
+    checks = patch_rounds(ALL_PATCHES, windows, 0.05, rng)
+
+    def idle(n, patch):
+        starts_wave = n > 0 and n % model.WINDOW_ROUNDS == 0 and patch == 0
+        return DENSE_WAVE_GAP if starts_wave else 0
+
+    stimulus = interleave(checks, ALL_PATCHES, range(windows * model.WINDOW_ROUNDS), idle)
+    budgets = {patch: 20000 for patch in ALL_PATCHES}
+    return stimulus, config(ALL_PATCHES, 0, 0, budgets, windows)
+
+
 def case_short():
     rng = random.Random(505)
     windows = 2
@@ -122,6 +137,7 @@ CASES = {
     "load90": case_load90,
     "preempt": case_preempt,
     "dense": case_dense,
+    "dense_all": case_dense_all,
     "short": case_short,
 }
 

@@ -754,6 +754,15 @@ module ufd_pool_tb;
     expect_no_drops("dense");
   endtask
 
+  // dense noise on every patch
+  task automatic test_dense_all();
+    longint done_cycle;
+    watchdog_limit = 40000;
+    power_up();
+    run_case("dense_all", '1, done_cycle);
+    expect_no_drops("dense_all");
+  endtask
+
   // the first accesses after a core reset: offered through the reset, checked as they are taken
   task automatic check_core_accesses(logic [5:0] row, longint release_cycle, string label);
     longint syn_cycle;
@@ -1420,6 +1429,7 @@ module ufd_pool_tb;
       "load90": test_load90();
       "preempt": test_preempt();
       "dense": test_dense();
+      "dense_all": test_dense_all();
       "reset_core": test_reset_core();
       "reset_fabric": test_reset_fabric();
       "reset_both": test_reset_both();
