@@ -13,10 +13,11 @@ ci: ci-bench ci-early ci-placed ci-targets
 ci-bench: $(LEVELS:%=ci-bench-%)
 
 $(LEVELS:%=ci-bench-%): ci-bench-%:
-	$(SIGNOFF) signoff/$*.toml --only lock,design,bench --out $(BUILD)/ci/$*-bench
+	$(SIGNOFF) signoff/$*.toml --only lock,design,bench,mutants --out $(BUILD)/ci/$*-bench
 
 # both levels build the whole pool's bench, which takes about 24 GB in
-# Verilator, so the two runs go one after the other
+# Verilator, so the two runs go one after the other. The tile draws its mutants
+# from its own modules and the top from every module, so both levels run them.
 ci-bench-ufd_pool: | ci-bench-ufd_tile
 
 # constraints before routing: the tile on its placed database, the top on its netlist
