@@ -4,3 +4,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 2026-12-22-ufd_pool-place-2,ufd_pool,gpl,-3.849,-7278.099,,,,8660,57754 cells after synthesis; rows cut in channels; 437 cells not in rows (DPL-0033); test_mode paths from the flow SDC
 2026-12-22-ufd_tile-place-2,ufd_tile,place,0.188,0.000,0.003,0,,3862,31140 cells; 16.7% SLVT; 54.2% at the floorplan; outline sized without synthesis buffers; ideal clocks; no scan; commit 43b9145
 2026-12-22-ufd_pool-place-3,ufd_pool,place,-0.102,-0.517,0.001,0,,8565,51760 cells; 6.9% SLVT; 52.3% of the free area; rows cut under the keep-out; flow SDC with test_mode false path and exclusive fabric clocks; commit 43b9145
+2026-12-23-ufd_tile-route,ufd_tile,cts,0.073,0.000,0.012,,,4053,SS setup and FF hold on estimated wires; 382 hold buffers (0.69% of cell area); 16.6% SLVT; no scan
+2026-12-23-ufd_tile-route,ufd_tile,grt,0.054,0.000,0.013,0,,4054,global-route wires; no overflow
+2026-12-23-ufd_tile-route,ufd_tile,final,0.038,0.000,0.014,0,0,4054,extracted wires at SS and FF; 77 slew violations at SS (worst 366 ps against 320); GDS merged
