@@ -7,3 +7,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 2026-12-23-ufd_tile-route,ufd_tile,cts,0.073,0.000,0.012,,,4053,SS setup and FF hold on estimated wires; 382 hold buffers (0.69% of cell area); 16.6% SLVT; no scan
 2026-12-23-ufd_tile-route,ufd_tile,grt,0.054,0.000,0.013,0,,4054,global-route wires; no overflow
 2026-12-23-ufd_tile-route,ufd_tile,final,0.038,0.000,0.014,0,0,4054,extracted wires at SS and FF; 77 slew violations at SS (worst 366 ps against 320); GDS merged
+2026-12-23-ufd_tile-signoff,ufd_tile,signoff,-0.066,,0.014,0,0,4054,SIGNOFF FAIL; func +0.070 ns at SS; shift setup -0.066 ns on scan_en; 72 slew misses; other failures are stale pending rows or the Yosys-read workload failure
