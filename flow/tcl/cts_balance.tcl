@@ -30,14 +30,20 @@ proc mean_latency {} {
   return [expr {1e12 * [dict get [lindex [::clock_arrival::measure core_clk] 2] slow]}]
 }
 
+# midway between the tile's earliest and latest register, rise edge
 proc insertion_delay {corner_name} {
   set handle [open $::env(BUILD)/ufd_tile/views/ufd_tile_$corner_name.lib]
   set text [read $handle]
   close $handle
-  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value]} {
-    error "no max_clock_tree_path in the tile's $corner_name view"
+  set values {}
+  foreach type {min max} {
+    set pattern [format {%s_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $type]
+    if {![regexp $pattern $text -> value]} {
+      error "no ${type}_clock_tree_path in the tile's $corner_name view"
+    }
+    lappend values $value
   }
-  return $value
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
 }
 
 # Inserts delay buffers in front of one load pin, or after the driver of a
@@ -61,6 +67,39 @@ proc pin_location {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
 }
+
+# controller delay chains
+# The tree builder balances the clock controller's own registers, which sit on
+# core_clk and ahb_clk ahead of the clock muxes, against the trees behind the
+# muxes, with chains of over a hundred delay buffers. The divider then runs a
+# nanosecond late, and so does every shift phase against core_clk at the
+# registers behind the muxes. The chains ahead of the muxes are taken out.
+set chains {}
+set nets [list [[$block findBTerm core_clk] getNet] [[$block findBTerm ahb_hclk] getNet]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUFx* [[$inst getMaster] getName]]} {
+      lappend nets [[$inst findITerm Y] getNet]
+      if {[string match delaybuf_* [$inst getName]]} {
+        lappend chains $inst
+      }
+    }
+  }
+}
+foreach inst $chains {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  foreach iterm [$output getITerms] {
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+}
+estimate_parasitics -placement
+puts "balance: [llength $chains] delay buffers taken out ahead of the clock muxes"
 
 # latencies of the built tree
 # Every count and choice below is taken from the latencies of the built tree
