@@ -70,12 +70,16 @@ proc pin_location {iterm} {
 
 # controller delay chains
 # The tree builder balances the clock controller's own registers, which sit on
-# core_clk and ahb_clk ahead of the clock muxes, against the trees behind the
-# muxes, with chains of over a hundred delay buffers. The divider then runs a
-# nanosecond late, and so does every shift phase against core_clk at the
-# registers behind the muxes. The chains ahead of the muxes are taken out.
+# core_clk, ahb_clk and the shift phases ahead of the clock muxes, against the
+# trees behind the muxes, with chains of over a hundred delay buffers. The
+# divider then runs a nanosecond late, and so does every shift phase against
+# core_clk at the registers behind the muxes. The chains ahead of the muxes
+# are taken out.
 set chains {}
 set nets [list [[$block findBTerm core_clk] getNet] [[$block findBTerm ahb_hclk] getNet]]
+foreach phase {0 1 2 3} {
+  lappend nets [[[$block findInst u_test_control.u_phase_$phase] findITerm Y] getNet]
+}
 while {[llength $nets]} {
   set net [lindex $nets 0]
   set nets [lrange $nets 1 end]
