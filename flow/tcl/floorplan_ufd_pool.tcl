@@ -79,7 +79,7 @@ foreach tile $tiles {
 # memories are placed, so the channels and the gaps between tiles get no
 # rows, taps or cells.
 # The cut snaps outward to whole sites, so it is one site short of the channel.
-set site_width [expr {[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
+set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
 cut_rows -halo_width_x [expr {$channel - $site_width}] -halo_width_y 2
 
 # The channel on the spine side of each tile and the gaps above and below it
