@@ -184,22 +184,6 @@ set_io_pin_constraint -region bottom:$margin-$south_end \
   -pin_names [get_ports {ahb_* test_mode scan_*}]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
 
-# clock controller
-# The clock muxes and the divider are held in the south-west pocket beside
-# the core_clk pin. Left to the placer they went to the north end of the
-# spine, 600 um from the pin, and the tree then spent about 1.1 ns at SS.
-set region [odb::dbRegion_create $block test_control]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {round($margin * $dbu)}] [expr {round($margin * $dbu)}] \
-  [expr {round(($margin + $tile_width) * $dbu)}] [expr {round($pocket_top * $dbu)}]
-set group [odb::dbGroup_create $region test_control]
-foreach inst [$block getInsts] {
-  if {[string match u_test_control.* [$inst getName]]} {
-    $group addInst $inst
-  }
-}
-puts "floorplan: [llength [$group getInsts]] test controller cells held in the pocket"
-
 # bump array
 # Bumps stand on a 50 um array centred on the die, VDD and VSS in a
 # checkerboard, and a bump whose pad would reach over the keep-out is left
