@@ -12,7 +12,7 @@ module ufd_pool_tb;
   longint core_cycle = 0;
 
   // pool ports
-  logic core_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
   logic syn_valid = 1'b0;
   logic syn_ready;
   logic [63:0] syn_data = '0;
@@ -21,7 +21,7 @@ module ufd_pool_tb;
   logic [5:0] frm_req_row = '0;
   logic frm_rsp_valid;
   logic [63:0] frm_rsp_data;
-  logic ahb_hresetn = 1'b0;
+  logic ahb_hresetn = 1'b1;
   logic ahb_hsel = 1'b0;
   logic [11:0] ahb_haddr = '0;
   logic [1:0] ahb_htrans = TRANS_IDLE;
@@ -530,6 +530,14 @@ module ufd_pool_tb;
       window_rounds = 5;
     end
   endtask
+
+  // Both resets fall just after time 0, so that the asynchronous clears see
+  // an edge from any start state.
+  initial begin
+    #1ps;
+    core_rst_n = 1'b0;
+    ahb_hresetn = 1'b0;
+  end
 
   task automatic power_up();
     core_rst_n = 1'b0;

@@ -78,9 +78,7 @@ foreach tile $tiles {
 # Rows are cut 10 um beside each tile and 2 um above and below it before the
 # memories are placed, so the channels and the gaps between tiles get no
 # rows, taps or cells.
-# The cut snaps outward to whole sites, so it is one site short of the channel.
-set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
-cut_rows -halo_width_x [expr {$channel - $site_width}] -halo_width_y 2
+cut_rows -halo_width_x $channel -halo_width_y 2
 
 # The channel on the spine side of each tile and the gaps above and below it
 # carry hard placement blockages as well, so that they stay routing only.
