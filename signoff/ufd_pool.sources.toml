@@ -2,342 +2,326 @@
 # Written by flow/tcl/power_sources.tcl from the top's floorplan (make power-sources).
 [power.sources]
 VDD = [
-  ["M9", 161.440, 488.220],
-  ["M9", 165.440, 488.220],
-  ["M9", 169.440, 488.220],
-  ["M9", 173.440, 488.220],
-  ["M9", 161.440, 478.220],
-  ["M9", 165.440, 478.220],
-  ["M9", 169.440, 478.220],
-  ["M9", 173.440, 478.220],
-  ["M9", 161.440, 388.220],
-  ["M9", 165.440, 388.220],
-  ["M9", 169.440, 388.220],
-  ["M9", 173.440, 388.220],
-  ["M9", 161.440, 378.220],
-  ["M9", 165.440, 378.220],
-  ["M9", 169.440, 378.220],
-  ["M9", 173.440, 378.220],
-  ["M9", 161.440, 288.220],
-  ["M9", 165.440, 288.220],
-  ["M9", 169.440, 288.220],
-  ["M9", 173.440, 288.220],
-  ["M9", 161.440, 278.220],
-  ["M9", 165.440, 278.220],
-  ["M9", 169.440, 278.220],
-  ["M9", 173.440, 278.220],
-  ["M9", 161.440, 188.220],
-  ["M9", 165.440, 188.220],
-  ["M9", 169.440, 188.220],
-  ["M9", 173.440, 188.220],
-  ["M9", 161.440, 178.220],
-  ["M9", 165.440, 178.220],
-  ["M9", 169.440, 178.220],
-  ["M9", 173.440, 178.220],
-  ["M9", 161.440, 88.220],
-  ["M9", 165.440, 88.220],
-  ["M9", 169.440, 88.220],
-  ["M9", 173.440, 88.220],
-  ["M9", 161.440, 78.220],
-  ["M9", 165.440, 78.220],
-  ["M9", 169.440, 78.220],
-  ["M9", 173.440, 78.220],
-  ["M9", 111.440, 438.220],
-  ["M9", 115.440, 438.220],
-  ["M9", 119.440, 438.220],
-  ["M9", 123.440, 438.220],
-  ["M9", 111.440, 428.220],
-  ["M9", 115.440, 428.220],
-  ["M9", 119.440, 428.220],
-  ["M9", 123.440, 428.220],
-  ["M9", 111.440, 338.220],
-  ["M9", 115.440, 338.220],
-  ["M9", 119.440, 338.220],
-  ["M9", 123.440, 338.220],
-  ["M9", 111.440, 328.220],
-  ["M9", 115.440, 328.220],
-  ["M9", 119.440, 328.220],
-  ["M9", 123.440, 328.220],
-  ["M9", 111.440, 238.220],
-  ["M9", 115.440, 238.220],
-  ["M9", 119.440, 238.220],
-  ["M9", 123.440, 238.220],
-  ["M9", 111.440, 228.220],
-  ["M9", 115.440, 228.220],
-  ["M9", 119.440, 228.220],
-  ["M9", 123.440, 228.220],
-  ["M9", 111.440, 138.220],
-  ["M9", 115.440, 138.220],
-  ["M9", 119.440, 138.220],
-  ["M9", 123.440, 138.220],
-  ["M9", 111.440, 128.220],
-  ["M9", 115.440, 128.220],
-  ["M9", 119.440, 128.220],
-  ["M9", 123.440, 128.220],
-  ["M9", 111.440, 38.220],
-  ["M9", 115.440, 38.220],
-  ["M9", 119.440, 38.220],
-  ["M9", 123.440, 38.220],
-  ["M9", 111.440, 28.220],
-  ["M9", 115.440, 28.220],
-  ["M9", 119.440, 28.220],
-  ["M9", 123.440, 28.220],
-  ["M9", 61.440, 488.220],
-  ["M9", 65.440, 488.220],
-  ["M9", 69.440, 488.220],
-  ["M9", 73.440, 488.220],
-  ["M9", 61.440, 478.220],
-  ["M9", 65.440, 478.220],
-  ["M9", 69.440, 478.220],
-  ["M9", 73.440, 478.220],
-  ["M9", 61.440, 388.220],
-  ["M9", 65.440, 388.220],
-  ["M9", 69.440, 388.220],
-  ["M9", 73.440, 388.220],
-  ["M9", 61.440, 378.220],
-  ["M9", 65.440, 378.220],
-  ["M9", 69.440, 378.220],
-  ["M9", 73.440, 378.220],
-  ["M9", 61.440, 288.220],
-  ["M9", 65.440, 288.220],
-  ["M9", 69.440, 288.220],
-  ["M9", 73.440, 288.220],
-  ["M9", 61.440, 278.220],
-  ["M9", 65.440, 278.220],
-  ["M9", 69.440, 278.220],
-  ["M9", 73.440, 278.220],
-  ["M9", 61.440, 188.220],
-  ["M9", 65.440, 188.220],
-  ["M9", 69.440, 188.220],
-  ["M9", 73.440, 188.220],
-  ["M9", 61.440, 178.220],
-  ["M9", 65.440, 178.220],
-  ["M9", 69.440, 178.220],
-  ["M9", 73.440, 178.220],
-  ["M9", 61.440, 88.220],
-  ["M9", 65.440, 88.220],
-  ["M9", 69.440, 88.220],
-  ["M9", 73.440, 88.220],
-  ["M9", 61.440, 78.220],
-  ["M9", 65.440, 78.220],
-  ["M9", 69.440, 78.220],
-  ["M9", 73.440, 78.220],
-  ["M9", 11.440, 538.220],
-  ["M9", 15.440, 538.220],
-  ["M9", 19.440, 538.220],
-  ["M9", 23.440, 538.220],
-  ["M9", 11.440, 528.220],
-  ["M9", 15.440, 528.220],
-  ["M9", 19.440, 528.220],
-  ["M9", 23.440, 528.220],
-  ["M9", 11.440, 438.220],
-  ["M9", 15.440, 438.220],
-  ["M9", 19.440, 438.220],
-  ["M9", 23.440, 438.220],
-  ["M9", 11.440, 428.220],
-  ["M9", 15.440, 428.220],
-  ["M9", 19.440, 428.220],
-  ["M9", 23.440, 428.220],
-  ["M9", 11.440, 338.220],
-  ["M9", 15.440, 338.220],
-  ["M9", 19.440, 338.220],
-  ["M9", 23.440, 338.220],
-  ["M9", 11.440, 328.220],
-  ["M9", 15.440, 328.220],
-  ["M9", 19.440, 328.220],
-  ["M9", 23.440, 328.220],
-  ["M9", 11.440, 238.220],
-  ["M9", 15.440, 238.220],
-  ["M9", 19.440, 238.220],
-  ["M9", 23.440, 238.220],
-  ["M9", 11.440, 228.220],
-  ["M9", 15.440, 228.220],
-  ["M9", 19.440, 228.220],
-  ["M9", 23.440, 228.220],
-  ["M9", 11.440, 138.220],
-  ["M9", 15.440, 138.220],
-  ["M9", 19.440, 138.220],
-  ["M9", 23.440, 138.220],
-  ["M9", 11.440, 128.220],
-  ["M9", 15.440, 128.220],
-  ["M9", 19.440, 128.220],
-  ["M9", 23.440, 128.220],
-  ["M9", 11.440, 38.220],
-  ["M9", 15.440, 38.220],
-  ["M9", 19.440, 38.220],
-  ["M9", 23.440, 38.220],
-  ["M9", 11.440, 28.220],
-  ["M9", 15.440, 28.220],
-  ["M9", 19.440, 28.220],
-  ["M9", 23.440, 28.220]
+  ["M9", 161.200, 372.620],
+  ["M9", 165.200, 372.620],
+  ["M9", 169.200, 372.620],
+  ["M9", 173.200, 372.620],
+  ["M9", 161.200, 362.620],
+  ["M9", 165.200, 362.620],
+  ["M9", 169.200, 362.620],
+  ["M9", 173.200, 362.620],
+  ["M9", 161.200, 272.620],
+  ["M9", 165.200, 272.620],
+  ["M9", 169.200, 272.620],
+  ["M9", 173.200, 272.620],
+  ["M9", 161.200, 262.620],
+  ["M9", 165.200, 262.620],
+  ["M9", 169.200, 262.620],
+  ["M9", 173.200, 262.620],
+  ["M9", 161.200, 172.620],
+  ["M9", 165.200, 172.620],
+  ["M9", 169.200, 172.620],
+  ["M9", 173.200, 172.620],
+  ["M9", 161.200, 162.620],
+  ["M9", 165.200, 162.620],
+  ["M9", 169.200, 162.620],
+  ["M9", 173.200, 162.620],
+  ["M9", 161.200, 72.620],
+  ["M9", 165.200, 72.620],
+  ["M9", 169.200, 72.620],
+  ["M9", 173.200, 72.620],
+  ["M9", 161.200, 62.620],
+  ["M9", 165.200, 62.620],
+  ["M9", 169.200, 62.620],
+  ["M9", 173.200, 62.620],
+  ["M9", 111.200, 422.620],
+  ["M9", 115.200, 422.620],
+  ["M9", 119.200, 422.620],
+  ["M9", 123.200, 422.620],
+  ["M9", 111.200, 412.620],
+  ["M9", 115.200, 412.620],
+  ["M9", 119.200, 412.620],
+  ["M9", 123.200, 412.620],
+  ["M9", 111.200, 322.620],
+  ["M9", 115.200, 322.620],
+  ["M9", 119.200, 322.620],
+  ["M9", 123.200, 322.620],
+  ["M9", 111.200, 312.620],
+  ["M9", 115.200, 312.620],
+  ["M9", 119.200, 312.620],
+  ["M9", 123.200, 312.620],
+  ["M9", 111.200, 222.620],
+  ["M9", 115.200, 222.620],
+  ["M9", 119.200, 222.620],
+  ["M9", 123.200, 222.620],
+  ["M9", 111.200, 212.620],
+  ["M9", 115.200, 212.620],
+  ["M9", 119.200, 212.620],
+  ["M9", 123.200, 212.620],
+  ["M9", 111.200, 122.620],
+  ["M9", 115.200, 122.620],
+  ["M9", 119.200, 122.620],
+  ["M9", 123.200, 122.620],
+  ["M9", 111.200, 112.620],
+  ["M9", 115.200, 112.620],
+  ["M9", 119.200, 112.620],
+  ["M9", 123.200, 112.620],
+  ["M9", 111.200, 22.620],
+  ["M9", 115.200, 22.620],
+  ["M9", 119.200, 22.620],
+  ["M9", 123.200, 22.620],
+  ["M9", 111.200, 12.620],
+  ["M9", 115.200, 12.620],
+  ["M9", 119.200, 12.620],
+  ["M9", 123.200, 12.620],
+  ["M9", 61.200, 472.620],
+  ["M9", 65.200, 472.620],
+  ["M9", 69.200, 472.620],
+  ["M9", 73.200, 472.620],
+  ["M9", 61.200, 462.620],
+  ["M9", 65.200, 462.620],
+  ["M9", 69.200, 462.620],
+  ["M9", 73.200, 462.620],
+  ["M9", 61.200, 372.620],
+  ["M9", 65.200, 372.620],
+  ["M9", 69.200, 372.620],
+  ["M9", 73.200, 372.620],
+  ["M9", 61.200, 362.620],
+  ["M9", 65.200, 362.620],
+  ["M9", 69.200, 362.620],
+  ["M9", 73.200, 362.620],
+  ["M9", 61.200, 272.620],
+  ["M9", 65.200, 272.620],
+  ["M9", 69.200, 272.620],
+  ["M9", 73.200, 272.620],
+  ["M9", 61.200, 262.620],
+  ["M9", 65.200, 262.620],
+  ["M9", 69.200, 262.620],
+  ["M9", 73.200, 262.620],
+  ["M9", 61.200, 172.620],
+  ["M9", 65.200, 172.620],
+  ["M9", 69.200, 172.620],
+  ["M9", 73.200, 172.620],
+  ["M9", 61.200, 162.620],
+  ["M9", 65.200, 162.620],
+  ["M9", 69.200, 162.620],
+  ["M9", 73.200, 162.620],
+  ["M9", 61.200, 72.620],
+  ["M9", 65.200, 72.620],
+  ["M9", 69.200, 72.620],
+  ["M9", 73.200, 72.620],
+  ["M9", 61.200, 62.620],
+  ["M9", 65.200, 62.620],
+  ["M9", 69.200, 62.620],
+  ["M9", 73.200, 62.620],
+  ["M9", 11.200, 522.620],
+  ["M9", 15.200, 522.620],
+  ["M9", 19.200, 522.620],
+  ["M9", 23.200, 522.620],
+  ["M9", 11.200, 512.620],
+  ["M9", 15.200, 512.620],
+  ["M9", 19.200, 512.620],
+  ["M9", 23.200, 512.620],
+  ["M9", 11.200, 422.620],
+  ["M9", 15.200, 422.620],
+  ["M9", 19.200, 422.620],
+  ["M9", 23.200, 422.620],
+  ["M9", 11.200, 412.620],
+  ["M9", 15.200, 412.620],
+  ["M9", 19.200, 412.620],
+  ["M9", 23.200, 412.620],
+  ["M9", 11.200, 322.620],
+  ["M9", 15.200, 322.620],
+  ["M9", 19.200, 322.620],
+  ["M9", 23.200, 322.620],
+  ["M9", 11.200, 312.620],
+  ["M9", 15.200, 312.620],
+  ["M9", 19.200, 312.620],
+  ["M9", 23.200, 312.620],
+  ["M9", 11.200, 222.620],
+  ["M9", 15.200, 222.620],
+  ["M9", 19.200, 222.620],
+  ["M9", 23.200, 222.620],
+  ["M9", 11.200, 212.620],
+  ["M9", 15.200, 212.620],
+  ["M9", 19.200, 212.620],
+  ["M9", 23.200, 212.620],
+  ["M9", 11.200, 122.620],
+  ["M9", 15.200, 122.620],
+  ["M9", 19.200, 122.620],
+  ["M9", 23.200, 122.620],
+  ["M9", 11.200, 112.620],
+  ["M9", 15.200, 112.620],
+  ["M9", 19.200, 112.620],
+  ["M9", 23.200, 112.620],
+  ["M9", 11.200, 22.620],
+  ["M9", 15.200, 22.620],
+  ["M9", 19.200, 22.620],
+  ["M9", 23.200, 22.620],
+  ["M9", 11.200, 12.620],
+  ["M9", 15.200, 12.620],
+  ["M9", 19.200, 12.620],
+  ["M9", 23.200, 12.620]
 ]
 VSS = [
-  ["M9", 161.440, 433.220],
-  ["M9", 165.440, 433.220],
-  ["M9", 169.440, 433.220],
-  ["M9", 173.440, 433.220],
-  ["M9", 161.440, 423.220],
-  ["M9", 165.440, 423.220],
-  ["M9", 169.440, 423.220],
-  ["M9", 173.440, 423.220],
-  ["M9", 161.440, 333.220],
-  ["M9", 165.440, 333.220],
-  ["M9", 169.440, 333.220],
-  ["M9", 173.440, 333.220],
-  ["M9", 161.440, 323.220],
-  ["M9", 165.440, 323.220],
-  ["M9", 169.440, 323.220],
-  ["M9", 173.440, 323.220],
-  ["M9", 161.440, 233.220],
-  ["M9", 165.440, 233.220],
-  ["M9", 169.440, 233.220],
-  ["M9", 173.440, 233.220],
-  ["M9", 161.440, 223.220],
-  ["M9", 165.440, 223.220],
-  ["M9", 169.440, 223.220],
-  ["M9", 173.440, 223.220],
-  ["M9", 161.440, 133.220],
-  ["M9", 165.440, 133.220],
-  ["M9", 169.440, 133.220],
-  ["M9", 173.440, 133.220],
-  ["M9", 161.440, 123.220],
-  ["M9", 165.440, 123.220],
-  ["M9", 169.440, 123.220],
-  ["M9", 173.440, 123.220],
-  ["M9", 161.440, 33.220],
-  ["M9", 165.440, 33.220],
-  ["M9", 169.440, 33.220],
-  ["M9", 173.440, 33.220],
-  ["M9", 161.440, 23.220],
-  ["M9", 165.440, 23.220],
-  ["M9", 169.440, 23.220],
-  ["M9", 173.440, 23.220],
-  ["M9", 111.440, 483.220],
-  ["M9", 115.440, 483.220],
-  ["M9", 119.440, 483.220],
-  ["M9", 123.440, 483.220],
-  ["M9", 111.440, 473.220],
-  ["M9", 115.440, 473.220],
-  ["M9", 119.440, 473.220],
-  ["M9", 123.440, 473.220],
-  ["M9", 111.440, 383.220],
-  ["M9", 115.440, 383.220],
-  ["M9", 119.440, 383.220],
-  ["M9", 123.440, 383.220],
-  ["M9", 111.440, 373.220],
-  ["M9", 115.440, 373.220],
-  ["M9", 119.440, 373.220],
-  ["M9", 123.440, 373.220],
-  ["M9", 111.440, 283.220],
-  ["M9", 115.440, 283.220],
-  ["M9", 119.440, 283.220],
-  ["M9", 123.440, 283.220],
-  ["M9", 111.440, 273.220],
-  ["M9", 115.440, 273.220],
-  ["M9", 119.440, 273.220],
-  ["M9", 123.440, 273.220],
-  ["M9", 111.440, 183.220],
-  ["M9", 115.440, 183.220],
-  ["M9", 119.440, 183.220],
-  ["M9", 123.440, 183.220],
-  ["M9", 111.440, 173.220],
-  ["M9", 115.440, 173.220],
-  ["M9", 119.440, 173.220],
-  ["M9", 123.440, 173.220],
-  ["M9", 111.440, 83.220],
-  ["M9", 115.440, 83.220],
-  ["M9", 119.440, 83.220],
-  ["M9", 123.440, 83.220],
-  ["M9", 111.440, 73.220],
-  ["M9", 115.440, 73.220],
-  ["M9", 119.440, 73.220],
-  ["M9", 123.440, 73.220],
-  ["M9", 61.440, 533.220],
-  ["M9", 65.440, 533.220],
-  ["M9", 69.440, 533.220],
-  ["M9", 73.440, 533.220],
-  ["M9", 61.440, 523.220],
-  ["M9", 65.440, 523.220],
-  ["M9", 69.440, 523.220],
-  ["M9", 73.440, 523.220],
-  ["M9", 61.440, 433.220],
-  ["M9", 65.440, 433.220],
-  ["M9", 69.440, 433.220],
-  ["M9", 73.440, 433.220],
-  ["M9", 61.440, 423.220],
-  ["M9", 65.440, 423.220],
-  ["M9", 69.440, 423.220],
-  ["M9", 73.440, 423.220],
-  ["M9", 61.440, 333.220],
-  ["M9", 65.440, 333.220],
-  ["M9", 69.440, 333.220],
-  ["M9", 73.440, 333.220],
-  ["M9", 61.440, 323.220],
-  ["M9", 65.440, 323.220],
-  ["M9", 69.440, 323.220],
-  ["M9", 73.440, 323.220],
-  ["M9", 61.440, 233.220],
-  ["M9", 65.440, 233.220],
-  ["M9", 69.440, 233.220],
-  ["M9", 73.440, 233.220],
-  ["M9", 61.440, 223.220],
-  ["M9", 65.440, 223.220],
-  ["M9", 69.440, 223.220],
-  ["M9", 73.440, 223.220],
-  ["M9", 61.440, 133.220],
-  ["M9", 65.440, 133.220],
-  ["M9", 69.440, 133.220],
-  ["M9", 73.440, 133.220],
-  ["M9", 61.440, 123.220],
-  ["M9", 65.440, 123.220],
-  ["M9", 69.440, 123.220],
-  ["M9", 73.440, 123.220],
-  ["M9", 61.440, 33.220],
-  ["M9", 65.440, 33.220],
-  ["M9", 69.440, 33.220],
-  ["M9", 73.440, 33.220],
-  ["M9", 61.440, 23.220],
-  ["M9", 65.440, 23.220],
-  ["M9", 69.440, 23.220],
-  ["M9", 73.440, 23.220],
-  ["M9", 11.440, 483.220],
-  ["M9", 15.440, 483.220],
-  ["M9", 19.440, 483.220],
-  ["M9", 23.440, 483.220],
-  ["M9", 11.440, 473.220],
-  ["M9", 15.440, 473.220],
-  ["M9", 19.440, 473.220],
-  ["M9", 23.440, 473.220],
-  ["M9", 11.440, 383.220],
-  ["M9", 15.440, 383.220],
-  ["M9", 19.440, 383.220],
-  ["M9", 23.440, 383.220],
-  ["M9", 11.440, 373.220],
-  ["M9", 15.440, 373.220],
-  ["M9", 19.440, 373.220],
-  ["M9", 23.440, 373.220],
-  ["M9", 11.440, 283.220],
-  ["M9", 15.440, 283.220],
-  ["M9", 19.440, 283.220],
-  ["M9", 23.440, 283.220],
-  ["M9", 11.440, 273.220],
-  ["M9", 15.440, 273.220],
-  ["M9", 19.440, 273.220],
-  ["M9", 23.440, 273.220],
-  ["M9", 11.440, 183.220],
-  ["M9", 15.440, 183.220],
-  ["M9", 19.440, 183.220],
-  ["M9", 23.440, 183.220],
-  ["M9", 11.440, 173.220],
-  ["M9", 15.440, 173.220],
-  ["M9", 19.440, 173.220],
-  ["M9", 23.440, 173.220],
-  ["M9", 11.440, 83.220],
-  ["M9", 15.440, 83.220],
-  ["M9", 19.440, 83.220],
-  ["M9", 23.440, 83.220],
-  ["M9", 11.440, 73.220],
-  ["M9", 15.440, 73.220],
-  ["M9", 19.440, 73.220],
-  ["M9", 23.440, 73.220]
+  ["M9", 161.200, 417.620],
+  ["M9", 165.200, 417.620],
+  ["M9", 169.200, 417.620],
+  ["M9", 173.200, 417.620],
+  ["M9", 161.200, 407.620],
+  ["M9", 165.200, 407.620],
+  ["M9", 169.200, 407.620],
+  ["M9", 173.200, 407.620],
+  ["M9", 161.200, 317.620],
+  ["M9", 165.200, 317.620],
+  ["M9", 169.200, 317.620],
+  ["M9", 173.200, 317.620],
+  ["M9", 161.200, 307.620],
+  ["M9", 165.200, 307.620],
+  ["M9", 169.200, 307.620],
+  ["M9", 173.200, 307.620],
+  ["M9", 161.200, 217.620],
+  ["M9", 165.200, 217.620],
+  ["M9", 169.200, 217.620],
+  ["M9", 173.200, 217.620],
+  ["M9", 161.200, 207.620],
+  ["M9", 165.200, 207.620],
+  ["M9", 169.200, 207.620],
+  ["M9", 173.200, 207.620],
+  ["M9", 161.200, 117.620],
+  ["M9", 165.200, 117.620],
+  ["M9", 169.200, 117.620],
+  ["M9", 173.200, 117.620],
+  ["M9", 161.200, 107.620],
+  ["M9", 165.200, 107.620],
+  ["M9", 169.200, 107.620],
+  ["M9", 173.200, 107.620],
+  ["M9", 161.200, 17.620],
+  ["M9", 165.200, 17.620],
+  ["M9", 169.200, 17.620],
+  ["M9", 173.200, 17.620],
+  ["M9", 161.200, 7.620],
+  ["M9", 165.200, 7.620],
+  ["M9", 169.200, 7.620],
+  ["M9", 173.200, 7.620],
+  ["M9", 111.200, 367.620],
+  ["M9", 115.200, 367.620],
+  ["M9", 119.200, 367.620],
+  ["M9", 123.200, 367.620],
+  ["M9", 111.200, 357.620],
+  ["M9", 115.200, 357.620],
+  ["M9", 119.200, 357.620],
+  ["M9", 123.200, 357.620],
+  ["M9", 111.200, 267.620],
+  ["M9", 115.200, 267.620],
+  ["M9", 119.200, 267.620],
+  ["M9", 123.200, 267.620],
+  ["M9", 111.200, 257.620],
+  ["M9", 115.200, 257.620],
+  ["M9", 119.200, 257.620],
+  ["M9", 123.200, 257.620],
+  ["M9", 111.200, 167.620],
+  ["M9", 115.200, 167.620],
+  ["M9", 119.200, 167.620],
+  ["M9", 123.200, 167.620],
+  ["M9", 111.200, 157.620],
+  ["M9", 115.200, 157.620],
+  ["M9", 119.200, 157.620],
+  ["M9", 123.200, 157.620],
+  ["M9", 111.200, 67.620],
+  ["M9", 115.200, 67.620],
+  ["M9", 119.200, 67.620],
+  ["M9", 123.200, 67.620],
+  ["M9", 111.200, 57.620],
+  ["M9", 115.200, 57.620],
+  ["M9", 119.200, 57.620],
+  ["M9", 123.200, 57.620],
+  ["M9", 61.200, 517.620],
+  ["M9", 65.200, 517.620],
+  ["M9", 69.200, 517.620],
+  ["M9", 73.200, 517.620],
+  ["M9", 61.200, 507.620],
+  ["M9", 65.200, 507.620],
+  ["M9", 69.200, 507.620],
+  ["M9", 73.200, 507.620],
+  ["M9", 61.200, 417.620],
+  ["M9", 65.200, 417.620],
+  ["M9", 69.200, 417.620],
+  ["M9", 73.200, 417.620],
+  ["M9", 61.200, 407.620],
+  ["M9", 65.200, 407.620],
+  ["M9", 69.200, 407.620],
+  ["M9", 73.200, 407.620],
+  ["M9", 61.200, 317.620],
+  ["M9", 65.200, 317.620],
+  ["M9", 69.200, 317.620],
+  ["M9", 73.200, 317.620],
+  ["M9", 61.200, 307.620],
+  ["M9", 65.200, 307.620],
+  ["M9", 69.200, 307.620],
+  ["M9", 73.200, 307.620],
+  ["M9", 61.200, 217.620],
+  ["M9", 65.200, 217.620],
+  ["M9", 69.200, 217.620],
+  ["M9", 73.200, 217.620],
+  ["M9", 61.200, 207.620],
+  ["M9", 65.200, 207.620],
+  ["M9", 69.200, 207.620],
+  ["M9", 73.200, 207.620],
+  ["M9", 61.200, 117.620],
+  ["M9", 65.200, 117.620],
+  ["M9", 69.200, 117.620],
+  ["M9", 73.200, 117.620],
+  ["M9", 61.200, 107.620],
+  ["M9", 65.200, 107.620],
+  ["M9", 69.200, 107.620],
+  ["M9", 73.200, 107.620],
+  ["M9", 61.200, 17.620],
+  ["M9", 65.200, 17.620],
+  ["M9", 69.200, 17.620],
+  ["M9", 73.200, 17.620],
+  ["M9", 61.200, 7.620],
+  ["M9", 65.200, 7.620],
+  ["M9", 69.200, 7.620],
+  ["M9", 73.200, 7.620],
+  ["M9", 11.200, 467.620],
+  ["M9", 15.200, 467.620],
+  ["M9", 19.200, 467.620],
+  ["M9", 23.200, 467.620],
+  ["M9", 11.200, 457.620],
+  ["M9", 15.200, 457.620],
+  ["M9", 19.200, 457.620],
+  ["M9", 23.200, 457.620],
+  ["M9", 11.200, 367.620],
+  ["M9", 15.200, 367.620],
+  ["M9", 19.200, 367.620],
+  ["M9", 23.200, 367.620],
+  ["M9", 11.200, 357.620],
+  ["M9", 15.200, 357.620],
+  ["M9", 19.200, 357.620],
+  ["M9", 23.200, 357.620],
+  ["M9", 11.200, 267.620],
+  ["M9", 15.200, 267.620],
+  ["M9", 19.200, 267.620],
+  ["M9", 23.200, 267.620],
+  ["M9", 11.200, 257.620],
+  ["M9", 15.200, 257.620],
+  ["M9", 19.200, 257.620],
+  ["M9", 23.200, 257.620],
+  ["M9", 11.200, 167.620],
+  ["M9", 15.200, 167.620],
+  ["M9", 19.200, 167.620],
+  ["M9", 23.200, 167.620],
+  ["M9", 11.200, 157.620],
+  ["M9", 15.200, 157.620],
+  ["M9", 19.200, 157.620],
+  ["M9", 23.200, 157.620],
+  ["M9", 11.200, 67.620],
+  ["M9", 15.200, 67.620],
+  ["M9", 19.200, 67.620],
+  ["M9", 23.200, 67.620],
+  ["M9", 11.200, 57.620],
+  ["M9", 15.200, 57.620],
+  ["M9", 19.200, 57.620],
+  ["M9", 23.200, 57.620]
 ]

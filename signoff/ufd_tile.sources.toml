@@ -2,8 +2,6 @@
 # Written by flow/tcl/power_sources.tcl from the top's floorplan (make power-sources).
 [power.sources]
 VDD = [
-  ["M6", 55.088, 119.184],
-  ["M6", 55.088, 114.864],
   ["M6", 55.088, 110.544],
   ["M6", 55.088, 106.224],
   ["M6", 55.088, 101.904],
@@ -30,8 +28,6 @@ VDD = [
   ["M6", 55.088, 11.184],
   ["M6", 55.088, 6.864],
   ["M6", 55.088, 2.544],
-  ["M6", 46.448, 119.184],
-  ["M6", 46.448, 114.864],
   ["M6", 46.448, 110.544],
   ["M6", 46.448, 106.224],
   ["M6", 46.448, 101.904],
@@ -58,8 +54,6 @@ VDD = [
   ["M6", 46.448, 11.184],
   ["M6", 46.448, 6.864],
   ["M6", 46.448, 2.544],
-  ["M6", 37.808, 119.184],
-  ["M6", 37.808, 114.864],
   ["M6", 37.808, 110.544],
   ["M6", 37.808, 106.224],
   ["M6", 37.808, 101.904],
@@ -86,8 +80,6 @@ VDD = [
   ["M6", 37.808, 11.184],
   ["M6", 37.808, 6.864],
   ["M6", 37.808, 2.544],
-  ["M6", 29.168, 119.184],
-  ["M6", 29.168, 114.864],
   ["M6", 29.168, 110.544],
   ["M6", 29.168, 106.224],
   ["M6", 29.168, 101.904],
@@ -114,8 +106,6 @@ VDD = [
   ["M6", 29.168, 11.184],
   ["M6", 29.168, 6.864],
   ["M6", 29.168, 2.544],
-  ["M6", 20.528, 119.184],
-  ["M6", 20.528, 114.864],
   ["M6", 20.528, 110.544],
   ["M6", 20.528, 106.224],
   ["M6", 20.528, 101.904],
@@ -142,8 +132,6 @@ VDD = [
   ["M6", 20.528, 11.184],
   ["M6", 20.528, 6.864],
   ["M6", 20.528, 2.544],
-  ["M6", 11.888, 119.184],
-  ["M6", 11.888, 114.864],
   ["M6", 11.888, 110.544],
   ["M6", 11.888, 106.224],
   ["M6", 11.888, 101.904],
@@ -170,8 +158,6 @@ VDD = [
   ["M6", 11.888, 11.184],
   ["M6", 11.888, 6.864],
   ["M6", 11.888, 2.544],
-  ["M6", 3.248, 119.184],
-  ["M6", 3.248, 114.864],
   ["M6", 3.248, 110.544],
   ["M6", 3.248, 106.224],
   ["M6", 3.248, 101.904],
@@ -200,8 +186,6 @@ VDD = [
   ["M6", 3.248, 2.544]
 ]
 VSS = [
-  ["M6", 54.000, 118.800],
-  ["M6", 54.000, 114.480],
   ["M6", 54.000, 110.160],
   ["M6", 54.000, 105.840],
   ["M6", 54.000, 101.520],
@@ -228,8 +212,6 @@ VSS = [
   ["M6", 54.000, 10.800],
   ["M6", 54.000, 6.480],
   ["M6", 54.000, 2.160],
-  ["M6", 45.360, 118.800],
-  ["M6", 45.360, 114.480],
   ["M6", 45.360, 110.160],
   ["M6", 45.360, 105.840],
   ["M6", 45.360, 101.520],
@@ -256,8 +238,6 @@ VSS = [
   ["M6", 45.360, 10.800],
   ["M6", 45.360, 6.480],
   ["M6", 45.360, 2.160],
-  ["M6", 36.720, 118.800],
-  ["M6", 36.720, 114.480],
   ["M6", 36.720, 110.160],
   ["M6", 36.720, 105.840],
   ["M6", 36.720, 101.520],
@@ -284,8 +264,6 @@ VSS = [
   ["M6", 36.720, 10.800],
   ["M6", 36.720, 6.480],
   ["M6", 36.720, 2.160],
-  ["M6", 28.080, 118.800],
-  ["M6", 28.080, 114.480],
   ["M6", 28.080, 110.160],
   ["M6", 28.080, 105.840],
   ["M6", 28.080, 101.520],
@@ -312,8 +290,6 @@ VSS = [
   ["M6", 28.080, 10.800],
   ["M6", 28.080, 6.480],
   ["M6", 28.080, 2.160],
-  ["M6", 19.440, 118.800],
-  ["M6", 19.440, 114.480],
   ["M6", 19.440, 110.160],
   ["M6", 19.440, 105.840],
   ["M6", 19.440, 101.520],
@@ -340,8 +316,6 @@ VSS = [
   ["M6", 19.440, 10.800],
   ["M6", 19.440, 6.480],
   ["M6", 19.440, 2.160],
-  ["M6", 10.800, 118.800],
-  ["M6", 10.800, 114.480],
   ["M6", 10.800, 110.160],
   ["M6", 10.800, 105.840],
   ["M6", 10.800, 101.520],
@@ -368,8 +342,6 @@ VSS = [
   ["M6", 10.800, 10.800],
   ["M6", 10.800, 6.480],
   ["M6", 10.800, 2.160],
-  ["M6", 2.160, 118.800],
-  ["M6", 2.160, 114.480],
   ["M6", 2.160, 110.160],
   ["M6", 2.160, 105.840],
   ["M6", 2.160, 101.520],
