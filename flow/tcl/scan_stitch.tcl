@@ -245,6 +245,7 @@ while {[llength [$test_mode getITerms]] == 1 && [is_buffer [[lindex [$test_mode 
   set test_mode [[output_of [[lindex [$test_mode getITerms] 0] getInst]] getNet]
 }
 set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set gated 0
 set wire 0
 foreach port $ports piece $pieces {
@@ -287,6 +288,16 @@ foreach port $ports piece $pieces {
     $gate setLocation {*}[$tie getLocation]
     $gate setPlacementStatus PLACED
     incr gated
+  }
+  # Where the tie drove the pin itself, port buffering had left the pin bare,
+  # so the chain reaches it through a buffer of its own.
+  if {$load eq $output} {
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$bit"]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "scan_out_buffered_$bit"]
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[$tie getLocation]
+    $buffer setPlacementStatus PLACED
   }
   set tied [[output_of $tie] getNet]
   $load disconnect
