@@ -62,11 +62,12 @@ holds every landing to the following checks. A failing check fails the run.
    * - check
      - command
      - fails on
-   * - configuration and bench
-     - ``signoff run signoff/LEVEL.toml --only lock,design,bench`` for both
-       levels
+   * - configuration, bench and mutants
+     - ``signoff run signoff/LEVEL.toml --only lock,design,bench,mutants``
+       for both levels, since each level draws its own mutants
      - a changed locked file, a design description that is untrue of the
-       sources, a failing testbench run
+       sources, a failing testbench run, fewer mutants caught than the bars
+       (the top's shortfall is listed in ``signoff/pending``)
    * - constraints before routing
      - ``signoff run --early`` on the tile's globally placed database and on
        the top's synthesized netlist
