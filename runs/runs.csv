@@ -12,3 +12,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 2026-12-23-ufd_pool-cts,ufd_pool,place,-0.187,-2.690,1.215,,,8559,51754 cells; 7.0% SLVT; placed on the routed tile's views with ideal clocks; worst syn_ready
 2026-12-23-ufd_pool-cts,ufd_pool,cts,-0.821,-1939.104,-1.091,,,9693,tree and balance only; no repair; misses mostly core_clk against shift_ph0 behind the clock mux; -0.219/-8.090/-0.499 with those clocks exclusive
 2026-12-23-ufd_tile-route-2,ufd_tile,final,0.007,0.000,0.008,0,0,3500,26137 cells; D = 4 with scan (8 chains of 327 or 328); 853 hold buffers (1.78% of cell area); 17.0% SLVT; whole sign-off FAIL on shift setup -90 ps at scan_en; 51 slew pins; scan_out port buffers; netlist runs from random starts
+2026-12-23-ufd_pool-place-2,ufd_pool,place,0.012,0.000,0.009,,,9622,51081 cells; D = 4 with scan (50 chains of 322 or 323); 6.6% SLVT; 52.3% of the free area; tile's placed abstract; ideal clocks; clock-controller region (GPL-0304) and narrower channel cut (DPL-0033) tried and taken out

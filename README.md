@@ -10,31 +10,37 @@ Pauli frame per patch and check type, which the control sequencer reads. It
 is built in ASAP7 for 850 MHz at the slow corner, with RTL in SystemVerilog,
 OpenROAD-flow-scripts through synthesis and own Tcl stages after it.
 
-![Top after detailed placement](runs/2026-12-22-ufd_pool-place.png)
+![Tile after routing](runs/2026-12-23-ufd_tile-route-2.png)
 
-**The design is not signed off.** It is at the trial-netlist stage: both levels
-are synthesized at full size and placed, the testbench passes, and scan,
-clock trees, routing and the full sign-off run are still to come. Every open
-item is listed in `signoff/pending`.
+**The design is not signed off.** The tile is routed to GDS with scan and its
+clock tree, and its first whole sign-off run fails on the items listed in
+`signoff/pending`. The top is synthesized, placed with its scan chains and
+given its clock tree, and is not yet routed. Every open item is listed in
+`signoff/pending`.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`), on
-commit 43b9145 of main.
+Figures come from the runs named in the last column (records in `runs/`) at
+D = 4, on the commit that adds this table.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.176 ns, WNS >= 0 | +188 ps (tile), -102 ps (top), placed, ideal clocks | 2026-12-22-ufd_tile-place-2, 2026-12-22-ufd_pool-place-3 |
-| placed timing for this stage | WNS within 5% of the period (-59 ps) | met at the tile, missed at the top by 43 ps | 2026-12-22-ufd_tile-place-2, 2026-12-22-ufd_pool-place-3 |
-| throughput | at most 36 cycles per job | 11.06 cycles per job (D = 4) | bench `+test=workload` |
+| core clock, setup at SS | 1.176 ns, WNS >= 0 | tile +7 ps routed and extracted (func); shift -90 ps on `scan_en`; top +11.9 ps placed with ideal clocks | 2026-12-23-ufd_tile-route-2, 2026-12-23-ufd_pool-place-2 |
+| hold at FF | WNS >= 0 | tile +8 ps routed and extracted | 2026-12-23-ufd_tile-route-2 |
+| placed timing for the trial netlist | WNS within 5% of the period (-59 ps) | met: tile +140 ps, top +11.9 ps with scan flops, ideal clocks | 2026-12-23-ufd_tile-route-2, 2026-12-23-ufd_pool-place-2 |
+| throughput | at most 36 cycles per job | 11.06 cycles per job | bench `+test=workload` |
 | deadline misses below 90% load | 0 | 0 | bench `+test=load90` |
-| cycles from JOB to CARRY | at most 270 on average | 36.8 (model, D = 4); 45.2 (tile RTL, D = 4) | `python3 model/ufd_model.py --cycles` |
-| tile size | about 25,000 instances | 25,526 after synthesis at D = 4 (at D = 5, 34,684 after synthesis and 31,140 after placement) | synthesis at D = 4; 2026-12-22-ufd_tile-place-2 |
-| top size | at most 54,000 synthesized cells (1.5 x 36,000) | 48,367 (45,327 without buffers and ties) | 2026-12-22-ufd_pool-place-3 |
-| tile utilization | 54%, 2:1 | 54.2% at the floorplan, 62.64 x 125.28 um | 2026-12-22-ufd_tile-place-2 |
-| top utilization | 52% | 52.3% of the free area | 2026-12-22-ufd_pool-place-3 |
-| SLVT share | at most 25% of cells | 16.7% (tile), 6.9% (top) | 2026-12-22-ufd_tile-place-2, 2026-12-22-ufd_pool-place-3 |
-| hold, scan, IR drop, DRC, LVS | see the specification | not run yet | |
+| cycles from JOB to CARRY | at most 270 on average | 36.8 (model) | `python3 model/ufd_model.py --cycles` |
+| tile size | about 25,000 instances | 25,526 after synthesis, 26,137 after routing (34,684 after synthesis at D = 5) | 2026-12-23-ufd_tile-route-2 |
+| top size | at most 54,000 synthesized cells (1.5 x 36,000) | 51,081 placed with scan | 2026-12-23-ufd_pool-place-2 |
+| tile utilization | 54%, 2:1 | 53.4% at the floorplan, 56.59 x 113.18 um | 2026-12-23-ufd_tile-route-2 |
+| top utilization | 52% | 52.3% of the free area at the floorplan, 184.46 x 530.28 um | 2026-12-23-ufd_pool-place-2 |
+| scan chains | at most 350 flops, within 5% | 8 tile chains of 327 or 328, 50 top chains of 322 or 323 | `make ci-targets` |
+| hold buffers | under 8% of cell area | tile 1.78% | 2026-12-23-ufd_tile-route-2 |
+| SLVT share | at most 25% of cells | tile 17.0%, top 6.6% | 2026-12-23-ufd_tile-route-2, 2026-12-23-ufd_pool-place-2 |
+| DRC | no class beyond a stock block's | tile: no routing marker, sign-off DRC passes | 2026-12-23-ufd_tile-route-2 |
+| mutants | 26 of 30 and 14 of 20 | tile met; top 20 of 30 and 10 of 20 | CI |
+| IR drop, bumps, top routing | see the specification | top not routed; own IR figures rest on a fixed toggle rate | `signoff/pending` |
 
 ## Layout of the repository
 
@@ -58,8 +64,10 @@ command `signoff`, which is the project's sign-off. `make model` also needs the
 Debian package `rumur`.
 
 The test command is `make ci`, which `.ci/run` calls. It runs
-`signoff run --only lock,design,bench` on both levels, the tile through global
-placement with its own checks, `signoff run --early` on both levels, and the
-floorplan target check. `make signoff` is meant to rebuild every level to GDS
-and run the whole sign-off; it does not reach GDS yet. `doc/build.rst` lists
-every target.
+`signoff run --only lock,design,bench,mutants` on both levels, the tile
+through global placement with its own checks, `signoff run --early` on both
+levels, and the floorplan and scan target checks. `make signoff` rebuilds
+every level to GDS and runs the whole sign-off, the scan shift simulation and
+the reset check; it takes hours. The reset
+check also needs the Debian package `iverilog`. `doc/build.rst` lists every
+target.
