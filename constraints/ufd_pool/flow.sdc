@@ -38,3 +38,13 @@ set_clock_groups -logically_exclusive -group [get_clocks core_clk] \
 # the clock muxes by case analysis instead.
 set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks {core_clk ahb_clk}]
 set_false_path -from [get_clocks {core_clk ahb_clk}] -to [get_ports {scan_out[*]}]
+
+# The scan enables stay low outside test mode and change in test mode only at
+# controller steps at least four core cycles from any rising edge of the
+# clock they enable, which the controller's assertions check in every bench
+# run. Their hold against a single core_clk edge at the scan flops' SE pins
+# and the clock gates' test enables, where the tree's latency stands against
+# the controller's early register, is therefore not repaired here. The shift
+# and capture sign-off modes time them against their phases.
+set_false_path -hold -from [get_cells u_test_control.scan_enable*]
+
