@@ -301,23 +301,33 @@ module ufd_frame_unit (
     expected_response <= expected_combined;
   end
 
+  // The checks start after the first reset has arrived, since a netlist run
+  // can start from any state.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // a frame is visible to every read from its pending cycle on
-  assert property (@(posedge clk) disable iff (!rst_n) !frm_rsp_valid || frm_rsp_data[QUBITS-1:0] == expected_response)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !frm_rsp_valid || frm_rsp_data[QUBITS-1:0] == expected_response)
     else $error("frame read differs from the rows and pending deltas");
 
   // two pending deltas never hold one row
   for (genvar i = 0; i < TILES; i++) begin : g_pending_check
-    assert property (@(posedge clk) disable iff (!rst_n) !frame_valid[i] || !pending_valid[i] || (drain_write_valid && drain_write_tile[i]))
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !frame_valid[i] || !pending_valid[i] || (drain_write_valid && drain_write_tile[i]))
       else $error("frame arrived over a pending delta of tile %0d", i);
 
     for (genvar j = i + 1; j < TILES; j++) begin : g_pair
-      assert property (@(posedge clk) disable iff (!rst_n) !(pending_valid[i] && pending_valid[j] && pending_row[i] == pending_row[j]))
+      assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(pending_valid[i] && pending_valid[j] && pending_row[i] == pending_row[j]))
         else $error("tiles %0d and %0d hold deltas of one row", i, j);
     end
   end
 
   // write port sources never meet
-  assert property (@(posedge clk) disable iff (!rst_n) !(drain_write_valid && clear_write_valid))
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(drain_write_valid && clear_write_valid))
     else $error("drain and clear write in one cycle");
 
 endmodule

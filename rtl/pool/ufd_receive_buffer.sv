@@ -76,7 +76,17 @@ module ufd_receive_buffer #(
   // counts the beat arriving in this cycle as taken, since five more can follow once ready falls
   assign ready = count_next <= 4'(DEPTH - READY_FREE);
 
-  overflow: assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && count_q == 4'(DEPTH)));
-  underflow: assert property (@(posedge clk) disable iff (!rst_n) !(pop && count_q == 4'd0));
+  // The checks start after the first reset has arrived, since a netlist run
+  // can start from any state.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(push && !pop && count_q == 4'(DEPTH)));
+  underflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(pop && count_q == 4'd0));
 
 endmodule
