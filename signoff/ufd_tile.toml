@@ -31,6 +31,17 @@ output_ns = [0.0, 0.626]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
+# In shift the top changes scan_en only while the pair's phase is stopped, at
+# least four core cycles from any of its edges, which the clock controller's
+# assertions check in the top's testbench. The top's register gets one core
+# period to the pin, and the tile keeps the rest of the shift period.
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 1.176]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
 # In shift a tile on shift_phk meets the top on shift_ph0 one core period
 # apart at the closest, so the tile keeps its 550 ps and the outside holds the
 # rest of the 4.704 ns period.

@@ -13,3 +13,10 @@ set_case_analysis 1 [get_ports test_mode]
 set port_clock shift_clk
 set link_budget 4154
 source [file join [file dirname [info script]] common.tcl]
+
+# scan enable
+# The top changes a pair's scan enable only while the pair's phase is stopped,
+# at least four core cycles away from any of its edges. Its register on
+# core_clk therefore gets one core period to this pin, and the tile keeps the
+# other three periods of the shift cycle.
+set_input_delay {*}$outside -max 1176 [get_ports scan_en]
