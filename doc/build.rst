@@ -164,6 +164,12 @@ A link between the top and a tile then has one core period, 1,176 ps. After
 outside of every tile pin holds 626 ps. In shift a tile on shift_phk meets the
 top on shift_ph0 one core period apart at the closest, so the tile keeps its
 550 ps and its port delays are 4,154 ps of the 4,704 ps period.
+``scan_en`` is the exception in shift. The clock controller changes a pair's
+scan enable only while that pair's phase is stopped, at least four core
+cycles away from any of its edges, so the top's register has one core period
+to reach the tile pin and the tile keeps the other three. Its input delay in
+shift is 1,176 ps, and the flow's constraints, which give it 550 ps of the
+core period, stay the tighter of the two.
 
 Own target checks
 -----------------
