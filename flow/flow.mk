@@ -7,7 +7,7 @@ LEVELS = ufd_tile ufd_pool
 PYTHON_EXE ?= python3
 
 .PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-scan $(level)-gpl $(level)-stitch \
-	$(level)-place $(level)-cts $(level)-grt $(level)-route $(level)-final $(level)-report) ufd_tile-views ufd_tile-abstract
+	$(level)-place $(level)-cts $(level)-grt $(level)-route $(level)-final $(level)-report) ufd_tile-eco ufd_tile-views ufd_tile-abstract
 
 # sources and constraints
 ufd_tile_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/tile/*.sv))
@@ -94,6 +94,13 @@ $(LEVELS:%=%-route): %-route: %-grt
 	$(STAGE) $(BUILD)/$*/route.stamp $(BUILD)/$*/route.odb -- \
 	  $(BUILD)/$*/grt.odb flow/tcl/load.tcl flow/tcl/route_detail.tcl -- \
 	  "BUILD=$(BUILD) LEVEL=$* $(OPENROAD) -log $(BUILD)/$*/route.log flow/tcl/route_detail.tcl"
+
+# closing repair on the routed tile, timed on its extracted wires
+ufd_tile-eco: ufd_tile-route
+	$(STAGE) $(BUILD)/ufd_tile/eco.stamp $(BUILD)/ufd_tile/eco.odb -- \
+	  $(BUILD)/ufd_tile/route.odb flow/tcl/load.tcl flow/tcl/eco.tcl $(ufd_tile_SDC) $(wildcard constraints/ufd_tile/*.tcl) -- \
+	  "BUILD=$(BUILD) LEVEL=ufd_tile SDC_FILE=$(ufd_tile_SDC) CORNERS='slow fast' DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	   $(OPENROAD) -log $(BUILD)/ufd_tile/eco.log flow/tcl/eco.tcl"
 
 # fill, final database, netlist, DEF, parasitics and GDS
 # klayout finds the LEFs of its technology file relative to the DEF's folder,
