@@ -11,3 +11,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 2026-12-23-ufd_tile-signoff,ufd_tile,signoff,-0.066,,0.014,0,0,4054,SIGNOFF FAIL; func +0.070 ns at SS; shift setup -0.066 ns on scan_en; 72 slew misses; other failures are stale pending rows or the Yosys-read workload failure
 2026-12-23-ufd_pool-cts,ufd_pool,place,-0.187,-2.690,1.215,,,8559,51754 cells; 7.0% SLVT; placed on the routed tile's views with ideal clocks; worst syn_ready
 2026-12-23-ufd_pool-cts,ufd_pool,cts,-0.821,-1939.104,-1.091,,,9693,tree and balance only; no repair; misses mostly core_clk against shift_ph0 behind the clock mux; -0.219/-8.090/-0.499 with those clocks exclusive
+2026-12-23-ufd_tile-eco,ufd_tile,signoff,-0.090,,0.008,0,0,3499,SIGNOFF FAIL with the 550 ps scan_en budget in shift; shift setup -0.090 ns on 114 scan_en to clock-gate SE endpoints; 51 slew misses at SS
+2026-12-23-ufd_tile-eco,ufd_tile,signoff,0.154,,0.008,0,0,3499,SIGNOFF FAIL on the same database with 1176 ps outside for scan_en in shift; shift setup passes; 51 slew misses at SS; port_buffers on 5 scan_out ports
+2026-12-23-ufd_tile-eco,ufd_tile,eco,0.007,0.000,0.008,,,3499,flow timing on extracted wires before repair; 3 slew buffers in 2 nets and 5 hold buffers; detailed route stopped on DRT-1231 with about 544000 violations in its first iteration
