@@ -81,10 +81,9 @@ not flushed when it stops, so the script now keeps each attempt's messages
 with ``tee``. In the fourth try the retry destroyed the wires of 148 nets and
 the second route passed that pin, but its first iteration climbed to
 1,731,565 violations at 80%, and the stage was stopped 26 minutes after it
-started. Because the
-stage does not finish, the finish stage still reads ``route.odb``. A
-detailed route of the unchanged ``route.odb`` was not tried, and is the next
-step to find where these violations come from.
+started. Because the stage does not finish, the finish stage still reads
+``route.odb``. A detailed route of the unchanged ``route.odb`` was not tried,
+and is the next step to find where these violations come from.
 
 Results
 -------
