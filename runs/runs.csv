@@ -13,3 +13,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 2026-12-23-ufd_pool-cts,ufd_pool,cts,-0.821,-1939.104,-1.091,,,9693,tree and balance only; no repair; misses mostly core_clk against shift_ph0 behind the clock mux; -0.219/-8.090/-0.499 with those clocks exclusive
 2026-12-23-ufd_tile-route-2,ufd_tile,final,0.007,0.000,0.008,0,0,3500,26137 cells; D = 4 with scan (8 chains of 327 or 328); 853 hold buffers (1.78% of cell area); 17.0% SLVT; whole sign-off FAIL on shift setup -90 ps at scan_en; 51 slew pins; scan_out port buffers; netlist runs from random starts
 2026-12-23-ufd_pool-place-2,ufd_pool,place,0.012,0.000,0.009,,,9622,51081 cells; D = 4 with scan (50 chains of 322 or 323); 6.6% SLVT; 52.3% of the free area; tile's placed abstract; ideal clocks; clock-controller region (GPL-0304) and narrower channel cut (DPL-0033) tried and taken out
+2026-12-23-ufd_tile-eco,ufd_tile,signoff,-0.090,,0.008,0,0,3499,SIGNOFF FAIL with the 550 ps scan_en budget in shift; shift setup -0.090 ns on 114 scan_en to clock-gate SE endpoints; 51 slew misses at SS
+2026-12-23-ufd_tile-eco,ufd_tile,signoff,0.154,,0.008,0,0,3499,SIGNOFF FAIL on the same database with 1176 ps outside for scan_en in shift; shift setup passes; 51 slew misses at SS; port_buffers on 5 scan_out ports
+2026-12-23-ufd_tile-eco,ufd_tile,eco,0.007,0.000,0.008,,,3499,flow timing on extracted wires before repair; 3 slew buffers in 2 nets and 5 hold buffers; detailed route stopped on DRT-1231 with about 544000 violations in its first iteration
