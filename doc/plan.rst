@@ -927,6 +927,12 @@ and the tile was synthesized again alone at D = 4.
      - 3,973 um2
      - about 25,000 instances, 3,800 flops
    * - ``ufd_pool`` without tiles and memories
+     - 4
+     - 47,941 (44,837 without buffers and ties)
+     - 16,156
+     - 7,774 um2 less buffers, before scan
+     - about 18,000 instances, 6,700 flops
+   * - ``ufd_pool`` without tiles and memories
      - 5
      - 48,367 (45,327 without buffers and ties)
      - 16,330
@@ -938,10 +944,8 @@ at D = 5, and D = 6 would be larger still. The shorter window also shortens
 the job. The reference model gives 36.8 cycles from JOB to CARRY on average at
 D = 4 and 42.2 at D = 5, at p = 1%.
 
-The top was not synthesized again at D = 4. Its only storage that follows D
-is the loader's register of 24 D defect bits and the window phase of each
-patch in the ingress, so its counts above are taken for D = 4 as well, as an
-estimate. Its flops
+The top was synthesized again at D = 4 with its timing fixes (run
+``2026-12-23-ufd_pool-place-2``). Its flops
 are mostly the tile link and spine stages (2,170), the eight up-link receive
 buffers (4,256), the dispatcher's window stamps and entries and the three
 copies of the configuration in the register file (2,711). The tile holds
@@ -949,8 +953,10 @@ fewer flops than planned, but more logic, because the peel and endpoint logic
 is built for both check types.
 
 The tile and top outlines in the floorplan section were computed from the
-D = 5 netlists. The floorplan scripts derive them from the synthesized areas,
-so they shrink when the flow runs on the D = 4 tile.
+D = 5 netlists. The floorplan scripts derive them from the synthesized areas
+with scan flops in place of the plain ones, and at D = 4 they give a tile of
+56.59 x 113.18 um and a die of 184.46 x 530.28 um (runs
+``2026-12-23-ufd_tile-route-2`` and ``2026-12-23-ufd_pool-place-2``).
 
 Verification
 ------------

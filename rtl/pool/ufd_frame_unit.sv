@@ -301,13 +301,15 @@ module ufd_frame_unit (
     expected_response <= expected_combined;
   end
 
-  // The checks start after the first reset has arrived, since a netlist run
-  // can start from any state.
+  // The checks run from a reset on and stop at the first shift, since a
+  // netlist run can start from any state and shifting loads arbitrary state.
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
+    end else if (test_enable) begin
+      reset_seen <= 1'b0;
     end
   end
 
