@@ -104,7 +104,9 @@ a layout are named as planned and do not exist yet where marked so.
      - serious
      - SRAM clock pins on an early tap about 50 ps ahead, frame memory mask
        tied high, and a hold-buffer line in the area estimate.
-     - hold-buffer share check at both levels (planned with the clock tree)
+     - hold-buffer share check at both levels (``make checks-shares``); the
+       routed tile has 1.78% in run ``2026-12-23-ufd_tile-route-2``, and the
+       top is not routed yet
    * - R12
      - Tile chains of 317 and top chains of 335 flops differ by 5.8%.
      - minor
@@ -118,7 +120,9 @@ a layout are named as planned and do not exist yet where marked so.
      - minor
      - The top's share is sized for the larger of func and shift, and the
        straps under each bump carry the current.
-     - IR reports in func and shift at both levels (planned)
+     - IR reports in func and shift at both levels (``make checks-ir``); on
+       the placed top they rest on a fixed toggle rate and miss, as
+       ``signoff/pending`` lists
    * - S1
      - Both check types of one patch run on two tiles. PREEMPT goes to both
        before the first SAVE returns, and both save into the same slot.
