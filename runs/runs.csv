@@ -16,3 +16,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 2026-12-23-ufd_tile-eco,ufd_tile,signoff,-0.090,,0.008,0,0,3499,SIGNOFF FAIL with the 550 ps scan_en budget in shift; shift setup -0.090 ns on 114 scan_en to clock-gate SE endpoints; 51 slew misses at SS
 2026-12-23-ufd_tile-eco,ufd_tile,signoff,0.154,,0.008,0,0,3499,SIGNOFF FAIL on the same database with 1176 ps outside for scan_en in shift; shift setup passes; 51 slew misses at SS; port_buffers on 5 scan_out ports
 2026-12-23-ufd_tile-eco,ufd_tile,eco,0.007,0.000,0.008,,,3499,flow timing on extracted wires before repair; 3 slew buffers in 2 nets and 5 hold buffers; detailed route stopped on DRT-1231 with about 544000 violations in its first iteration
+2026-12-23-ufd_pool-cts-2,ufd_pool,cts,0.019,0.000,-0.474,,,11775,69970 cells; 14821 hold buffers (9.19% of cell area); top registers 788 ps after the clock pin at SS; worst hold from scan inputs into the tiles' chain inputs
