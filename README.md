@@ -16,7 +16,7 @@ OpenROAD-flow-scripts through synthesis and own Tcl stages after it.
 clock tree, and its first whole sign-off run fails on the items listed in
 `signoff/pending`. The top is synthesized, placed with its scan chains and
 given its clock tree, and is not yet routed. Every open item is listed in
-`signoff/pending`, and the testbench's own misses in `tb/pending`.
+`signoff/pending`, the testbench's own misses among them.
 
 ## Targets and results
 
