@@ -9,7 +9,8 @@ CELL_MODELS = tb/cells/cell_models.py --liberty '$(CELL_LIBERTY)' $(MACROS:%=--s
 CHAINS = tb/scan/chains.py --liberty '$(CELL_LIBERTY)' $(MACRO_LIBERTY:%=--liberty %)
 VERILATE = verilator --binary --timing -j $(NUM_CORES) -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
   --trace-saif --trace-underscore
-BIG_MEMORY = flock /tmp/hb-bigmem.lock
+# one pool-sized Verilator build at a time on a shared machine
+BIG_MEMORY = flock $(BUILD)/verilator.lock
 
 # scan netlists, written from each level's database
 ufd_tile_SCAN_ODB ?= $(BUILD)/ufd_tile/final.odb
