@@ -71,4 +71,4 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps the flops for scan flops after the floorplan, with SE on scan_en, and stitches the chains from scan_in to scan_out after global placement"
+reason = "the flow swaps the flops for scan flops after the floorplan, with SE on scan_en, and stitches the chains from scan_in to scan_out after global placement, each ending in an AND gate with test_mode that drives its scan_out bit"

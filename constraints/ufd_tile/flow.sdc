@@ -8,3 +8,9 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 set port_clock core_clk
 set link_budget 626
 source [file join [file dirname [info script]] common.tcl]
+
+# test_mode is static within every mode, and each sign-off mode holds it by
+# case analysis. Here it is free, and its only loads are the AND gates at the
+# chain ends, so its link budget would be timed through them into the scan
+# outputs as a path from pin to pin that never switches in operation.
+set_false_path -from [get_ports test_mode]

@@ -41,12 +41,19 @@ report_clock_skew -digits 3
 
 # repair after the tree
 # Setup is repaired at SS and hold at FF, both with margin, because the
-# routed wires and the block's place in the top still cost a few ps.
+# routed wires and the block's place in the top still cost a few ps. The
+# tile lost 2 ps of hold from the flow to sign-off. At the top, 11,757
+# endpoints missed hold before repair on a trial tree, most of them direct
+# links between clock-gated groups that miss by 10 to 60 ps, and every one
+# takes its margin in buffers, so the top keeps 6 ps. The top's 48 scan
+# inputs of pairs 1 to 3 each need about 0.6 ns at FF, which took the top
+# past the repair's default cap of buffers (RSZ-0060), so the cap is raised.
 detailed_placement
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 20 -repair_tns 100
-repair_timing -hold -hold_margin 12
+repair_timing -hold -hold_margin [dict get {ufd_tile 12 ufd_pool 6} $level] \
+  -max_buffer_percent [dict get {ufd_tile 20 ufd_pool 40} $level]
 detailed_placement
 check_placement -verbose
 optimize_mirroring

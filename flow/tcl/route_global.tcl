@@ -12,6 +12,10 @@ set top_layer [dict get {ufd_tile M6 ufd_pool M7} $level]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 
+if {$level eq "ufd_pool"} {
+  source flow/tcl/hold_ports.tcl
+}
+
 # global route
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $build/grt_congestion.rpt -verbose
@@ -19,13 +23,18 @@ estimate_parasitics -global_routing
 report_stage grt
 
 # repair on the routed wires
-repair_design
+# Slew and capacitance are repaired with a margin of 20%: on the tile's first
+# routed run, placement buffers with high fanout that met their slew on the
+# global-route estimate read up to 354 ps at SS after extraction, against the
+# 320 ps limit (run 2026-12-23-ufd_tile-route-2).
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/grt_congestion_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin [dict get {ufd_tile 10 ufd_pool 5} $level] \
+  -max_buffer_percent [dict get {ufd_tile 20 ufd_pool 40} $level]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/grt_congestion_timing.rpt

@@ -239,8 +239,11 @@ lappend pieces $piece
 set ports [lsort -integer -index 0 [lmap port $ports {
   list [curve_position [center [[lindex $port 1] getBBox]]] {*}$port
 }]]
-set gate_outputs [expr {$level eq "ufd_pool"}]
 set test_mode [[$block findBTerm test_mode] getNet]
+if {$test_mode eq "NULL"} {
+  set test_mode [odb::dbNet_create $block test_mode]
+  [$block findBTerm test_mode] connect $test_mode
+}
 while {[llength [$test_mode getITerms]] == 1 && [is_buffer [[lindex [$test_mode getITerms] 0] getInst]]} {
   set test_mode [[output_of [[lindex [$test_mode getITerms] 0] getInst]] getNet]
 }
@@ -277,18 +280,18 @@ foreach port $ports piece $pieces {
   incr wire [distance $previous $end]
 
   # scan output, in place of the tie
-  # Top chains leave through an AND with test_mode, as the tiles' chains do
-  # in the RTL, so that every scan output is low outside test mode.
-  if {$gate_outputs} {
-    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$bit"]
-    [$gate findITerm A] connect $net
-    [$gate findITerm B] connect $test_mode
-    set net [odb::dbNet_create $block "scan_out_gated_$bit"]
-    [$gate findITerm Y] connect $net
-    $gate setLocation {*}[$tie getLocation]
-    $gate setPlacementStatus PLACED
-    incr gated
-  }
+  # Every chain leaves through an AND with test_mode, so that every scan
+  # output is low outside test mode, as the RTL's tie has it. In a tile this
+  # also keeps the chain-end flops' functional toggles off the wires to the
+  # spine.
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$bit"]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $test_mode
+  set net [odb::dbNet_create $block "scan_out_gated_$bit"]
+  [$gate findITerm Y] connect $net
+  $gate setLocation {*}[$tie getLocation]
+  $gate setPlacementStatus PLACED
+  incr gated
   # Where the tie drove the pin itself, port buffering had left the pin bare,
   # so the chain reaches it through a buffer of its own.
   if {$load eq $output} {
