@@ -17,7 +17,8 @@ SCALES = (0.5, 1.0, 1.5, 2.0)
 
 # pause before each wave of sat, so that a pool at half the modelled speed still keeps up
 SAT_WAVE_GAP = 320
-DENSE_WAVE_GAP = 2500
+DENSE_WAVE_GAP = 3800
+CARRY_WAVE_GAP = 700
 
 
 def patch_rounds(patches, windows, p, rng):
@@ -112,7 +113,7 @@ def case_dense():
 def case_dense_all():
     rng = random.Random(606)
     windows = 6
-    checks = patch_rounds(ALL_PATCHES, windows, 0.05, rng)
+    checks = patch_rounds(ALL_PATCHES, windows, 0.25, rng)
 
     def idle(n, patch):
         starts_wave = n > 0 and n % model.WINDOW_ROUNDS == 0 and patch == 0
@@ -133,6 +134,103 @@ def case_short():
     return stimulus, config(patches, 0, 0, budgets, windows)
 
 
+# check bits that change from round to round with the given probability, which is then the defect density
+def random_words(rng, rounds, x_p, z_p):
+    words = []
+    x_checks = 0
+    z_checks = 0
+    for _ in range(rounds):
+        for c in range(model.CHECKS):
+            x_checks ^= int(rng.random() < x_p) << c
+            z_checks ^= int(rng.random() < z_p) << c
+        words.append(x_checks | (z_checks << model.CHECKS))
+    return words
+
+
+# one window of random defects, drawn again until each type's job takes at least the given model cycles
+def long_window(rng, x_p, z_p, x_cycles, z_cycles):
+    for _ in range(1000):
+        words = random_words(rng, model.WINDOW_ROUNDS, x_p, z_p)
+        jobs = model.decode_patch(words)[2]
+        cycles = [engine.cycles() for _, _, engine in sorted(jobs, key=lambda job: job[1])]
+        if cycles[0] >= x_cycles and cycles[1] >= z_cycles:
+            return words, cycles
+    raise RuntimeError("no window of %d and %d cycles" % (x_cycles, z_cycles))
+
+
+def window_words(checks, patch, idle_before):
+    stimulus = interleave(checks, [patch], range(model.WINDOW_ROUNDS), lambda n, patch: 0)
+    stimulus[0] = (idle_before, stimulus[0][1])
+    return stimulus
+
+
+# preemptions of the last tile and of the first, from an empty pool. Windows come one at a time, so
+# that each X job takes the lowest idle tile and its Z job the next. A window with no defects of one
+# type frees that tile at once, and the victim is then the only running job with the latest deadline.
+def case_preempt_tiles():
+    rng = random.Random(707)
+    checks = {}
+    for patch in (1, 2, 3, 6):
+        checks[patch] = long_window(rng, 0.85, 0.85, 560, 560)[0]
+    checks[5] = long_window(rng, 0.3, 0, 150, 0)[0]
+    checks[7] = long_window(rng, 0, 0.85, 0, 580)[0]
+    checks[9] = long_window(rng, 0.85, 0, 580, 0)[0]
+    for patch in (10, 11, 13, 14):
+        checks[patch] = long_window(rng, 0.85, 0.85, 500, 500)[0]
+
+    # 1 to 3 take tiles 0 to 5, 5 X tile 6, and 7 Z tile 7 once 5 Z and 7 X have ended; then 6 X takes
+    # tile 6 after 5 X and 6 Z preempts 7 Z
+    stimulus = []
+    for patch in (1, 2, 3, 5, 7):
+        stimulus += window_words(checks, patch, 60)
+    stimulus += window_words(checks, 6, 80)
+
+    # 9 X takes tile 0 and 9 Z ends at once, 10 to 14 fill tiles 1 to 7, and 14 Z preempts 9 X
+    stimulus += window_words(checks, 9, 4000)
+    for patch in (10, 11, 13, 14):
+        stimulus += window_words(checks, patch, 60)
+
+    budgets = {patch: 3000 for patch in (1, 2, 3, 5, 6)}
+    budgets.update({7: 6000, 9: 8000})
+    budgets.update({patch: 300 for patch in (10, 11, 13, 14)})
+    return stimulus, config(sorted(checks), 0, 4000, budgets, 1)
+
+
+# check 4 of both types reads 1 in the last round of every window and 0 in the first round of the next,
+# so that nearly every job sends a carry with bit 4 set and the next window of its row depends on it.
+def case_carry():
+    rng = random.Random(909)
+    windows = 6
+    checks = patch_rounds(ALL_PATCHES, windows, 0.01, rng)
+    toggle = (1 << 4) | (1 << (model.CHECKS + 4))
+    for patch in ALL_PATCHES:
+        for n in range(windows * model.WINDOW_ROUNDS):
+            if n % model.WINDOW_ROUNDS == model.WINDOW_ROUNDS - 1:
+                checks[patch][n] ^= toggle
+
+    def idle(n, patch):
+        starts_wave = n > 0 and n % model.WINDOW_ROUNDS == 0 and patch == 0
+        return CARRY_WAVE_GAP if starts_wave else 0
+
+    stimulus = interleave(checks, ALL_PATCHES, range(windows * model.WINDOW_ROUNDS), idle)
+    budgets = {patch: 100000 for patch in ALL_PATCHES}
+    return stimulus, config(ALL_PATCHES, 0, 0, budgets, windows)
+
+
+# every tile busy when the staged job of patch 24 is dropped, with patch 23's Z job still running
+# because its window is the longest. Patch 24 has no defects, so its frames stay zero either way.
+def case_drop():
+    rng = random.Random(808)
+    fill = [20, 21, 22]
+    checks = {patch: long_window(rng, 0.85, 0.85, 520, 520)[0] for patch in fill}
+    checks[23] = long_window(rng, 0.85, 0.85, 520, 590)[0]
+    checks[24] = [0] * model.WINDOW_ROUNDS
+    stimulus = interleave(checks, fill + [23], range(model.WINDOW_ROUNDS), lambda n, patch: 0)
+    stimulus += window_words(checks, 24, 200)
+    budgets = {patch: 4000 for patch in checks}
+    return stimulus, config(sorted(checks), 0, 0, budgets, 1)
+
+
 CASES = {
     "sat": case_sat,
     "load90": case_load90,
@@ -140,6 +238,9 @@ CASES = {
     "dense": case_dense,
     "dense_all": case_dense_all,
     "short": case_short,
+    "preempt_tiles": case_preempt_tiles,
+    "drop": case_drop,
+    "carry": case_carry,
 }
 
 

@@ -659,6 +659,27 @@ module ufd_pool_tb;
     check_frames(name);
   endtask
 
+  // a further case once the last one has finished: every patch drains first, so the case's own patches
+  // start at round 0 with cleared rows and every other row keeps its frame
+  task automatic start_next_case(string name, output logic [31:0] jobs_before);
+    logic [63:0] kept [FRAME_ROWS];
+    for (int row = 0; row < row_count; row++)
+      kept[row] = expected_frames[row];
+    ahb_write(ADDR_PATCH_ENABLE, '0);
+    wait_config_valid(name);
+    wait_register_bits(ADDR_PATCH_IDLE, '1, '1, 4000, {name, ": patches drain before the case"});
+    ahb_read(ADDR_JOBS_DONE, jobs_before);
+    load_case(name);
+    build_schedule('1);
+    for (int row = 0; row < row_count; row++) begin
+      if (!case_config[0][row / 2])
+        expected_frames[row] = kept[row];
+    end
+    configure_case('1, name);
+    start_traffic(0);
+    wait (!traffic_busy);
+  endtask
+
   // identical windows on patches 0 to 7: window w adds one error of each type on a qubit that two checks
   // see, so each job finds one defect pair in layer 0 and its frame delta is that qubit alone
   task automatic build_single_error_schedule(int windows, int gap);
@@ -748,6 +769,7 @@ module ufd_pool_tb;
   task automatic test_preempt();
     longint done_cycle;
     logic [31:0] preemptions;
+    logic [31:0] jobs_before;
     watchdog_limit = 40000;
     power_up();
     run_case("preempt", '1, done_cycle);
@@ -756,14 +778,28 @@ module ufd_pool_tb;
     $display("preempt: %0d preemptions", preemptions);
     if (preemptions == 0)
       fail("preempt: no job was preempted");
+
+    // the job on the last tile and then the one on the first are each preempted once
+    start_next_case("preempt_tiles", jobs_before);
+    wait_jobs(int'(jobs_before) + expected_jobs, 20000, "preempt_tiles", done_cycle);
+    check_frames("preempt_tiles");
+    expect_no_drops("preempt_tiles");
+    expect_register(ADDR_PREEMPTIONS, preemptions + 2, "preempt_tiles: PREEMPTIONS after two victims");
   endtask
 
   task automatic test_dense();
     longint done_cycle;
+    logic [31:0] jobs_before;
     watchdog_limit = 30000;
     power_up();
     run_case("dense", '1, done_cycle);
     expect_no_drops("dense");
+
+    // nearly every window leaves a carry that the next window of its row folds in
+    start_next_case("carry", jobs_before);
+    wait_jobs(int'(jobs_before) + expected_jobs, 20000, "carry", done_cycle);
+    check_frames("carry");
+    expect_no_drops("carry");
   endtask
 
   // dense noise on every patch
@@ -1027,6 +1063,7 @@ module ufd_pool_tb;
   task automatic test_overflow();
     localparam int PATCH = 6;
     localparam int BURST = 40;
+    localparam int DROPPED_PATCH = 24;
     logic [63:0] words [$];
     logic [31:0] dropped;
     logic [31:0] value;
@@ -1124,6 +1161,16 @@ module ufd_pool_tb;
     wait_status_fresh();
     expect_register(ADDR_ROUNDS_DROPPED, dropped + 5, "overflow: expected round taken after the clear");
     expect_register(ADDR_PATCH_ERROR, '0, "overflow: PATCH_ERROR after the expected round");
+
+    // patch 24 disabled once its job waits for a tile: the job is dropped and the others run once
+    start_next_case("drop", jobs_before);
+    core_cycles(60);
+    ahb_write(ADDR_PATCH_ENABLE, case_config[0] & ~(32'(1) << DROPPED_PATCH));
+    wait_config_valid("drop");
+    wait_register_bits(ADDR_PATCH_IDLE, 32'(1) << DROPPED_PATCH, 32'(1) << DROPPED_PATCH, 4000,
+                       "drop: disabled patch drains");
+    wait_jobs(int'(jobs_before) + expected_jobs - 2, 20000, "drop", done_cycle);
+    check_frames("drop");
   endtask
 
   // register file
