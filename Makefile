@@ -14,7 +14,7 @@ ci: ci-bench ci-early ci-placed ci-targets
 ci-bench: $(LEVELS:%=ci-bench-%)
 
 $(LEVELS:%=ci-bench-%): ci-bench-%:
-	$(SIGNOFF) signoff/$*.toml --only lock,design,bench,mutants --out $(BUILD)/ci/$*-bench
+	$(SIGNOFF) signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/$*-bench
 
 # both levels build the whole pool's bench, which takes about 24 GB in
 # Verilator, so the two runs go one after the other. The tile draws its mutants
@@ -105,11 +105,16 @@ checks-floorplan:
 	    $(CHECK) -log $(CHECKS)/floorplan-$$level.log flow/checks/floorplan.tcl || status=1; \
 	done; exit $$status
 
-# the tile first, whose power the top's run takes for each tile
+# the tile first, whose power the top's run takes for each tile; shift takes
+# its activity from the scan shift simulation
 checks-ir:
 	mkdir -p $(CHECKS)
 	status=0; for mode in func shift; do for level in $(LEVELS); do \
-	  LEVEL=$$level MODE=$$mode ODB=$(BUILD)/$$level/$(CHECK_DB).odb BUILD=$(BUILD) \
+	  activity=; \
+	  if [ $$mode = shift ]; then \
+	    activity="ACTIVITY=$(BUILD)/scan/$$level/shift/shift.saif SCOPE=$${level#ufd_}_shift_tb/dut"; \
+	  fi; \
+	  env $$activity LEVEL=$$level MODE=$$mode ODB=$(BUILD)/$$level/$(CHECK_DB).odb BUILD=$(BUILD) \
 	    $(CHECK) -log $(CHECKS)/ir-$$level-$$mode.log flow/checks/ir.tcl || status=1; \
 	done; done; exit $$status
 

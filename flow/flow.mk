@@ -85,9 +85,10 @@ ufd_pool_VIEWS = $(BUILD)/ufd_tile/views/ufd_tile_slow.lib $(BUILD)/ufd_tile/vie
 # global route and repair on its wires
 $(LEVELS:%=%-grt): %-grt: %-cts
 	$(STAGE) $(BUILD)/$*/grt.stamp $(BUILD)/$*/grt.odb -- \
-	  $(BUILD)/$*/cts.odb flow/tcl/load.tcl flow/tcl/route_global.tcl $($*_SDC) $(wildcard constraints/$*/*.tcl) -- \
+	  $(BUILD)/$*/cts.odb flow/tcl/load.tcl flow/tcl/route_global.tcl $($*_GRT_STEPS) $($*_SDC) $(wildcard constraints/$*/*.tcl) -- \
 	  "BUILD=$(BUILD) LEVEL=$* SDC_FILE=$($*_SDC) CORNERS='slow fast' DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	   $(OPENROAD) -log $(BUILD)/$*/grt.log flow/tcl/route_global.tcl"
+ufd_pool_GRT_STEPS = flow/tcl/hold_ports.tcl
 
 # detailed route
 $(LEVELS:%=%-route): %-route: %-grt

@@ -27,6 +27,8 @@ $(LEVELS:%=$(BUILD)/scan/%/netlist.v):
 	ODB=$< NETLIST=$@ $(OPENROAD) -log $(@D)/netlist.log tb/scan/write_netlist.tcl
 
 # scan shift through every chain, with the activity of the shift run
+# A run that hangs in simulated time ends at the bench's watchdog, and one
+# that hangs in wall time at the time-out.
 scan-shift: $(LEVELS:%=scan-shift-%)
 
 scan-shift-ufd_tile: SHIFT = $(BUILD)/scan/ufd_tile/shift
@@ -36,7 +38,7 @@ scan-shift-ufd_tile: $(ufd_tile_SCAN_NETLIST)
 	$(CHAINS) --top ufd_tile --output $(SHIFT)/chains.svh $^ > $(SHIFT)/chains.log; status=$$?; cat $(SHIFT)/chains.log; exit $$status
 	$(VERILATE) --top-module tile_shift_tb -Mdir $(SHIFT)/obj -I$(SHIFT) -Itb/scan \
 	  tb/scan/tile_shift_tb.sv $(SHIFT)/cells.v $^ > $(SHIFT)/build.log
-	$(SHIFT)/obj/Vtile_shift_tb +activity=$(SHIFT)/shift.saif > $(SHIFT)/run.log; status=$$?; cat $(SHIFT)/run.log; exit $$status
+	timeout 600 $(SHIFT)/obj/Vtile_shift_tb +activity=$(SHIFT)/shift.saif > $(SHIFT)/run.log; status=$$?; cat $(SHIFT)/run.log; exit $$status
 	grep -q "^SCAN SHIFT PASS" $(SHIFT)/run.log
 
 # the pool netlist instantiates the tile, so both are compiled
@@ -47,7 +49,7 @@ scan-shift-ufd_pool: $(ufd_pool_SCAN_NETLIST) $(ufd_tile_SCAN_NETLIST)
 	$(CHAINS) --top ufd_pool --output $(SHIFT)/chains.svh $^ > $(SHIFT)/chains.log; status=$$?; cat $(SHIFT)/chains.log; exit $$status
 	$(BIG_MEMORY) $(VERILATE) --top-module pool_shift_tb -Mdir $(SHIFT)/obj -I$(SHIFT) -Itb/scan \
 	  tb/scan/pool_shift_tb.sv $(SHIFT)/cells.v $(MACRO_MODELS) $^ > $(SHIFT)/build.log
-	$(SHIFT)/obj/Vpool_shift_tb +activity=$(SHIFT)/shift.saif > $(SHIFT)/run.log; status=$$?; cat $(SHIFT)/run.log; exit $$status
+	timeout 1800 $(SHIFT)/obj/Vpool_shift_tb +activity=$(SHIFT)/shift.saif > $(SHIFT)/run.log; status=$$?; cat $(SHIFT)/run.log; exit $$status
 	grep -q "^SCAN SHIFT PASS" $(SHIFT)/run.log
 
 # four-state reset of each synthesized netlist

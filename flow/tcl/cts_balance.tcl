@@ -2,8 +2,8 @@ set dbu [$block getDbUnitsPerMicron]
 
 set top_root [[$block findInst {u_test_control.g_core_mux\[0\].u_mux.u_output}] findITerm Y]
 
-# core_clk latency of a pin at one corner, midway between early and late, in ps
-proc latency {name corner_name} {
+# latency of a pin at one corner, midway between early and late, in ps
+proc latency {name corner_name {clock core_clk}} {
   set pin [sta::find_pin $name]
   if {$pin eq "NULL"} {
     error "no pin $name"
@@ -14,14 +14,14 @@ proc latency {name corner_name} {
     set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
     while {[$paths has_next]} {
       set path [$paths next]
-      if {[regexp {^\S+ (\S+) \S+ core_clk \^ \(clock prop\)} [$path tag] -> corner] && $corner eq $corner_name} {
+      if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner name] && $corner eq $corner_name && $name eq $clock} {
         lappend times [$path arrival]
       }
     }
     $paths finish
   }
   if {![llength $times]} {
-    error "$name has no core_clk latency at $corner_name"
+    error "$name has no $clock latency at $corner_name"
   }
   return [expr {1e12 * ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
 }
@@ -166,13 +166,51 @@ foreach tile $tiles {
   puts [format "balance: %s %.1f ps early, %d delay buffers" $name $early $count]
 }
 
+# fabric tree against the core registers in test mode
+# In shift and capture the fabric registers run on shift_ph0 behind their own
+# clock mux, as the top's core registers do behind theirs, so the paths
+# between them (the configuration copy and the status snapshot) become
+# synchronous and take hold checks. The fabric tree is short and the core tree
+# is delayed to the tiles' registers, so the fabric tree gets delay buffers at
+# its root until its registers' mean shift_ph0 latency matches that of the
+# core registers. ahb_clk is asynchronous to the core, so this changes no
+# functional check.
+estimate_parasitics -placement
+set registers [::clock_arrival::latencies [::clock_arrival::macros]]
+set fabric_pins [dict keys [dict get $registers ahb_clk]]
+set sums {fabric {0.0 0} core {0.0 0}}
+dict for {pin corners} [dict get $registers shift_ph0] {
+  if {![dict exists $corners slow]} continue
+  set side [expr {$pin in $fabric_pins ? "fabric" : "core"}]
+  lassign [dict get $sums $side] sum count
+  dict set sums $side [list [expr {$sum + 1e12 * [dict get $corners slow]}] [incr count]]
+}
+foreach side {fabric core} {
+  lassign [dict get $sums $side] sum count
+  if {$count == 0} {
+    error "balance: no $side registers on shift_ph0"
+  }
+  set shift_mean($side) [expr {$sum / $count}]
+}
+set fabric_root [[$block findInst u_test_control.u_fabric_mux.u_output] findITerm Y]
+set fabric_count [add_delay [expr {$shift_mean(core) - $shift_mean(fabric)}] "" [[$fabric_root getNet] getName] \
+  [pin_location $fabric_root] fabric_clock]
+puts [format "balance: fabric registers at %.1f ps and core registers at %.1f ps on shift_ph0 at SS, %d delay buffers at the fabric tree's root" \
+  $shift_mean(fabric) $shift_mean(core) $fabric_count]
+
 # memory clock pins on an early tap
-# Each memory clock pin joins a tap near it whose latency is about 50 ps ahead
-# of the mean register latency, so that the memories' hold needs few buffers
-# and their read paths gain the same time.
+# Each memory clock pin is fed from a tap of the built tree through a chain of
+# repeaters, one every 60 um, so that the clock reaches the pin about 50 ps
+# ahead of the mean register latency. The memories' 50 ps of hold then needs
+# few buffers, and their read paths gain the same time. A pin joined straight
+# to a tap hundreds of um away was reached 130 ps late with a slew of 430 ps
+# (run 2026-12-23-ufd_pool-cts-2). A repeater stage adds about 43 ps at SS on
+# the placement estimate.
 set wanted [expr {$mean - 50.0}]
+set spacing 60.0
 foreach entry $memory_pins {
   set pin [lindex $entry 0]
+  set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
   lassign [pin_location $pin] pin_x pin_y
   set best {}
   set best_cost 1e30
@@ -180,16 +218,35 @@ foreach entry $memory_pins {
     lassign $tap net location arrival
     lassign $location x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    # a ps of latency error weighs as much as 2 um of wire
-    set cost [expr {abs($arrival - $wanted) + $distance / 2.0}]
+    set repeaters [expr {max(1, int(ceil($distance / $spacing)))}]
+    set cost [expr {abs($arrival + 43.0 * $repeaters - $wanted)}]
     if {$cost < $best_cost} {
       set best_cost $cost
-      set best $tap
+      set best [list $net $location $arrival $repeaters]
     }
   }
-  lassign $best net location arrival
+  lassign $best net location arrival repeaters
+  lassign $location tap_x tap_y
   $pin connect $net
-  puts [format "balance: %s/%s on %s at %.1f ps, %.1f ps ahead of the registers" [[$pin getInst] getName] \
-    [[$pin getMTerm] getName] [$net getName] $arrival [expr {$mean - $arrival}]]
+  estimate_parasitics -placement
+  set load $name
+  set prefix [string map {. _ / _ [ _ ] _ \\ {}} $name]
+  for {set index 0} {$index < $repeaters} {incr index} {
+    set fraction [expr {($index + 0.5) / $repeaters}]
+    set x [expr {$pin_x + ($tap_x - $pin_x) * $fraction}]
+    set y [expr {$pin_y + ($tap_y - $pin_y) * $fraction}]
+    set buffer [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [list $load] -location [list $x $y] \
+      -buffer_name ${prefix}_repeater -net_name ${prefix}_repeater]
+    set load [get_full_name $buffer]/A
+  }
+  estimate_parasitics -placement
+  set reached [latency $name slow]
+  set early [expr {$wanted - $reached}]
+  set count [add_delay $early $name "" [list $pin_x $pin_y] ${prefix}_memory]
+  if {$count > 0} {
+    set reached [latency $name slow]
+  }
+  puts [format "balance: %s from %s at %.1f ps through %d repeaters and %d delay buffers, reached at %.1f ps, %.1f ps ahead of the registers" \
+    $name [$net getName] $arrival $repeaters $count $reached [expr {$mean - $reached}]]
 }
 estimate_parasitics -placement

@@ -14,6 +14,20 @@ filler_placement $fillers
 check_placement -verbose
 global_connect
 
+# net names that equal an instance's name
+# insert_buffer gives a buffer and its output net the same name where both
+# are asked for with one prefix, and a Verilog module can't hold both.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "finish: $renamed nets renamed apart from instances of the same name"
+
 # final database and netlist
 write_db $build/final.odb
 write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fillers] $build/final.v

@@ -95,7 +95,8 @@ module pool_shift_tb;
     while (shifted < CHAINS * EDGES) begin
       @(negedge core_clk);
       for (int chain = 0; chain < CHAINS; chain++) begin
-        int since = cycle - FIRST_EDGE - CHAIN_PHASE[chain];
+        int since;
+        since = cycle - FIRST_EDGE - CHAIN_PHASE[chain];
         if (since >= 0 && since % 4 == 0 && since / 4 + 1 < EDGES) begin
           scan_in[chain] = pattern(chain, since / 4 + 1);
         end

@@ -73,3 +73,12 @@ task automatic judge();
     $fatal(1);
   end
 endtask
+
+// watchdog
+// Both shifts end within EDGES shift periods of 4,704 ps after about 100
+// core periods of test entry, so twice that ends a run that hangs.
+initial begin
+  #(64'(EDGES) * 64'd9408 + 64'd1000000);
+  $display("SCAN SHIFT FAIL: watchdog, the shift had not ended at %0t", $time);
+  $finish;
+end

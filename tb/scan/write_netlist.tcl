@@ -16,4 +16,13 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 
+# a database from before the finish stage can still hold nets named like an
+# instance, which Verilog can't
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
+
 write_verilog -remove_cells $physical $::env(NETLIST)
