@@ -24,6 +24,24 @@ Make targets
    * - ``LEVEL-gpl``, ``LEVEL-stitch``, ``LEVEL-place``
      - global placement (``gpl.odb``), scan chains stitched by location
        (``stitch.odb``), then detailed placement (``place.odb``)
+   * - ``LEVEL-cts``
+     - clock tree, at the top with the memory taps and the tile, fabric
+       and root balance (``cts_memories.tcl``, ``cts_balance.tcl``), then
+       repair of setup at SS and hold at FF (``cts.odb``)
+   * - ``LEVEL-grt``
+     - global route and repair on its wires (``grt.odb``); the top first
+       puts delay chains ahead of inputs with long hold
+       (``hold_ports.tcl``)
+   * - ``LEVEL-route``, ``LEVEL-final``
+     - detailed route (``route.odb``), then fill, final database, netlist,
+       DEF, SPEF and GDS
+   * - ``ufd_tile-abstract``, ``ufd_tile-views``
+     - the tile's LEF and Liberty, one session a corner, from the placed
+       tile (read by the top through placement) and from the routed tile
+       (read from the top's clock tree on)
+   * - ``LEVEL-report``
+     - congestion and a layout picture of the placed level; with
+       ``STAGE=grt`` a picture of a later database
    * - ``ci``
      - the checks run on every landing, listed below
    * - ``model``
@@ -63,7 +81,7 @@ holds every landing to the following checks. A failing check fails the run.
      - command
      - fails on
    * - configuration, bench and mutants
-     - ``signoff run signoff/LEVEL.toml --only lock,design,bench,mutants``
+     - ``signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants``
        for both levels, since each level draws its own mutants
      - a changed locked file, a design description that is untrue of the
        sources, a failing testbench run, fewer mutants caught than the bars
@@ -290,7 +308,9 @@ signal pins) and simulates it in Verilator. The database is
 ``build/LEVEL/final.odb`` and can be changed with ``LEVEL_SCAN_ODB``, or a
 netlist can be given directly with ``LEVEL_SCAN_NETLIST``. The pool netlist
 is compiled together with the tile netlist, and its Verilator build takes
-the lock ``/tmp/hb-bigmem.lock`` because of its size.
+the lock ``build/verilator.lock`` because of its size. A run ends at the
+bench's watchdog if it hangs in simulated time, and at a time-out if it
+hangs in wall time, and either fails the target.
 
 ``tb/scan/chains.py`` first traces every chain in the netlist from
 ``scan_in[i]`` to ``scan_out[i]``, through the tiles at the top, and counts

@@ -105,8 +105,11 @@ a layout are named as planned and do not exist yet where marked so.
      - SRAM clock pins on an early tap about 50 ps ahead, frame memory mask
        tied high, and a hold-buffer line in the area estimate.
      - hold-buffer share check at both levels (``make checks-shares``); the
-       routed tile has 1.78% in run ``2026-12-23-ufd_tile-route-2``, and the
-       top is not routed yet
+       routed tile has 1.75% in run ``2026-12-23-ufd_tile-route-3``. The
+       memories' clock pins are reached 44 to 57 ps ahead of the registers in
+       run ``2026-12-23-ufd_pool-route``, but the top has 11.84% after global
+       routing, over the 8%, mostly on links between clock-gated groups, as
+       ``signoff/pending`` lists
    * - R12
      - Tile chains of 317 and top chains of 335 flops differ by 5.8%.
      - minor

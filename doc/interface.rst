@@ -192,10 +192,11 @@ Tile ports
      - scan controls from the top
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 10
-     - scan chains
+     - 8
+     - scan chains, ``scan_out`` low when ``test_mode`` is low
 
-Every tile port is registered at the pin.
+Every tile port is registered at the pin. Each ``scan_out`` bit leaves its
+chain's last flop through an AND gate with ``test_mode``.
 
 Registers
 ---------

@@ -958,6 +958,36 @@ with scan flops in place of the plain ones, and at D = 4 they give a tile of
 56.59 x 113.18 um and a die of 184.46 x 530.28 um (runs
 ``2026-12-23-ufd_tile-route-2`` and ``2026-12-23-ufd_pool-place-2``).
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at D = 4 with the counts and outlines below. A later RTL
+change needs a reason from a report, a review finding or a failing test. The
+top's flops include 51 with an asynchronous clear, which stay off the scan
+chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - synthesized cells
+     - cells after routing
+     - flops
+     - outline
+     - run
+   * - ``ufd_tile``
+     - 25,840 (sign-off's count)
+     - 26,146
+     - 2,620
+     - 56.592 x 113.184 um
+     - ``2026-12-23-ufd_tile-route-3``
+   * - ``ufd_pool``
+     - 47,823 (synthesis statistics)
+     - 75,267
+     - 16,156
+     - 184.464 x 530.280 um
+     - ``2026-12-23-ufd_pool-route``
+
 Verification
 ------------
 

@@ -17,3 +17,11 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 2026-12-23-ufd_tile-eco,ufd_tile,signoff,0.154,,0.008,0,0,3499,SIGNOFF FAIL on the same database with 1176 ps outside for scan_en in shift; shift setup passes; 51 slew misses at SS; port_buffers on 5 scan_out ports
 2026-12-23-ufd_tile-eco,ufd_tile,eco,0.007,0.000,0.008,,,3499,flow timing on extracted wires before repair; 3 slew buffers in 2 nets and 5 hold buffers; detailed route stopped on DRT-1231 with about 544000 violations in its first iteration
 2026-12-23-ufd_pool-cts-2,ufd_pool,cts,0.019,0.000,-0.474,,,11775,69970 cells; 14821 hold buffers (9.19% of cell area); top registers 788 ps after the clock pin at SS; worst hold from scan inputs into the tiles' chain inputs
+2026-12-23-ufd_tile-route-3,ufd_tile,final,0.013,0.000,0.010,0,0,3499,26146 cells; chains end in AND gates with test_mode; 838 hold buffers (1.75% of cell area); 16.9% SLVT; flow SDC times shift paths at the core period
+2026-12-23-ufd_tile-route-3,ufd_tile,signoff,0.092,,0.010,0,0,3499,SIGNOFF PASS (second whole run; the first failed only on two pending rows with nothing left to excuse); func +0.169 ns at SS; no slew miss; recorded
+2026-12-23-ufd_pool-cts-trial,ufd_pool,cts,-0.234,-13.063,-0.586,,,10733,tree and balance only; fabric tree balanced for shift and memory clock repeaters; hold TNS -142.3 ns on 11757 endpoints (was -366.5 ns); -balance_levels built the same tree
+2026-12-23-ufd_pool-cts-trial,ufd_pool,cts,-0.077,-0.844,-0.445,,,10680,same with -no_insertion_delay; latency 671 ps against 827; hold TNS -198.5 ns on 11966 endpoints
+2026-12-23-ufd_pool-route,ufd_pool,place,0.009,0.000,0.006,,,9631,51019 cells; 6.6% SLVT; 52.3% of the free area; placed tile abstract of run 2026-12-23-ufd_tile-route-3
+2026-12-23-ufd_pool-route,ufd_pool,cts,-0.001,-0.001,-0.422,,,11858,70522 cells; 15361 hold buffers (9.45% of cell area); first attempt stopped on RSZ-0060; scan inputs of pairs 1 to 3 left at -0.42 ns
+2026-12-23-ufd_pool-route,ufd_pool,grt,0.010,0.000,0.004,0,,12237,75267 cells; 1364 delay buffers on 50 scan inputs; 19867 hold buffers (11.84% of cell area); 5.6% SLVT
+2026-12-23-ufd_pool-route,ufd_pool,final,-0.066,-0.741,-0.046,0,0,12237,75267 cells; detailed route 1 h 25 min on 14 threads with no marker; flow's extracted timing at SS and FF; 1445 nets renamed apart from instances; no sign-off run

@@ -1,15 +1,15 @@
 name,figure,value
 ufd_tile,bench_cycles_per_job,11.06
 ufd_tile,bench_deadline_misses,0
-ufd_tile,cell_area_um2,3499.48
+ufd_tile,cell_area_um2,3499.23
 ufd_tile,core_area_um2,6040.32
 ufd_tile,die_area_um2,6405.31
 ufd_tile,excepted_endpoints,0
 ufd_tile,exceptions,5
-ufd_tile,hold_slack_ns,0.008291
+ufd_tile,hold_slack_ns,0.009723
 ufd_tile,period_ns,1.176
-ufd_tile,power_mw,2.14364
-ufd_tile,setup_slack_ns,0.153634
+ufd_tile,power_mw,2.18748
+ufd_tile,setup_slack_ns,0.091558
 ufd_tile,synth_cells,25840
-ufd_tile,timed_endpoints,18706
-ufd_tile,wire_length_um,209684
+ufd_tile,timed_endpoints,18698
+ufd_tile,wire_length_um,208399

@@ -10,13 +10,16 @@ Pauli frame per patch and check type, which the control sequencer reads. It
 is built in ASAP7 for 850 MHz at the slow corner, with RTL in SystemVerilog,
 OpenROAD-flow-scripts through synthesis and own Tcl stages after it.
 
-![Tile after routing](runs/2026-12-23-ufd_tile-route-2.png)
+![Top after global routing](runs/2026-12-23-ufd_pool-route.png)
 
-**The design is not signed off.** The tile is routed to GDS with scan and its
-clock tree, and its first whole sign-off run fails on the items listed in
-`signoff/pending`. The top is synthesized, placed with its scan chains and
-given its clock tree, and is not yet routed. Every open item is listed in
-`signoff/pending`, the testbench's own misses among them.
+**The design is not signed off.** The tile is routed to GDS with scan, its
+clock tree and fill, and passes its whole sign-off (run
+2026-12-23-ufd_tile-route-3). The top is synthesized, placed with its scan
+chains, given its clock tree, routed without a router marker and finished to
+GDS (run 2026-12-23-ufd_pool-route), with setup -66 ps and hold -46 ps in the
+flow's extracted timing. Its whole sign-off has not been run. Every open item of either level is listed in `signoff/pending`, the
+testbench's own misses among them. The RTL is frozen (see the specification,
+section "RTL freeze").
 
 ## Targets and results
 
@@ -25,22 +28,21 @@ D = 4, on the commit that adds this table.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.176 ns, WNS >= 0 | tile +7 ps routed and extracted (func); shift -90 ps on `scan_en`; top +11.9 ps placed with ideal clocks | 2026-12-23-ufd_tile-route-2, 2026-12-23-ufd_pool-place-2 |
-| hold at FF | WNS >= 0 | tile +8 ps routed and extracted | 2026-12-23-ufd_tile-route-2 |
-| placed timing for the trial netlist | WNS within 5% of the period (-59 ps) | met: tile +140 ps, top +11.9 ps with scan flops, ideal clocks | 2026-12-23-ufd_tile-route-2, 2026-12-23-ufd_pool-place-2 |
+| core clock, setup at SS | 1.176 ns, WNS >= 0 | tile +91.6 ps in sign-off (worst mode, shift); top -66 ps in the flow's extracted timing (+10 ps at global route) | 2026-12-23-ufd_tile-route-3, 2026-12-23-ufd_pool-route |
+| hold at FF | WNS >= 0 | tile +9.7 ps in sign-off; top -46 ps in the flow's extracted timing (+4 ps at global route) | 2026-12-23-ufd_tile-route-3, 2026-12-23-ufd_pool-route |
 | throughput | at most 36 cycles per job | 11.06 cycles per job | bench `+test=workload` |
 | deadline misses below 90% load | 0 | 0 | bench `+test=load90` |
 | cycles from JOB to CARRY | at most 270 on average | 36.8 (model) | `python3 model/ufd_model.py --cycles` |
-| tile size | about 25,000 instances | 25,526 after synthesis, 26,137 after routing (34,684 after synthesis at D = 5) | 2026-12-23-ufd_tile-route-2 |
-| top size | at most 54,000 synthesized cells (1.5 x 36,000) | 51,081 placed with scan | 2026-12-23-ufd_pool-place-2 |
-| tile utilization | 54%, 2:1 | 53.4% at the floorplan, 56.59 x 113.18 um | 2026-12-23-ufd_tile-route-2 |
-| top utilization | 52% | 52.3% of the free area at the floorplan, 184.46 x 530.28 um | 2026-12-23-ufd_pool-place-2 |
-| scan chains | at most 350 flops, within 5% | 8 tile chains of 327 or 328, 50 top chains of 322 or 323 | `make ci-targets` |
-| hold buffers | under 8% of cell area | tile 1.78% | 2026-12-23-ufd_tile-route-2 |
-| SLVT share | at most 25% of cells | tile 17.0%, top 6.6% | 2026-12-23-ufd_tile-route-2, 2026-12-23-ufd_pool-place-2 |
-| DRC | no class beyond a stock block's | tile: no routing marker, sign-off DRC passes | 2026-12-23-ufd_tile-route-2 |
-| mutants | 26 of 30 and 14 of 20 | tile met; top 20 of 30 and 10 of 20 | CI |
-| IR drop, bumps, top routing | see the specification | top not routed; own IR figures rest on a fixed toggle rate | `signoff/pending` |
+| tile size | about 25,000 instances | 25,840 synthesized, 26,146 after routing | 2026-12-23-ufd_tile-route-3 |
+| top size | at most 54,000 synthesized cells (1.5 x 36,000) | 47,823 synthesized, 75,267 after routing (19,867 of them hold buffers) | 2026-12-23-ufd_pool-route |
+| tile utilization | 54%, 2:1 | 53.4% at the floorplan, 56.59 x 113.18 um | 2026-12-23-ufd_tile-route-3 |
+| top utilization | 52% | 52.3% of the free area at the floorplan, 184.46 x 530.28 um | 2026-12-23-ufd_pool-route |
+| scan chains | at most 350 flops, within 5% | 8 tile chains of 327 or 328, 50 top chains of 322 or 323; the scan shift simulation passes through every chain of the routed tile and of the globally routed top | `make ci-targets`, `make scan-shift`, 2026-12-23-ufd_pool-route |
+| hold buffers | under 8% of cell area | tile 1.75%; top 11.84% after global-route repair (missed) | 2026-12-23-ufd_tile-route-3, 2026-12-23-ufd_pool-route |
+| SLVT share | at most 25% of cells | tile 16.9%, top 5.6% | 2026-12-23-ufd_tile-route-3, 2026-12-23-ufd_pool-route |
+| DRC | no class beyond a stock block's | tile passes in sign-off; top routed with no router marker, sign-off DRC not run | 2026-12-23-ufd_tile-route-3 |
+| IR drop | under 3% per rail at 1.25 times | tile 0.16% (func, fixed toggle rate) and 0.05% (shift, from the shift simulation); top 1.52% in shift from the pool's shift simulation, and VDD 2.79% in func at a fixed toggle rate against its 2.25% share (missed) | `flow/checks/ir.tcl` on the routed tile and the globally routed top |
+| mutants | 26 of 30 and 14 of 20 | tile 27 of 30 and 17 of 20; top 24 of 30 (missed) and 16 of 20 | 2026-12-23-ufd_tile-route-3, CI |
 
 ## Layout of the repository
 
@@ -64,7 +66,7 @@ command `signoff`, which is the project's sign-off. `make model` also needs the
 Debian package `rumur`.
 
 The test command is `make ci`, which `.ci/run` calls. It runs
-`signoff run --only lock,design,bench,mutants` on both levels, the tile
+`signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile
 through global placement with its own checks, `signoff run --early` on both
 levels, and the floorplan and scan target checks. `make signoff` rebuilds
 every level to GDS and runs the whole sign-off, the scan shift simulation and
