@@ -231,6 +231,60 @@ def case_drop():
     return stimulus, config(sorted(checks), 0, 0, budgets, 1)
 
 
+# one window whose jobs take cycles within the given bounds, drawn again until they do
+def sized_window(rng, x_p, z_p, x_cycles, z_cycles):
+    for _ in range(5000):
+        words = random_words(rng, model.WINDOW_ROUNDS, x_p, z_p)
+        jobs = model.decode_patch(words)[2]
+        cycles = [engine.cycles() for _, _, engine in sorted(jobs, key=lambda job: job[1])]
+        if x_cycles[0] <= cycles[0] <= x_cycles[1] and z_cycles[0] <= cycles[1] <= z_cycles[1]:
+            return words
+    raise RuntimeError("no window of %s and %s cycles" % (x_cycles, z_cycles))
+
+
+# Every tile busy, patch 21's jobs on tiles 2 and 3 ending 100 cycles apart. Patch 17's X job, with no
+# defects, waits in the loader and its long Z job behind it while patch 19 completes four windows. 17 X
+# takes tile 2 and ends at once, 17 Z follows it there, and 19 X is staged with a backlog of four while
+# tile 3 is still busy. Its effective deadline, budget less three credits, falls 16 cycles ahead of the
+# deadline of 17 Z, so 19 X preempts 17 Z on tile 2. Patch 19's own jobs have no defects.
+CREDIT = 100
+CREDIT_MARGIN = 16
+CREDIT_GAP = 10
+
+
+def case_credit():
+    rng = random.Random(1111)
+    checks = {patch: long_window(rng, 0.85, 0.85, 560, 560)[0] for patch in (20, 22, 23)}
+    checks[21] = sized_window(rng, 0.5, 0.6, (250, 300), (400, 450))
+    checks[17] = long_window(rng, 0, 0.85, 0, 560)[0]
+    checks[19] = [0] * (4 * model.WINDOW_ROUNDS)
+
+    fill = [20, 21, 22, 23]
+    stimulus = interleave(checks, fill, range(model.WINDOW_ROUNDS), lambda n, patch: 0)
+    stimulus += window_words(checks, 17, 150)
+    stimulus += interleave(checks, [19], range(4 * model.WINDOW_ROUNDS),
+                           lambda n, patch: CREDIT_GAP if n == 0 else 0)
+
+    # 19's first window ends CREDIT_GAP + WINDOW_ROUNDS cycles after 17's
+    budgets = {patch: 2000 for patch in fill}
+    budgets[17] = 4000
+    budgets[19] = budgets[17] - (CREDIT_GAP + model.WINDOW_ROUNDS) + 3 * CREDIT - CREDIT_MARGIN
+    return stimulus, config(sorted(checks), CREDIT, 100000, budgets, 1) | {"windows": 9}
+
+
+# patch 8's X job holds tile 0 and its Z job, with no defects, frees tile 1 at once. Patch 9's X job then
+# takes tile 1 and its Z job tile 2, with the single defect of patch 19's window 0 in case credit.
+def case_probe():
+    rng = random.Random(1212)
+    checks = {8: long_window(rng, 0.85, 0, 560, 0)[0]}
+    z_defect = 1 << (model.CHECKS + 16)
+    x_words = long_window(rng, 0.5, 0, 150, 0)[0]
+    checks[9] = [x_words[n] | (z_defect if n >= 2 else 0) for n in range(model.WINDOW_ROUNDS)]
+    stimulus = window_words(checks, 8, 60) + window_words(checks, 9, 60)
+    budgets = {8: 4000, 9: 4000}
+    return stimulus, config(sorted(checks), 0, 0, budgets, 1)
+
+
 CASES = {
     "sat": case_sat,
     "load90": case_load90,
@@ -241,6 +295,8 @@ CASES = {
     "preempt_tiles": case_preempt_tiles,
     "drop": case_drop,
     "carry": case_carry,
+    "credit": case_credit,
+    "probe": case_probe,
 }
 
 

@@ -785,6 +785,15 @@ module ufd_pool_tb;
     check_frames("preempt_tiles");
     expect_no_drops("preempt_tiles");
     expect_register(ADDR_PREEMPTIONS, preemptions + 2, "preempt_tiles: PREEMPTIONS after two victims");
+
+    // patch 19's X job, staged with four windows of backlog, preempts the job on tile 2 once
+    start_next_case("credit", jobs_before);
+    expect_register(ADDR_JOBS_DONE, jobs_before, "credit: JOBS_DONE once the last window has arrived");
+    wait_jobs(int'(jobs_before) + expected_jobs, 20000, "credit", done_cycle);
+    check_frames("credit");
+    expect_no_drops("credit");
+    expect_register(ADDR_PREEMPTIONS, preemptions + 3, "credit: PREEMPTIONS after the staged job with four windows");
+
   endtask
 
   task automatic test_dense();
@@ -1022,6 +1031,7 @@ module ufd_pool_tb;
   // frame reads of every updated row in every cycle while eight patches finish together
   task automatic test_frame_port();
     longint done_cycle;
+    logic [31:0] jobs_before;
     watchdog_limit = 30000;
     power_up();
     build_single_error_schedule(3, 80);
@@ -1057,6 +1067,11 @@ module ufd_pool_tb;
       fail("frame_port: no read saw a row change");
     check_frames("frame_port");
     expect_no_drops("frame_port");
+
+    // a single Z defect on tile 2 next to a check that it reaches through a half-grown edge
+    start_next_case("probe", jobs_before);
+    wait_jobs(int'(jobs_before) + expected_jobs, 20000, "probe", done_cycle);
+    check_frames("probe");
   endtask
 
   // ring overflow, patch disable with jobs running, and enable again from round 0
@@ -1171,6 +1186,12 @@ module ufd_pool_tb;
                        "drop: disabled patch drains");
     wait_jobs(int'(jobs_before) + expected_jobs - 2, 20000, "drop", done_cycle);
     check_frames("drop");
+
+    // a copy of a job that still runs would end within twice the longest job of the case
+    core_cycles(1200);
+    wait_status_fresh();
+    expect_register(ADDR_JOBS_DONE, jobs_before + 32'(expected_jobs - 2), "drop: JOBS_DONE long after the last job");
+    check_frames("drop later");
   endtask
 
   // register file
