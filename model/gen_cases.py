@@ -231,6 +231,25 @@ def case_drop():
     return stimulus, config(sorted(checks), 0, 0, budgets, 1)
 
 
+# every tile busy while the X job of patch 27 waits in the loader and its Z job is next, then patch 19
+# completes with the nearer deadline. Both windows hold the same single error, so their jobs take the same
+# cycles and the order of their frame updates is the order of dispatch.
+def case_order():
+    rng = random.Random(1010)
+    fill = [20, 21, 22, 23]
+    checks = {patch: long_window(rng, 0.85, 0.85, 560, 560)[0] for patch in fill}
+    error = 1 << 16
+    single = model.syndrome(error, 0) | (model.syndrome(error, 1) << model.CHECKS)
+    for patch in (19, 27):
+        checks[patch] = [single] * model.WINDOW_ROUNDS
+    stimulus = interleave(checks, fill, range(model.WINDOW_ROUNDS), lambda n, patch: 0)
+    stimulus += window_words(checks, 27, 200)
+    stimulus += window_words(checks, 19, 100)
+    budgets = {patch: 8000 for patch in fill}
+    budgets.update({19: 3000, 27: 6000})
+    return stimulus, config(sorted(checks), 0, 0, budgets, 1)
+
+
 # one window whose jobs take cycles within the given bounds, drawn again until they do
 def sized_window(rng, x_p, z_p, x_cycles, z_cycles):
     for _ in range(5000):
@@ -297,6 +316,7 @@ CASES = {
     "carry": case_carry,
     "credit": case_credit,
     "probe": case_probe,
+    "order": case_order,
 }
 
 

@@ -766,6 +766,69 @@ module ufd_pool_tb;
     $display("FIGURE deadline_misses %0d", misses);
   endtask
 
+  // The X job of patch 27 waits in the loader and its Z job is next when patch 19 completes with the nearer
+  // deadline. The staged job takes the first free tile, and the most urgent entry the one after, so the Z job
+  // of patch 19 runs ahead of that of patch 27. Their windows are equal, so frame updates follow dispatch.
+  task automatic check_dispatch_order(logic [31:0] jobs_before);
+    localparam int URGENT_ROW = 2 * 19 + 1;
+    localparam int LATER_ROW = 2 * 27 + 1;
+    logic [31:0] jobs;
+    longint urgent_seen;
+    longint later_seen;
+    longint start;
+    int next_result;
+    bit polling;
+
+    ahb_read(ADDR_JOBS_DONE, jobs);
+    if (jobs != jobs_before)
+      fail($sformatf("order: %0d jobs ended before the last window arrived, so the order is not tested",
+                     jobs - jobs_before));
+
+    frm_result_rows.delete();
+    frm_result_data.delete();
+    urgent_seen = -1;
+    later_seen = -1;
+    next_result = 0;
+    polling = 1'b1;
+    fork
+      begin
+        @(negedge core_clk);
+        while (polling) begin
+          frm_request(6'(URGENT_ROW));
+          frm_request(6'(LATER_ROW));
+        end
+      end
+    join_none
+
+    start = core_cycle;
+    while ((urgent_seen < 0 || later_seen < 0) && core_cycle - start < 8000) begin
+      @(negedge core_clk);
+      while (next_result < frm_result_data.size()) begin
+        if (frm_result_rows[next_result] == 6'(URGENT_ROW) && urgent_seen < 0
+            && frm_result_data[next_result] == expected_frames[URGENT_ROW])
+          urgent_seen = core_cycle;
+        if (frm_result_rows[next_result] == 6'(LATER_ROW) && later_seen < 0
+            && frm_result_data[next_result] == expected_frames[LATER_ROW])
+          later_seen = core_cycle;
+        next_result++;
+      end
+    end
+    polling = 1'b0;
+    core_cycles(8);
+
+    $display("order: row %0d (patch 19 Z, deadline 3,000 cycles out) updated at cycle %0d, row %0d (patch 27 Z, 6,000 out) at cycle %0d",
+             URGENT_ROW, urgent_seen, LATER_ROW, later_seen);
+    if (urgent_seen < 0 || later_seen < 0)
+      fail("order: a Z frame row never reached its value");
+    else if (later_seen < urgent_seen)
+      fail($sformatf("order: the Z job of patch 27 finished %0d cycles ahead of the more urgent one of patch 19",
+                     urgent_seen - later_seen));
+
+    wait_jobs(int'(jobs_before) + expected_jobs, 20000, "order", start);
+    check_frames("order");
+    expect_no_drops("order");
+  endtask
+
   task automatic test_preempt();
     longint done_cycle;
     logic [31:0] preemptions;
@@ -793,6 +856,9 @@ module ufd_pool_tb;
     check_frames("credit");
     expect_no_drops("credit");
     expect_register(ADDR_PREEMPTIONS, preemptions + 3, "credit: PREEMPTIONS after the staged job with four windows");
+
+    start_next_case("order", jobs_before);
+    check_dispatch_order(jobs_before);
 
   endtask
 
