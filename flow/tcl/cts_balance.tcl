@@ -206,6 +206,10 @@ puts [format "balance: fabric registers at %.1f ps and core registers at %.1f ps
 # to a tap hundreds of um away was reached 130 ps late with a slew of 430 ps
 # (run 2026-12-23-ufd_pool-cts-2). A repeater stage adds about 43 ps at SS on
 # the placement estimate.
+# The taps' arrivals and the register mean were measured before the root
+# delay went in, which moves both alike, so a pin's arrival is taken less
+# that shift of the register mean.
+set root_shift [expr {[mean_latency] - $mean}]
 set wanted [expr {$mean - 50.0}]
 set spacing 60.0
 foreach entry $memory_pins {
@@ -240,13 +244,13 @@ foreach entry $memory_pins {
     set load [get_full_name $buffer]/A
   }
   estimate_parasitics -placement
-  set reached [latency $name slow]
+  set reached [expr {[latency $name slow] - $root_shift}]
   set early [expr {$wanted - $reached}]
   set count [add_delay $early $name "" [list $pin_x $pin_y] ${prefix}_memory]
   if {$count > 0} {
-    set reached [latency $name slow]
+    set reached [expr {[latency $name slow] - $root_shift}]
   }
   puts [format "balance: %s from %s at %.1f ps through %d repeaters and %d delay buffers, reached at %.1f ps, %.1f ps ahead of the registers" \
-    $name [$net getName] $arrival $repeaters $count $reached [expr {$mean - $reached}]]
+    $name [$net getName] [expr {$arrival + $root_shift}] $repeaters $count [expr {$reached + $root_shift}] [expr {$mean - $reached}]]
 }
 estimate_parasitics -placement
