@@ -105,13 +105,62 @@ checks-floorplan:
 	    $(CHECK) -log $(CHECKS)/floorplan-$$level.log flow/checks/floorplan.tcl || status=1; \
 	done; exit $$status
 
-# the tile first, whose power the top's run takes for each tile; shift takes
-# its activity from the scan shift simulation
-checks-ir:
+# workload activity for IR in func: the bench's saturated run on the
+# netlists of the databases that checks-ir reads, recorded over the window of
+# its cycles_per_job figure
+POWER = $(BUILD)/power
+ufd_tile_POWER_ODB ?= $(BUILD)/ufd_tile/$(CHECK_DB).odb
+ufd_pool_POWER_ODB ?= $(BUILD)/ufd_pool/$(CHECK_DB).odb
+WORKLOAD_ACTIVITY = $(POWER)/workload.saif
+WORKLOAD_BENCH = $(POWER)/workload.vlt tb/ufd_bench_pkg.sv tb/ufd_port_monitor.sv tb/ufd_pool_tb.sv tb/power/pool_activity.sv
+
+.PHONY: workload-activity power-netlists
+workload-activity: $(WORKLOAD_ACTIVITY)
+
+# rewritten on every run but kept when unchanged, so that a database given
+# on the command line is never older than its netlist and a rerun builds nothing
+$(LEVELS:%=$(POWER)/%.v): $(POWER)/%.v: power-netlists
+	mkdir -p $(POWER)
+	ODB=$($*_POWER_ODB) NETLIST=$@.new $(OPENROAD) -log $(POWER)/$*-netlist.log tb/scan/write_netlist.tcl
+	cmp -s $@.new $@ || mv $@.new $@
+	rm -f $@.new
+
+$(POWER)/cells.v: $(POWER)/ufd_pool.v $(POWER)/ufd_tile.v tb/cells/cell_models.py
+	$(CELL_MODELS) --output $@ $(POWER)/ufd_pool.v $(POWER)/ufd_tile.v
+
+# tracing for the lines of the pool's instance in the bench
+$(POWER)/workload.vlt: tb/power/workload.vlt tb/ufd_pool_tb.sv
+	mkdir -p $(POWER)
+	first=$$(grep -n '^  ufd_pool dut (' tb/ufd_pool_tb.sv | cut -d: -f1); \
+	last=$$(awk -v first="$$first" 'NR > first && /^  \);/ { print NR; exit }' tb/ufd_pool_tb.sv); \
+	test -n "$$first" -a -n "$$last" || { echo "no instance dut in tb/ufd_pool_tb.sv" >&2; exit 1; }; \
+	{ cat tb/power/workload.vlt; echo "tracing_on -file \"*/ufd_pool_tb.sv\" -lines $$first-$$last"; } > $@
+
+# pool_activity is bound into the bench
+$(POWER)/obj/Vworkload: $(POWER)/cells.v $(POWER)/ufd_pool.v $(POWER)/ufd_tile.v $(MACRO_MODELS) $(WORKLOAD_BENCH)
+	$(BIG_MEMORY) $(VERILATE) --top-module ufd_pool_tb --prefix Vworkload -Mdir $(POWER)/obj \
+	  $(WORKLOAD_BENCH) $(POWER)/cells.v $(MACRO_MODELS) $(POWER)/ufd_pool.v $(POWER)/ufd_tile.v > $(POWER)/build.log
+
+# the bench passes on these netlists first, then the recorded run stops at
+# the end of the window
+$(WORKLOAD_ACTIVITY): $(POWER)/obj/Vworkload tb/power/saif_window.py
+	timeout 1800 $(POWER)/obj/Vworkload +test=workload > $(POWER)/bench.log; status=$$?; tail -4 $(POWER)/bench.log; exit $$status
+	grep -q "^BENCH PASS" $(POWER)/bench.log
+	! grep -q "BENCH FAIL" $(POWER)/bench.log
+	timeout 1800 $(POWER)/obj/Vworkload +test=workload +activity=$(POWER)/workload-run.saif > $(POWER)/activity.log; \
+	  status=$$?; grep -E "^(ACTIVITY|BENCH)" $(POWER)/activity.log; exit $$status
+	! grep -q "BENCH FAIL" $(POWER)/activity.log
+	tb/power/saif_window.py --log $(POWER)/activity.log --output $@ $(POWER)/workload-run.saif
+	rm $(POWER)/workload-run.saif
+
+# the tile first, whose power the top's run takes for each tile; func takes
+# its activity from the workload and shift from the scan shift simulation
+checks-ir: $(WORKLOAD_ACTIVITY)
 	mkdir -p $(CHECKS)
 	status=0; for mode in func shift; do for level in $(LEVELS); do \
-	  activity=; \
-	  if [ $$mode = shift ]; then \
+	  if [ $$mode = func ]; then \
+	    activity="ACTIVITY=$(WORKLOAD_ACTIVITY) SCOPE=ufd_pool_tb/dut$$( [ $$level = ufd_tile ] && echo /u_tile_0 )"; \
+	  else \
 	    activity="ACTIVITY=$(BUILD)/scan/$$level/shift/shift.saif SCOPE=$${level#ufd_}_shift_tb/dut"; \
 	  fi; \
 	  env $$activity LEVEL=$$level MODE=$$mode ODB=$(BUILD)/$$level/$(CHECK_DB).odb BUILD=$(BUILD) \

@@ -57,6 +57,9 @@ Make targets
    * - ``scan-shift-ufd_tile``, ``scan-shift-ufd_pool``
      - scan shift simulation of the level's netlist through every chain,
        with the activity of the shift run (``scan-shift`` runs both)
+   * - ``workload-activity``
+     - the bench's saturated workload run on the netlists of both levels,
+       recorded as the activity for IR in func (``checks-ir`` runs it first)
    * - ``reset-check-ufd_tile``, ``reset-check-ufd_pool``
      - four-state reset simulation of the level's synthesized netlist in
        Icarus (``reset-check`` runs both)
@@ -265,14 +268,27 @@ as sign-off does, and compares the worst drop with 1.25 times the level's
 share in its locked limits. The top is fed at its bump pads and the tile at
 the points in ``signoff/ufd_tile.sources.toml``. The memories take the
 specification's estimates and each tile instance at the top takes the power
-of the tile's own run, so the tile runs first. With ``ACTIVITY`` naming a VCD
-or SAIF file of the workload (``SCOPE`` for its instance path) the drop is
-scaled by 1.25. Without one, a fixed toggle rate of 0.2 a core cycle in func
-and 0.5 a shift cycle in shift, raised by 1.25, stands in, and the figures
-are estimates. The running clocks of each mode are declared in the script,
-because this OpenROAD build crashes in its power analysis on the mode SDCs'
-case analysis and returns NaN on their generated clocks. Fed at a single point
-on each rail, the placed tile failed at 29.9% on VDD and 28.3% on VSS.
+of the tile's own run, so the tile runs first. ``ACTIVITY`` names a VCD or
+SAIF file and ``SCOPE`` its instance path. ``make checks-ir`` gives func the
+workload's file (``build/power/workload.saif``, described below) with the
+scope ``ufd_pool_tb/dut`` at the top and ``ufd_pool_tb/dut/u_tile_0`` at the
+tile, and gives shift the file of the scan shift simulation. The drop at the
+file's activity is scaled by 1.25. Without a file, a fixed toggle rate of 0.2
+a core cycle in func and 0.5 a shift cycle in shift, raised by 1.25, stands
+in, and the figures are estimates.
+
+In func at least 95% of the level's cell pins, clock pins included, must take
+their activity from the file, the same share that sign-off's power check asks
+of its workload run. The rest is propagated by OpenSTA from default
+probabilities, so below that share the figure no longer measures the
+workload. The line ``ir-func-activity-LEVEL`` gives the count, and under 95%
+the script fails without judging a drop. A wrong scope or a netlist other
+than the database's shows up there. Shift prints the count as a note.
+
+The running clocks of each mode are declared in the script, because this
+OpenROAD build crashes in its power analysis on the mode SDCs' case analysis
+and returns NaN on their generated clocks. Fed at a single point on each
+rail, the placed tile failed at 29.9% on VDD and 28.3% on VSS.
 
 On today's placed databases the flat checks fail on their own figures: hold
 by 21 ps at FF in every mode, setup in shift and capture on the recovery of
@@ -345,6 +361,30 @@ of shifting (at the top, the edge of ``scan_clk`` that registers
 3% of the run at the top). OpenROAD reads the file with
 ``read_saif -scope tile_shift_tb/dut`` (or ``pool_shift_tb/dut``) for power
 and IR drop in shift mode.
+
+Workload activity
+~~~~~~~~~~~~~~~~~
+
+``make workload-activity`` writes the netlists of
+``build/LEVEL/$(CHECK_DB).odb`` (or ``LEVEL_POWER_ODB``) to ``build/power``
+and builds the top-level testbench on both of them in Verilator, with the
+cell and memory models of the scan shift simulation, under the same lock. It
+then runs ``+test=workload`` twice. The first run must end in ``BENCH PASS``,
+which shows that the netlists decode the saturated case as the RTL does. In
+the second, ``tb/power/pool_activity.sv``, bound into the testbench, records
+the toggle counts of every net and cell pin from the first syndrome word
+taken to the AHB read that finds ``JOBS_DONE`` at the expected count, the
+window of the ``cycles_per_job`` figure, and ends the run there. Only the
+scope ``ufd_pool_tb.dut`` is traced (``tb/power/workload.vlt``), because
+tracing the testbench's forked tasks stops the Verilator build. A rule on the
+testbench's file instead of its scope would drop the pool too, since the pool
+is instantiated there, and then only the tiles were annotated. Verilator
+counts ``DURATION`` and ``T0`` from time 0 even when ``$dumpvars`` comes
+later, so ``tb/power/saif_window.py`` takes the time before the window out of
+both. The result is ``build/power/workload.saif``. The tile's activity is
+that of ``u_tile_0`` in the same run, the tile that draws the most power of
+the eight (1.99 mW against a mean of 1.68 mW on the routed tile), so every
+tile at the top counts with the busiest one's power.
 
 Reset check
 ~~~~~~~~~~~

@@ -79,6 +79,36 @@ if {[info exists ::env(ACTIVITY)]} {
   } else {
     read_vcd -scope $scope $::env(ACTIVITY)
   }
+
+  # annotated pins
+  # In func the file must come from a simulation of this database's own
+  # netlist, so that it gives at least 95% of the pins, clock pins included.
+  # Below that the power rests on OpenSTA's propagation rather than on the
+  # workload, and a wrong scope or an older netlist shows up here.
+  utl::teeStringBegin
+  report_activity_annotation
+  set said [utl::teeStringEnd]
+  set annotated 0
+  set unannotated 0
+  foreach {line source count} [regexp -all -inline -line {^\s*(\w+)\s+(\d+)\s*$} $said] {
+    if {$source in {saif vcd}} {
+      incr annotated $count
+    } elseif {$source eq "unannotated"} {
+      incr unannotated $count
+    }
+  }
+  set pins [expr {$annotated + $unannotated}]
+  set coverage [expr {$pins > 0 ? 100.0 * $annotated / $pins : 0.0}]
+  set counts [format "%d of %d pins annotated (%.1f%%) from %s, scope %s" \
+    $annotated $pins $coverage $::env(ACTIVITY) $scope]
+  if {$mode ne "func"} {
+    puts "note  ir-$mode-activity-$level: $counts"
+  } elseif {$coverage >= 95.0} {
+    judge 1 ir-func-activity-$level "$counts (at least 95%)"
+  } else {
+    unreadable ir-func-activity-$level "$counts, under 95%, so no drop is judged"
+    finish
+  }
   set activity "$::env(ACTIVITY), drop times $scale"
   set drop_scale $scale
   set macro_scale 1.0
