@@ -112,7 +112,7 @@ POWER = $(BUILD)/power
 ufd_tile_POWER_ODB ?= $(BUILD)/ufd_tile/$(CHECK_DB).odb
 ufd_pool_POWER_ODB ?= $(BUILD)/ufd_pool/$(CHECK_DB).odb
 WORKLOAD_ACTIVITY = $(POWER)/workload.saif
-WORKLOAD_BENCH = $(POWER)/workload.vlt tb/ufd_bench_pkg.sv tb/ufd_port_monitor.sv tb/ufd_pool_tb.sv tb/power/pool_activity.sv
+WORKLOAD_BENCH = tb/power/workload.vlt tb/ufd_bench_pkg.sv tb/ufd_port_monitor.sv tb/ufd_pool_tb.sv tb/power/pool_activity.sv
 
 .PHONY: workload-activity power-netlists
 workload-activity: $(WORKLOAD_ACTIVITY)
@@ -127,14 +127,6 @@ $(LEVELS:%=$(POWER)/%.v): $(POWER)/%.v: power-netlists
 
 $(POWER)/cells.v: $(POWER)/ufd_pool.v $(POWER)/ufd_tile.v tb/cells/cell_models.py
 	$(CELL_MODELS) --output $@ $(POWER)/ufd_pool.v $(POWER)/ufd_tile.v
-
-# tracing for the lines of the pool's instance in the bench
-$(POWER)/workload.vlt: tb/power/workload.vlt tb/ufd_pool_tb.sv
-	mkdir -p $(POWER)
-	first=$$(grep -n '^  ufd_pool dut (' tb/ufd_pool_tb.sv | cut -d: -f1); \
-	last=$$(awk -v first="$$first" 'NR > first && /^  \);/ { print NR; exit }' tb/ufd_pool_tb.sv); \
-	test -n "$$first" -a -n "$$last" || { echo "no instance dut in tb/ufd_pool_tb.sv" >&2; exit 1; }; \
-	{ cat tb/power/workload.vlt; echo "tracing_on -file \"*/ufd_pool_tb.sv\" -lines $$first-$$last"; } > $@
 
 # pool_activity is bound into the bench
 $(POWER)/obj/Vworkload: $(POWER)/cells.v $(POWER)/ufd_pool.v $(POWER)/ufd_tile.v $(MACRO_MODELS) $(WORKLOAD_BENCH)

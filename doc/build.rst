@@ -374,17 +374,20 @@ which shows that the netlists decode the saturated case as the RTL does. In
 the second, ``tb/power/pool_activity.sv``, bound into the testbench, records
 the toggle counts of every net and cell pin from the first syndrome word
 taken to the AHB read that finds ``JOBS_DONE`` at the expected count, the
-window of the ``cycles_per_job`` figure, and ends the run there. Only the
-scope ``ufd_pool_tb.dut`` is traced (``tb/power/workload.vlt``), because
-tracing the testbench's forked tasks stops the Verilator build. A rule on the
-testbench's file instead of its scope would drop the pool too, since the pool
-is instantiated there, and then only the tiles were annotated. Verilator
-counts ``DURATION`` and ``T0`` from time 0 even when ``$dumpvars`` comes
-later, so ``tb/power/saif_window.py`` takes the time before the window out of
-both. The result is ``build/power/workload.saif``. The tile's activity is
-that of ``u_tile_0`` in the same run, the tile that draws the most power of
-the eight (1.99 mW against a mean of 1.68 mW on the routed tile), so every
-tile at the top counts with the busiest one's power.
+window of the ``cycles_per_job`` figure, and ends the run there. The
+testbench's own files are not traced (``tb/power/workload.vlt``), because
+tracing its forked tasks stops the Verilator build with an internal error in
+V3Localize. That rule also drops the top's own cells, since the testbench's
+file instantiates the pool, so the file annotates the tiles fully and the
+top's cells hardly at all, and the top's func check fails on its 95% floor.
+Tracing by scope, or tracing the lines of the pool's instance again, stops
+the build in the same way. Verilator counts ``DURATION`` and ``T0`` from time
+0 even when ``$dumpvars`` comes later, so ``tb/power/saif_window.py`` takes
+the time before the window out of both. The result is
+``build/power/workload.saif``. The tile's activity is that of ``u_tile_0`` in
+the same run, the tile that draws the most power of the eight (1.99 mW
+against a mean of 1.68 mW on the routed tile), so every tile at the top
+counts with the busiest one's power.
 
 Reset check
 ~~~~~~~~~~~
