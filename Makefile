@@ -78,8 +78,9 @@ CHECK_DB ?= final
 CHECKS = $(BUILD)/checks
 STA = sta -no_init -no_splash -exit -threads $(NUM_CORES)
 ifeq ($(CHECK_DB),final)
-FLAT_SPEF = POOL_SPEF=$(BUILD)/signoff/ufd_pool/parasitics/$$corner.spef \
-  TILE_SPEF=$(BUILD)/signoff/ufd_tile/parasitics/$$corner.spef
+# sign-off names its parasitics by process corner
+FLAT_SPEF = POOL_SPEF=$(BUILD)/signoff/ufd_pool/parasitics/$$process.spef \
+  TILE_SPEF=$(BUILD)/signoff/ufd_tile/parasitics/$$process.spef
 endif
 
 .PHONY: power-sources checks checks-shares checks-floorplan checks-ir checks-netlists \
@@ -169,6 +170,7 @@ checks-netlists:
 # one session for each mode and corner
 checks-flat-timing: checks-netlists
 	status=0; for mode in func shift capture; do for corner in slow fast; do \
+	  process=$$([ $$corner = slow ] && echo SS || echo FF); \
 	  MODE=$$mode CORNER=$$corner $(FLAT_SPEF) \
 	    POOL_NETLIST=$(CHECKS)/ufd_pool-$(CHECK_DB).v TILE_NETLIST=$(CHECKS)/ufd_tile-$(CHECK_DB).v \
 	    $(STA) flow/checks/flat_timing.tcl > $(CHECKS)/flat_timing-$$mode-$$corner.log 2>&1 || status=1; \
@@ -178,6 +180,7 @@ checks-flat-timing: checks-netlists
 # shift phases in shift, link registers in func
 checks-clock-phases: checks-netlists
 	status=0; for mode in shift func; do for corner in slow fast; do \
+	  process=$$([ $$corner = slow ] && echo SS || echo FF); \
 	  MODE=$$mode CORNER=$$corner $(FLAT_SPEF) \
 	    POOL_NETLIST=$(CHECKS)/ufd_pool-$(CHECK_DB).v TILE_NETLIST=$(CHECKS)/ufd_tile-$(CHECK_DB).v \
 	    $(STA) flow/checks/clock_phases.tcl > $(CHECKS)/clock_phases-$$mode-$$corner.log 2>&1 || status=1; \
