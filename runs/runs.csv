@@ -25,3 +25,7 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 2026-12-23-ufd_pool-route,ufd_pool,cts,-0.001,-0.001,-0.422,,,11858,70522 cells; 15361 hold buffers (9.45% of cell area); first attempt stopped on RSZ-0060; scan inputs of pairs 1 to 3 left at -0.42 ns
 2026-12-23-ufd_pool-route,ufd_pool,grt,0.010,0.000,0.004,0,,12237,75267 cells; 1364 delay buffers on 50 scan inputs; 19867 hold buffers (11.84% of cell area); 5.6% SLVT
 2026-12-23-ufd_pool-route,ufd_pool,final,-0.066,-0.741,-0.046,0,0,12237,75267 cells; detailed route 1 h 25 min on 14 threads with no marker; flow's extracted timing at SS and FF; 1445 nets renamed apart from instances; no sign-off run
+2026-12-23-ufd_pool-hold-trial,ufd_pool,cts,-0.242,-8.730,-0.452,,,10718,trial tree before repair on the placed tile's abstract; 10098 register hold misses with under 20 ps of mean skew; repair with HB4xp67 999 um2 for hold TNS -195 to -33 ns against BUFx2 861 um2 for -195 to -105 ns
+2026-12-23-ufd_pool-route-2,ufd_tile,signoff,0.092,,0.010,0,0,3499,tile rebuilt from an empty build folder with the same cells; whole sign-off PASS on the bench before the dispatch-order case
+2026-12-23-ufd_pool-route-2,ufd_pool,final,-0.066,-0.741,-0.046,0,,12237,top rebuilt from an empty build folder with the same figures as 2026-12-23-ufd_pool-route; detailed route 1 h 28 min on 14 threads with no marker
+2026-12-23-ufd_pool-route-2,ufd_pool,signoff,-1.501,,-1.010,0,,12237,sign-off by groups and not whole; 14 groups pass; setup -1.501 ns in func from scan_in[46] through its hold delay chain; hold -1.010 ns in shift from the scan enable registers; DRC not finished

@@ -13,13 +13,25 @@ OpenROAD-flow-scripts through synthesis and own Tcl stages after it.
 ![Top after global routing](runs/2026-12-23-ufd_pool-route.png)
 
 **The design is not signed off.** The tile is routed to GDS with scan, its
-clock tree and fill, and passes its whole sign-off (run
-2026-12-23-ufd_tile-route-3). The top is synthesized, placed with its scan
-chains, given its clock tree, routed without a router marker and finished to
-GDS (run 2026-12-23-ufd_pool-route), with setup -66 ps and hold -46 ps in the
-flow's extracted timing. Its whole sign-off has not been run. Every open item of either level is listed in `signoff/pending`, the
-testbench's own misses among them. The RTL is frozen (see the specification,
-section "RTL freeze").
+clock tree and fill. Rebuilt from a clean build folder, it passed its whole
+sign-off again (the same figures as run 2026-12-23-ufd_tile-route-3) on the
+bench as it stood before the dispatch-order case. That case, a check of the
+top's dispatcher that the tile's bench shares, now fails on the RTL: a job
+claimed before any tile is free is dispatched ahead of a more urgent one
+(`bench-dispatch_order` in `signoff/pending`). While it fails, bench,
+coverage and mutants stay open at both levels. The top is synthesized,
+placed with its scan chains, given its clock tree, routed without a router
+marker and finished to GDS (run 2026-12-23-ufd_pool-route-2, which repeats
+run 2026-12-23-ufd_pool-route from a clean build folder), with setup -66 ps
+and hold -46 ps in the flow's extracted timing. Its sign-off ran by groups,
+not as one whole run: 14 groups pass, among them placement, grid, routing,
+LVS, equivalence, power and the constraint checks, while slack (setup -1.50 ns
+in func from a scan input, hold -1.01 ns in shift from the scan enables),
+clocks, electrical, IR, structure, crossings, macros and rtl are open, and
+DRC had not finished. Every open item of either level is listed in `signoff/pending`,
+the testbench's own misses among them. The RTL is frozen (see the
+specification, section "RTL freeze"); the dispatch-order miss is the first
+reason to reopen it.
 
 ## Targets and results
 
@@ -28,8 +40,8 @@ D = 4, on the commit that adds this table.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.176 ns, WNS >= 0 | tile +91.6 ps in sign-off (worst mode, shift); top -66 ps in the flow's extracted timing (+10 ps at global route) | 2026-12-23-ufd_tile-route-3, 2026-12-23-ufd_pool-route |
-| hold at FF | WNS >= 0 | tile +9.7 ps in sign-off; top -46 ps in the flow's extracted timing (+4 ps at global route) | 2026-12-23-ufd_tile-route-3, 2026-12-23-ufd_pool-route |
+| core clock, setup at SS | 1.176 ns, WNS >= 0 | tile +91.6 ps in sign-off (worst mode, shift); top -66 ps in the flow's extracted timing (+10 ps at global route) | 2026-12-23-ufd_tile-route-3, 2026-12-23-ufd_pool-route-2 |
+| hold at FF | WNS >= 0 | tile +9.7 ps in sign-off; top -46 ps in the flow's extracted timing (+4 ps at global route) | 2026-12-23-ufd_tile-route-3, 2026-12-23-ufd_pool-route-2 |
 | throughput | at most 36 cycles per job | 11.06 cycles per job | bench `+test=workload` |
 | deadline misses below 90% load | 0 | 0 | bench `+test=load90` |
 | cycles from JOB to CARRY | at most 270 on average | 36.8 (model) | `python3 model/ufd_model.py --cycles` |
@@ -38,11 +50,11 @@ D = 4, on the commit that adds this table.
 | tile utilization | 54%, 2:1 | 53.4% at the floorplan, 56.59 x 113.18 um | 2026-12-23-ufd_tile-route-3 |
 | top utilization | 52% | 52.3% of the free area at the floorplan, 184.46 x 530.28 um | 2026-12-23-ufd_pool-route |
 | scan chains | at most 350 flops, within 5% | 8 tile chains of 327 or 328, 50 top chains of 322 or 323; the scan shift simulation passes through every chain of the routed tile and of the globally routed top | `make ci-targets`, `make scan-shift`, 2026-12-23-ufd_pool-route |
-| hold buffers | under 8% of cell area | tile 1.75%; top 11.84% after global-route repair (missed) | 2026-12-23-ufd_tile-route-3, 2026-12-23-ufd_pool-route |
+| hold buffers | under 8% of cell area | tile 1.75%; top 11.84% after global-route repair (missed), mostly from the 5% derate on clock paths beyond their common point | 2026-12-23-ufd_tile-route-3, 2026-12-23-ufd_pool-route-2, 2026-12-23-ufd_pool-hold-trial |
 | SLVT share | at most 25% of cells | tile 16.9%, top 5.6% | 2026-12-23-ufd_tile-route-3, 2026-12-23-ufd_pool-route |
-| DRC | no class beyond a stock block's | tile passes in sign-off; top routed with no router marker, sign-off DRC not run | 2026-12-23-ufd_tile-route-3 |
-| IR drop | under 3% per rail at 1.25 times | tile 0.16% (func, fixed toggle rate) and 0.05% (shift, from the shift simulation); top 1.52% in shift from the pool's shift simulation, and VDD 2.79% in func at a fixed toggle rate against its 2.25% share (missed) | `flow/checks/ir.tcl` on the routed tile and the globally routed top |
-| mutants | 26 of 30 and 14 of 20 | tile 27 of 30 and 17 of 20; top 24 of 30 (missed) and 16 of 20 | 2026-12-23-ufd_tile-route-3, CI |
+| DRC | no class beyond a stock block's | tile passes in sign-off; top routed with no router marker, sign-off DRC not finished; top LVS passes (metal traced to the cells' pins) | 2026-12-23-ufd_tile-route-3, 2026-12-23-ufd_pool-route-2 |
+| IR drop | under 3% per rail at 1.25 times | tile 0.09% VDD and 0.11% VSS in func from the workload's gate-level activity, 0.05% in shift from the shift simulation; top 1.52% in shift from the pool's shift simulation; top in func not measured, since the workload's activity file annotates 0.6% of the top's pins (VDD 2.79% at a fixed toggle rate, against its 2.25% share) | `flow/checks/ir.tcl` on the routed tile, the globally routed top (shift, fixed rate) and the placed top (activity) |
+| mutants | 26 of 30 and 14 of 20 | tile 27 of 30 and 17 of 20; top 26 of 30 and 18 of 20, both on the bench before the dispatch-order case, which now stops the check at both levels | 2026-12-23-ufd_tile-route-3, `signoff run --only mutants` |
 
 ## Layout of the repository
 
