@@ -51,7 +51,9 @@ module ufd_clock_mux (
     end
   end
 
-  assign test_active = test_sample | test_on;
+  // the divider runs while the test branch is open; the first sampling stage
+  // stays out of it, since it can be caught between levels
+  assign test_active = test_on;
 
   // gates and output
   ufd_clock_gate u_func_gate (

@@ -280,4 +280,8 @@ module ufd_test_control (
       else $error("scan enable of clock %0d changed within four core cycles after a rising edge", k);
   end
 
+  // the capture pulses and functional mode run with every scan enable low
+  assert property (@(posedge core_clk) disable iff (!core_rst_n_raw) (func_run || fabric_request) |-> scan_enable == 5'd0)
+    else $error("a capture or functional clock runs with a scan enable high");
+
 endmodule
