@@ -673,8 +673,10 @@ A capture with ``scan_en`` low for a single ``scan_clk`` edge therefore takes
 ten ``scan_clk`` periods from cycle 0 to the first shift edge at cycle 40.
 The scan enables change at least six core_clk cycles away from any rising
 edge of the clock that they serve, and at least five away from any falling
-edge. The design asserts at least four, which is the multicycle that the
-shift constraints give these paths.
+edge. The design asserts at least four. The shift and capture constraints
+give these paths four core_clk cycles for setup and check their hold
+against an edge two cycles ahead of the change. The design also asserts
+that every scan enable is low while a capture or functional clock runs.
 
 Entry, exit and reset
 ^^^^^^^^^^^^^^^^^^^^^

@@ -65,17 +65,18 @@ reason = "the clock controller and its mux flops clear on the raw reset, so that
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n"]
-to = ["syn_ready"]
+to = ["u_reset_sync.test_rst_n"]
 modes = ["func"]
-reason = "syn_ready is its register gated by the reset pin, so the port closes as soon as the reset is asserted; it rises only from the register, after the synchronized release and the configuration copy"
+reason = "the test reset register samples the pin in every mode, but outside test mode the reset mux passes the synchronizer's output and the register's value reaches nothing"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n"]
-modes = ["shift", "capture"]
-reason = "in test mode the tester drives the core reset past the synchronizer into one register on the core clock, and the pin still clears the synchronizer and gates syn_ready"
 
 # test mode
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func", "capture"]
+reason = "the chain inputs reach the scan flops' and tiles' scan inputs only, which every register ignores while the scan enables are low, in functional mode and through the capture pulses"
+
 [[crossing]]
 scheme = "static"
 from = ["test_mode"]
@@ -102,3 +103,24 @@ reason = "the hold registers stay still from request to acknowledge, and are loa
 scheme = "synchroniser"
 from = ["u_test_control.u_fabric_mux.func_on*", "u_test_control.u_fabric_mux.test_on*"]
 reason = "each branch of the glitch-free mux samples the other branch's enable on its own clock before it opens"
+
+# tied ports
+[[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp"]
+reason = "every AHB-Lite transfer completes without wait states and with an OKAY response, as the interface specification gives"
+
+[[allow]]
+what = "constant_output"
+names = ["frm_rsp_data[49]", "frm_rsp_data[50]", "frm_rsp_data[51]", "frm_rsp_data[52]", "frm_rsp_data[53]", "frm_rsp_data[54]", "frm_rsp_data[55]", "frm_rsp_data[56]", "frm_rsp_data[57]", "frm_rsp_data[58]", "frm_rsp_data[59]", "frm_rsp_data[60]", "frm_rsp_data[61]", "frm_rsp_data[62]", "frm_rsp_data[63]"]
+reason = "the frame is 49 bits wide and the response's upper bits are zero, as the interface specification gives"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "registers are word-addressed, and a transfer is taken on HTRANS[1] alone, since NONSEQ and SEQ are handled alike and IDLE and BUSY are both ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["syn_data[61]", "syn_data[62]", "syn_data[63]"]
+reason = "the top three bits of a syndrome word are zero by the interface specification and carry nothing"

@@ -1,9 +1,12 @@
 source [file join [file dirname [info script]] clocks.tcl]
 
 # capture mode
-# the tester holds test_mode high through shift and capture, and scan_en low
-# while the controller passes the capture pulses
+# the tester holds test_mode high through shift and capture, core_rst_n high
+# from the entry into test mode to the exit from it, since the pin clears the
+# clock controller, and scan_en low while the controller passes the capture
+# pulses
 set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports core_rst_n]
 set_case_analysis 0 [get_ports scan_en]
 
 # the controller has switched the pairs and the top back to core_clk, so their
@@ -20,11 +23,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 source [file join [file dirname [info script]] enables.tcl]
 
-# core reset
-# in test mode the reset bypasses its synchronizer and the tester drives it
 set core [at_mean_arrival core_clk]
-set_input_delay {*}$core -max 470 [get_ports core_rst_n]
-set_input_delay {*}$core -min 0 [get_ports core_rst_n]
 
 # syndrome ingress
 set_input_delay {*}$core -max 470 [get_ports {syn_valid syn_data[*]}]
@@ -52,6 +51,12 @@ set_input_delay {*}$core -max 470 [get_ports {test_mode scan_en scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {test_mode scan_en scan_in[*]}]
 set_output_delay {*}$core -max 470 [get_ports {scan_out[*] scan_clk}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*] scan_clk}]
+
+# The controller holds every scan enable low while it passes the capture
+# pulses, which its assertions check, so scan_in reaches no register in
+# capture. The setup arcs at the chain inputs are cut, and the hold check is
+# kept.
+set_false_path -setup -from [get_ports {scan_in[*]}]
 
 # The tester strobes the captured chain outputs only in the next shift cycle,
 # 2 ns ahead of its edge, so they are bounded by the shift period less that

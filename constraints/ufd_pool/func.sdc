@@ -12,6 +12,10 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_pins u_test_control.g_core_mux*.u_mux.u_test_cut/B]
 set_case_analysis 0 [get_pins u_test_control.u_fabric_mux.u_test_cut/B]
 
+# the divider is stopped and every test_on flop clear, so no test gate opens
+set_case_analysis 0 [get_pins u_test_control.g_core_mux*.u_mux.u_test_gate.u_icg/ENA]
+set_case_analysis 0 [get_pins u_test_control.u_fabric_mux.u_test_gate.u_icg/ENA]
+
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] ports.tcl]
 
@@ -20,3 +24,8 @@ set_input_delay {*}$core -max 470 [get_ports {test_mode scan_en scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {test_mode scan_en scan_in[*]}]
 set_output_delay {*}$core -max 470 [get_ports {scan_out[*] scan_clk}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*] scan_clk}]
+
+# With test_mode low every scan enable is low by case analysis, so scan_in
+# reaches no register. The tiles' views still carry an unconditional setup arc
+# at each chain input, which is cut here, and the hold check is kept.
+set_false_path -setup -from [get_ports {scan_in[*]}]

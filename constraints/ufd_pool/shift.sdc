@@ -6,8 +6,11 @@ set_clock_uncertainty -setup 141.2 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
 # shift mode
-# the tester holds test_mode high through shift and capture
+# the tester holds test_mode high through shift and capture, and core_rst_n
+# high from the entry into test mode to the exit from it, since the pin clears
+# the clock controller
 set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports core_rst_n]
 
 # the controller has switched every mux to its phase, so the functional
 # branches are cut at their gates and each pair, the top and the fabric see
@@ -21,7 +24,7 @@ source [file join [file dirname [info script]] scan.tcl]
 
 # other pins, driven and strobed at the shift rate
 set top [at_mean_arrival shift_ph0]
-set pins [get_ports {core_rst_n syn_valid syn_data[*] frm_req_valid frm_req_row[*] ahb_hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set pins [get_ports {syn_valid syn_data[*] frm_req_valid frm_req_row[*] ahb_hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
 set_input_delay {*}$top -max 2000 $pins
 set_input_delay {*}$top -min 0 $pins
 set pins [get_ports {syn_ready frm_req_ready frm_rsp_valid frm_rsp_data[*] ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
