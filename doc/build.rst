@@ -27,7 +27,9 @@ Make targets
    * - ``LEVEL-cts``
      - clock tree, at the top with the memory taps and the tile, fabric
        and root balance (``cts_memories.tcl``, ``cts_balance.tcl``), then
-       repair of setup at SS and hold at FF (``cts.odb``)
+       repair of setup at SS and hold at FF (``cts.odb``); the top's hold
+       repair may use the RVT HB delay cells, which the platform otherwise
+       bars (``hold_cells.tcl``)
    * - ``LEVEL-grt``
      - global route and repair on its wires (``grt.odb``); the top first
        puts delay chains ahead of inputs with long hold
@@ -38,7 +40,8 @@ Make targets
    * - ``ufd_tile-abstract``, ``ufd_tile-views``
      - the tile's LEF and Liberty, one session a corner, from the placed
        tile (read by the top through placement) and from the routed tile
-       (read from the top's clock tree on)
+       (read from the top's clock tree on); both LEFs obstruct every
+       occupied layer over the whole die, so they are the same file
    * - ``LEVEL-report``
      - congestion and a layout picture of the placed level; with
        ``STAGE=grt`` a picture of a later database

@@ -74,7 +74,7 @@ $(LEVELS:%=%-place): %-place: %-stitch
 # clock tree, with setup repaired at the slow corner and hold at the fast one
 $(LEVELS:%=%-cts): %-cts: %-place
 	$(STAGE) $(BUILD)/$*/cts.stamp $(BUILD)/$*/cts.odb -- \
-	  $(BUILD)/$*/place.odb flow/tcl/load.tcl flow/tcl/cts.tcl $($*_CTS_STEPS) \
+	  $(BUILD)/$*/place.odb flow/tcl/load.tcl flow/tcl/cts.tcl flow/tcl/hold_cells.tcl $($*_CTS_STEPS) \
 	  $($*_SDC) $(wildcard constraints/$*/*.tcl) $($*_VIEWS) -- \
 	  "BUILD=$(BUILD) LEVEL=$* SDC_FILE=$($*_SDC) CORNERS='slow fast' DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	   $(OPENROAD) -log $(BUILD)/$*/cts.log flow/tcl/cts.tcl"
@@ -85,7 +85,7 @@ ufd_pool_VIEWS = $(BUILD)/ufd_tile/views/ufd_tile_slow.lib $(BUILD)/ufd_tile/vie
 # global route and repair on its wires
 $(LEVELS:%=%-grt): %-grt: %-cts
 	$(STAGE) $(BUILD)/$*/grt.stamp $(BUILD)/$*/grt.odb -- \
-	  $(BUILD)/$*/cts.odb flow/tcl/load.tcl flow/tcl/route_global.tcl $($*_GRT_STEPS) $($*_SDC) $(wildcard constraints/$*/*.tcl) -- \
+	  $(BUILD)/$*/cts.odb flow/tcl/load.tcl flow/tcl/route_global.tcl flow/tcl/hold_cells.tcl $($*_GRT_STEPS) $($*_SDC) $(wildcard constraints/$*/*.tcl) -- \
 	  "BUILD=$(BUILD) LEVEL=$* SDC_FILE=$($*_SDC) CORNERS='slow fast' DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	   $(OPENROAD) -log $(BUILD)/$*/grt.log flow/tcl/route_global.tcl"
 ufd_pool_GRT_STEPS = flow/tcl/hold_ports.tcl

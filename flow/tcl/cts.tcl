@@ -52,8 +52,10 @@ detailed_placement
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 20 -repair_tns 100
+source flow/tcl/hold_cells.tcl
 repair_timing -hold -hold_margin [dict get {ufd_tile 12 ufd_pool 6} $level] \
   -max_buffer_percent [dict get {ufd_tile 20 ufd_pool 40} $level]
+set_dont_use $::env(DONT_USE_CELLS)
 detailed_placement
 check_placement -verbose
 optimize_mirroring

@@ -33,8 +33,10 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/grt_congestion_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -repair_tns 100
+source flow/tcl/hold_cells.tcl
 repair_timing -hold -hold_margin [dict get {ufd_tile 10 ufd_pool 5} $level] \
   -max_buffer_percent [dict get {ufd_tile 20 ufd_pool 40} $level]
+set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/grt_congestion_timing.rpt

@@ -22,7 +22,25 @@ if {$source eq "final"} {
 }
 
 file mkdir $build/$views
+# The occupied layers are obstructed over the whole die, not over what is
+# drawn, so that the placed abstract the top is built on and the routed one it
+# is signed off with are the same LEF.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build/$views/ufd_tile.lef
+  set lef $build/$views/ufd_tile.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+  set die [[ord::get_db_block] getDieArea]
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set box [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $units}}]
+  set file [open $lef]
+  set text [read $file]
+  close $file
+  set split [string first "\n  OBS\n" $text]
+  if {$split < 0} {
+    error "no obstructions in $lef"
+  }
+  set obstructions [regsub -all -line {^(\s*RECT)\s.*;$} [string range $text $split end] "\\1  [join $box { }] ;"]
+  set file [open $lef w]
+  puts -nonewline $file "[string range $text 0 [expr {$split - 1}]]$obstructions"
+  close $file
 }
 write_timing_model -library_name ufd_tile_$corner $build/$views/ufd_tile_$corner.lib
