@@ -380,9 +380,9 @@ cycles.
 When a tile is idle, the winner is sent to the lowest idle tile: a JOB for a
 fresh window, a RELOAD for a saved one. When no tile is idle, the winner's
 distance to its effective deadline is below PREEMPT_THRESHOLD, and a running
-job has a later deadline than the winner, the dispatcher sends PREEMPT to the
-running job with the latest deadline, provided that its patch's context slot is
-free and its patch is enabled. Where that job's slot is taken, a running job
+job has a later effective deadline than the winner, the dispatcher sends PREEMPT
+to the running job with the latest effective deadline, provided that its
+patch's context slot is free and its patch is enabled. Where that job's slot is taken, a running job
 with a later deadline and a free slot may be chosen instead. The winner
 compared is the job held in the loader's staging buffer, because that job
 takes the freed tile. At most one PREEMPT is outstanding at a time, and it

@@ -4,6 +4,8 @@ module ufd_dispatch_entry (
   input  logic       clear,
   input  logic       complete_hit,
   input  logic       claim_hit,
+  input  logic       release_hit,
+  input  logic       release_reload,
   input  logic       drop_hit,
   input  logic       drop_reload,
   input  logic       carry_hit,
@@ -20,7 +22,7 @@ module ufd_dispatch_entry (
 
   ufd_clock_gate u_gate (
     .clk(clk),
-    .enable(clear || complete_hit || claim_hit || drop_hit || carry_hit || save_hit),
+    .enable(clear || complete_hit || claim_hit || release_hit || drop_hit || carry_hit || save_hit),
     .test_enable(test_enable),
     .gated_clk(entry_clock)
   );
@@ -38,6 +40,9 @@ module ufd_dispatch_entry (
       if (claim_hit) begin
         running <= 1'b1;
         saved <= 1'b0;
+      end else if (release_hit) begin
+        running <= 1'b0;
+        saved <= release_reload;
       end else if (drop_hit) begin
         running <= 1'b0;
         saved <= drop_reload;

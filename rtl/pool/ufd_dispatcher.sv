@@ -89,6 +89,7 @@ module ufd_dispatcher (
   logic [TILES-1:0] tile_slot_free;
   logic [TILES-1:0] tile_candidate;
   logic [8*20-1:0] tile_deadline_flat;
+  logic [8*6-1:0] tile_entry_flat;
 
   // window completion pipe
   logic [19:0] budget [PATCHES];
@@ -139,6 +140,12 @@ module ufd_dispatcher (
   logic pending_valid;
   logic [5:0] pending_entry;
   logic [2:0] pending_slot;
+  logic pending_capture;
+  logic [19:0] pending_deadline;
+  logic [2:0] pending_backlog;
+  logic [19:0] pending_credit;
+  logic [19:0] pending_effective;
+  logic [19:0] credit_triple;
   logic take_fire;
   logic claim_fire;
 
@@ -146,21 +153,34 @@ module ufd_dispatcher (
   logic taken_clock;
   logic [5:0] taken_entry;
   logic [19:0] taken_deadline;
-  logic [2:0] taken_backlog;
+  logic [19:0] taken_effective;
   logic taken_reload;
   logic taken_carry;
   logic [3:0] taken_window;
   logic taken_first;
 
+  logic challenge_start;
+  logic challenge_valid;
+  logic challenge_clock;
+  logic challenge_busy;
+  logic [5:0] challenger_entry;
+  logic [19:0] challenger_deadline;
+  logic [19:0] challenger_effective;
+  logic challenger_reload;
+  logic challenger_carry;
+  logic [3:0] challenger_window;
+  logic challenger_first;
+  logic [19:0] challenger_lead;
+  logic decide_valid;
+  logic challenger_wins;
+  logic replace_fire;
+
   logic staged_valid;
   logic [5:0] staged_entry;
   logic [19:0] staged_deadline;
-  logic [2:0] staged_backlog;
   logic staged_reload;
   logic staged_clock;
   logic [19:0] staged_effective;
-  logic [19:0] staged_credit;
-  logic [19:0] credit_triple;
 
   logic preempt_pending;
   logic [2:0] preempt_pending_tile;
@@ -309,7 +329,9 @@ module ufd_dispatcher (
       .test_enable(test_enable),
       .clear(!rst_n || drain_now[e/2]),
       .complete_hit(x2_apply && x2_patch == 5'(e/2)),
-      .claim_hit(take_fire && pending_entry == 6'(e)),
+      .claim_hit((take_fire && pending_entry == 6'(e)) || (replace_fire && challenger_entry == 6'(e))),
+      .release_hit(replace_fire && taken_valid && taken_entry == 6'(e)),
+      .release_reload(taken_reload),
       .drop_hit(drop_valid && staged_entry == 6'(e)),
       .drop_reload(staged_reload),
       .carry_hit(a1_valid && !a1_save && a1_entry == 6'(e)),
@@ -326,6 +348,8 @@ module ufd_dispatcher (
   // selection
   assign tile_deadline_flat = {tile_deadline[7], tile_deadline[6], tile_deadline[5], tile_deadline[4],
                                tile_deadline[3], tile_deadline[2], tile_deadline[1], tile_deadline[0]};
+  assign tile_entry_flat = {tile_entry[7], tile_entry[6], tile_entry[5], tile_entry[4],
+                            tile_entry[3], tile_entry[2], tile_entry[1], tile_entry[0]};
 
   ufd_tournament u_tournament (
     .clk(clk),
@@ -339,6 +363,7 @@ module ufd_dispatcher (
     .backlog(backlog_flat),
     .tile_candidate(tile_candidate),
     .tile_deadline(tile_deadline_flat),
+    .tile_entry(tile_entry_flat),
     .staged_effective(staged_effective),
     .group_select(group_select),
     .capture_group(capture_group),
@@ -377,11 +402,32 @@ module ufd_dispatcher (
 
   // the round's winner is taken when its group comes round again, then waits there for the loader
   assign pending_slot = pending_entry[2:0];
-  assign take_fire = pending_valid && !taken_valid && capture_group == pending_entry[5:3] && capture_eligible[pending_slot]
-                     && active[pending_entry[5:1]];
+  assign pending_capture = pending_valid && capture_group == pending_entry[5:3] && capture_eligible[pending_slot]
+                           && active[pending_entry[5:1]] && !challenge_busy;
+  assign take_fire = pending_capture && !taken_valid;
 
-  // the loader may claim in the cycle that dispatches its staged job
-  assign claim_fire = taken_valid && claim_ready && (!staged_valid || dispatch_valid || drop_valid);
+  // effective deadline of the captured winner
+  assign pending_deadline = capture_deadline[20*pending_slot +: 20];
+  assign pending_backlog = capture_backlog[3*pending_slot +: 3];
+
+  always_comb begin
+    case (pending_backlog)
+      3'd0, 3'd1: pending_credit = 20'd0;
+      3'd2: pending_credit = config_credit;
+      3'd3: pending_credit = {config_credit[18:0], 1'b0};
+      default: pending_credit = credit_triple;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    credit_triple <= {config_credit[18:0], 1'b0} + config_credit;
+  end
+
+  assign pending_effective = pending_deadline - pending_credit;
+
+  // The loader claims in the cycle that dispatches its staged job. A claim waits
+  // one cycle for a replacement, so that the loader gets the more urgent job.
+  assign claim_fire = taken_valid && !replace_fire && claim_ready && (!staged_valid || dispatch_valid || drop_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -399,11 +445,53 @@ module ufd_dispatcher (
     end
   end
 
+  // challenge of the taken job by a later winner
+  assign challenge_start = pending_capture && taken_valid;
+  assign challenge_busy = challenge_valid || decide_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      challenge_valid <= 1'b0;
+      decide_valid <= 1'b0;
+    end else begin
+      challenge_valid <= challenge_start;
+      decide_valid <= challenge_valid;
+    end
+  end
+
+  ufd_clock_gate u_challenge_gate (
+    .clk(clk),
+    .enable(challenge_start),
+    .test_enable(test_enable),
+    .gated_clk(challenge_clock)
+  );
+
+  always_ff @(posedge challenge_clock) begin
+    challenger_entry <= pending_entry;
+    challenger_deadline <= pending_deadline;
+    challenger_effective <= pending_effective;
+    challenger_reload <= capture_saved[pending_slot];
+    challenger_carry <= capture_carry[pending_slot];
+    challenger_window <= capture_window[pending_slot];
+    challenger_first <= capture_first[pending_slot];
+  end
+
+  // the compare is registered, so that no 20-bit carry reaches the entries' clock gates
+  assign challenger_lead = challenger_effective - taken_effective;
+
+  always_ff @(posedge clk) begin
+    challenger_wins <= challenger_lead[19] || (challenger_lead == 20'd0 && challenger_entry < taken_entry);
+  end
+
+  // A taken job that was claimed meanwhile leaves the challenger to a plain take.
+  // Otherwise the more urgent challenger replaces it and the old entry is released.
+  assign replace_fire = decide_valid && (challenger_wins || !taken_valid) && active[challenger_entry[5:1]];
+
   // taken job, from its selection to its claim
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       taken_valid <= 1'b0;
-    end else if (take_fire) begin
+    end else if (take_fire || replace_fire) begin
       taken_valid <= 1'b1;
     end else if (claim_fire) begin
       taken_valid <= 1'b0;
@@ -412,19 +500,30 @@ module ufd_dispatcher (
 
   ufd_clock_gate u_taken_gate (
     .clk(clk),
-    .enable(take_fire),
+    .enable(take_fire || replace_fire),
     .test_enable(test_enable),
     .gated_clk(taken_clock)
   );
 
+  // no take is made while a challenge is decided, so decide_valid selects the source
   always_ff @(posedge taken_clock) begin
-    taken_entry <= pending_entry;
-    taken_deadline <= capture_deadline[20*pending_slot +: 20];
-    taken_backlog <= capture_backlog[3*pending_slot +: 3];
-    taken_reload <= capture_saved[pending_slot];
-    taken_carry <= capture_carry[pending_slot];
-    taken_window <= capture_window[pending_slot];
-    taken_first <= capture_first[pending_slot];
+    if (decide_valid) begin
+      taken_entry <= challenger_entry;
+      taken_deadline <= challenger_deadline;
+      taken_effective <= challenger_effective;
+      taken_reload <= challenger_reload;
+      taken_carry <= challenger_carry;
+      taken_window <= challenger_window;
+      taken_first <= challenger_first;
+    end else begin
+      taken_entry <= pending_entry;
+      taken_deadline <= pending_deadline;
+      taken_effective <= pending_effective;
+      taken_reload <= capture_saved[pending_slot];
+      taken_carry <= capture_carry[pending_slot];
+      taken_window <= capture_window[pending_slot];
+      taken_first <= capture_first[pending_slot];
+    end
   end
 
   assign claim_valid = claim_fire;
@@ -455,22 +554,8 @@ module ufd_dispatcher (
   always_ff @(posedge staged_clock) begin
     staged_entry <= taken_entry;
     staged_deadline <= taken_deadline;
-    staged_backlog <= taken_backlog;
+    staged_effective <= taken_effective;
     staged_reload <= taken_reload;
-  end
-
-  always_comb begin
-    case (staged_backlog)
-      3'd0, 3'd1: staged_credit = 20'd0;
-      3'd2: staged_credit = config_credit;
-      3'd3: staged_credit = {config_credit[18:0], 1'b0};
-      default: staged_credit = credit_triple;
-    endcase
-  end
-
-  always_ff @(posedge clk) begin
-    credit_triple <= {config_credit[18:0], 1'b0} + config_credit;
-    staged_effective <= staged_deadline - staged_credit;
   end
 
   // tiles

@@ -10,6 +10,7 @@ module ufd_tournament (
   input  logic [64*3-1:0]      backlog,
   input  logic [7:0]           tile_candidate,
   input  logic [8*20-1:0]      tile_deadline,
+  input  logic [8*6-1:0]       tile_entry,
   input  logic [19:0]          staged_effective,
   output logic [7:0]           group_select,
   output logic [2:0]           capture_group,
@@ -54,6 +55,8 @@ module ufd_tournament (
   logic [19:0] entry_base [8];
   logic [23:0] group_backlog [8];
   logic [19:0] tile_deadlines [8];
+  logic [5:0] tile_entries [8];
+  logic [5:0] selected_tile_entry;
 
   logic [2:0] a_group;
   logic [7:0] a_eligible;
@@ -87,6 +90,8 @@ module ufd_tournament (
 
   logic a_tile_valid;
   logic [19:0] a_tile_deadline;
+  logic [2:0] a_tile_backlog;
+  logic [19:0] tile_base;
   candidate_t b_tile;
   logic b_tile_last;
   candidate_t tile_best;
@@ -147,6 +152,7 @@ module ufd_tournament (
     assign group_slots[g] = window_slot[16*g +: 16];
     assign group_backlog[g] = backlog[24*g +: 24];
     assign tile_deadlines[g] = tile_deadline[20*g +: 20];
+    assign tile_entries[g] = tile_entry[6*g +: 6];
   end
 
   // the group's window slots are selected first, then each entry's oldest pending window
@@ -157,6 +163,7 @@ module ufd_tournament (
     selected_backlog = '0;
     selected_tile_valid = 1'b0;
     selected_tile_deadline = '0;
+    selected_tile_entry = '0;
     for (int g = 0; g < 8; g++) begin
       patch_windows |= group_windows[g] & {320{group_select[g]}};
       entry_slots |= group_slots[g] & {16{group_select[g]}};
@@ -164,6 +171,7 @@ module ufd_tournament (
       selected_backlog |= group_backlog[g] & {24{group_select[g]}};
       selected_tile_valid |= tile_candidate[g] & group_select[g];
       selected_tile_deadline |= tile_deadlines[g] & {20{group_select[g]}};
+      selected_tile_entry |= tile_entries[g] & {6{group_select[g]}};
     end
   end
 
@@ -185,6 +193,7 @@ module ufd_tournament (
     end
     a_tile_valid <= rst_n && selected_tile_valid;
     a_tile_deadline <= selected_tile_deadline;
+    a_tile_backlog <= backlog[3*selected_tile_entry +: 3];
   end
 
   assign capture_group = a_group;
@@ -204,6 +213,13 @@ module ufd_tournament (
     end
   end
 
+  always_comb begin
+    tile_base = '0;
+    for (int j = 0; j < 4; j++) begin
+      tile_base |= base[j] & {20{depth(a_tile_backlog) == 2'(j)}};
+    end
+  end
+
   // stage b: distance to the effective deadline
   always_ff @(posedge clk) begin
     b_group <= a_group;
@@ -214,7 +230,7 @@ module ufd_tournament (
     end
     b_tile.valid <= a_tile_valid;
     b_tile.index <= a_group;
-    b_tile.distance <= a_tile_deadline - base[0];
+    b_tile.distance <= a_tile_deadline - tile_base;
     b_tile_last <= a_group == 3'd7;
     if (a_group == 3'd0) begin
       staged_distance <= staged_effective - base[0];
