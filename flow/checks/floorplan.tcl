@@ -152,18 +152,38 @@ judge [expr {[llength $wide] == 0}] floorplan-channels-$level \
     [llength $macros] [um $widest] [llength $wide] [lrange $wide 0 7]]
 
 # bumps: the M9 pins of the supply nets
+# A pad is drawn as fingers of one net side by side, so pins of a net that
+# share their rows and lie at most 1.5 um apart are joined into one pad.
 set die [box_of [$block getDieArea]]
 lassign $die die_x0 die_y0 die_x1 die_y1
 set pads {}
+set pad_fingers {}
 foreach net_name {VDD VSS} {
   set bterm [$block findBTerm $net_name]
   if {$bterm eq "NULL"} continue
+  set fingers {}
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       if {[[$box getTechLayer] getName] eq "M9"} {
-        lappend pads [list $net_name {*}[box_of $box]]
+        lappend fingers [box_of $box]
       }
     }
+  }
+  set pad {}
+  foreach finger [lsort -integer -index 1 [lsort -integer -index 0 $fingers]] {
+    lassign $finger x0 y0 x1 y1
+    if {$pad ne {} && [lindex $pad 1] == $y0 && [lindex $pad 3] == $y1 && $x0 - [lindex $pad 2] <= 1.5 * $dbu} {
+      lset pad 2 [expr {max([lindex $pad 2], $x1)}]
+    } else {
+      if {$pad ne {}} {
+        lappend pads [list $net_name {*}$pad]
+      }
+      set pad $finger
+    }
+    lappend pad_fingers [list $net_name [llength $pads] {*}$finger]
+  }
+  if {$pad ne {}} {
+    lappend pads [list $net_name {*}$pad]
   }
 }
 if {[llength $pads] == 0} {
@@ -242,7 +262,7 @@ foreach pad $pads {
 judge [expr {[llength $loose] == 0}] floorplan-bump_straps-$level \
   "[llength $loose] of [llength $pads] pads without a V8 array onto an M8 strap of their net, [tcl::mathfunc::min {*}$landed] at the fewest [lrange $loose 0 3]"
 
-# sources given to sign-off: each on a pad of its net, and each pad fed
+# sources given to sign-off: each on a pad finger of its net, and each pad fed
 set stray {}
 set fed [dict create]
 set count 0
@@ -251,9 +271,9 @@ dict for {net points} $sources {
     lassign $point layer x y
     incr count
     set found ""
-    foreach pad $pads {
-      if {[lindex $pad 0] eq $net && $layer eq "M9" && [inside $x $y [lrange $pad 1 4]]} {
-        set found $pad
+    foreach finger $pad_fingers {
+      if {[lindex $finger 0] eq $net && $layer eq "M9" && [inside $x $y [lrange $finger 2 5]]} {
+        set found [lindex $finger 1]
         break
       }
     }
@@ -265,6 +285,6 @@ dict for {net points} $sources {
   }
 }
 judge [expr {[llength $stray] == 0 && [dict size $fed] == [llength $pads]}] floorplan-sources-$level \
-  "$count points in $sources_file, [llength $stray] off a pad of their net, [expr {[llength $pads] - [dict size $fed]}] of [llength $pads] pads without one [lrange $stray 0 3]"
+  "$count points in $sources_file, [llength $stray] off a pad finger of their net, [expr {[llength $pads] - [dict size $fed]}] of [llength $pads] pads without one [lrange $stray 0 3]"
 
 finish

@@ -222,12 +222,13 @@ puts [format "floorplan: %d bumps on a %g um array from (%.2f, %.2f), %d left ou
 # power grid
 # M7 straps run over the tiles and join their M6 pins. M8 straps alternate
 # VDD and VSS every 5 um, placed so that each pad covers two of its own net.
-# M9 holds the pads and a pair of 8 um straps between bump columns.
+# M9 holds the pads and three pairs of 2 um straps between bump columns,
+# since the deck allows no M9 wider than 2 um.
 # The cut pitches keep pdngen's via arrays inside the deck's V6 and V8 spacing.
 set core_x [expr {[$core_box xMin] / double($dbu)}]
 set core_y [expr {[$core_box yMin] / double($dbu)}]
 set m8_offset [expr {fmod($bump_y - 7.5 - $core_y, 10.0)}]
-set m9_offset [expr {$bump_x + $bump_pitch / 2 - 5.0 - $core_x}]
+set m9_offset [expr {$bump_x + $bump_pitch / 2 - 8.5 - $core_x}]
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -239,7 +240,9 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offs
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 8.64 -offset 2.16
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset $m8_offset
-add_pdn_stripe -grid core -layer M9 -width 8.0 -spacing 2.0 -pitch $bump_pitch -offset $m9_offset
+foreach pair {0 6 12} {
+  add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch $bump_pitch -offset [expr {$m9_offset + $pair}]
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -256,7 +259,8 @@ add_pdn_connect -grid memories -layers {M5 M6}
 pdngen
 
 # pads
-# Each pad is drawn on M9 as a pin of its net, and a second pdngen pass over
+# Each pad is drawn on M9 as six 2 um fingers 1.2 um apart, each a pin of
+# its net, because the deck allows no wider M9. A second pdngen pass over
 # the existing shapes drops V8 arrays onto the M8 straps of that net.
 set m9 [[ord::get_db_tech] findLayer M9]
 foreach net_name {VDD VSS} {
@@ -271,10 +275,14 @@ foreach net_name {VDD VSS} {
   foreach bump $bumps {
     lassign $bump bump_net x0 y0 x1 y1
     if {$bump_net ne $net_name} continue
-    odb::dbSBox_create $swire $m9 $x0 $y0 $x1 $y1 STRIPE
-    set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin $m9 $x0 $y0 $x1 $y1
-    $bpin setPlacementStatus FIRM
+    for {set finger 0} {$finger < 6} {incr finger} {
+      set left [expr {$x0 + round($finger * 3.2 * $dbu)}]
+      set right [expr {$left + round(2.0 * $dbu)}]
+      odb::dbSBox_create $swire $m9 $left $y0 $right $y1 STRIPE
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $m9 $left $y0 $right $y1
+      $bpin setPlacementStatus FIRM
+    }
   }
 }
 pdngen -reset

@@ -26,7 +26,7 @@ proc write_sources {path header points} {
   close $handle
 }
 
-# top: points along the V8 arrays under each bump pad, 4 um apart
+# top: a point on each pad finger over each V8 array under it
 set top_points [dict create]
 foreach net_name {VDD VSS} {
   set bterm [$block findBTerm $net_name]
@@ -45,14 +45,12 @@ foreach net_name {VDD VSS} {
       if {[$array xMin] < [$pad xMin] || [$array xMax] > [$pad xMax]
           || [$array yMin] < [$pad yMin] || [$array yMax] > [$pad yMax]} continue
       set y [expr {([$array yMin] + [$array yMax]) / 2}]
-      foreach offset {-6.0 -2.0 2.0 6.0} {
-        dict lappend top_points $net_name [list M9 [um [expr {$centre_x + $offset * $dbu}]] [um $y]]
-      }
+      dict lappend top_points $net_name [list M9 [um $centre_x] [um $y]]
     }
   }
 }
 write_sources signoff/ufd_pool.sources.toml \
-  "# Bump pads of the top, 4 um apart along the V8 arrays under each pad.\n# Written by flow/tcl/power_sources.tcl from the top's floorplan (make power-sources)." \
+  "# Bump pad fingers of the top, one point over each V8 array under a finger.\n# Written by flow/tcl/power_sources.tcl from the top's floorplan (make power-sources)." \
   $top_points
 
 # tile: the V6 arrays where the top's M7 straps land on u_tile_0's M6 pins,
