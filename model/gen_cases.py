@@ -264,8 +264,8 @@ def sized_window(rng, x_p, z_p, x_cycles, z_cycles):
 # Every tile busy, patch 21's jobs on tiles 2 and 3 ending 100 cycles apart. Patch 17's long X job waits
 # in the loader when patch 19 completes four windows, and 19 X goes ahead of 17 Z. 17 X takes tile 2 and
 # 19 X is staged with a backlog of four while tile 3 is still busy. Its effective deadline, budget less
-# three credits, falls 16 cycles ahead of the deadline of 17, so 19 X preempts 17 X on tile 2. Patch 19's
-# own jobs have no defects.
+# three credits, falls 16 cycles ahead of the deadline of 17, so 19 X preempts 17 X on tile 2. The Z jobs
+# of 17 and 19 hold the same single error, so their frame updates show that 19 Z goes ahead of 17 Z.
 CREDIT = 100
 CREDIT_MARGIN = 16
 CREDIT_GAP = 10
@@ -275,8 +275,10 @@ def case_credit():
     rng = random.Random(1111)
     checks = {patch: long_window(rng, 0.85, 0.85, 560, 560)[0] for patch in (20, 22, 23)}
     checks[21] = sized_window(rng, 0.5, 0.6, (250, 300), (400, 450))
-    checks[17] = long_window(rng, 0.85, 0.85, 560, 560)[0]
-    checks[19] = [0] * (4 * model.WINDOW_ROUNDS)
+    error = 1 << 16
+    z_single = model.syndrome(error, 1) << model.CHECKS
+    checks[17] = [words | z_single for words in long_window(rng, 0.85, 0, 560, 0)[0]]
+    checks[19] = [z_single] * (4 * model.WINDOW_ROUNDS)
 
     fill = [20, 21, 22, 23]
     stimulus = interleave(checks, fill, range(model.WINDOW_ROUNDS), lambda n, patch: 0)

@@ -766,12 +766,12 @@ module ufd_pool_tb;
     $display("FIGURE deadline_misses %0d", misses);
   endtask
 
-  // The X job of patch 27 waits in the loader and its Z job is next when patch 19 completes with the nearer
-  // deadline. The staged job takes the first free tile, and the most urgent entry the one after, so the Z job
-  // of patch 19 runs ahead of that of patch 27. Their windows are equal, so frame updates follow dispatch.
-  task automatic check_dispatch_order(logic [31:0] jobs_before);
-    localparam int URGENT_ROW = 2 * 19 + 1;
-    localparam int LATER_ROW = 2 * 27 + 1;
+  // The Z windows of the two patches are equal, so their jobs take the same cycles and their frame rows
+  // update in dispatch order. The staged job takes the first free tile and the most urgent entry the one
+  // after, so the more urgent patch's row must update first.
+  task automatic check_dispatch_order(string name, int urgent_patch, int later_patch, logic [31:0] jobs_before);
+    int urgent_row;
+    int later_row;
     logic [31:0] jobs;
     longint urgent_seen;
     longint later_seen;
@@ -779,10 +779,12 @@ module ufd_pool_tb;
     int next_result;
     bit polling;
 
+    urgent_row = 2 * urgent_patch + 1;
+    later_row = 2 * later_patch + 1;
     ahb_read(ADDR_JOBS_DONE, jobs);
     if (jobs != jobs_before)
-      fail($sformatf("order: %0d jobs ended before the last window arrived, so the order is not tested",
-                     jobs - jobs_before));
+      fail($sformatf("%s: %0d jobs ended before the last window arrived, so the order is not tested",
+                     name, jobs - jobs_before));
 
     frm_result_rows.delete();
     frm_result_data.delete();
@@ -794,8 +796,8 @@ module ufd_pool_tb;
       begin
         @(negedge core_clk);
         while (polling) begin
-          frm_request(6'(URGENT_ROW));
-          frm_request(6'(LATER_ROW));
+          frm_request(6'(urgent_row));
+          frm_request(6'(later_row));
         end
       end
     join_none
@@ -804,11 +806,11 @@ module ufd_pool_tb;
     while ((urgent_seen < 0 || later_seen < 0) && core_cycle - start < 8000) begin
       @(negedge core_clk);
       while (next_result < frm_result_data.size()) begin
-        if (frm_result_rows[next_result] == 6'(URGENT_ROW) && urgent_seen < 0
-            && frm_result_data[next_result] == expected_frames[URGENT_ROW])
+        if (frm_result_rows[next_result] == 6'(urgent_row) && urgent_seen < 0
+            && frm_result_data[next_result] == expected_frames[urgent_row])
           urgent_seen = core_cycle;
-        if (frm_result_rows[next_result] == 6'(LATER_ROW) && later_seen < 0
-            && frm_result_data[next_result] == expected_frames[LATER_ROW])
+        if (frm_result_rows[next_result] == 6'(later_row) && later_seen < 0
+            && frm_result_data[next_result] == expected_frames[later_row])
           later_seen = core_cycle;
         next_result++;
       end
@@ -816,17 +818,17 @@ module ufd_pool_tb;
     polling = 1'b0;
     core_cycles(8);
 
-    $display("order: row %0d (patch 19 Z, deadline 3,000 cycles out) updated at cycle %0d, row %0d (patch 27 Z, 6,000 out) at cycle %0d",
-             URGENT_ROW, urgent_seen, LATER_ROW, later_seen);
+    $display("%s: row %0d (patch %0d Z) updated at cycle %0d, row %0d (patch %0d Z, less urgent) at cycle %0d",
+             name, urgent_row, urgent_patch, urgent_seen, later_row, later_patch, later_seen);
     if (urgent_seen < 0 || later_seen < 0)
-      fail("order: a Z frame row never reached its value");
+      fail($sformatf("%s: a Z frame row never reached its value", name));
     else if (later_seen < urgent_seen)
-      fail($sformatf("order: the Z job of patch 27 finished %0d cycles ahead of the more urgent one of patch 19",
-                     urgent_seen - later_seen));
+      fail($sformatf("%s: the Z job of patch %0d finished %0d cycles ahead of the more urgent one of patch %0d",
+                     name, later_patch, urgent_seen - later_seen, urgent_patch));
 
-    wait_jobs(int'(jobs_before) + expected_jobs, 20000, "order", start);
-    check_frames("order");
-    expect_no_drops("order");
+    wait_jobs(int'(jobs_before) + expected_jobs, 20000, name, start);
+    check_frames(name);
+    expect_no_drops(name);
   endtask
 
   task automatic test_preempt();
@@ -849,16 +851,14 @@ module ufd_pool_tb;
     expect_no_drops("preempt_tiles");
     expect_register(ADDR_PREEMPTIONS, preemptions + 2, "preempt_tiles: PREEMPTIONS after two victims");
 
-    // patch 19's X job, staged with four windows of backlog, preempts the job on tile 2 once
+    // patch 19's X job, staged with four windows of backlog, preempts the job on tile 2 once, and the
+    // credit puts 19 Z ahead of 17 Z
     start_next_case("credit", jobs_before);
-    expect_register(ADDR_JOBS_DONE, jobs_before, "credit: JOBS_DONE once the last window has arrived");
-    wait_jobs(int'(jobs_before) + expected_jobs, 20000, "credit", done_cycle);
-    check_frames("credit");
-    expect_no_drops("credit");
+    check_dispatch_order("credit", 19, 17, jobs_before);
     expect_register(ADDR_PREEMPTIONS, preemptions + 3, "credit: PREEMPTIONS after the staged job with four windows");
 
     start_next_case("order", jobs_before);
-    check_dispatch_order(jobs_before);
+    check_dispatch_order("order", 19, 27, jobs_before);
 
   endtask
 
