@@ -59,13 +59,19 @@ a layout are named as planned and do not exist yet where marked so.
      - Scan pin budgets apply in shift only. Enables, mux selects and scan
        outputs are gated with ``test_mode``, and capture false-paths the
        unobserved scan outputs with that reason.
-     - ``signoff run --early`` on both levels in every mode, in CI
+     - ``signoff run --early`` on both levels in every mode, in CI. The
+       whole sign-off of the routed top (run ``2026-12-23-ufd_pool-signoff``)
+       still timed the scan inputs in func and capture into the tiles'
+       chain inputs, whose views carry an unconditional setup arc, and
+       missed by 1.501 ns. The setup from ``scan_in`` is now cut in both
+       modes, where the enables are low, and the hold check stays
    * - R6
      - The phase registers and mux flops have no clock in func and capture, so
        check_setup reports unclocked registers.
      - serious
      - shift_ph0 to shift_ph3 are defined in every mode.
-     - ``signoff run --early``, check constrained
+     - ``signoff run --early``, check constrained; passed on the routed top
+       in run ``2026-12-23-ufd_pool-signoff``
    * - R7
      - ``test_mode`` falls while muxes select phases, the divider stops with two
        phases high, and the pool loses its clock. Power-up can hang the same
@@ -74,15 +80,18 @@ a layout are named as planned and do not exist yet where marked so.
      - The divider runs while ``test_mode`` is high or any mux selects a phase.
        The mux flops clear to core_clk on the raw core reset.
      - ``+test=test_mode`` (test exit with each mux on its phase, power-up from
-       a random state)
+       a random state); passed on the synthesized and the final netlist from
+       four starts in run ``2026-12-23-ufd_pool-signoff``
    * - R8
      - A per-pair scan-enable pipeline drops the pairs' enables a core period
        apart, so capture is staggered across the pool.
      - serious
      - The clock controller stops all phases, changes every enable, switches
        all muxes on one core_clk edge, and passes exactly two capture pulses.
-     - ``+test=test_mode``; RTL assertion on enable hold around phase edges;
-       the netlist capture simulation is planned with scan insertion
+     - ``+test=test_mode``; RTL assertion on enable hold around phase edges,
+       which also held on both netlists in run ``2026-12-23-ufd_pool-signoff``;
+       the pulse counts of a capture are still counted only outside the
+       committed bench, as ``signoff/pending`` lists
    * - R9
      - After a core reset alone, a round in the first cycle is judged against
        the reset value of its patch enable.
@@ -127,9 +136,12 @@ a layout are named as planned and do not exist yet where marked so.
      - minor
      - The top's share is sized for the larger of func and shift, and the
        straps under each bump carry the current.
-     - IR reports in func and shift at both levels (``make checks-ir``); on
-       the placed top they rest on a fixed toggle rate and miss, as
-       ``signoff/pending`` lists
+     - IR reports in func and shift at both levels (``make checks-ir``). The
+       top's shift drop was 1.52% on the globally routed top; its func drop
+       from the workload is not judged, since the activity file annotates
+       0.6% of its pins. Sign-off's IR on the routed top read 2.19% on VDD
+       against 1.8% (run ``2026-12-23-ufd_pool-signoff``). These are listed
+       in ``signoff/pending``
    * - S1
      - Both check types of one patch run on two tiles. PREEMPT goes to both
        before the first SAVE returns, and both save into the same slot.

@@ -29,3 +29,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 2026-12-23-ufd_pool-route-2,ufd_tile,signoff,0.092,,0.010,0,0,3499,tile rebuilt from an empty build folder with the same cells; whole sign-off PASS on the bench before the dispatch-order case
 2026-12-23-ufd_pool-route-2,ufd_pool,final,-0.066,-0.741,-0.046,0,,12237,top rebuilt from an empty build folder with the same figures as 2026-12-23-ufd_pool-route; detailed route 1 h 28 min on 14 threads with no marker
 2026-12-23-ufd_pool-route-2,ufd_pool,signoff,-1.501,,-1.010,0,,12237,sign-off by groups and not whole; 14 groups pass; setup -1.501 ns in func from scan_in[46] through its hold delay chain; hold -1.010 ns in shift from the scan enable registers; DRC not finished
+2026-12-23-ufd_tile-signoff-2,ufd_tile,signoff,0.092,,0.010,0,0,3499,whole sign-off PASS on commit e7ebdaf (dispatcher fix); netlist and views identical to 2026-12-23-ufd_tile-route-3
+2026-12-23-ufd_pool-signoff,ufd_pool,signoff,-2.772,,-1.010,0,29,12237,first whole sign-off of the 2026-12-23-ufd_pool-route-2 layout on commit a00d6fe; FAIL (levels from the copied build, record); M9 wider than 2 um; with the mode constraints of 5610950 slack setup -0.066 ns and hold -0.316 ns

@@ -1,5 +1,5 @@
 name,figure,value
-ufd_tile,bench_cycles_per_job,11.06
+ufd_tile,bench_cycles_per_job,10.85
 ufd_tile,bench_deadline_misses,0
 ufd_tile,cell_area_um2,3499.23
 ufd_tile,core_area_um2,6040.32
@@ -8,7 +8,7 @@ ufd_tile,excepted_endpoints,0
 ufd_tile,exceptions,5
 ufd_tile,hold_slack_ns,0.009723
 ufd_tile,period_ns,1.176
-ufd_tile,power_mw,2.18748
+ufd_tile,power_mw,2.13861
 ufd_tile,setup_slack_ns,0.091558
 ufd_tile,synth_cells,25840
 ufd_tile,timed_endpoints,18698
