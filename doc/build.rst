@@ -258,9 +258,11 @@ databases by ``make checks-netlists``. Each tile's SPEF is read under its
 instance name (``read_spef -path``). The phases are timed in shift with
 propagated clocks. A phase's offset is the mean arrival of its registers,
 less k core periods, against the mean of phase 0, which holds the top's
-registers as well as tiles 0 and 4. In func the registers at both ends of
-every tile link are held within 5% of the period of the mean arrival of all
-registers. ``flat_timing.tcl`` times one mode at one corner in each session
+registers as well as tiles 0 and 4. The clock controller's own flops hang
+on the divider's outputs ahead of the muxes, some on the falling edge, and
+are left out of the phases. In func the registers at both ends of every
+tile link, clock gates aside, are held within 5% of the period of the mean
+arrival of all registers. ``flat_timing.tcl`` times one mode at one corner in each session
 with 5% derates. Until the levels are routed both read placed netlists
 without SPEF. The clocks are then ideal in the timing check, and in the clock
 check they are the unbuffered nets, so its figures only show that the

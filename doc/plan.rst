@@ -968,6 +968,13 @@ change needs a reason from a report, a review finding or a failing test. The
 top's flops include 51 with an asynchronous clear, which stay off the scan
 chains.
 
+Two changes followed the first freeze. The dispatch-order case failed on a
+job taken before the claim, so a more urgent winner now replaces the taken
+job and running jobs are compared by their effective deadline. The
+crossings check of the whole sign-off found the fabric clock mux's first
+sampling stage feeding the divider's enable, so the divider now runs on the
+open test branch alone. Neither touches the tile.
+
 .. list-table::
    :header-rows: 1
 
@@ -982,13 +989,13 @@ chains.
      - 26,146
      - 2,620
      - 56.592 x 113.184 um
-     - ``2026-12-23-ufd_tile-route-3``
+     - ``2026-12-23-ufd_tile-signoff-2``
    * - ``ufd_pool``
-     - 47,823 (synthesis statistics)
-     - 75,267
-     - 16,156
-     - 184.464 x 530.280 um
-     - ``2026-12-23-ufd_pool-route``
+     - 48,563 (synthesis statistics)
+     - 66,993 after global-route repair
+     - 16,227
+     - 184.896 x 530.280 um
+     - ``2026-12-23-ufd_pool-grt-3``
 
 Verification
 ------------

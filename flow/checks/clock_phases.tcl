@@ -33,9 +33,17 @@ proc arrival {pin} {
 }
 
 # shift: each phase against the nominal k core periods after phase 0
+# The clock controller's flops hang on the divider's outputs ahead of the
+# muxes and the trees, and some of them on the falling edge, so they are
+# clock logic and not counted with a phase's registers.
 if {$mode eq "shift"} {
   set phases [dict create]
+  set controller 0
   foreach pin [all_registers -clock_pins -edge_triggered] {
+    if {[string match "u_test_control.*" [get_full_name [get_cells -of_objects $pin]]]} {
+      incr controller
+      continue
+    }
     foreach clock [get_property $pin clocks] {
       if {[regexp {^shift_ph(\d)$} [get_name $clock] -> phase]} {
         dict lappend phases $phase [arrival $pin]
@@ -48,6 +56,7 @@ if {$mode eq "shift"} {
       finish
     }
   }
+  puts "note  $controller clock pins of the clock controller left out"
   set base [mean [dict get $phases 0]]
   for {set phase 0} {$phase < 4} {incr phase} {
     set arrivals [dict get $phases $phase]
@@ -83,6 +92,8 @@ foreach tile $tiles {
     set cell [get_cells -of_objects $end]
     set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
     if {$clock_pin eq ""} continue
+    # a clock gate sits ahead of the registers it gates, so it is not a port register
+    if {[string match "ICG*" [get_name [get_lib_cells -of_objects $cell]]]} continue
     incr count
     set skew [expr {[arrival $clock_pin] - $centre}]
     if {abs($skew) > abs($worst)} {

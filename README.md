@@ -10,28 +10,25 @@ Pauli frame per patch and check type, which the control sequencer reads. It
 is built in ASAP7 for 850 MHz at the slow corner, with RTL in SystemVerilog,
 OpenROAD-flow-scripts through synthesis and own Tcl stages after it.
 
-![Top after global routing](runs/2026-12-23-ufd_pool-route.png)
+![Top after global routing, with the 2 um M9 straps and finger pads](runs/2026-12-23-ufd_pool-grt-3.png)
 
 **The design is not signed off.** The tile is routed to GDS with scan, its
-clock tree and fill. Rebuilt from a clean build folder, it passed its whole
-sign-off again (the same figures as run 2026-12-23-ufd_tile-route-3) on the
-bench as it stood before the dispatch-order case. That case, a check of the
-top's dispatcher that the tile's bench shares, now fails on the RTL: a job
-claimed before any tile is free is dispatched ahead of a more urgent one
-(`bench-dispatch_order` in `signoff/pending`). While it fails, bench,
-coverage and mutants stay open at both levels. The top is synthesized,
-placed with its scan chains, given its clock tree, routed without a router
-marker and finished to GDS (run 2026-12-23-ufd_pool-route-2, which repeats
-run 2026-12-23-ufd_pool-route from a clean build folder), with setup -66 ps
-and hold -46 ps in the flow's extracted timing. Its sign-off ran by groups,
-not as one whole run: 14 groups pass, among them placement, grid, routing,
-LVS, equivalence, power and the constraint checks, while slack (setup -1.50 ns
-in func from a scan input, hold -1.01 ns in shift from the scan enables),
-clocks, electrical, IR, structure, crossings, macros and rtl are open, and
-DRC had not finished. Every open item of either level is listed in `signoff/pending`,
-the testbench's own misses among them. The RTL is frozen (see the
-specification, section "RTL freeze"); the dispatch-order miss is the first
-reason to reopen it.
+clock tree and fill, and passed its whole sign-off on the current RTL and
+bench (run 2026-12-23-ufd_tile-signoff-2). The top's previous layout had its
+first whole sign-off (run 2026-12-23-ufd_pool-signoff, SIGNOFF FAIL). That
+run led to the current tree: the dispatcher takes a more urgent job in place
+of one it had taken before the claim (the dispatch-order case now passes),
+the fabric clock mux keeps its first sampling stage out of the divider's
+enable, the test modes are constrained as the specification gives them, M9
+stays within the deck's 2 um width, the top's hold repair uses HB delay
+cells, and the tile's LEF is the same file at placement and at sign-off. The
+top has been rebuilt from synthesis with these changes through global
+routing (run 2026-12-23-ufd_pool-grt-3: setup -8 ps, hold +3 ps, hold
+buffers 8.98% of cell area against 11.84% before); its detailed route was
+still running when this was written, so the new layout has no GDS or
+sign-off yet. Every open item of either level is listed in
+`signoff/pending` with the run that measured it. The RTL is frozen again
+after these changes (see the specification, section "RTL freeze").
 
 ## Targets and results
 
@@ -40,21 +37,21 @@ D = 4, on the commit that adds this table.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.176 ns, WNS >= 0 | tile +91.6 ps in sign-off (worst mode, shift); top -66 ps in the flow's extracted timing (+10 ps at global route) | 2026-12-23-ufd_tile-route-3, 2026-12-23-ufd_pool-route-2 |
-| hold at FF | WNS >= 0 | tile +9.7 ps in sign-off; top -46 ps in the flow's extracted timing (+4 ps at global route) | 2026-12-23-ufd_tile-route-3, 2026-12-23-ufd_pool-route-2 |
-| throughput | at most 36 cycles per job | 11.06 cycles per job | bench `+test=workload` |
+| core clock, setup at SS | 1.176 ns, WNS >= 0 | tile +91.6 ps in sign-off (worst mode, shift); top -8 ps in the flow after global-route repair; the previous top layout read -66 ps in sign-off in func with the current constraints | 2026-12-23-ufd_tile-signoff-2, 2026-12-23-ufd_pool-grt-3, 2026-12-23-ufd_pool-signoff |
+| hold at FF | WNS >= 0 | tile +9.7 ps in sign-off; top +3 ps in the flow after global-route repair; the previous top layout read -25 ps in func and -316 ps in capture in sign-off | 2026-12-23-ufd_tile-signoff-2, 2026-12-23-ufd_pool-grt-3, 2026-12-23-ufd_pool-signoff |
+| throughput | at most 36 cycles per job | 10.85 cycles per job | bench `+test=workload`, 2026-12-23-ufd_tile-signoff-2 |
 | deadline misses below 90% load | 0 | 0 | bench `+test=load90` |
 | cycles from JOB to CARRY | at most 270 on average | 36.8 (model) | `python3 model/ufd_model.py --cycles` |
 | tile size | about 25,000 instances | 25,840 synthesized, 26,146 after routing | 2026-12-23-ufd_tile-route-3 |
-| top size | at most 54,000 synthesized cells (1.5 x 36,000) | 47,823 synthesized, 75,267 after routing (19,867 of them hold buffers) | 2026-12-23-ufd_pool-route |
+| top size | at most 54,000 synthesized cells (1.5 x 36,000) | 48,563 synthesized, 66,993 after global-route repair (10,605 of them hold buffers) | 2026-12-23-ufd_pool-grt-3 |
 | tile utilization | 54%, 2:1 | 53.4% at the floorplan, 56.59 x 113.18 um | 2026-12-23-ufd_tile-route-3 |
-| top utilization | 52% | 52.3% of the free area at the floorplan, 184.46 x 530.28 um | 2026-12-23-ufd_pool-route |
-| scan chains | at most 350 flops, within 5% | 8 tile chains of 327 or 328, 50 top chains of 322 or 323; the scan shift simulation passes through every chain of the routed tile and of the globally routed top | `make ci-targets`, `make scan-shift`, 2026-12-23-ufd_pool-route |
-| hold buffers | under 8% of cell area | tile 1.75%; top 11.84% after global-route repair (missed), mostly from the 5% derate on clock paths beyond their common point | 2026-12-23-ufd_tile-route-3, 2026-12-23-ufd_pool-route-2, 2026-12-23-ufd_pool-hold-trial |
-| SLVT share | at most 25% of cells | tile 16.9%, top 5.6% | 2026-12-23-ufd_tile-route-3, 2026-12-23-ufd_pool-route |
-| DRC | no class beyond a stock block's | tile passes in sign-off; top routed with no router marker, sign-off DRC not finished; top LVS passes (metal traced to the cells' pins) | 2026-12-23-ufd_tile-route-3, 2026-12-23-ufd_pool-route-2 |
-| IR drop | under 3% per rail at 1.25 times | tile 0.09% VDD and 0.11% VSS in func from the workload's gate-level activity, 0.05% in shift from the shift simulation; top 1.52% in shift from the pool's shift simulation; top in func not measured, since the workload's activity file annotates 0.6% of the top's pins (VDD 2.79% at a fixed toggle rate, against its 2.25% share) | `flow/checks/ir.tcl` on the routed tile, the globally routed top (shift, fixed rate) and the placed top (activity) |
-| mutants | 26 of 30 and 14 of 20 | tile 27 of 30 and 17 of 20; top 26 of 30 and 18 of 20, both on the bench before the dispatch-order case, which now stops the check at both levels | 2026-12-23-ufd_tile-route-3, `signoff run --only mutants` |
+| top utilization | 52% | 52.2% of the free area at the floorplan, 184.90 x 530.28 um | 2026-12-23-ufd_pool-grt-3 |
+| scan chains | at most 350 flops, within 5% | 8 tile chains of 327 or 328, 50 top chains of 323 or 324; the scan shift simulation passed through every chain of the routed tile and of the previous globally routed top, and was not run on the new top | `make ci-targets`, `make scan-shift`, 2026-12-23-ufd_pool-grt-3 |
+| hold buffers | under 8% of cell area | tile 1.75%; top 8.98% after global-route repair with HB delay cells (10,287 HB cells), against 11.84% before; still missed | 2026-12-23-ufd_tile-signoff-2, 2026-12-23-ufd_pool-grt-3, 2026-12-23-ufd_pool-hold-trial |
+| SLVT share | at most 25% of cells | tile 16.9%, top 6.7% | 2026-12-23-ufd_tile-signoff-2, 2026-12-23-ufd_pool-grt-3 |
+| DRC | no class beyond a stock block's | tile passes in sign-off; the previous top layout had M9 wider than the deck's 2 um (29 markers in the sampled windows), since redrawn and not yet checked; top LVS passed on the previous layout | 2026-12-23-ufd_tile-signoff-2, 2026-12-23-ufd_pool-signoff |
+| IR drop | under 3% per rail at 1.25 times | tile 0.09% VDD and 0.11% VSS in func from the workload's gate-level activity, 0.05% in shift; top 1.52% in shift from the pool's shift simulation (previous layout); top in func not measured, since the workload's activity file annotates 0.6% of the top's pins; sign-off's own IR read VDD 2.19% against its 1.8% on the previous layout | `flow/checks/ir.tcl`, 2026-12-23-ufd_pool-signoff |
+| mutants | 26 of 30 and 14 of 20 | tile 27 of 30 and 18 of 20; top 26 of 30 and 18 of 20 | 2026-12-23-ufd_tile-signoff-2, `make ci` on the landed tree |
 
 ## Layout of the repository
 
