@@ -101,8 +101,8 @@ reason = "the hold registers stay still from request to acknowledge, and are loa
 # fabric clock mux
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_test_control.u_fabric_mux.func_on*", "u_test_control.u_fabric_mux.test_on*"]
-reason = "each branch of the glitch-free mux samples the other branch's enable on its own clock before it opens"
+from = ["u_test_control.u_fabric_mux.func_on*", "u_test_control.u_fabric_mux.test_active"]
+reason = "each branch of the glitch-free mux samples the other branch's enable on its own clock before it opens; the test branch's enable flop goes by its output net, test_active"
 
 # tied ports
 [[allow]]

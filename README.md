@@ -24,9 +24,9 @@ stays within the deck's 2 um width, the top's hold repair uses HB delay
 cells, and the tile's LEF is the same file at placement and at sign-off. The
 top has been rebuilt from synthesis with these changes through global
 routing (run 2026-12-23-ufd_pool-grt-3: setup -8 ps, hold +3 ps, hold
-buffers 8.98% of cell area against 11.84% before); its detailed route was
-still running when this was written, so the new layout has no GDS or
-sign-off yet. Every open item of either level is listed in
+buffers 8.98% of cell area against 11.84% before); it was then routed to GDS with no router marker, and its whole sign-off (run
+2026-12-23-ufd_pool-route-3) passes 19 groups, DRC, LVS and gatesim among
+them, with rtl, IR, slack, clocks, electrical and constrained open. Every open item of either level is listed in
 `signoff/pending` with the run that measured it. The RTL is frozen again
 after these changes (see the specification, section "RTL freeze").
 
