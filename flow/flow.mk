@@ -60,7 +60,7 @@ $(LEVELS:%=%-gpl): %-gpl: %-scan
 # scan chains stitched by location
 $(LEVELS:%=%-stitch): %-stitch: %-gpl
 	$(STAGE) $(BUILD)/$*/stitch.stamp $(BUILD)/$*/stitch.odb -- \
-	  $(BUILD)/$*/gpl.odb flow/tcl/load.tcl flow/tcl/scan_stitch.tcl $($*_STITCH_INPUTS) -- \
+	  $(BUILD)/$*/gpl.odb flow/tcl/load.tcl flow/tcl/scan_procs.tcl flow/tcl/scan_stitch.tcl $($*_STITCH_INPUTS) -- \
 	  "BUILD=$(BUILD) LEVEL=$* TILE_VIEWS=abstract $($*_STITCH_VARS) $(OPENROAD) -log $(BUILD)/$*/stitch.log flow/tcl/scan_stitch.tcl"
 ufd_pool_STITCH_INPUTS = $(BUILD)/ufd_tile/place.odb
 ufd_pool_STITCH_VARS = TILE_ODB=$(BUILD)/ufd_tile/place.odb
@@ -79,16 +79,19 @@ $(LEVELS:%=%-cts): %-cts: %-place
 	  "BUILD=$(BUILD) LEVEL=$* SDC_FILE=$($*_SDC) CORNERS='slow fast' DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	   $(OPENROAD) -log $(BUILD)/$*/cts.log flow/tcl/cts.tcl"
 ufd_pool-cts: ufd_tile-views
-ufd_pool_CTS_STEPS = flow/tcl/cts_memories.tcl flow/tcl/cts_balance.tcl
+ufd_pool_CTS_STEPS = flow/tcl/cts_memories.tcl flow/tcl/cts_balance.tcl flow/tcl/scan_procs.tcl flow/tcl/scan_reorder.tcl
 ufd_pool_VIEWS = $(BUILD)/ufd_tile/views/ufd_tile_slow.lib $(BUILD)/ufd_tile/views/ufd_tile_fast.lib
 
 # global route and repair on its wires
 $(LEVELS:%=%-grt): %-grt: %-cts
 	$(STAGE) $(BUILD)/$*/grt.stamp $(BUILD)/$*/grt.odb -- \
-	  $(BUILD)/$*/cts.odb flow/tcl/load.tcl flow/tcl/route_global.tcl flow/tcl/hold_cells.tcl $($*_GRT_STEPS) $($*_SDC) $(wildcard constraints/$*/*.tcl) -- \
+	  $(BUILD)/$*/cts.odb flow/tcl/load.tcl flow/tcl/route_global.tcl flow/tcl/hold_cells.tcl $($*_GRT_STEPS) $($*_GRT_REPAIR_STEPS) \
+	  $($*_SDC) $(wildcard constraints/$*/*.tcl) -- \
 	  "BUILD=$(BUILD) LEVEL=$* SDC_FILE=$($*_SDC) CORNERS='slow fast' DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	   GRT_STEPS='$($*_GRT_STEPS)' GRT_REPAIR_STEPS='$($*_GRT_REPAIR_STEPS)' \
 	   $(OPENROAD) -log $(BUILD)/$*/grt.log flow/tcl/route_global.tcl"
 ufd_pool_GRT_STEPS = flow/tcl/hold_ports.tcl
+ufd_pool_GRT_REPAIR_STEPS = flow/tcl/hold_tile_inputs.tcl
 
 # detailed route
 $(LEVELS:%=%-route): %-route: %-grt

@@ -27,5 +27,7 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*] scan_clk}]
 
 # With test_mode low every scan enable is low by case analysis, so scan_in
 # reaches no register. The tiles' views still carry an unconditional setup arc
-# at each chain input, which is cut here, and the hold check is kept.
-set_false_path -setup -from [get_ports {scan_in[*]}]
+# at each chain input, which is cut here for the core clock, and the hold check
+# is kept. Chains that start on a fabric register keep the bound of the core to
+# fabric crossing.
+set_false_path -setup -from [get_ports {scan_in[*]}] -to [get_clocks core_clk]

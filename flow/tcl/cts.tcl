@@ -34,6 +34,7 @@ estimate_parasitics -placement
 
 if {$level eq "ufd_pool"} {
   source flow/tcl/cts_balance.tcl
+  source flow/tcl/scan_reorder.tcl
 }
 
 report_stage tree

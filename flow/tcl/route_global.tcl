@@ -12,8 +12,9 @@ set top_layer [dict get {ufd_tile M6 ufd_pool M7} $level]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 
-if {$level eq "ufd_pool"} {
-  source flow/tcl/hold_ports.tcl
+# the level's own steps ahead of global routing
+foreach step $::env(GRT_STEPS) {
+  source $step
 }
 
 # global route
@@ -32,10 +33,17 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/grt_congestion_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 10 -repair_tns 100
+# The top's setup margin is larger, since its worst paths lost 73 ps from
+# global route to the extracted wires (runs 2026-12-23-ufd_pool-grt-3 and
+# -route-3).
+repair_timing -setup -setup_margin [dict get {ufd_tile 10 ufd_pool 40} $level] -repair_tns 100
 source flow/tcl/hold_cells.tcl
 repair_timing -hold -hold_margin [dict get {ufd_tile 10 ufd_pool 5} $level] \
   -max_buffer_percent [dict get {ufd_tile 20 ufd_pool 40} $level]
+# the level's own repair steps on the routed wires
+foreach step $::env(GRT_REPAIR_STEPS) {
+  source $step
+}
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
 detailed_placement
