@@ -306,6 +306,37 @@ def case_probe():
     return stimulus, config(sorted(checks), 0, 0, budgets, 1)
 
 
+# Patches 20 to 22 and 23 X hold tiles 0 to 6 with the nearer deadlines, and 23 Z, with no defects, frees
+# tile 7 at once. 17 X then takes tile 7 and 17 Z waits in the loader with the same deadline, so the
+# running job with the latest deadline is 17 X, whose deadline is not later than the waiting job's.
+def case_tie():
+    rng = random.Random(1313)
+    fill = [20, 21, 22, 23]
+    checks = {patch: long_window(rng, 0.85, 0.85, 560, 560)[0] for patch in (17, 20, 21, 22)}
+    checks[23] = long_window(rng, 0.85, 0, 560, 0)[0]
+    stimulus = interleave(checks, fill, range(model.WINDOW_ROUNDS), lambda n, patch: 0)
+    stimulus += window_words(checks, 17, 150)
+    budgets = {patch: 2000 for patch in fill}
+    budgets[17] = 4000
+    return stimulus, config(sorted(checks), 0, 100000, budgets, 1)
+
+
+# Patches 20 to 22 hold tiles 0 to 5 with far deadlines, and 17, whose deadline is within the threshold,
+# takes tiles 6 and 7 once they are dispatched. Patch 29, in the last tournament group, then completes with a far deadline
+# while the loader is empty, so its X job is claimed in the cycle after its take and waits with a distance
+# above the threshold.
+def case_claim():
+    rng = random.Random(1414)
+    fill = [20, 21, 22]
+    checks = {patch: long_window(rng, 0.85, 0.85, 560, 560)[0] for patch in fill + [17, 29]}
+    stimulus = interleave(checks, fill, range(model.WINDOW_ROUNDS), lambda n, patch: 0)
+    stimulus += window_words(checks, 17, 200)
+    stimulus += window_words(checks, 29, 80)
+    budgets = {patch: 8000 for patch in fill + [29]}
+    budgets[17] = 1500
+    return stimulus, config(sorted(checks), 0, 2000, budgets, 1)
+
+
 CASES = {
     "sat": case_sat,
     "load90": case_load90,
@@ -319,6 +350,8 @@ CASES = {
     "credit": case_credit,
     "probe": case_probe,
     "order": case_order,
+    "tie": case_tie,
+    "claim": case_claim,
 }
 
 

@@ -831,6 +831,19 @@ module ufd_pool_tb;
     expect_no_drops(name);
   endtask
 
+  task automatic check_no_preemption(string name, string reason);
+    logic [31:0] preemptions;
+    logic [31:0] jobs_before;
+    longint done_cycle;
+    wait_status_fresh();
+    ahb_read(ADDR_PREEMPTIONS, preemptions);
+    start_next_case(name, jobs_before);
+    wait_jobs(int'(jobs_before) + expected_jobs, 20000, name, done_cycle);
+    check_frames(name);
+    expect_no_drops(name);
+    expect_register(ADDR_PREEMPTIONS, preemptions, {name, ": PREEMPTIONS after ", reason});
+  endtask
+
   task automatic test_preempt();
     longint done_cycle;
     logic [31:0] preemptions;
@@ -859,6 +872,12 @@ module ufd_pool_tb;
 
     start_next_case("order", jobs_before);
     check_dispatch_order("order", 19, 27, jobs_before);
+
+    // 17 Z waits in the loader with the deadline of 17 X, the running job with the latest deadline
+    check_no_preemption("tie", "a staged job with an equal deadline");
+
+    // 29 X is claimed right after the urgent 17 Z left the loader, and is not urgent itself
+    check_no_preemption("claim", "a staged job beyond the threshold");
 
   endtask
 
