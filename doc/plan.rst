@@ -968,12 +968,30 @@ change needs a reason from a report, a review finding or a failing test. The
 top's flops include 51 with an asynchronous clear, which stay off the scan
 chains.
 
-Two changes followed the first freeze. The dispatch-order case failed on a
-job taken before the claim, so a more urgent winner now replaces the taken
-job and running jobs are compared by their effective deadline. The
-crossings check of the whole sign-off found the fabric clock mux's first
-sampling stage feeding the divider's enable, so the divider now runs on the
-open test branch alone. Neither touches the tile.
+The changes that followed the first freeze are listed below. None of them
+touches the tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - A more urgent winner replaces the taken job before its claim, and
+       running jobs are compared by their effective deadline.
+     - The dispatch-order case failed on a job taken before the claim.
+   * - The divider runs on the open test branch alone.
+     - The crossings check of the whole sign-off found the fabric clock mux's
+       first sampling stage feeding the divider's enable.
+   * - The staged job's distance is taken in every cycle and counted from the
+       target strobe, like the running jobs' distances, and no preemption is
+       decided in the cycle after a claim. This adds one register to the top.
+     - The tie and claim cases failed. The staged distance was counted from a
+       reference one tournament round later, so 17 Z preempted 17 X with an
+       equal deadline, and a decision in the cycle after a claim used the
+       previous staged job's distance, so 29 X preempted 22 X although it was
+       not urgent.
+
+The counts below were taken before the last of these changes.
 
 .. list-table::
    :header-rows: 1

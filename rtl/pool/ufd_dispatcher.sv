@@ -185,6 +185,7 @@ module ufd_dispatcher (
   logic preempt_pending;
   logic [2:0] preempt_pending_tile;
   logic preempt_wanted;
+  logic staged_distance_current;
   logic urgent;
   logic [TILES-1:0] tile_event;
 
@@ -654,8 +655,13 @@ module ufd_dispatcher (
   // preemption, decided once a round for the staged job
   assign urgent = staged_distance[19] || staged_distance < $signed({1'b0, config_threshold[18:0]})
                   || config_threshold[19];
-  assign preempt_wanted = staged_valid && tile_busy == '1 && tile_preempted == '0 && target_valid
-                          && urgent && target_distance > staged_distance;
+  assign preempt_wanted = staged_valid && staged_distance_current && tile_busy == '1 && tile_preempted == '0
+                          && target_valid && urgent && target_distance > staged_distance;
+
+  // the staged distance trails a claim by one cycle, so that round's decision is skipped
+  always_ff @(posedge clk) begin
+    staged_distance_current <= !claim_fire;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -232,9 +232,12 @@ module ufd_tournament (
     b_tile.index <= a_group;
     b_tile.distance <= a_tile_deadline - tile_base;
     b_tile_last <= a_group == 3'd7;
-    if (a_group == 3'd0) begin
-      staged_distance <= staged_effective - base[0];
-    end
+  end
+
+  // The staged job's distance is taken every cycle and counted from the next
+  // one, so that at the target strobe both distances share one reference.
+  always_ff @(posedge clk) begin
+    staged_distance <= staged_effective + ~now;
   end
 
   // stages c to e: pairs within the group
