@@ -33,7 +33,7 @@ $(LEVELS:%=%-synth): %-synth:
 	   cp $(BUILD)/$*/orfs/results/asap7/$*/base/1_2_yosys.v $(BUILD)/$*/synth.v"
 
 ufd_pool-synth: ufd_tile-abstract
-ufd_pool_SYNTH_INPUTS = $(BUILD)/ufd_tile/abstract/ufd_tile_slow.lib
+ufd_pool_SYNTH_INPUTS = $(BUILD)/ufd_tile/abstract/ufd_tile_slow.lib flow/ufd_pool/registers.tcl
 ufd_pool_SYNTH_VARS = UFD_TILE_LIB=$(abspath $(BUILD))/ufd_tile/abstract/ufd_tile_slow.lib
 
 # floorplan

@@ -7,7 +7,10 @@ export SYNTH_REPEATABLE_BUILD = 1
 export CORNER = WC
 export ABC_CLOCK_PERIOD_IN_PS = 1176
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+# A recoded state machine keeps its old name on the one-hot register, so
+# sign-off's RTL check would pair its bits with the binary ones.
+export SYNTH_ARGS = -noabc -nofsm
+export SYNTH_CANONICALIZE_TCL = $(dir $(DESIGN_CONFIG))registers.tcl
 export ASAP7_USE_VT = LVT RVT SLVT
 
 # memories
