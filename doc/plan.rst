@@ -990,8 +990,14 @@ touches the tile.
        equal deadline, and a decision in the cycle after a claim used the
        previous staged job's distance, so 29 X preempted 22 X although it was
        not urgent.
+   * - An assertion in the clock controller checks that the fabric's test gate
+       is closed in the core cycle of each core capture pulse and in the one
+       after it. The logic is unchanged.
+     - The capture constraints take no hold check from the core registers
+       into the fabric registers on that ordering, which sign-off found
+       missing hold by 355 ps at SS in capture on the previous layout.
 
-The counts below were taken before the last of these changes.
+The counts below are those of the first freeze.
 
 .. list-table::
    :header-rows: 1

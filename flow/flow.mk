@@ -7,7 +7,7 @@ LEVELS = ufd_tile ufd_pool
 PYTHON_EXE ?= python3
 
 .PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-scan $(level)-gpl $(level)-stitch \
-	$(level)-place $(level)-cts $(level)-grt $(level)-route $(level)-final $(level)-report) ufd_tile-eco ufd_tile-views ufd_tile-abstract
+	$(level)-place $(level)-cts $(level)-grt $(level)-route $(level)-final $(level)-report) ufd_tile-eco ufd_tile-views ufd_tile-abstract ufd_pool-grid
 
 # sources and constraints
 ufd_tile_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/tile/*.sv))
@@ -90,7 +90,7 @@ $(LEVELS:%=%-grt): %-grt: %-cts
 	  "BUILD=$(BUILD) LEVEL=$* SDC_FILE=$($*_SDC) CORNERS='slow fast' DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	   GRT_STEPS='$($*_GRT_STEPS)' GRT_REPAIR_STEPS='$($*_GRT_REPAIR_STEPS)' \
 	   $(OPENROAD) -log $(BUILD)/$*/grt.log flow/tcl/route_global.tcl"
-ufd_pool_GRT_STEPS = flow/tcl/hold_ports.tcl
+ufd_pool_GRT_STEPS = flow/tcl/clock_leaves.tcl flow/tcl/hold_ports.tcl flow/tcl/hold_controller.tcl
 ufd_pool_GRT_REPAIR_STEPS = flow/tcl/hold_tile_inputs.tcl
 
 # detailed route
@@ -115,11 +115,22 @@ LIBRARY_GDS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_2
 ufd_pool_LEFS = $(foreach macro,fakeram_256x64 fakeram_256x128 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef) \
   $(BUILD)/ufd_tile/views/ufd_tile.lef
 ufd_pool_GDS = $(BUILD)/ufd_tile/final.gds
-$(LEVELS:%=%-final): %-final: %-route
+# M8 of the routed top, which carries only the grid, redrawn at the width that
+# its IR drop needs
+ufd_pool-grid: ufd_pool-route
+	$(STAGE) $(BUILD)/ufd_pool/grid.stamp $(BUILD)/ufd_pool/grid.odb -- \
+	  $(BUILD)/ufd_pool/route.odb flow/tcl/load.tcl flow/tcl/grid_stage.tcl flow/tcl/grid_eco.tcl -- \
+	  "BUILD=$(BUILD) LEVEL=ufd_pool $(OPENROAD) -log $(BUILD)/ufd_pool/grid.log flow/tcl/grid_stage.tcl"
+
+ufd_tile_FINAL_SOURCE = route
+ufd_pool_FINAL_SOURCE = grid
+ufd_tile-final: ufd_tile-route
+ufd_pool-final: ufd_pool-grid
+$(LEVELS:%=%-final): %-final:
 	$(STAGE) $(BUILD)/$*/final.stamp \
 	  $(BUILD)/$*/final.odb $(BUILD)/$*/final.gds $(BUILD)/$*/final.v $(BUILD)/$*/final.def $(BUILD)/$*/final.spef -- \
-	  $(BUILD)/$*/route.odb flow/tcl/load.tcl flow/tcl/finish.tcl $($*_SDC) $(wildcard constraints/$*/*.tcl) $($*_GDS) -- \
-	  "BUILD=$(BUILD) LEVEL=$* SDC_FILE=$($*_SDC) CORNERS='slow fast' QT_QPA_PLATFORM=offscreen \
+	  $(BUILD)/$*/$($*_FINAL_SOURCE).odb flow/tcl/load.tcl flow/tcl/finish.tcl $($*_SDC) $(wildcard constraints/$*/*.tcl) $($*_GDS) -- \
+	  "BUILD=$(BUILD) LEVEL=$* SDC_FILE=$($*_SDC) CORNERS='slow fast' QT_QPA_PLATFORM=offscreen FINAL_SOURCE=$($*_FINAL_SOURCE) \
 	   $(OPENROAD) -log $(BUILD)/$*/final.log flow/tcl/finish.tcl && \
 	   $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	     --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(BUILD)/$*/klayout.lyt \

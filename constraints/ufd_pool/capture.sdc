@@ -58,6 +58,18 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*] scan_clk}]
 # kept.
 set_false_path -setup -from [get_ports {scan_in[*]}]
 
+# The fabric registers take their capture pulse on shift_ph0 only after the
+# core's pulses on core_clk have stopped, at least one core cycle later, which
+# an assertion in the clock controller checks. The paths from the core into
+# them therefore take no hold check against a shared edge, and keep setup.
+set fabric_registers {}
+foreach register [all_registers -clock shift_ph0] {
+  if {[string match u_regs.* [get_full_name $register]]} {
+    lappend fabric_registers $register
+  }
+}
+set_false_path -hold -from [get_clocks core_clk] -to $fabric_registers
+
 # The tester strobes the captured chain outputs only in the next shift cycle,
 # 2 ns ahead of its edge, so they are bounded by the shift period less that
 # strobe instead of one core period.

@@ -5,7 +5,9 @@
 # margin for the whole top would buffer the 11,000 short paths between its
 # gated groups as well, so only the tile input pins are taken to 30 ps here.
 # Each pass puts one HB1 delay cell in front of every tile input that still
-# misses the margin and keeps at least 150 ps of setup.
+# misses the margin and keeps at least 150 ps of setup. The chain inputs are
+# left to the port chains and the repair, since their nets run from the pads
+# and a delay cell at the pin met a 625 ps slew on the first run.
 set margin 30.0
 set setup_floor 150.0
 set block [ord::get_db_block]
@@ -13,7 +15,8 @@ set dbu [$block getDbUnitsPerMicron]
 set tile_pins {}
 foreach tile [instances_of_master $block ufd_tile] {
   foreach iterm [$tile getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL"} {
+    set name [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && $name ne "clk" && ![string match scan_in* $name] && [$iterm getNet] ne "NULL"} {
       lappend tile_pins [list [$tile getName]/[[$iterm getMTerm] getName] $iterm]
     }
   }
@@ -43,4 +46,5 @@ for {set pass 0} {$pass < 4} {incr pass} {
   estimate_parasitics -global_routing
   puts "hold tile inputs: pass $pass, [llength $short] pins under $margin ps"
 }
+repair_design -slew_margin 20 -cap_margin 20
 puts "hold tile inputs: $added delay cells on [llength $tile_pins] tile input pins"

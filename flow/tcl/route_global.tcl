@@ -38,7 +38,12 @@ estimate_parasitics -global_routing
 # -route-3).
 repair_timing -setup -setup_margin [dict get {ufd_tile 10 ufd_pool 40} $level] -repair_tns 100
 source flow/tcl/hold_cells.tcl
-repair_timing -hold -hold_margin [dict get {ufd_tile 10 ufd_pool 5} $level] \
+# With the chains in clock-leaf order the top's hold buffers take about 4% of
+# its cell area after the tree, so its hold margin is raised from 5 to 15 ps
+# for the misses of 10 to 20 ps at SS and after extraction that the previous
+# layout's sign-off found (runs 2026-12-24-ufd_pool-grt and
+# 2026-12-23-ufd_pool-route-3).
+repair_timing -hold -hold_margin [dict get {ufd_tile 10 ufd_pool 15} $level] \
   -max_buffer_percent [dict get {ufd_tile 20 ufd_pool 40} $level]
 # the level's own repair steps on the routed wires
 foreach step $::env(GRT_REPAIR_STEPS) {

@@ -284,4 +284,9 @@ module ufd_test_control (
   assert property (@(posedge core_clk) disable iff (!core_rst_n_raw) (func_run || fabric_request) |-> scan_enable == 5'd0)
     else $error("a capture or functional clock runs with a scan enable high");
 
+  // the fabric's capture pulse comes at least one core cycle after the core's last one
+  assert property (@(posedge core_clk) disable iff (!core_rst_n_raw || !test_mode || !test_mode_seen)
+                   fabric_run |-> !func_run && !$past(func_run))
+    else $error("the fabric's clock gate is open within one core cycle of a core capture pulse");
+
 endmodule

@@ -1,0 +1,91 @@
+# clock leaves over the slew limit
+# The tree builder gives each gated group of the dispatcher a few BUFx24
+# leaves whose registers lie over much of the spine, and sign-off holds clock
+# pins to 60 ps at TT, which the builder does not know. On the first tree of
+# this flow 58 register clock pins on eight such nets read up to 166 ps on the
+# placement estimate (about the same at SS as at TT, since the wire dominates).
+# Each net that drives a clock pin over 50 ps at SS gets its loads split into
+# compact groups, each behind a BUFx12 of its own at the group's centre.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+estimate_parasitics -placement
+set slew_limit 50.0
+set group_span 30.0
+set group_size 8
+
+proc pin_point {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# recursive halving along the longer side
+proc clock_groups {iterms} {
+  global dbu group_span group_size
+  set xs [lmap iterm $iterms {lindex [pin_point $iterm] 0}]
+  set ys [lmap iterm $iterms {lindex [pin_point $iterm] 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] <= $group_size && ($width + $height) <= $group_span * $dbu} {
+    return [list $iterms]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index 1 [lmap iterm $iterms {list $iterm [lindex [pin_point $iterm] $axis]}]]
+  set half [expr {[llength $sorted] / 2}]
+  set lower [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 0}]
+  set upper [lmap entry [lrange $sorted $half end] {lindex $entry 0}]
+  return [concat [clock_groups $lower] [clock_groups $upper]]
+}
+
+proc slow_clock_nets {} {
+  global block slew_limit
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ni {CLK clk}} continue
+      set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq "NULL"} continue
+      set slew [get_property $pin slew_max]
+      if {[string is double -strict $slew] && $slew > $slew_limit} {
+        dict set nets [[$iterm getNet] getName] [$iterm getNet]
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+set added 0
+for {set round 0} {$round < 2} {incr round} {
+  set nets [slow_clock_nets]
+  if {![llength $nets]} break
+  foreach net $nets {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    foreach group [clock_groups $loads] {
+      set x 0
+      set y 0
+      foreach iterm $group {
+        lassign [pin_point $iterm] pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+      }
+      set location [list [expr {double($x) / [llength $group] / $dbu}] [expr {double($y) / [llength $group] / $dbu}]]
+      set prefix clock_leaf_${added}
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -location $location \
+        -load_pins [lmap iterm $group {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}] \
+        -buffer_name $prefix -net_name $prefix
+      incr added
+    }
+  }
+  estimate_parasitics -placement
+  puts "clock leaves: round $round, [llength $nets] nets over $slew_limit ps, $added buffers so far"
+}
+foreach net [$block getNets] {
+  if {[string match clock_leaf_* [$net getName]]} {
+    $net setSigType CLOCK
+  }
+}
+puts "clock leaves: $added buffers, [llength [slow_clock_nets]] nets still over $slew_limit ps"
