@@ -26,17 +26,23 @@ Make targets
        (``stitch.odb``), then detailed placement (``place.odb``)
    * - ``LEVEL-cts``
      - clock tree, at the top with the memory taps and the tile, fabric
-       and root balance (``cts_memories.tcl``, ``cts_balance.tcl``), then
-       repair of setup at SS and hold at FF (``cts.odb``); the top's hold
-       repair may use the RVT HB delay cells, which the platform otherwise
-       bars (``hold_cells.tcl``)
+       and root balance (``cts_memories.tcl``, ``cts_balance.tcl``) and its
+       own chains put in order of their flops' clock leaves
+       (``scan_reorder.tcl``), then repair of setup at SS and hold at FF
+       (``cts.odb``); the top's hold repair may use the RVT HB delay cells,
+       which the platform otherwise bars (``hold_cells.tcl``)
    * - ``LEVEL-grt``
      - global route and repair on its wires (``grt.odb``); the top first
-       puts delay chains ahead of inputs with long hold
-       (``hold_ports.tcl``)
+       splits clock leaves over 50 ps of slew (``clock_leaves.tcl``), puts
+       delay chains ahead of inputs with long hold (``hold_ports.tcl``) and
+       ahead of the clock muxes' test inputs (``hold_controller.tcl``), and
+       after the repair holds the tile inputs to 30 ps of hold margin
+       (``hold_tile_inputs.tcl``)
    * - ``LEVEL-route``, ``LEVEL-final``
      - detailed route (``route.odb``), then fill, final database, netlist,
-       DEF, SPEF and GDS
+       DEF, SPEF and GDS; at the top ``ufd_pool-grid`` comes between them
+       and redraws M8, which carries only the grid, with 2 um straps at a
+       6.4 um pitch (``grid_eco.tcl``, ``grid.odb``)
    * - ``ufd_tile-abstract``, ``ufd_tile-views``
      - the tile's LEF and Liberty, one session a corner, from the placed
        tile (read by the top through placement) and from the routed tile

@@ -875,20 +875,25 @@ the rest of it.
 
 The top's grid has M1 and M2 rails and M5 and M6 straps over its own logic as
 in the tile, M7 straps every 8.64 um over the whole die joined to the tiles'
-M6 pins, and M8 straps 1.6 um wide that alternate between VDD and VSS every
-5 um. The memories get M5 straps over their M4 supply pins. Signals route on
-M2 to M7.
+M6 pins, and M8 straps 2 um wide at a 6.4 um pitch that alternate between VDD
+and VSS. The memories get M5 straps over their M4 supply pins. Signals route
+on M2 to M7, so M8 and M9 carry only the grid. The floorplan still draws M8 at
+1.6 um every 10 um, and a grid stage after detailed routing redraws it at the
+final width. With the narrower M8 the own IR check read 25.6 mV of VDD drop
+at the frame memory, which stands under a VSS bump, against 15.3 mV with the
+final M8 on the same placement (run ``2026-12-24-ufd_pool-grt``).
 
 Bumps stand on a 50 um array centred on the die, VDD and VSS in a
-checkerboard. A bump is an 18 um square pad on M9, which is the supply pin of
-the top. The M8 straps are placed from the same origin, so every pad covers
-two straps of its own net and lands on them with V8 arrays. Because a column
-of the checkerboard holds both nets, M9 carries no strap through the pads. A
-pair of 8 um M9 straps, one of each net, runs between neighbouring bump
-columns instead. A bump whose pad would reach over the keep-out is left out.
-With the present die of 184.9 x 561.4 um the array has 4 columns and 11 rows,
-and two of its 44 sites fall on the keep-out, which leaves 21 bumps of each
-net. Vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9
+checkerboard. A bump is an 18 um square pad on M9, the supply pin of the top,
+drawn as six 2 um fingers 1.2 um apart, because the deck allows no M9 wider
+than 2 um. Because a column of the checkerboard holds both nets, M9 carries
+no strap through the pads, and 2 um M9 straps run between neighbouring bump
+columns instead. The floorplan asks for three pairs of them in each gap, but
+pdngen keeps only the VSS strap of the first pair, so each gap holds three
+VDD straps and one VSS strap. A bump whose pad would reach over the keep-out
+is left out. With the present die of 184.9 x 530.3 um the array has 4 columns
+and 11 rows, and four of its 44 sites fall on the keep-out, which leaves 40
+bumps. Vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9
 0.114 um, to keep the via arrays within the deck's spacing.
 
 The static drop is shared between the levels, because a tile's drop adds to

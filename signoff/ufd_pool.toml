@@ -20,6 +20,11 @@ sdc = ["constraints/ufd_pool/shift.sdc"]
 name = "capture"
 sdc = ["constraints/ufd_pool/capture.sdc"]
 
+# scan enable pin
+[[timing.offset]]
+name = ["u_test_control.scan_enable_phase*"]
+reason = "scan_en is sampled on shift_ph0 at the divider's phase-0 buffer, the point that also drives the forwarded scan_clk, so that the controller sees it ahead of the clock muxes; the tester times scan_en against scan_clk, not against the tree's mean arrival"
+
 # memories
 [[macro]]
 name = "fakeram_256x64"

@@ -65,6 +65,16 @@ if {$removed_straps == 0} {
   error "grid_eco: no M8 straps of VDD or VSS to replace"
 }
 
+# A special wire left without shapes is written to the DEF as a bare ROUTED
+# keyword, which the GDS stream cannot read.
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    if {[llength [$swire getWires]] == 0} {
+      odb::dbSWire_destroy $swire
+    }
+  }
+}
+
 # strap positions
 # The bump origin and the M8 offset follow the floorplan exactly. Like
 # pdngen, the ground strap is centred on the offset, the power strap one

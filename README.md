@@ -10,25 +10,21 @@ Pauli frame per patch and check type, which the control sequencer reads. It
 is built in ASAP7 for 850 MHz at the slow corner, with RTL in SystemVerilog,
 OpenROAD-flow-scripts through synthesis and own Tcl stages after it.
 
-![Top after global routing, with the 2 um M9 straps and finger pads](runs/2026-12-23-ufd_pool-grt-3.png)
+![Routed top with the 2 um M8 grid](runs/2026-12-24-ufd_pool-route.png)
 
 **The design is not signed off.** The tile is routed to GDS with scan, its
-clock tree and fill, and passed its whole sign-off on the current RTL and
-bench (run 2026-12-23-ufd_tile-signoff-2). The top's previous layout had its
-first whole sign-off (run 2026-12-23-ufd_pool-signoff, SIGNOFF FAIL). That
-run led to the current tree: the dispatcher takes a more urgent job in place
-of one it had taken before the claim (the dispatch-order case now passes),
-the fabric clock mux keeps its first sampling stage out of the divider's
-enable, the test modes are constrained as the specification gives them, M9
-stays within the deck's 2 um width, the top's hold repair uses HB delay
-cells, and the tile's LEF is the same file at placement and at sign-off. The
-top has been rebuilt from synthesis with these changes through global
-routing (run 2026-12-23-ufd_pool-grt-3: setup -8 ps, hold +3 ps, hold
-buffers 8.98% of cell area against 11.84% before); it was then routed to GDS with no router marker, and its whole sign-off (run
-2026-12-23-ufd_pool-route-3) passes 19 groups, DRC, LVS and gatesim among
-them, with rtl, IR, slack, clocks, electrical and constrained open. Every open item of either level is listed in
-`signoff/pending` with the run that measured it. The RTL is frozen again
-after these changes (see the specification, section "RTL freeze").
+clock tree and fill, and passed its whole sign-off again on this tree (run
+2026-12-24-ufd_tile-signoff). The top was rebuilt from synthesis with the
+fixes that its previous sign-off (run 2026-12-23-ufd_pool-route-3) called
+for: synthesis keeps the RTL's state encodings and register arrays, so that
+sign-off's RTL comparison can pair every register; the dispatcher decides
+preemption on distances of one reference; the top's chains follow the clock
+leaves after the tree, which halved its hold buffers; the dispatcher's slow
+clock leaves are split; the clock muxes' test inputs get delay chains for
+their shift hold; the capture and functional constraints were corrected; and
+M8 is redrawn at 2 um on a 6.4 um pitch after routing for the IR drop at the
+frame memory. Its layout groups ran in parts on the routed top (run 2026-12-24-ufd_pool-route): DRC, LVS, rtl, equivalence, crossings and IR (VDD 1.69%) pass, and slack, clocks, electrical, routing and levels stay open; gatesim and a whole run were not done on this layout. Every open item of either level is listed in
+`signoff/pending` with the run that measured it.
 
 ## Targets and results
 
