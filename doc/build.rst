@@ -40,9 +40,19 @@ Make targets
        (``hold_tile_inputs.tcl``)
    * - ``LEVEL-route``, ``LEVEL-final``
      - detailed route (``route.odb``), then fill, final database, netlist,
-       DEF, SPEF and GDS; at the top ``ufd_pool-grid`` comes between them
-       and redraws M8, which carries only the grid, with 2 um straps at a
-       6.4 um pitch (``grid_eco.tcl``, ``grid.odb``)
+       DEF, SPEF and GDS; at the top two stages come between them:
+       ``ufd_pool-grid`` redraws M8, which carries only the grid, with 2 um
+       straps at a 6.4 um pitch (``grid_eco.tcl``, ``grid.odb``), and
+       ``ufd_pool-eco`` repairs the routed top on its extracted wires
+       (``eco.tcl``, ``eco.odb``): the links' down-spine clock gates get
+       buffer chains on their clock pins until their enables meet setup, a
+       clock pin over 55 ps of slew or a port register over 40 ps from the
+       port registers' mean arrival moves to another net of its tree
+       (``eco_clocks.tcl``), then slew, setup and hold are repaired, only the
+       new and resized cells are legalized, and the touched nets and those
+       with a marker of the detailed router are routed again; its detailed
+       route does not converge (run ``2026-12-24-ufd_pool-eco``), so
+       ``ufd_pool-final`` still reads ``grid.odb``
    * - ``ufd_tile-abstract``, ``ufd_tile-views``
      - the tile's LEF and Liberty, one session a corner, from the placed
        tile (read by the top through placement) and from the routed tile

@@ -117,12 +117,13 @@ a layout are named as planned and do not exist yet where marked so.
        routed tile has 1.75% in run ``2026-12-23-ufd_tile-route-3``. The
        memories' clock pins are reached 44 to 57 ps ahead of the registers in
        run ``2026-12-23-ufd_pool-route``, but the top has 11.84% after global
-       routing, over the 8%, as ``signoff/pending`` lists. Run
+       routing, over the 8%, in that run. Run
        ``2026-12-23-ufd_pool-hold-trial`` traces them to the 5% derate on the
        clock path beyond the common point, since the top's registers sit
        about 600 ps after the clock pin at FF and chain links join flops on
        different leaves, and names the fixes (chains reordered by clock leaf,
-       delay cells in the repair)
+       delay cells in the repair). With both in the flow the routed top has
+       6.26% in run ``2026-12-24-ufd_pool-route``, under the 8%.
    * - R12
      - Tile chains of 317 and top chains of 335 flops differ by 5.8%.
      - minor

@@ -970,8 +970,8 @@ RTL freeze
 
 The RTL is frozen at D = 4 with the counts and outlines below. A later RTL
 change needs a reason from a report, a review finding or a failing test. The
-top's flops include 51 with an asynchronous clear, which stay off the scan
-chains.
+top's flops include 49 with an asynchronous clear in the rebuilt top (51
+at the first freeze), which stay off the scan chains.
 
 The changes that followed the first freeze are listed below. None of them
 touches the tile.
@@ -1002,7 +1002,8 @@ touches the tile.
        into the fabric registers on that ordering, which sign-off found
        missing hold by 355 ps at SS in capture on the previous layout.
 
-The counts below are those of the first freeze.
+The counts below are those of the frozen RTL as built now: the tile of the
+first freeze, and the top rebuilt from synthesis after the changes above.
 
 .. list-table::
    :header-rows: 1
@@ -1018,13 +1019,13 @@ The counts below are those of the first freeze.
      - 26,146
      - 2,620
      - 56.592 x 113.184 um
-     - ``2026-12-23-ufd_tile-signoff-2``
+     - ``2026-12-24-ufd_tile-signoff-2``
    * - ``ufd_pool``
-     - 48,563 (synthesis statistics)
-     - 66,993 after global-route repair
-     - 16,227
+     - 49,020 (sign-off's count)
+     - 65,437
+     - 16,229
      - 184.896 x 530.280 um
-     - ``2026-12-23-ufd_pool-grt-3``
+     - ``2026-12-24-ufd_pool-route``
 
 Verification
 ------------

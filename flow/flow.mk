@@ -7,7 +7,7 @@ LEVELS = ufd_tile ufd_pool
 PYTHON_EXE ?= python3
 
 .PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-scan $(level)-gpl $(level)-stitch \
-	$(level)-place $(level)-cts $(level)-grt $(level)-route $(level)-final $(level)-report) ufd_tile-eco ufd_tile-views ufd_tile-abstract ufd_pool-grid
+	$(level)-place $(level)-cts $(level)-grt $(level)-route $(level)-final $(level)-report) ufd_tile-eco ufd_tile-views ufd_tile-abstract ufd_pool-grid ufd_pool-eco
 
 # sources and constraints
 ufd_tile_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/tile/*.sv))
@@ -121,6 +121,21 @@ ufd_pool-grid: ufd_pool-route
 	$(STAGE) $(BUILD)/ufd_pool/grid.stamp $(BUILD)/ufd_pool/grid.odb -- \
 	  $(BUILD)/ufd_pool/route.odb flow/tcl/load.tcl flow/tcl/grid_stage.tcl flow/tcl/grid_eco.tcl -- \
 	  "BUILD=$(BUILD) LEVEL=ufd_pool $(OPENROAD) -log $(BUILD)/ufd_pool/grid.log flow/tcl/grid_stage.tcl"
+
+# closing repair on the routed top after its grid stage, timed on its
+# extracted wires: the links' down-spine gates get their clock later, clock
+# pins far from their leaf or late at a port move to another net of their
+# tree, then slew, setup and hold are repaired and the touched nets routed
+# again, with those that carry a marker of the detailed router. Its detailed
+# route does not converge (run 2026-12-24-ufd_pool-eco), so the final stage
+# still reads the grid stage's database.
+ufd_pool-eco: ufd_pool-grid
+	$(STAGE) $(BUILD)/ufd_pool/eco.stamp $(BUILD)/ufd_pool/eco.odb -- \
+	  $(BUILD)/ufd_pool/grid.odb $(BUILD)/ufd_pool/route_drc.rpt flow/tcl/load.tcl flow/tcl/eco.tcl \
+	  flow/tcl/eco_clocks.tcl flow/tcl/hold_cells.tcl $(ufd_pool_SDC) $(wildcard constraints/ufd_pool/*.tcl) -- \
+	  "BUILD=$(BUILD) LEVEL=ufd_pool SDC_FILE=$(ufd_pool_SDC) CORNERS='slow fast' DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	   ECO_SOURCE=grid ECO_STEPS=flow/tcl/eco_clocks.tcl \
+	   $(OPENROAD) -log $(BUILD)/ufd_pool/eco.log flow/tcl/eco.tcl"
 
 ufd_tile_FINAL_SOURCE = route
 ufd_pool_FINAL_SOURCE = grid

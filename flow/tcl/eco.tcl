@@ -1,6 +1,9 @@
 source flow/tcl/load.tcl
 
-read_db $build/route.odb
+# The tile's ECO starts from its detailed route, the top's from its grid
+# stage.
+set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "route"}]
+read_db $build/$eco_source.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -33,12 +36,18 @@ foreach net [$block getNets] {
   dict set connections [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
 }
 
+# the level's own edits, timed on the extracted wires
+foreach step [expr {[info exists ::env(ECO_STEPS)] ? $::env(ECO_STEPS) : {}}] {
+  source $step
+}
+
 # repair
 # Slew and capacitance are repaired with a margin, because the new buffers are
 # timed on estimated wires until the router has placed them.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
+source flow/tcl/hold_cells.tcl
 repair_timing -hold -hold_margin 10
 
 # new and resized cells
@@ -86,7 +95,20 @@ dict for {name inst} $changed {
     }
   }
 }
-puts "eco: [dict size $touched] nets to reroute"
+# Nets with a marker in the detailed router's last report are routed again.
+set marked 0
+if {[file exists $build/route_drc.rpt]} {
+  set channel [open $build/route_drc.rpt]
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched $name $net
+      incr marked
+    }
+  }
+  close $channel
+}
+puts "eco: [dict size $touched] nets to reroute, $marked of them with a router marker"
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

@@ -13,18 +13,22 @@ OpenROAD-flow-scripts through synthesis and own Tcl stages after it.
 ![Routed top with the 2 um M8 grid](runs/2026-12-24-ufd_pool-route.png)
 
 **The design is not signed off.** The tile is routed to GDS with scan, its
-clock tree and fill, and passed its whole sign-off again on this tree (run
-2026-12-24-ufd_tile-signoff). The top was rebuilt from synthesis with the
-fixes that its previous sign-off (run 2026-12-23-ufd_pool-route-3) called
-for: synthesis keeps the RTL's state encodings and register arrays, so that
-sign-off's RTL comparison can pair every register; the dispatcher decides
-preemption on distances of one reference; the top's chains follow the clock
-leaves after the tree, which halved its hold buffers; the dispatcher's slow
-clock leaves are split; the clock muxes' test inputs get delay chains for
-their shift hold; the capture and functional constraints were corrected; and
-M8 is redrawn at 2 um on a 6.4 um pitch after routing for the IR drop at the
-frame memory. Its layout groups ran in parts on the routed top (run 2026-12-24-ufd_pool-route): DRC, LVS, rtl, equivalence, crossings and IR (VDD 1.69%) pass, and slack, clocks, electrical, routing and levels stay open; gatesim and a whole run were not done on this layout. Every open item of either level is listed in
-`signoff/pending` with the run that measured it.
+clock tree and fill, and passed its whole sign-off on this tree (run
+2026-12-24-ufd_tile-signoff-2). The top was rebuilt from synthesis and routed
+(run 2026-12-24-ufd_pool-route): synthesis keeps the RTL's state encodings
+and register arrays, the top's chains follow the clock leaves after the tree,
+the dispatcher's slow clock leaves are split, the clock muxes' test inputs
+get delay chains for their shift hold, and M8 is redrawn at 2 um on a 6.4 um
+pitch after routing for the IR drop at the frame memory. Its layout groups
+ran in parts with `--only` on the routed top: DRC, LVS, rtl, equivalence,
+crossings and IR (VDD 1.69%) pass, and slack (-115 ps on the tile links'
+down-spine clock-gate enables), clocks, electrical and routing stay open;
+gatesim and a whole run were not done on this layout. A closing ECO on the
+extracted wires (`make ufd_pool-eco`, run 2026-12-24-ufd_pool-eco) delays
+those gates' clocks, moves four clock pins and repairs slew, setup and hold
+to +5.8 ps and +10.0 ps before routing, but its detailed route does not
+converge, so it is kept out of the chain. Every open item of either level is
+listed in `signoff/pending` with the run that measured it.
 
 ## Targets and results
 
@@ -33,21 +37,21 @@ D = 4, on the commit that adds this table.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.176 ns, WNS >= 0 | tile +91.6 ps in sign-off (worst mode, shift); top -8 ps in the flow after global-route repair; the previous top layout read -66 ps in sign-off in func with the current constraints | 2026-12-23-ufd_tile-signoff-2, 2026-12-23-ufd_pool-grt-3, 2026-12-23-ufd_pool-signoff |
-| hold at FF | WNS >= 0 | tile +9.7 ps in sign-off; top +3 ps in the flow after global-route repair; the previous top layout read -25 ps in func and -316 ps in capture in sign-off | 2026-12-23-ufd_tile-signoff-2, 2026-12-23-ufd_pool-grt-3, 2026-12-23-ufd_pool-signoff |
-| throughput | at most 36 cycles per job | 10.85 cycles per job | bench `+test=workload`, 2026-12-23-ufd_tile-signoff-2 |
+| core clock, setup at SS | 1.176 ns, WNS >= 0 | tile +91.6 ps in sign-off; top -115 ps in sign-off in func and capture (55 endpoints, the down-spine clock-gate enables); +5.8 ps on the extracted wires after the ECO's edits and repair, before its routing, which did not finish | 2026-12-24-ufd_tile-signoff-2, 2026-12-24-ufd_pool-route, 2026-12-24-ufd_pool-eco |
+| hold at FF | WNS >= 0 | tile +9.7 ps in sign-off; top -5.2 ps in shift at one endpoint, func and capture met, in sign-off | 2026-12-24-ufd_tile-signoff-2, 2026-12-24-ufd_pool-route |
+| throughput | at most 36 cycles per job | 10.85 cycles per job | bench `+test=workload`, 2026-12-24-ufd_tile-signoff-2 |
 | deadline misses below 90% load | 0 | 0 | bench `+test=load90` |
 | cycles from JOB to CARRY | at most 270 on average | 36.8 (model) | `python3 model/ufd_model.py --cycles` |
-| tile size | about 25,000 instances | 25,840 synthesized, 26,146 after routing | 2026-12-23-ufd_tile-route-3 |
-| top size | at most 54,000 synthesized cells (1.5 x 36,000) | 48,563 synthesized, 66,993 after global-route repair (10,605 of them hold buffers) | 2026-12-23-ufd_pool-grt-3 |
+| tile size | about 25,000 instances | 25,840 synthesized, 26,146 after routing | 2026-12-24-ufd_tile-signoff |
+| top size | at most 54,000 synthesized cells (1.5 x 36,000) | 49,020 synthesized (sign-off's count), 65,437 after routing (7,449 of them hold buffers) | 2026-12-24-ufd_pool-route |
 | tile utilization | 54%, 2:1 | 53.4% at the floorplan, 56.59 x 113.18 um | 2026-12-23-ufd_tile-route-3 |
-| top utilization | 52% | 52.2% of the free area at the floorplan, 184.90 x 530.28 um | 2026-12-23-ufd_pool-grt-3 |
-| scan chains | at most 350 flops, within 5% | 8 tile chains of 327 or 328, 50 top chains of 323 or 324; the scan shift simulation passed through every chain of the routed tile and of the previous globally routed top, and was not run on the new top | `make ci-targets`, `make scan-shift`, 2026-12-23-ufd_pool-grt-3 |
-| hold buffers | under 8% of cell area | tile 1.75%; top 8.98% after global-route repair with HB delay cells (10,287 HB cells), against 11.84% before; still missed | 2026-12-23-ufd_tile-signoff-2, 2026-12-23-ufd_pool-grt-3, 2026-12-23-ufd_pool-hold-trial |
-| SLVT share | at most 25% of cells | tile 16.9%, top 6.7% | 2026-12-23-ufd_tile-signoff-2, 2026-12-23-ufd_pool-grt-3 |
-| DRC | no class beyond a stock block's | tile passes in sign-off; the previous top layout had M9 wider than the deck's 2 um (29 markers in the sampled windows), since redrawn and not yet checked; top LVS passed on the previous layout | 2026-12-23-ufd_tile-signoff-2, 2026-12-23-ufd_pool-signoff |
-| IR drop | under 3% per rail at 1.25 times | tile 0.09% VDD and 0.11% VSS in func from the workload's gate-level activity, 0.05% in shift; top 1.52% in shift from the pool's shift simulation (previous layout); top in func not measured, since the workload's activity file annotates 0.6% of the top's pins; sign-off's own IR read VDD 2.19% against its 1.8% on the previous layout | `flow/checks/ir.tcl`, 2026-12-23-ufd_pool-signoff |
-| mutants | 26 of 30 and 14 of 20 | tile 27 of 30 and 18 of 20; top 26 of 30 and 18 of 20 | 2026-12-23-ufd_tile-signoff-2, `make ci` on the landed tree |
+| top utilization | 52% | 52.2% of the free area at the floorplan, 184.90 x 530.28 um | 2026-12-23-ufd_pool-grt-3 (the same floorplan in 2026-12-24-ufd_pool-route) |
+| scan chains | at most 350 flops, within 5% | 8 tile chains of 327 or 328, 50 top chains of 323 or 324; the scan shift simulation passed through every chain of the routed tile and of an earlier globally routed top, and was not run on the top's chains as reordered by clock leaf | `make ci-targets`, `make scan-shift`, 2026-12-23-ufd_pool-grt-3 |
+| hold buffers | under 8% of cell area | tile 1.75%; top 6.26% | 2026-12-24-ufd_tile-signoff, 2026-12-24-ufd_pool-route |
+| SLVT share | at most 25% of cells | tile 16.9%, top 7.2% | 2026-12-24-ufd_tile-signoff, 2026-12-24-ufd_pool-route |
+| DRC | no class beyond a stock block's | tile and top pass sign-off's drc and lvs; the top's routing check has one M4 spacing marker against a tile's obstruction | 2026-12-24-ufd_tile-signoff-2, 2026-12-24-ufd_pool-route |
+| IR drop | under 3% per rail at 1.25 times | tile 0.09% VDD and 0.11% VSS in func from the workload's gate-level activity, 0.05% in shift; top: sign-off's IR passes with VDD 1.69% against its 1.8%; the own shift check read 1.52% on the previous layout and was not rerun; top in func not measured, since the workload's activity file annotates 0.6% of the top's pins | `flow/checks/ir.tcl`, 2026-12-23-ufd_pool-signoff, 2026-12-24-ufd_pool-route |
+| mutants | 26 of 30 and 14 of 20 | tile 27 of 30 and 18 of 20; top 26 of 30 and 18 of 20 | 2026-12-24-ufd_tile-signoff-2, 2026-12-24-ufd_pool-route (mutants run with `--only` on the same RTL) |
 
 ## Layout of the repository
 
