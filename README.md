@@ -46,7 +46,7 @@ D = 4, on the commit that adds this table.
 | top size | at most 54,000 synthesized cells (1.5 x 36,000) | 49,020 synthesized (sign-off's count), 65,437 after routing (7,449 of them hold buffers) | 2026-12-24-ufd_pool-route |
 | tile utilization | 54%, 2:1 | 53.4% at the floorplan, 56.59 x 113.18 um | 2026-12-23-ufd_tile-route-3 |
 | top utilization | 52% | 52.2% of the free area at the floorplan, 184.90 x 530.28 um | 2026-12-23-ufd_pool-grt-3 (the same floorplan in 2026-12-24-ufd_pool-route) |
-| scan chains | at most 350 flops, within 5% | 8 tile chains of 327 or 328, 50 top chains of 323 or 324; the scan shift simulation passed through every chain of the routed tile and of an earlier globally routed top, and was not run on the top's chains as reordered by clock leaf | `make ci-targets`, `make scan-shift`, 2026-12-23-ufd_pool-grt-3 |
+| scan chains | at most 350 flops, within 5% | 8 tile chains of 327 or 328, 50 top chains of 323 or 324; the scan shift simulation passed through all 114 chains of the routed top with its tiles (392 shift edges), on the chains as reordered by clock leaf | `make ci-targets`, `make scan-shift`, 2026-12-24-ufd_pool-checks |
 | hold buffers | under 8% of cell area | tile 1.75%; top 6.26% | 2026-12-24-ufd_tile-signoff, 2026-12-24-ufd_pool-route |
 | SLVT share | at most 25% of cells | tile 16.9%, top 7.2% | 2026-12-24-ufd_tile-signoff, 2026-12-24-ufd_pool-route |
 | DRC | no class beyond a stock block's | tile and top pass sign-off's drc and lvs; the top's routing check has one M4 spacing marker against a tile's obstruction | 2026-12-24-ufd_tile-signoff-2, 2026-12-24-ufd_pool-route |
