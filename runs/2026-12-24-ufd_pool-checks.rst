@@ -49,6 +49,19 @@ Clock phases:
 
 The shift_ph0 spread grew from 149.4 ps on the previous layout; phase 0 also
 clocks the top's own registers, whose tree now carries the split leaves and
-the chain order by leaf. The IR check in shift on the top was started with
-this run's shift activity and stopped to leave memory to the ECO's router
-trial, so the top's own shift IR figure is still that of the previous layout.
+the chain order by leaf.
+
+IR in shift, from the shift simulations of the routed tile and top at 1.25
+times (the tile's shift simulation rerun with ``make scan-shift-ufd_tile``,
+then ``flow/checks/ir.tcl`` with ``MODE=shift`` at each level, the tile
+first):
+
+::
+
+    PASS  ir-shift-VDD-ufd_tile: 0.05% (0.4 mV) at 4.5 mW from 182 feed points
+    PASS  ir-shift-VSS-ufd_tile: 0.05% (0.4 mV) at 4.5 mW from 182 feed points
+    note  ir-shift-activity-ufd_pool: 237596 of 237596 pins annotated (100.0%)
+    PASS  ir-shift-VDD-ufd_pool: 1.19% (8.3 mV) at 82.7 mW from 120 feed points (under 2.25%)
+    PASS  ir-shift-VSS-ufd_pool: 1.09% (7.7 mV) at 82.7 mW from 120 feed points (under 2.25%)
+
+IR in func on the top stays unmeasured (``ir-func-activity-ufd_pool``).

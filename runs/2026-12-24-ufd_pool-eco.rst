@@ -80,3 +80,17 @@ after 9 minutes. The tile's first ECO behaved the same way (run
 ``2026-12-23-ufd_tile-eco``). The stage is therefore kept out of the chain:
 ``ufd_pool-final`` still reads ``grid.odb``, and the sign-off figures of the
 top are those of run ``2026-12-24-ufd_pool-route``.
+
+A second trial, with scratch scripts that are not in the repository, wrote
+the repaired database before routing and, in a session
+of its own on 10 threads, cleared the global-route guides of every net that
+the ECO had not touched, so that only the 1,082 touched nets kept theirs
+(10,963 guides, against 757,988). Track assignment then handled only those
+guides (4,966 vertical and 3,629 horizontal wires, against 327,725 and
+251,704). The router's first pass was still running after 40 minutes at
+38 GB, and the process ended 56 minutes after its start without a message
+and without writing its database; its log, which the router does not flush,
+ends in track assignment, and the kernel log shows no out-of-memory kill. So
+whether a route that keeps the untouched wires converges is still not known.
+The other way is to make the same clock edits at global route, before the
+first detailed route, and route the top again (about 2 h 10 min).
