@@ -36,3 +36,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 2026-12-24-ufd_tile-signoff,ufd_tile,signoff,0.092,0.000,0.010,0,0,3499,tile rebuilt from synthesis on this machine; whole sign-off PASS; 26146 cells as before
 2026-12-24-ufd_pool-grt,ufd_pool,grt,0.025,0.000,-0.023,0,,11461,chains in clock-leaf order after the tree; 62274 cells; hold buffers 5.05% (5864); stopped after global route for analysis
 2026-12-24-ufd_pool-route,ufd_pool,signoff,-0.115,-1.473,-0.005,0,1,11855,rebuilt from synthesis; hold buffers 6.26%; layout groups with --only: drc lvs rtl ir pass; slack clocks electrical routing levels open
+2026-12-24-ufd_tile-signoff-2,ufd_tile,signoff,0.092,0.000,0.010,0,0,3499,whole sign-off PASS again on the current tree; same build as 2026-12-24-ufd_tile-signoff
+2026-12-24-ufd_pool-eco,ufd_pool,eco,0.006,,0.010,,,,ECO edits and repair on the extracted wires of the routed top; slacks before routing with new nets unrouted; detailed route did not converge; not in the chain
+2026-12-24-ufd_pool-checks,ufd_pool,checks,-0.115,-1.469,-0.003,,,,own checks on the routed top: scan shift PASS on 114 chains; flat timing and clock phases rerun; shift IR 1.19% VDD
