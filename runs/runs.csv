@@ -30,8 +30,8 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 2026-12-23-ufd_pool-route-2,ufd_pool,final,-0.066,-0.741,-0.046,0,,12237,top rebuilt from an empty build folder with the same figures as 2026-12-23-ufd_pool-route; detailed route 1 h 28 min on 14 threads with no marker
 2026-12-23-ufd_pool-route-2,ufd_pool,signoff,-1.501,,-1.010,0,,12237,sign-off by groups and not whole; 14 groups pass; setup -1.501 ns in func from scan_in[46] through its hold delay chain; hold -1.010 ns in shift from the scan enable registers; DRC not finished
 2026-12-23-ufd_tile-signoff-2,ufd_tile,signoff,0.092,,0.010,0,0,3499,whole sign-off PASS on commit e7ebdaf (dispatcher fix); netlist and views identical to 2026-12-23-ufd_tile-route-3
-2026-12-23-ufd_pool-signoff,ufd_pool,signoff,-2.772,,-1.010,0,29,12237,first whole sign-off of the 2026-12-23-ufd_pool-route-2 layout on commit a00d6fe; FAIL (levels from the copied build, record); M9 wider than 2 um; with the mode constraints of 5610950 slack setup -0.066 ns and hold -0.316 ns
-2026-12-23-ufd_pool-grt-3,ufd_pool,grt,-0.008,-0.009,0.003,0,,11955,rebuilt with the dispatcher fix, mode constraints, 2 um M9 grid and HB hold cells; 66993 cells; hold buffers 8.98% (10605); detailed route not finished
+2026-12-23-ufd_pool-signoff,ufd_pool,signoff,-2.772,,-1.010,0,29,12237,"first whole sign-off of the 2026-12-23-ufd_pool-route-2 layout on commit a00d6fe; FAIL (levels from the copied build, record); M9 wider than 2 um; with the mode constraints of 5610950 slack setup -0.066 ns and hold -0.316 ns"
+2026-12-23-ufd_pool-grt-3,ufd_pool,grt,-0.008,-0.009,0.003,0,,11955,"rebuilt with the dispatcher fix, mode constraints, 2 um M9 grid and HB hold cells; 66993 cells; hold buffers 8.98% (10605); detailed route not finished"
 2026-12-23-ufd_pool-route-3,ufd_pool,signoff,-0.081,-6.409,-0.355,0,0,11955,whole sign-off FAIL: 19 groups pass incl DRC LVS gatesim; rtl ir slack clocks electrical constrained open
 2026-12-24-ufd_tile-signoff,ufd_tile,signoff,0.092,0.000,0.010,0,0,3499,tile rebuilt from synthesis on this machine; whole sign-off PASS; 26146 cells as before
 2026-12-24-ufd_pool-grt,ufd_pool,grt,0.025,0.000,-0.023,0,,11461,chains in clock-leaf order after the tree; 62274 cells; hold buffers 5.05% (5864); stopped after global route for analysis
