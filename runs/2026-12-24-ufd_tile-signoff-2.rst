@@ -19,3 +19,6 @@ took 20 minutes, mutants last:
     figures: bench_cycles_per_job=10.85 bench_deadline_misses=0 synth_cells=25840 ...
       power_mw=2.1386 period_ns=1.176 setup_slack_ns=0.091558 hold_slack_ns=0.009723
     SIGNOFF PASS ufd_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+The top's ``levels`` check, run alone afterwards with ``--only levels``,
+passes against this run (1 of 1 items).

@@ -21,7 +21,7 @@ the dispatcher's slow clock leaves are split, the clock muxes' test inputs
 get delay chains for their shift hold, and M8 is redrawn at 2 um on a 6.4 um
 pitch after routing for the IR drop at the frame memory. Its layout groups
 ran in parts with `--only` on the routed top: DRC, LVS, rtl, equivalence,
-crossings and IR (VDD 1.69%) pass, and slack (-115 ps on the tile links'
+crossings and IR (VDD 1.69%) pass, levels passes against the tile's new run, and slack (-115 ps on the tile links'
 down-spine clock-gate enables), clocks, electrical and routing stay open;
 gatesim and a whole run were not done on this layout. A closing ECO on the
 extracted wires (`make ufd_pool-eco`, run 2026-12-24-ufd_pool-eco) delays
