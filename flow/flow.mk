@@ -85,13 +85,14 @@ ufd_pool_VIEWS = $(BUILD)/ufd_tile/views/ufd_tile_slow.lib $(BUILD)/ufd_tile/vie
 # global route and repair on its wires
 $(LEVELS:%=%-grt): %-grt: %-cts
 	$(STAGE) $(BUILD)/$*/grt.stamp $(BUILD)/$*/grt.odb -- \
-	  $(BUILD)/$*/cts.odb flow/tcl/load.tcl flow/tcl/route_global.tcl flow/tcl/hold_cells.tcl $($*_GRT_STEPS) $($*_GRT_REPAIR_STEPS) \
+	  $(BUILD)/$*/cts.odb flow/tcl/load.tcl flow/tcl/route_global.tcl flow/tcl/hold_cells.tcl $($*_GRT_STEPS) $($*_GRT_REPAIR_STEPS) $($*_GRT_INPUTS) \
 	  $($*_SDC) $(wildcard constraints/$*/*.tcl) -- \
 	  "BUILD=$(BUILD) LEVEL=$* SDC_FILE=$($*_SDC) CORNERS='slow fast' DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	   GRT_STEPS='$($*_GRT_STEPS)' GRT_REPAIR_STEPS='$($*_GRT_REPAIR_STEPS)' \
 	   $(OPENROAD) -log $(BUILD)/$*/grt.log flow/tcl/route_global.tcl"
 ufd_pool_GRT_STEPS = flow/tcl/clock_leaves.tcl flow/tcl/hold_ports.tcl flow/tcl/hold_controller.tcl
-ufd_pool_GRT_REPAIR_STEPS = flow/tcl/hold_tile_inputs.tcl
+ufd_pool_GRT_REPAIR_STEPS = flow/tcl/grt_clocks.tcl flow/tcl/hold_tile_inputs.tcl
+ufd_pool_GRT_INPUTS = flow/tcl/eco_clocks.tcl
 
 # detailed route
 $(LEVELS:%=%-route): %-route: %-grt

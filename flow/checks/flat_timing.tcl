@@ -13,6 +13,20 @@ if {[info exists ::clock_tree_built]} {
 } else {
   append parasitics ", ideal clocks"
 }
+# The top's scan-enable paths end at the tiles' scan_en pins in its shift and
+# capture constraints (scan enables, four core cycles), a pin that the flat
+# netlist times through into each tile's scan flops. The same cycles are
+# given through that pin here, from the same controller registers.
+if {$mode in {shift capture}} {
+  set flat_enables [get_cells -quiet {u_test_control.scan_enable[*}]
+  set flat_enabled [get_pins -quiet {u_tile_*/scan_en}]
+  if {[llength $flat_enables] == 0 || [llength $flat_enabled] != 8} {
+    unreadable flat_timing-setup-$mode "[llength $flat_enables] scan-enable registers and [llength $flat_enabled] tile scan_en pins found, not 8"
+    finish
+  }
+  set_multicycle_path -setup -start 4 -from $flat_enables -through $flat_enabled
+  set_multicycle_path -hold -start 5 -from $flat_enables -through $flat_enabled
+}
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 

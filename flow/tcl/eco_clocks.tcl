@@ -38,8 +38,12 @@ proc eco_arrival {iterm} {
 }
 
 # 1. delay chains on the down-spine gates' clock pins
-set enable_target 20.0
-set chain_limit 10
+# The global route stage sets larger targets, for the wires that it only
+# estimates (its clock edits step).
+set enable_target [expr {[info exists ::eco_enable_target] ? $::eco_enable_target : 20.0}]
+set slew_limit [expr {[info exists ::eco_slew_limit] ? $::eco_slew_limit : 55.0}]
+set port_offset_limit [expr {[info exists ::eco_port_offset] ? $::eco_port_offset : 40.0}]
+set chain_limit 12
 set chain_cells 0
 for {set k 0} {$k < 8} {incr k} {
   set name "g_tile\\\[$k\\\].u_link.u_down_spine_gate.u_icg"
@@ -178,13 +182,13 @@ proc move_clock_pin {iterm target reason} {
   return 1
 }
 
-# 2a. clock pins over 55 ps at SS
+# 2a. clock pins over the slew limit at SS (55 ps on extracted wires)
 set moved 0
 foreach inst [$block getInsts] {
   set iterm [register_clock_pin $inst]
   if {$iterm eq "NULL"} continue
   set slew [get_property [eco_pin $iterm] slew_max]
-  if {[string is double -strict $slew] && $slew > 55.0} {
+  if {[string is double -strict $slew] && $slew > $slew_limit} {
     incr moved [move_clock_pin $iterm [eco_arrival $iterm] [format "slew %.1f ps" $slew]]
   }
 }
@@ -249,7 +253,7 @@ set mean [expr {$total / [dict size $port_registers]}]
 puts [format "eco clocks: %d port registers of core_clk, mean arrival %.1f ps at SS in func" [dict size $port_registers] $mean]
 dict for {name iterm} $port_registers {
   set offset [expr {[eco_arrival $iterm] - $mean}]
-  if {abs($offset) > 40.0} {
+  if {abs($offset) > $port_offset_limit} {
     incr moved [move_clock_pin $iterm $mean [format "port register %+.1f ps from the mean" $offset]]
   }
 }
