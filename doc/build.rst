@@ -35,14 +35,14 @@ Make targets
      - global route and repair on its wires (``grt.odb``); the top first
        splits clock leaves over 50 ps of slew (``clock_leaves.tcl``), puts
        delay chains ahead of inputs with long hold (``hold_ports.tcl``) and
-       ahead of the clock muxes' test inputs (``hold_controller.tcl``);
-       after the repair it makes the closing ECO's clock edits on the
-       global-route wires, with targets raised by what those wires missed on
-       the previous layout (enables to 100 ps of setup, clock pins over 50 ps
-       of slew, port registers over 30 ps from the mean), cuts nets at
-       100 um and repairs slew to 70% of the limit, setup, and hold to 20 ps
-       (``grt_clocks.tcl`` with ``eco_clocks.tcl``), then holds the tile
-       inputs to 30 ps of hold margin (``hold_tile_inputs.tcl``)
+       ahead of the clock muxes' test inputs (``hold_controller.tcl``), and
+       on a first global route makes the closing ECO's clock edits, with
+       targets raised by what global route missed on the previous layout
+       (enables to 100 ps of setup, clock pins over 50 ps of slew, port
+       registers over 30 ps from the mean), and cuts nets at 100 um with slew
+       held to 70% of the limit (``grt_clocks.tcl`` with ``eco_clocks.tcl``);
+       after the stage's repair it holds the tile inputs to 30 ps of hold
+       margin (``hold_tile_inputs.tcl``)
    * - ``LEVEL-route``, ``LEVEL-final``
      - detailed route (``route.odb``), then fill, final database, netlist,
        DEF, SPEF and GDS; at the top two stages come between them:

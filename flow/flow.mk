@@ -90,8 +90,8 @@ $(LEVELS:%=%-grt): %-grt: %-cts
 	  "BUILD=$(BUILD) LEVEL=$* SDC_FILE=$($*_SDC) CORNERS='slow fast' DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	   GRT_STEPS='$($*_GRT_STEPS)' GRT_REPAIR_STEPS='$($*_GRT_REPAIR_STEPS)' \
 	   $(OPENROAD) -log $(BUILD)/$*/grt.log flow/tcl/route_global.tcl"
-ufd_pool_GRT_STEPS = flow/tcl/clock_leaves.tcl flow/tcl/hold_ports.tcl flow/tcl/hold_controller.tcl
-ufd_pool_GRT_REPAIR_STEPS = flow/tcl/grt_clocks.tcl flow/tcl/hold_tile_inputs.tcl
+ufd_pool_GRT_STEPS = flow/tcl/clock_leaves.tcl flow/tcl/hold_ports.tcl flow/tcl/hold_controller.tcl flow/tcl/grt_clocks.tcl
+ufd_pool_GRT_REPAIR_STEPS = flow/tcl/hold_tile_inputs.tcl
 ufd_pool_GRT_INPUTS = flow/tcl/eco_clocks.tcl
 
 # detailed route

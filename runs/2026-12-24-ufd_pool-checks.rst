@@ -34,8 +34,23 @@ Setup in func and capture is sign-off's miss on the down-spine gate enables.
 The worst shift hold runs from ``u_test_control.scan_enable[3]`` into the
 tiles' scan-enable pins; the top's shift constraints give those paths their
 four-cycle hold at the tile pin, which the flat netlist does not have as a
-pin, so the flat run times them at the launching edge. It was not rerun with
-the exception written on the tile's flops.
+pin, so the flat run times them at the launching edge.
+
+The flat timing check now gives those paths the same four cycles through
+the tiles' ``scan_en`` pins (``flow/checks/flat_timing.tcl``), and fails if
+it finds no scan-enable register or not eight tile pins (seen once on a
+tile netlist with the port renamed). Rerun alone on the same netlists and
+parasitics, in shift at FF and SS and in capture at FF:
+
+::
+
+    OPEN  flat_timing-hold-shift: hold at fast, worst -5.2 ps, total -5.6 ps
+    PASS  flat_timing-setup-shift: setup at slow, worst 59.9 ps, total 0.0 ps
+    OPEN  flat_timing-hold-capture: hold at fast, worst -3.0 ps, total -4.9 ps
+    FAIL  flat_timing-setup-shift: 2 scan-enable registers and 0 tile scan_en pins found, not 8   (renamed port)
+
+The worst shift hold is now sign-off's own miss, into
+``u_regs.cfg_error_clear[14]``. Func and the setup of capture were not rerun.
 
 Clock phases:
 

@@ -1,12 +1,12 @@
-# the top's clock edits on its global-route wires, then slew, setup and hold
-# repaired again
+# the top's clock edits and long-wire buffering on a first global route,
+# ahead of the stage's own global route and repair
 #
 # The closing ECO's clock edits (eco_clocks.tcl) repaired the routed top on
 # its extracted wires (run 2026-12-24-ufd_pool-eco), but that ECO's detailed
 # route re-routes every net and does not converge. The same edits are made
-# here, ahead of detailed routing, on the wires that global route estimates.
-# The targets are raised by what those estimates missed on the previous
-# layout (runs 2026-12-24-ufd_pool-grt and -route):
+# here, ahead of detailed routing, on the wires that a first global route
+# estimates. The targets are raised by what those estimates missed on the
+# previous layout (runs 2026-12-24-ufd_pool-grt and -route):
 # - the down-spine gates' enables lost 78 ps of setup at SS from global route
 #   to the extracted wires (-37 ps after the global route's repair, -115 ps
 #   at sign-off), so each gate's chain grows until its enable has 100 ps;
@@ -15,33 +15,32 @@
 #   50 ps move here;
 # - the port registers that sign-off read up to 52 ps from their mean (at
 #   most 58.8 ps of skew) move here from 30 ps.
+# The stage then routes again and repairs slew, setup and hold with its own
+# margins. Run 2026-12-24-ufd_pool-grt-2 made these edits after the stage's
+# repair and repaired hold again with a margin of 20 ps: that buffered 9,234
+# short paths and took hold buffers to 12.5% of cell area (at most 8%), so
+# hold keeps the stage's 15 ps.
 set eco_enable_target 100.0
 set eco_slew_limit 50.0
 set eco_port_offset 30.0
 
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $build/grt_congestion_clocks.rpt
+estimate_parasitics -global_routing
+report_stage grt-clocks-before
+
 global_route -start_incremental
 source flow/tcl/eco_clocks.tcl
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/grt_congestion_clocks.rpt
-estimate_parasitics -global_routing
-report_stage grt-clocks
 
 # Slew: 48 pins read over 0.32 ns at SS on the previous layout's extracted
 # wires, the worst the inputs of the repeaters that carry the link buses
 # through the channels beside the tiles, 150 um apart (place17737/A 0.399 ns,
 # run 2026-12-24-ufd_pool-route). 24 fF of such a net's 32 fF is coupling to
 # the neighbouring bus bits, which global route does not estimate. Nets are
-# cut at 100 um, and slew is held to 70% of the limit.
-global_route -start_incremental
+# cut at 100 um (2,590 buffers on 2,369 nets in run
+# 2026-12-24-ufd_pool-grt-2), and slew is held to 70% of the limit.
 repair_design -max_wire_length 100 -slew_margin 30 -cap_margin 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/grt_congestion_wires.rpt
 estimate_parasitics -global_routing
-
-# Setup as in the stage; hold with 20 ps, since the previous layout's hold
-# repair at 15 ps left one shift path at -5.2 ps at FF after extraction
-# (u_regs.cfg_error_clear[14], run 2026-12-24-ufd_pool-route).
-repair_timing -setup -setup_margin 40 -repair_tns 100
-source flow/tcl/hold_cells.tcl
-repair_timing -hold -hold_margin 20 -max_buffer_percent 40
-report_stage grt-clocks-repaired
+report_stage grt-clocks

@@ -27,7 +27,14 @@ gatesim and a whole run were not done on this layout. A closing ECO on the
 extracted wires (`make ufd_pool-eco`, run 2026-12-24-ufd_pool-eco) delays
 those gates' clocks, moves four clock pins and repairs slew, setup and hold
 to +5.8 ps and +10.0 ps before routing, but its detailed route does not
-converge, so it is kept out of the chain. Every open item of either level is
+converge, so it is kept out of the chain. The global route stage now makes
+the same clock edits on a first global route, ahead of its own repair
+(`flow/tcl/grt_clocks.tcl`). A first trial of them after the stage's repair
+(run 2026-12-24-ufd_pool-grt-2) gave +12 ps of setup on global-route wires,
+but its second hold repair took hold buffers to 12.56% of cell area, so it
+was not routed; the current order has not yet run through detailed route,
+and the committed results are still those of run 2026-12-24-ufd_pool-route.
+Every open item of either level is
 listed in `signoff/pending` with the run that measured it.
 
 ## Targets and results
