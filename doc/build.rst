@@ -36,11 +36,11 @@ Make targets
        splits clock leaves over 50 ps of slew (``clock_leaves.tcl``), puts
        delay chains ahead of inputs with long hold (``hold_ports.tcl``) and
        ahead of the clock muxes' test inputs (``hold_controller.tcl``), and
-       on a first global route makes the closing ECO's clock edits, with
-       targets raised by what global route missed on the previous layout
-       (enables to 100 ps of setup, clock pins over 50 ps of slew, port
-       registers over 30 ps from the mean), and cuts nets at 100 um with slew
-       held to 70% of the limit (``grt_clocks.tcl`` with ``eco_clocks.tcl``);
+       on a first global route repairs setup and makes the closing ECO's
+       clock edits, with targets raised by what global route missed on the
+       previous layout (enables to 100 ps of setup, clock pins over 50 ps of
+       slew, port registers over 30 ps from the mean), and cuts nets at
+       100 um with slew held to 70% of the limit (``grt_clocks.tcl`` with ``eco_clocks.tcl``);
        after the stage's repair it holds the tile inputs to 30 ps of hold
        margin (``hold_tile_inputs.tcl``)
    * - ``LEVEL-route``, ``LEVEL-final``

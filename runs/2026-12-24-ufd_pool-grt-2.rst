@@ -56,6 +56,34 @@ Findings
   buffer rerouted at once) took most of the 4 h 20 min.
 
 The step now runs ahead of the stage's global route (``GRT_STEPS``). It
-makes its own first global route for the estimate, the clock edits and the
-long-wire buffering on it, and leaves setup, hold and the tile inputs to the
-stage's single repair.
+makes its own first global route for the estimate, repairs setup on it, then
+makes the clock edits and the long-wire buffering, and leaves slew, setup,
+hold and the tile inputs to the stage's single repair. A trial of that order
+without the first setup repair (stopped after the edits) gave chains of 7 to
+11 buffers, since the enables' data paths were not yet repaired:
+
+::
+
+    grt-clocks-before: setup WNS -0.089 ns, TNS -1.031 ns, hold WNS -0.237 ns, TNS -12.125 ns
+    eco clocks: down-spine gate 0, enable setup -64.8 ps before, 105.0 ps after 10 buffers
+    eco clocks: down-spine gate 1, enable setup -13.0 ps before, 109.9 ps after 7 buffers
+    eco clocks: down-spine gate 7, enable setup -88.8 ps before, 108.8 ps after 11 buffers
+
+With the first setup repair, a second trial of the step (stopped after the
+edits, so the stage's own repair did not run) gave chains of 3 to 8 buffers,
+as after the stage's repair in the first trial:
+
+::
+
+    eco clocks: down-spine gate 0, enable setup -16.5 ps before, 103.7 ps after 7 buffers
+    eco clocks: down-spine gate 1, enable setup 45.1 ps before, 101.2 ps after 3 buffers
+    eco clocks: down-spine gate 2, enable setup 6.8 ps before, 110.1 ps after 6 buffers
+    eco clocks: down-spine gate 3, enable setup 32.0 ps before, 102.9 ps after 4 buffers
+    eco clocks: down-spine gate 4, enable setup -16.6 ps before, 109.8 ps after 7 buffers
+    eco clocks: down-spine gate 5, enable setup 7.6 ps before, 110.5 ps after 6 buffers
+    eco clocks: down-spine gate 6, enable setup 14.6 ps before, 105.3 ps after 5 buffers
+    eco clocks: down-spine gate 7, enable setup -28.3 ps before, 114.4 ps after 8 buffers
+    eco clocks: 46 delay buffers on the down-spine gates, 21 clock pins moved
+
+The whole stage in this order, and the detailed route of its database, have
+not run.

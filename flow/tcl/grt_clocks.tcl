@@ -29,7 +29,11 @@ global_route -congestion_iterations 30 -congestion_report_file $build/grt_conges
 estimate_parasitics -global_routing
 report_stage grt-clocks-before
 
+# Setup is repaired first, as the stage does, so that each chain is only as
+# long as the clock latency needs: on the unrepaired wires the chains came
+# to 7 to 11 buffers, against 3 to 8 after the repair.
 global_route -start_incremental
+repair_timing -setup -setup_margin 40 -repair_tns 100
 source flow/tcl/eco_clocks.tcl
 
 # Slew: 48 pins read over 0.32 ns at SS on the previous layout's extracted
