@@ -8,7 +8,7 @@ CHECK = $(OPENROAD)
 .PHONY: ci ci-bench ci-early ci-placed ci-targets model signoff signoff-levels targets \
 	$(LEVELS:%=ci-bench-%) $(LEVELS:%=ci-early-%) $(LEVELS:%=signoff-%) $(LEVELS:%=targets-%)
 
-ci: ci-bench ci-early ci-placed ci-targets
+ci: ci-bench ci-early ci-placed ci-targets capture-check
 
 # configuration and bench
 ci-bench: $(LEVELS:%=ci-bench-%)
@@ -51,7 +51,7 @@ model:
 	model/murphi/run.sh
 
 # sign-off of every level, the tile first
-signoff: signoff-levels targets scan-shift reset-check
+signoff: signoff-levels targets scan-shift reset-check capture-check
 
 signoff-levels:
 	$(MAKE) signoff-ufd_tile

@@ -87,10 +87,13 @@ Make targets
    * - ``reset-check-ufd_tile``, ``reset-check-ufd_pool``
      - four-state reset simulation of the level's synthesized netlist in
        Icarus (``reset-check`` runs both)
+   * - ``capture-check``
+     - the clock controller's testbench, which counts the pulses of every
+       capture at its clock outputs
    * - ``signoff``
      - every level to GDS and a whole ``signoff run``, the tile first, then
-       the target check, the scan shift and the reset check; it takes hours
-       and runs outside CI
+       the target check, the scan shift, the reset check and the capture
+       check; it takes hours and runs outside CI
 
 ``NUM_CORES`` sets the threads of each flow stage and ``SIGNOFF_CORES`` those
 of each ``signoff`` run.
@@ -128,6 +131,11 @@ holds every landing to the following checks. A failing check fails the run.
      - ``flow/checks/targets.tcl`` on the tile's stitched database and on
        the top's floorplan with its scan flops
      - a target of the table below missed
+   * - clock controller
+     - ``make capture-check``
+     - a clock pulse, scan enable change or mux switch away from the test
+       protocol's cycle, a pulse narrower than half a core period, or a
+       failing assertion of the controller
 
 The bench runs are the ones in ``design.json``. The tile is tested where it
 stands in the top's bench, as ``dut.u_tile_0``.
@@ -441,3 +449,53 @@ check fails on any unknown sample of a control output:
 Data outputs (``frm_rsp_data``, ``ahb_hrdata``, ``up_data``) are not
 checked, because their valid is low. Other netlists are given with
 ``LEVEL_RESET_NETLIST``. Icarus comes from the Debian package ``iverilog``.
+
+Capture check
+-------------
+
+``make capture-check`` simulates ``ufd_test_control`` with its clock muxes in
+Verilator, from ``tb/control/capture_tb.sv``. The bench drives ``test_mode``
+and ``scan_en`` as a tester does, changing ``scan_en`` on the falling edge of
+``scan_clk``, and records every edge of ``top_clk``, each ``pair_clk``,
+``fabric_clk`` and the scan enables. Each capture is judged from its cycle 0
+to the first shift edges after cycle F against the cycles of the test
+protocol. Every shift edge and the two core_clk pulses of the top and the
+pairs must come on exactly those edges, the one shift_ph0 pulse of
+``fabric_clk`` at cycle 24, the scan enables at cycles 10 and F + 6, the mux
+selects at cycles 11 and F + 2, and every phase gate within its four cycles.
+All five muxes of the top and the pairs must be on core_clk at cycle 19 and
+on their phases at F + 9. A scan enable that changes less than six core
+cycles from a rising edge of a clock that it serves, or less than five from a
+falling edge, fails the run, and so does any high or low time of a clock
+output under half a core period. ``scan_clk`` must keep a period of four core
+cycles in test mode and stay low outside it. When the divider stopped with
+shift_ph0 high at the last exit, ``scan_clk`` rises together with
+``test_mode`` and that edge registers no ``scan_en``. The bench prints a note
+for such an edge and starts the period check at the next one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the run
+     - what it covers
+   * - power-up
+     - core reset at its minimum length, then 24 core cycles in which the
+       top and the pairs follow core_clk and the fabric follows ahb_hclk
+   * - five entries
+     - at most four core_clk pulses after ``test_mode`` rises, then the
+       first shift edge at F + 12, with ``scan_en`` raised together with
+       ``test_mode`` or 3 to 5 ``scan_clk`` edges later
+   * - eight captures
+     - ``scan_en`` low for 1, 2, 7, 8 and 13 ``scan_clk`` edges, so that
+       F is 28, 32 and 52
+   * - five exits
+     - ``test_mode`` falling 0.5 to 3.5 core cycles after a shift edge, and
+       once 3.5 core cycles after cycle 28 of a capture, then 24 core cycles
+       on core_clk and ahb_hclk from the ninth core cycle on
+
+The controller's own assertions run as well and fail the run.
+``CAPTURE_FAULT=pulse`` builds the bench against a copy of the controller
+with a third core_clk pulse, and ``CAPTURE_FAULT=hold`` against one whose
+scan enables rise two cycles late, four cycles ahead of the first shift
+edge, which the controller's assertion still accepts. Both must fail. Builds
+and logs are in ``build/capture/``.

@@ -90,8 +90,9 @@ a layout are named as planned and do not exist yet where marked so.
        all muxes on one core_clk edge, and passes exactly two capture pulses.
      - ``+test=test_mode``; RTL assertion on enable hold around phase edges,
        which also held on both netlists in run ``2026-12-23-ufd_pool-signoff``;
-       the pulse counts of a capture are still counted only outside the
-       committed bench, as ``signoff/pending`` lists
+       ``make capture-check`` counts the pulses of eight captures at the
+       controller's clock outputs on the RTL; netlist capture simulation
+       (planned)
    * - R9
      - After a core reset alone, a round in the first cycle is judged against
        the reset value of its patch enable.
@@ -173,7 +174,9 @@ a layout are named as planned and do not exist yet where marked so.
      - In test mode the fabric registers run on shift_ph0. Capture gives the
        core two core_clk pulses and then the fabric one shift_ph0 pulse, one
        domain at a time.
-     - ``+test=test_mode``; netlist capture simulation (planned)
+     - ``+test=test_mode``; ``make capture-check`` (one shift_ph0 pulse on
+       ``fabric_clk`` at cycle 24 of every capture); netlist capture
+       simulation (planned)
    * - S5
      - No rule covers a patch that is disabled and enabled again while its
        jobs run or are saved.

@@ -1,4 +1,4 @@
-.PHONY: scan-shift reset-check $(LEVELS:%=scan-shift-%) $(LEVELS:%=reset-check-%)
+.PHONY: scan-shift reset-check capture-check $(LEVELS:%=scan-shift-%) $(LEVELS:%=reset-check-%)
 
 NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CELL_LIBERTY = $(NLDM)/asap7sc7p5t_*_TT_nldm_2*.lib*
@@ -73,3 +73,27 @@ reset-check-ufd_pool: $(ufd_pool_RESET_NETLIST)
 	iverilog -g2012 -s pool_reset_tb -o $(RESET)/sim.vvp tb/reset/pool_reset_tb.sv $(RESET)/cells.v $(MACRO_MODELS) $^
 	vvp -n $(RESET)/sim.vvp > $(RESET)/run.log; status=$$?; cat $(RESET)/run.log; exit $$status
 	grep -q "^RESET CHECK PASS" $(RESET)/run.log
+
+# capture sequence of the clock controller, counted at its clock outputs
+# CAPTURE_FAULT builds the bench against a copy of the controller with one
+# fault: pulse (a third core pulse) or hold (scan enables rise two cycles late).
+CAPTURE_FAULT ?=
+CAPTURE_FAULT_pulse = s/STOP_PULSE_LAST = 5'd18/STOP_PULSE_LAST = 5'd19/
+CAPTURE_FAULT_hold = s/START_SCAN_ENABLE = 5'd3/START_SCAN_ENABLE = 5'd5/
+CAPTURE_SOURCES = rtl/pool/ufd_clock_mux.sv rtl/common/ufd_clock_gate.sv rtl/common/ufd_sync.sv tb/models/asap7_cells.sv
+
+# The run takes a fraction of a second, so its C++ is built without
+# optimization. The controller's own assertions report without stopping the
+# run, so that the bench's verdict follows them.
+capture-check: CAPTURE = $(BUILD)/capture/$(or $(CAPTURE_FAULT),rtl)
+capture-check:
+	mkdir -p $(CAPTURE)
+	sed -e "$(CAPTURE_FAULT_$(CAPTURE_FAULT))" rtl/pool/ufd_test_control.sv > $(CAPTURE)/ufd_test_control.sv
+	if [ -n "$(CAPTURE_FAULT)" ]; then ! cmp -s rtl/pool/ufd_test_control.sv $(CAPTURE)/ufd_test_control.sv; fi
+	verilator --binary --timing --assert -j $(NUM_CORES) -Wno-fatal -Wno-lint -Wno-style \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --top-module capture_tb -Mdir $(CAPTURE)/obj \
+	  tb/control/capture_tb.sv $(CAPTURE)/ufd_test_control.sv $(CAPTURE_SOURCES) > $(CAPTURE)/build.log 2>&1
+	timeout 60 $(CAPTURE)/obj/Vcapture_tb +verilator+error+limit+1000 > $(CAPTURE)/run.log 2>&1; \
+	  status=$$?; cat $(CAPTURE)/run.log; exit $$status
+	grep -q "^CAPTURE CHECK PASS" $(CAPTURE)/run.log
+	! grep -q "%Error" $(CAPTURE)/run.log
