@@ -1,9 +1,12 @@
 `verilator_config
 
-// Tracing the bench's own forked tasks stops the Verilator build. This also
-// leaves out the pool that the bench instantiates, so only the tiles, which
-// are modules of the pool's netlist, are traced.
+// Tracing the bench's own forked tasks stops the Verilator build (an internal
+// error in its localize step, on bench variables that the tasks alone write
+// and the traced pool reads). Keeping the bench's variables public keeps them
+// out of that step, so the bench file stays traced and with it the pool that
+// it instantiates; the bench's package, port monitor and activity recorder
+// are left untraced.
+public_flat -module "ufd_pool_tb" -var "*"
 tracing_off -file "*/ufd_bench_pkg.sv"
 tracing_off -file "*/ufd_port_monitor.sv"
-tracing_off -file "*/ufd_pool_tb.sv"
 tracing_off -file "*/pool_activity.sv"
