@@ -408,14 +408,14 @@ which shows that the netlists decode the saturated case as the RTL does. In
 the second, ``tb/power/pool_activity.sv``, bound into the testbench, records
 the toggle counts of every net and cell pin from the first syndrome word
 taken to the AHB read that finds ``JOBS_DONE`` at the expected count, the
-window of the ``cycles_per_job`` figure, and ends the run there. The
-testbench's own files are not traced (``tb/power/workload.vlt``), because
-tracing its forked tasks stops the Verilator build with an internal error in
-V3Localize. That rule also drops the top's own cells, since the testbench's
-file instantiates the pool, so the file annotates the tiles fully and the
-top's cells hardly at all, and the top's func check fails on its 95% floor.
-Tracing by scope, or tracing the lines of the pool's instance again, stops
-the build in the same way. Verilator counts ``DURATION`` and ``T0`` from time
+window of the ``cycles_per_job`` figure, and ends the run there. Tracing
+the testbench's forked tasks stops the Verilator build with an internal
+error in V3Localize. With the testbench's variables kept public
+(``tb/power/workload.vlt``) the build passes, so the testbench's file stays
+traced and with it the pool that it instantiates. The package, the port
+monitor and the recorder are not traced. With the testbench's file left
+untraced, the top's own cells were dropped (0.6% of its pins annotated).
+Verilator counts ``DURATION`` and ``T0`` from time
 0 even when ``$dumpvars`` comes later, so ``tb/power/saif_window.py`` takes
 the time before the window out of both. The result is
 ``build/power/workload.saif``. The tile's activity is that of ``u_tile_0`` in

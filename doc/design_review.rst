@@ -139,11 +139,12 @@ a layout are named as planned and do not exist yet where marked so.
      - The top's share is sized for the larger of func and shift, and the
        straps under each bump carry the current.
      - IR reports in func and shift at both levels (``make checks-ir``). The
-       top's shift drop was 1.52% on the globally routed top; its func drop
-       from the workload is not judged, since the activity file annotates
-       0.6% of its pins. Sign-off's IR on the routed top read 2.19% on VDD
-       against 1.8% (run ``2026-12-23-ufd_pool-signoff``). These are listed
-       in ``signoff/pending``
+       top's shift drop was 1.52% on the globally routed top. Its func drop
+       from the workload's gate-level activity, with every pin annotated,
+       read 2.07% on VDD and 1.50% on VSS at 1.25 times against 2.25% on
+       the layout of run ``2026-12-24-ufd_pool-route`` (run
+       ``2026-12-25-ufd_pool-checks``), where sign-off's IR read 1.69%
+       against 1.8%
    * - S1
      - Both check types of one patch run on two tiles. PREEMPT goes to both
        before the first SAVE returns, and both save into the same slot.

@@ -1,11 +1,9 @@
 `verilator_config
 
-// Tracing the bench's own forked tasks stops the Verilator build (an internal
-// error in its localize step, on bench variables that the tasks alone write
-// and the traced pool reads). Keeping the bench's variables public keeps them
-// out of that step, so the bench file stays traced and with it the pool that
-// it instantiates; the bench's package, port monitor and activity recorder
-// are left untraced.
+// Tracing the bench's forked tasks stops the Verilator build with an internal
+// error in its localize step. With the bench's variables public the build
+// passes, and the bench file stays traced together with the pool that it
+// instantiates.
 public_flat -module "ufd_pool_tb" -var "*"
 tracing_off -file "*/ufd_bench_pkg.sv"
 tracing_off -file "*/ufd_port_monitor.sv"
