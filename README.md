@@ -57,7 +57,7 @@ D = 4, on the commit that adds this table.
 | hold buffers | under 8% of cell area | tile 1.75%; top 6.26% | 2026-12-24-ufd_tile-signoff, 2026-12-24-ufd_pool-route |
 | SLVT share | at most 25% of cells | tile 16.9%, top 7.2% | 2026-12-24-ufd_tile-signoff, 2026-12-24-ufd_pool-route |
 | DRC | no class beyond a stock block's | tile and top pass sign-off's drc and lvs; the top's routing check has one M4 spacing marker against a tile's obstruction | 2026-12-24-ufd_tile-signoff-2, 2026-12-24-ufd_pool-route |
-| IR drop | under 3% per rail at 1.25 times | tile 0.09% VDD and 0.11% VSS in func from the workload's gate-level activity, 0.05% in shift; top: sign-off's IR passes with VDD 1.69% against its 1.8%; the own shift check reads VDD 1.19% and VSS 1.09% (tile 0.05%) from the shift simulation of the routed top; top in func not measured, since the workload's activity file annotates 0.6% of the top's pins | `flow/checks/ir.tcl`, 2026-12-24-ufd_pool-route, 2026-12-24-ufd_pool-checks |
+| IR drop | under 3% per rail at 1.25 times | tile 0.09% VDD and 0.11% VSS in func from the workload's gate-level activity, 0.05% in shift; top: sign-off's IR passes with VDD 1.69% against its 1.8%; the own shift check reads VDD 1.19% and VSS 1.09% (tile 0.05%) from the shift simulation of the routed top; the own func check reads VDD 2.07% and VSS 1.50% at the top from the workload's gate-level activity, with every pin annotated | `flow/checks/ir.tcl`, 2026-12-24-ufd_pool-route, 2026-12-24-ufd_pool-checks, 2026-12-25-ufd_pool-checks |
 | mutants | 26 of 30 and 14 of 20 | tile 27 of 30 and 18 of 20; top 26 of 30 and 18 of 20 | 2026-12-24-ufd_tile-signoff-2, 2026-12-24-ufd_pool-route (mutants run with `--only` on the same RTL) |
 
 ## Layout of the repository
