@@ -23,7 +23,7 @@ pitch after routing for the IR drop at the frame memory. Its layout groups
 ran in parts with `--only` on the routed top: DRC, LVS, rtl, equivalence,
 crossings and IR (VDD 1.69%) pass, levels passes against the tile's new run, and slack (-115 ps on the tile links'
 down-spine clock-gate enables), clocks, electrical and routing stay open;
-gatesim and a whole run were not done on this layout. A closing ECO on the
+gatesim passed on its own later (24 of 24, run 2026-12-25-ufd_pool-checks), and a whole run was not done on this layout. A closing ECO on the
 extracted wires (`make ufd_pool-eco`, run 2026-12-24-ufd_pool-eco) delays
 those gates' clocks, moves four clock pins and repairs slew, setup and hold
 to +5.8 ps and +10.0 ps before routing, but its detailed route does not
