@@ -1022,10 +1022,10 @@ first freeze, and the top rebuilt from synthesis after the changes above.
      - ``2026-12-24-ufd_tile-signoff-2``
    * - ``ufd_pool``
      - 49,020 (sign-off's count)
-     - 65,437
+     - 68,393 (sign-off's count)
      - 16,229
      - 184.896 x 530.280 um
-     - ``2026-12-24-ufd_pool-route``
+     - ``2026-12-25-ufd_pool-route``
 
 Verification
 ------------

@@ -1,20 +1,20 @@
 name,figure,value
 ufd_pool,bench_cycles_per_job,10.85
 ufd_pool,bench_deadline_misses,0
-ufd_pool,cell_area_um2,11962.4
+ufd_pool,cell_area_um2,12443.5
 ufd_pool,core_area_um2,96506.5
 ufd_pool,die_area_um2,98046.7
-ufd_pool,excepted_endpoints,68724
-ufd_pool,exceptions,27
-ufd_pool,hold_slack_ns,-0.354909
+ufd_pool,excepted_endpoints,72879
+ufd_pool,exceptions,28
+ufd_pool,hold_slack_ns,-0.026482
 ufd_pool,max_delays_ns,5.88
 ufd_pool,multicycles,9
 ufd_pool,period_ns,1.176
-ufd_pool,power_mw,76.5585
-ufd_pool,setup_slack_ns,-0.080778
-ufd_pool,synth_cells,48548
-ufd_pool,timed_endpoints,135933
-ufd_pool,wire_length_um,946635
+ufd_pool,power_mw,76.7553
+ufd_pool,setup_slack_ns,-0.02787
+ufd_pool,synth_cells,49020
+ufd_pool,timed_endpoints,135962
+ufd_pool,wire_length_um,1.06184e+06
 ufd_tile,bench_cycles_per_job,10.85
 ufd_tile,bench_deadline_misses,0
 ufd_tile,cell_area_um2,3499.23
