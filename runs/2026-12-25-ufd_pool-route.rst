@@ -41,8 +41,9 @@ A whole ``signoff run`` (11 cores, 38 min) gave SIGNOFF FAIL only because
 the top's routing row in ``signoff/pending`` had nothing left to cover: the M4
 marker of the previous layout is gone. With that row removed and the slack,
 clocks and electrical rows rewritten to the new figures, the whole run was
-repeated on the same build (its verdict is in ``runs/signoff.csv`` and the
-README). The first run's items:
+repeated on the same build (11 cores, 37 min) and ended in SIGNOFF OPEN: 26
+checks pass, and slack, clocks and electrical are open on their pending
+rows. The first run's items:
 
 ::
 
@@ -97,3 +98,35 @@ stays over the limit.
 
 Not done on this layout: an ECO on the routed database for the remaining
 setup and hold misses, and a netlist capture simulation.
+
+Own checks
+----------
+
+Run on this layout, the flat ones with the parasitics of the first whole
+sign-off run (``make scan-shift-ufd_pool``, ``workload-activity``,
+``checks-shares``, ``checks-floorplan``, ``checks-ir``,
+``checks-flat-timing``, ``checks-clock-phases``, 3 threads):
+
+::
+
+    SCAN SHIFT PASS: 114 chains, 392 shift edges
+    PASS  shares-hold_buffers-ufd_pool: 7411 hold buffers, 752.8 of 12443.5 um2 of cell area, 6.05% (under 8%)
+    PASS  shares-slvt-ufd_pool: 4854 of 68393 cells SLVT, 7.1% (at most 25%)
+    OPEN  floorplan-channels-ufd_pool: widest strip without rows beside 15 macros 10.04 um (at most 10 um)
+    PASS  ir-func-VDD-ufd_pool: 2.09% (14.6 mV) at 53.8 mW, 243180 of 243180 pins annotated
+    PASS  ir-func-VSS-ufd_pool: 1.51% (10.5 mV) at 53.8 mW
+    PASS  ir-shift-VDD-ufd_pool: 1.19% (8.3 mV) at 83.2 mW
+    PASS  ir-shift-VSS-ufd_pool: 1.10% (7.7 mV) at 83.2 mW
+    OPEN  flat_timing-setup-func: setup at slow, worst -27.9 ps, total -242.1 ps
+    OPEN  flat_timing-hold-func: hold at fast, worst -15.1 ps, total -18.0 ps
+    PASS  flat_timing-setup-shift: setup at slow, worst 60.2 ps, total 0.0 ps
+    OPEN  flat_timing-hold-shift: hold at fast, worst -31.4 ps, total -1825.3 ps
+    OPEN  clock_phases-spread_ph0-slow: shift_ph0 arrivals spread over 237.0 ps (under 100 ps)
+    OPEN  clock_phases-spread_ph0-fast: shift_ph0 arrivals spread over 171.9 ps
+    OPEN  clock_phases-port_skew-slow: worst -59.3 ps from the mean arrival, within 58.8 ps
+    PASS  clock_phases-port_skew-fast: worst -44.9 ps from the mean arrival
+
+The flat hold misses are sign-off's, from ``scan_in[69]``, then tile 4's
+outputs into ``g_tile[4].u_link.up_link_data`` (-19.7 ps in shift). Phases 1
+to 3 meet their offset and spread. Phase 0 serves the top's own registers
+as well as tiles 0 and 4, and its spread stays over the limit as before.

@@ -14,8 +14,8 @@ OpenROAD-flow-scripts through synthesis and own Tcl stages after it.
 
 **The design is not signed off.** The tile is routed to GDS with scan, its
 clock tree and fill, and passed its whole sign-off on this tree (run
-2026-12-24-ufd_tile-signoff-2). The top is routed to GDS and ran a whole
-sign-off (run 2026-12-25-ufd_pool-route). Its global route stage makes clock
+2026-12-24-ufd_tile-signoff-2). The top is routed to GDS and its whole
+sign-off ends in SIGNOFF OPEN (run 2026-12-25-ufd_pool-route). Its global route stage makes clock
 edits on a first global route, ahead of its own repair
 (`flow/tcl/grt_clocks.tcl`): delay chains on the tile links' down-spine gate
 clocks, late or slow clock pins moved, and long nets cut at 100 um. DRC, LVS,
