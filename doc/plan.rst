@@ -781,8 +781,10 @@ Every tile faces the spine with all of its pins, so each link runs straight
 across a 10 um channel from the tile's pin edge to its register stage in the
 spine. The top's own logic, the context memories and the tile ports fill the
 spine. Ingress and the frame path sit in a pocket at the south-west corner,
-next to their pins on the west edge. The outlines below are computed by the
-floorplan scripts from the synthesized areas, so they move with the RTL.
+next to their pins on the west edge. Both outlines were derived from the
+synthesized areas at RTL freeze and are fixed figures in the floorplan
+scripts since, so that a later cell change moves utilization and not the
+die. The locked limits hold them as goals on the die area.
 
 Tile outline
 ~~~~~~~~~~~~
@@ -790,23 +792,24 @@ Tile outline
 The tile is a portrait rectangle of aspect 2:1 at 54% utilization (cells and
 taps over the core). With a cell area A and a core margin of 1.08 um on every
 side, the die width W solves (W - 2.16)(2 W - 2.16) = A / 0.54 and is rounded
-to a multiple of 0.432 um, so that the placement sites and the M4 and M5
-tracks stay on grid when the top mirrors the tile. Taps are measured once on a
-first outline and the outline is then computed again with them.
+up to a multiple of 0.432 um, so that the placement sites and the M4 and M5
+tracks stay on grid when the top mirrors the tile. The flops count at the
+size of the scan flops that replace them before placement. At freeze the
+cell area was 3,191 um2 and the taps took 36 um2, which gives W = 56.592 um.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - value
-   * - synthesized cell area
-     - 3,973 um2
+   * - cell area with scan flops, at freeze
+     - 3,191 um2
    * - taps
-     - 40 um2
+     - 36 um2
    * - die
-     - 62.64 x 125.28 um
-   * - utilization
-     - 53.9%
+     - 56.592 x 113.184 um (6,405 um2)
+   * - utilization at floorplan
+     - 53.4%
 
 All pins are on the east edge on M4, twelve tracks apart. The down link
 (``dn_``) takes the upper 40% of the edge, the up link (``up_``) the lower
@@ -827,31 +830,33 @@ Top outline
 The west tiles 0 to 3 stand south to north from 70 um above the south edge,
 pins east. The east tiles 4 to 7 are mirrored (MY), so their pins face west,
 and their column ends 70 um below the north edge. Tiles of a column are 2 um
-apart (rounded up to whole rows), and each column is 10 um from the spine.
-Rows are cut 10 um beside every tile and 2 um above and below it, so the
+apart (rounded up to whole rows), and each column is 9.99 um from the spine.
+Rows are cut 9.99 um beside every tile and 2 um above and below it, so the
 channels and the gaps between tiles hold no cells and serve routing only.
 
 The die height is 70 um plus the column height plus the margin. The top's
 utilization counts its standard cells, taps and memories over the core less
 the tile outlines, the channels, the gaps and the keep-out. For a spine S um
-wide the free area with the present tile is about 6,400 + 577 S um2. The
-script solves S for 52% from the synthesized cell area (with 1% for taps) and
-the memory area, and rounds the core width to 0.432 um.
+wide the free area with the present tile is about 6,400 + 577 S um2. At
+freeze, S was solved for 52% from the synthesized cell area (with 1% for
+taps) and the memory area, and the core width was rounded up to 0.432 um.
+Each channel is 9.99 um, the widest whole number of 0.054 um sites within
+10 um, because the row cut beside a tile snaps outward to whole sites.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - value
-   * - synthesized cell area of the top, with taps
-     - 8,747 um2
+   * - cell area of the top with scan flops and taps, at freeze
+     - 9,201 um2
    * - memories
      - 7,256 um2
    * - spine
-     - 42.64 um
+     - 49.572 um
    * - die
-     - 190.08 x 578.68 um
-   * - utilization of the free area
+     - 184.896 x 530.280 um (98,047 um2)
+   * - utilization of the free area at floorplan
      - 52.2%
 
 The two ``fakeram_256x64`` ring memories and the ``fakeregfile_64x64`` frame
@@ -959,11 +964,10 @@ copies of the configuration in the register file (2,711). The tile holds
 fewer flops than planned, but more logic, because the peel and endpoint logic
 is built for both check types.
 
-The tile and top outlines in the floorplan section were computed from the
-D = 5 netlists. The floorplan scripts derive them from the synthesized areas
-with scan flops in place of the plain ones, and at D = 4 they give a tile of
-56.59 x 113.18 um and a die of 184.46 x 530.28 um (runs
-``2026-12-23-ufd_tile-route-2`` and ``2026-12-23-ufd_pool-place-2``).
+The tile and top outlines in the floorplan section are those of the RTL
+freeze at D = 4, derived from the synthesized areas with scan flops in place
+of the plain ones (runs ``2026-12-24-ufd_tile-signoff-2`` and
+``2026-12-25-ufd_pool-route``).
 
 RTL freeze
 ~~~~~~~~~~

@@ -109,3 +109,8 @@ max = 36
 [[goal]]
 figure = "bench_max_deadline_misses"
 max = 0
+
+# outline at RTL freeze: 52% utilization of the area outside the tiles, channels and keep-out
+[[goal]]
+figure = "die_area_um2"
+max = 98047

@@ -35,3 +35,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 4.705
 uncertainty_ns = [0.008, 0.1412]
+
+# outline at RTL freeze: 2:1 at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6406

@@ -18,37 +18,32 @@ set tile_width [expr {[$tile_master getWidth] / double($dbu)}]
 set tile_height [expr {[$tile_master getHeight] / double($dbu)}]
 
 # outline
-# The die height follows from the two tile columns, offset by the 70 um
-# pockets. Top utilization counts standard cells, taps and memories over the
-# core less tile outlines, channels and the keep-out, and the spine width S
-# is solved for 52%. Taps are taken as 1% of the cell area.
+# The outline is the one fixed at RTL freeze (derived in the floorplan section
+# of the design plan), so that a cell change moves utilization and not the
+# die. The die height holds the two tile columns, offset by the 70 um
+# pockets, and the spine takes the width between the channels.
 set margin 1.08
+set die_width 184.896
+set die_height 530.28
 set pocket 70.0
-set channel 10.0
+# cut_rows snaps a cut outward to whole 0.054 um sites, so the channel is
+# the widest whole number of sites within 10 um.
+set channel 9.99
 set row 0.27
 set tile_pitch [expr {ceil(($tile_height + 2.0) / $row) * $row}]
-set column_height [expr {3 * $tile_pitch + $tile_height}]
-# The core height is a whole number of rows, since the floorplan would cut it
-# down to one and push the top of the west column out of the core.
 set pocket_rows [expr {round(($pocket - $margin) / $row)}]
-set core_height [expr {($pocket_rows + ceil($column_height / $row)) * $row}]
-set die_height [expr {$core_height + 2 * $margin}]
-# The outline is sized from the cells less the synthesis buffers, which
-# placement removes and rebuilds, so that utilization holds at placement.
-# The flops count at the size of the scan flops that replace them before
-# placement.
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+set spine [expr {$core_width - 2 * $tile_width - 2 * $channel}]
 source flow/tcl/scan_cells.tcl
 set cell_area [expr {([master_area [logic_cells $block]] + [scan_growth $block]) * 1.01}]
 set sram_area [master_area $srams]
+set column_height [expr {3 * $tile_pitch + $tile_height}]
 set fixed_area [expr {8 * $tile_width * $tile_height \
   + 2 * $channel * $column_height \
   + 2 * 3 * ($tile_pitch - $tile_height) * $tile_width \
   + 60.0 * 60.0}]
-set free_area [expr {($cell_area + $sram_area) / 0.52}]
-set spine [expr {($free_area + $fixed_area) / $core_height - 2 * $tile_width - 2 * $channel}]
-set core_width [expr {ceil((2 * $tile_width + 2 * $channel + $spine) / 0.432) * 0.432}]
-set spine [expr {$core_width - 2 * $tile_width - 2 * $channel}]
-set die_width [expr {$core_width + 2 * $margin}]
+
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
@@ -75,9 +70,9 @@ foreach tile $tiles {
 }
 
 # channels, routing only
-# Rows are cut 10 um beside each tile and 2 um above and below it before the
-# memories are placed, so the channels and the gaps between tiles get no
-# rows, taps or cells.
+# Rows are cut one channel beside each tile and 2 um above and below it
+# before the memories are placed, so the channels and the gaps between tiles
+# get no rows, taps or cells.
 cut_rows -halo_width_x $channel -halo_width_y 2
 
 # The channel on the spine side of each tile and the gaps above and below it

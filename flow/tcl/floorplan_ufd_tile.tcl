@@ -7,34 +7,23 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # outline
-# The die is a 2:1 portrait rectangle, its width a multiple of 0.432 um so
-# that M4, M5 and the placement sites stay on grid when the top mirrors the
-# tile. The core keeps a 1.08 um margin for the pins and the row ends.
+# The outline is the one fixed at RTL freeze (derived in the floorplan section
+# of the design plan), so that a cell change moves utilization and not the
+# die. Its width is a multiple of 0.432 um, so that M4, M5 and the placement
+# sites stay on grid when the top mirrors the tile, and the core keeps a
+# 1.08 um margin for the pins and the row ends.
 set margin 1.08
-# The outline is sized from the cells less the synthesis buffers, which
-# placement removes and rebuilds, so that utilization holds at placement.
-# The flops count at the size of the scan flops that replace them before
-# placement, and the width is rounded up because placement adds the scan
-# enable's buffer tree.
+set width 56.592
+set height 113.184
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $width $height] \
+  -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_L \
+  -endcap_master TAPCELL_ASAP7_75t_L
 source flow/tcl/scan_cells.tcl
 set cell_area [expr {[master_area [logic_cells $block]] + [scan_growth $block]}]
-set tap_area 0.0
-foreach pass {estimate final} {
-  set core_area [expr {($cell_area + $tap_area) / 0.54}]
-  set width [expr {(6 * $margin + sqrt(36 * $margin ** 2 - 8 * (4 * $margin ** 2 - $core_area))) / 4}]
-  set width [expr {ceil($width / 0.432) * 0.432}]
-  set height [expr {2 * $width}]
-  foreach tap [instances_of_type $block CORE_WELLTAP] {
-    odb::dbInst_destroy $tap
-  }
-  initialize_floorplan -site asap7sc7p5t \
-    -die_area [list 0 0 $width $height] \
-    -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
-  tapcell -distance 25 \
-    -tapcell_master TAPCELL_ASAP7_75t_L \
-    -endcap_master TAPCELL_ASAP7_75t_L
-  set tap_area [master_area [instances_of_type $block CORE_WELLTAP]]
-}
+set tap_area [master_area [instances_of_type $block CORE_WELLTAP]]
 source $platform/openRoad/make_tracks.tcl
 
 set core [$block getCoreArea]
