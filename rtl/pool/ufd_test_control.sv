@@ -60,7 +60,9 @@ module ufd_test_control (
     end
   end
 
-  assign divider_run = test_mode_seen | (|core_test_active) | fabric_test_active;
+  // after an exit the divider runs on to its reset state, so that every entry
+  // starts with shift_ph0 low and scan_clk gives no edge as test_mode rises
+  assign divider_run = test_mode_seen | (|core_test_active) | fabric_test_active | (divider != 2'b00);
   assign phase_count = {~divider[0], ~(divider[0] ^ divider[1])};
 
   BUFx2_ASAP7_75t_R u_phase_0 (
