@@ -468,10 +468,15 @@ on their phases at F + 9. A scan enable that changes less than six core
 cycles from a rising edge of a clock that it serves, or less than five from a
 falling edge, fails the run, and so does any high or low time of a clock
 output under half a core period. ``scan_clk`` must keep a period of four core
-cycles in test mode and stay low outside it. When the divider stopped with
-shift_ph0 high at the last exit, ``scan_clk`` rises together with
-``test_mode`` and that edge registers no ``scan_en``. The bench prints a note
-for such an edge and starts the period check at the next one.
+cycles in test mode and stay low outside it. At each entry the rising edges
+of ``scan_clk`` from ``test_mode`` to F must be exactly those of the test
+protocol, the first on the third core_clk edge after ``test_mode`` rises, so
+an edge together with ``test_mode`` or one that registers no ``scan_en``
+fails the run. At each exit the divider must be back in its reset state
+within nine core cycles. The bench also records the level of shift_ph0 when
+the last mux leaves its phase, which is where a divider stopped by the muxes
+alone would rest, and the run fails unless an entry follows an exit at which
+it was high.
 
 .. list-table::
    :header-rows: 1
@@ -482,20 +487,24 @@ for such an edge and starts the period check at the next one.
      - core reset at its minimum length, then 24 core cycles in which the
        top and the pairs follow core_clk and the fabric follows ahb_hclk
    * - five entries
-     - at most four core_clk pulses after ``test_mode`` rises, then the
-       first shift edge at F + 12, with ``scan_en`` raised together with
-       ``test_mode`` or 3 to 5 ``scan_clk`` edges later
+     - at most four core_clk pulses after ``test_mode`` rises, the first
+       ``scan_clk`` edge 2.5 core cycles after it, and the first shift edge
+       at F + 12, with ``scan_en`` raised together with ``test_mode`` or 3
+       to 5 ``scan_clk`` edges later. Two entries follow exits at which
+       shift_ph0 was high as the last mux left its phase.
    * - eight captures
      - ``scan_en`` low for 1, 2, 7, 8 and 13 ``scan_clk`` edges, so that
        F is 28, 32 and 52
    * - five exits
      - ``test_mode`` falling 0.5 to 3.5 core cycles after a shift edge, and
-       once 3.5 core cycles after cycle 28 of a capture, then 24 core cycles
-       on core_clk and ahb_hclk from the ninth core cycle on
+       once 3.5 core cycles after cycle 28 of a capture, then the divider in
+       its reset state and 24 core cycles on core_clk and ahb_hclk from the
+       ninth core cycle on
 
 The controller's own assertions run as well and fail the run.
 ``CAPTURE_FAULT=pulse`` builds the bench against a copy of the controller
 with a third core_clk pulse, and ``CAPTURE_FAULT=hold`` against one whose
 scan enables rise two cycles late, four cycles ahead of the first shift
-edge, which the controller's assertion still accepts. Both must fail. Builds
-and logs are in ``build/capture/``.
+edge, which the controller's assertion still accepts. ``CAPTURE_FAULT=entry``
+builds it against one whose divider stops wherever the muxes leave it at an
+exit. All three must fail. Builds and logs are in ``build/capture/``.

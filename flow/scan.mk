@@ -76,10 +76,12 @@ reset-check-ufd_pool: $(ufd_pool_RESET_NETLIST)
 
 # capture sequence of the clock controller, counted at its clock outputs
 # CAPTURE_FAULT builds the bench against a copy of the controller with one
-# fault: pulse (a third core pulse) or hold (scan enables rise two cycles late).
+# fault: pulse (a third core pulse), hold (scan enables rise two cycles late)
+# or entry (the divider stops wherever the muxes leave it at an exit).
 CAPTURE_FAULT ?=
 CAPTURE_FAULT_pulse = s/STOP_PULSE_LAST = 5'd18/STOP_PULSE_LAST = 5'd19/
 CAPTURE_FAULT_hold = s/START_SCAN_ENABLE = 5'd3/START_SCAN_ENABLE = 5'd5/
+CAPTURE_FAULT_entry = s/ | (divider != 2'b00);/;/
 CAPTURE_SOURCES = rtl/pool/ufd_clock_mux.sv rtl/common/ufd_clock_gate.sv rtl/common/ufd_sync.sv tb/models/asap7_cells.sv
 
 # The run takes a fraction of a second, so its C++ is built without

@@ -27,6 +27,7 @@ module capture_tb;
 
   // entry, exit and scan enable hold
   localparam int ENTRY_PULSES = 4;
+  localparam int ENTRY_EDGE = 3;
   localparam int EXIT_CYCLES = 9;
   localparam int HOLD_RISE = 6;
   localparam int HOLD_FALL = 5;
@@ -75,6 +76,10 @@ module capture_tb;
   int errors = 0;
   int captures = 0;
   int exits = 0;
+  int high_exits = 0;
+  int high_entries = 0;
+  bit exit_high = 1'b0;
+  longint exit_rest = 0;
   bit armed = 1'b0;
 
   function automatic void fail(string message);
@@ -289,14 +294,16 @@ module capture_tb;
   endtask
 
   // scan_clk free running in test mode and low outside it
+  longint scan_rises[$];
   longint scan_rise_last = -1;
   longint entered = -1;
 
-  // a divider that stopped with shift_ph0 high gives scan_clk an edge as
-  // test_mode rises, and that edge registers no scan_en
+  // an edge together with test_mode comes from a divider stopped with
+  // shift_ph0 high, and it registers no scan_en
   always @(posedge scan_clk) begin
+    scan_rises.push_back($time);
     if ($time == entered) begin
-      $display("note: scan_clk rose with test_mode, shift_ph0 stopped high since the last exit");
+      fail("scan_clk rose together with test_mode");
     end else begin
       if (armed && scan_rise_last >= 0 && $time - scan_rise_last != SCAN_PERIOD * CORE_PERIOD)
         fail($sformatf("scan_clk period %0d ps", $time - scan_rise_last));
@@ -366,6 +373,8 @@ module capture_tb;
   // test_mode rises with scan_en low, and scan_en rises after a number of scan_clk edges (none: together)
   task automatic enter(string label, int wait_edges);
     longint window_end;
+    longint entry_scan[$];
+    longint expected_scan[$];
     @(negedge core_clk);
     entered = $time;
     scan_rise_last = -1;
@@ -381,6 +390,16 @@ module capture_tb;
     expect_branch(label, shift_high + cycles(PHASE_SELECTED), 1'b1, shift_high);
     window_end = shift_high + cycles(SHIFT_START + SCAN_PERIOD);
     wait_until(window_end + 1);
+
+    // the first scan_clk edge comes on the third core_clk edge after test_mode, and every edge registers scan_en
+    foreach (scan_rises[i])
+      if (scan_rises[i] >= entered && scan_rises[i] <= shift_high) entry_scan.push_back(scan_rises[i]);
+    for (int i = 0; i <= wait_edges; i++)
+      expected_scan.push_back(entered + cycles(ENTRY_EDGE) - CORE_PERIOD / 2 + cycles(SCAN_PERIOD * i));
+    if (!same_times(entry_scan, expected_scan))
+      fail($sformatf("%s: scan_clk rose at cycles%s after test_mode, expected%s", label,
+                     cycle_list(entry_scan, entered), cycle_list(expected_scan, entered)));
+    if (exit_high) high_entries++;
 
     for (int c = 0; c < CLOCKS; c++) begin
       longint entry_edges[$];
@@ -398,8 +417,9 @@ module capture_tb;
     end
     expect_start(label, entered, shift_high);
     shift_first = shift_high + cycles(SHIFT_START);
-    $display("%s: scan_en registered high %0.1f core cycles after test_mode rose, first shift edge at F + %0d",
-             label, real'(shift_high - entered) / real'(CORE_PERIOD), SHIFT_START);
+    $display("%s: scan_en registered high at scan_clk edge %0d, %0.1f core cycles after test_mode rose%s, first shift edge at F + %0d",
+             label, entry_scan.size(), real'(shift_high - entered) / real'(CORE_PERIOD),
+             exit_high ? string'(" (last exit with shift_ph0 high)") : string'(""), SHIFT_START);
   endtask
 
   task automatic shift(int edges);
@@ -491,6 +511,20 @@ module capture_tb;
     test_mode = 1'b0;
     scan_en = 1'b0;
 
+    // the phase at which the muxes alone would stop the divider, and the time it takes to reach its reset state
+    exit_rest = -1;
+    fork
+      begin
+        do @(negedge core_clk);
+        while ((dut.test_mode_seen || dut.core_test_active != 0 || dut.fabric_test_active)
+               && $time < left + cycles(FUNC_CYCLES));
+        exit_high = dut.shift_phase[0];
+        if (exit_high) high_exits++;
+        while (dut.divider != 2'b00 && $time < left + cycles(FUNC_CYCLES)) @(negedge core_clk);
+        if (dut.divider == 2'b00) exit_rest = $time - left;
+      end
+    join_none
+
     for (int c = 0; c < CLOCKS; c++) begin
       longint expected[$];
       longint widths[$];
@@ -514,8 +548,11 @@ module capture_tb;
     #1;
     if (enables != 5'd0) fail($sformatf("%s: scan enables %b after test_mode fell", label, enables));
     expect_func($sformatf("%s, func", label), left + cycles(EXIT_CYCLES));
-    $display("%s: test_mode fell %0d.5 core cycles after %s, every clock on core_clk or ahb_hclk from %0d core cycles on",
-             label, offset, in_capture ? string'("cycle 28 of a capture") : string'("a shift edge"), EXIT_CYCLES);
+    if (exit_rest < 0 || exit_rest > cycles(EXIT_CYCLES))
+      fail($sformatf("%s: divider not back in its reset state %0d core cycles after test_mode fell", label, EXIT_CYCLES));
+    $display("%s: test_mode fell %0d.5 core cycles after %s, every clock on core_clk or ahb_hclk from %0d core cycles on, divider reset after %0.1f, shift_ph0 %s as the last mux left its phase",
+             label, offset, in_capture ? string'("cycle 28 of a capture") : string'("a shift edge"), EXIT_CYCLES,
+             real'(exit_rest) / real'(CORE_PERIOD), exit_high ? string'("high") : string'("low"));
   endtask
 
   initial begin
@@ -565,9 +602,12 @@ module capture_tb;
     shift(7);
     leave("exit 5", 3, 1'b1);
 
+    if (high_entries == 0)
+      fail("no entry followed an exit at which the last mux left its phase with shift_ph0 high");
+
     if (errors == 0) begin
-      $display("CAPTURE CHECK PASS: %0d captures and %0d test-mode exits, each capture with exactly 2 core_clk pulses on top_clk and every pair_clk on the same edges and 1 shift_ph0 pulse on fabric_clk; scan enables at least %0.1f core cycles from a rising and %0.1f from a falling edge",
-               captures, exits, real'(closest_rise) / real'(CORE_PERIOD), real'(closest_fall) / real'(CORE_PERIOD));
+      $display("CAPTURE CHECK PASS: %0d captures and %0d test-mode exits (%0d of them with shift_ph0 high as the last mux left its phase, %0d followed by an entry), every entry's scan_clk edges on the protocol's cycles from test_mode, each capture with exactly 2 core_clk pulses on top_clk and every pair_clk on the same edges and 1 shift_ph0 pulse on fabric_clk; scan enables at least %0.1f core cycles from a rising and %0.1f from a falling edge",
+               captures, exits, high_exits, high_entries, real'(closest_rise) / real'(CORE_PERIOD), real'(closest_fall) / real'(CORE_PERIOD));
     end else begin
       $display("CAPTURE CHECK FAIL: %0d errors", errors);
       $fatal(1, "capture check failed");
