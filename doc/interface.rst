@@ -127,6 +127,12 @@ must be stable from 2 ns before to 0 ns after the rising edge of its chain's
 phase, and an output is stable for the 2 ns before the next rising edge of
 its chain's phase.
 
+The tester counts every step of entry, capture and exit in ``scan_clk``
+edges, as the test protocol in the specification gives them (Test protocol,
+Entry, exit and reset). The first ``scan_clk`` edge after ``test_mode``
+rises registers ``scan_en`` on every entry, provided that ``test_mode`` was
+low for the protocol's minimum time before it.
+
 Syndrome ingress
 ~~~~~~~~~~~~~~~~
 

@@ -572,9 +572,11 @@ registers, which shift and capture on shift_ph0 throughout test mode. When
 enable, which also drives its clock gates' test enables, is held for at least
 four core cycles around any phase edge.
 
-The divider runs while ``test_mode`` is high or while any mux selects a phase.
-The mux flops are cleared to core_clk asynchronously by the raw core reset, so
-power-up and test exit always return to core_clk. Pair enables, mux selects,
+The divider runs while ``test_mode`` is high or while any mux selects a phase,
+and then on until it is back in its reset state (shift_ph0 and shift_ph1
+low), so every entry into test mode starts from the same phase. The mux flops
+are cleared to core_clk asynchronously by the raw core reset, so power-up and
+test exit always return to core_clk. Pair enables, mux selects,
 ``scan_clk`` and every ``scan_out`` are gated with ``test_mode``.
 
 Test protocol
@@ -683,11 +685,34 @@ Entry, exit and reset
 
 When ``test_mode`` rises, ``top_clk`` and every ``pair_clk`` give at most
 four more core_clk pulses and stop, ``fabric_clk`` moves to the stopped
-shift_ph0 branch, and the divider starts. The design then waits in capture
-until ``scan_en`` is registered high. When ``test_mode`` falls, the scan
-enables and mux selects fall with it, the divider keeps running until every
-mux has left its phase, and every clock runs from core_clk or ahb_hclk again
-within nine core_clk cycles.
+shift_ph0 branch, and the divider starts from its reset state. The first
+rising edge of ``scan_clk`` comes on the third rising edge of core_clk after
+``test_mode`` rises, since ``test_mode`` reaches the divider through a
+two-flop synchronizer, and ``scan_en`` is registered on that edge and on
+every later one. The design waits in capture until ``scan_en`` is registered
+high, and that edge is cycle F of the capture-to-shift steps above. The
+entry count is the same on every entry:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_en`` at the tester
+     - F
+     - first shift edge of the top
+   * - high with ``test_mode``
+     - first ``scan_clk`` edge after ``test_mode`` rises
+     - fourth ``scan_clk`` edge (F + 12)
+   * - raised after ``scan_clk`` edge n
+     - edge n + 1
+     - edge n + 4
+
+When ``test_mode`` falls, the scan enables and mux selects fall with it, the
+divider keeps running until every mux has left its phase and it is back in
+its reset state, and every clock runs from core_clk or ahb_hclk again within
+nine core_clk cycles. ``test_mode`` must stay low for at least nine core_clk
+cycles before it rises again. A shorter gap can find shift_ph0 high, and
+``scan_clk`` then rises together with ``test_mode`` on an edge that
+registers no ``scan_en``.
 
 ``core_rst_n`` clears the divider, the controller and the clock muxes to
 core_clk asynchronously, in test mode too. It must stay high from the entry
@@ -1005,9 +1030,17 @@ touches the tile.
      - The capture constraints take no hold check from the core registers
        into the fabric registers on that ordering, which sign-off found
        missing hold by 355 ps at SS in capture on the previous layout.
+   * - After a test-mode exit the divider runs on to its reset state. Its
+       enable gains a term from its own two flops, and no flop is added.
+     - The capture check found that an exit which left the divider stopped
+       with shift_ph0 high gave a ``scan_clk`` edge together with the next
+       rise of ``test_mode`` that registered no ``scan_en``, so the entry
+       count depended on the phase of the last exit.
 
 The counts below are those of the frozen RTL as built now: the tile of the
-first freeze, and the top rebuilt from synthesis after the changes above.
+first freeze, and the top rebuilt from synthesis after the changes above. The
+divider change came after run ``2026-12-25-ufd_pool-route`` and is not yet in
+a synthesized or routed top. It adds no flop, so the flop count stands.
 
 .. list-table::
    :header-rows: 1
