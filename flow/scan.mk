@@ -99,3 +99,55 @@ capture-check:
 	  status=$$?; cat $(CAPTURE)/run.log; exit $$status
 	grep -q "^CAPTURE CHECK PASS" $(CAPTURE)/run.log
 	! grep -q "%Error" $(CAPTURE)/run.log
+
+
+# scan capture: load every chain, one capture as the controller gives it,
+# unload, and compare with the functional next state of the loaded netlist
+# The tile's bench plays its pair clock, and the top's bench runs the pool's
+# own controller. CAPTURE_SIM_FAULT=pulse takes the capture edge away from the
+# tile, or from u_tile_3 at the top, and must fail the check.
+CAPTURE_SIM_FAULT ?=
+CAPTURE_SIM = tb/scan/capture.py --liberty '$(CELL_LIBERTY)' $(MACRO_LIBERTY:%=--liberty %)
+VERILATE_CAPTURE = verilator --binary --timing -j $(NUM_CORES) -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+  -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+ufd_tile_CAPTURE_NETLIST ?= $(ufd_tile_SCAN_NETLIST)
+ufd_pool_CAPTURE_NETLIST ?= $(ufd_pool_SCAN_NETLIST) $(ufd_tile_CAPTURE_NETLIST)
+ufd_tile_CAPTURE_BENCH = tile_capture_tb
+ufd_pool_CAPTURE_BENCH = pool_capture_tb
+ufd_pool_CAPTURE_MODELS = $(MACRO_MODELS)
+ufd_pool_CAPTURE_LOCK = $(BIG_MEMORY)
+
+.PHONY: capture-sim $(LEVELS:%=capture-sim-%)
+
+capture-sim: $(LEVELS:%=capture-sim-%)
+
+$(BUILD)/capture-sim/ufd_tile/capture.svh: $(ufd_tile_CAPTURE_NETLIST)
+$(BUILD)/capture-sim/ufd_pool/capture.svh: $(ufd_pool_CAPTURE_NETLIST)
+$(LEVELS:%=$(BUILD)/capture-sim/%/capture.svh): $(BUILD)/capture-sim/%/capture.svh: tb/scan/capture.py tb/scan/chains.py
+	mkdir -p $(@D)
+	$(CAPTURE_SIM) prepare --top $* --output $(@D) $($*_CAPTURE_NETLIST)
+
+# the pool netlist instantiates the tile, so both are compiled
+$(BUILD)/capture-sim/ufd_tile/obj/bench: tb/scan/tile_capture_tb.sv
+$(BUILD)/capture-sim/ufd_pool/obj/bench: tb/scan/pool_capture_tb.sv
+$(LEVELS:%=$(BUILD)/capture-sim/%/obj/bench): $(BUILD)/capture-sim/%/obj/bench: $(BUILD)/capture-sim/%/capture.svh
+	$(CELL_MODELS) --output $(BUILD)/capture-sim/$*/cells.v $($*_CAPTURE_NETLIST)
+	$($*_CAPTURE_LOCK) $(VERILATE_CAPTURE) --top-module $($*_CAPTURE_BENCH) -Mdir $(@D) -o bench \
+	  -I$(BUILD)/capture-sim/$* tb/scan/$($*_CAPTURE_BENCH).sv $(BUILD)/capture-sim/$*/cells.v \
+	  $($*_CAPTURE_MODELS) $($*_CAPTURE_NETLIST) > $(BUILD)/capture-sim/$*/build.log
+
+# A run that hangs in simulated time ends at the top bench's watchdog, and
+# one that hangs in wall time at the time-out.
+$(LEVELS:%=capture-sim-%): capture-sim-%: $(BUILD)/capture-sim/%/obj/bench
+	rm -rf $(BUILD)/capture-sim/$*/$(or $(CAPTURE_SIM_FAULT),run)
+	mkdir -p $(BUILD)/capture-sim/$*/$(or $(CAPTURE_SIM_FAULT),run)
+	cp $(BUILD)/capture-sim/$*/load.mem $(BUILD)/capture-sim/$*/$(or $(CAPTURE_SIM_FAULT),run)/
+	cd $(BUILD)/capture-sim/$*/$(or $(CAPTURE_SIM_FAULT),run) && \
+	  timeout 1800 $(abspath $<) +folder=. $(CAPTURE_SIM_FAULT:%=+fault=%) > run.log; \
+	  status=$$?; cat run.log; exit $$status
+	grep -q "^CAPTURE UNLOADED" $(BUILD)/capture-sim/$*/$(or $(CAPTURE_SIM_FAULT),run)/run.log
+	$(CAPTURE_SIM) judge --top $* --observed $(BUILD)/capture-sim/$*/$(or $(CAPTURE_SIM_FAULT),run)/unload.txt \
+	  --memories $(BUILD)/capture-sim/$*/$(or $(CAPTURE_SIM_FAULT),run) $($*_CAPTURE_NETLIST) \
+	  > $(BUILD)/capture-sim/$*/$(or $(CAPTURE_SIM_FAULT),run)/judge.log; \
+	  status=$$?; cat $(BUILD)/capture-sim/$*/$(or $(CAPTURE_SIM_FAULT),run)/judge.log; exit $$status
+	grep -q "^CAPTURE SIM PASS" $(BUILD)/capture-sim/$*/$(or $(CAPTURE_SIM_FAULT),run)/judge.log
