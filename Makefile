@@ -51,7 +51,7 @@ model:
 	model/murphi/run.sh
 
 # sign-off of every level, the tile first
-signoff: signoff-levels targets scan-shift reset-check capture-check
+signoff: signoff-levels targets scan-shift reset-check capture-check capture-sim
 
 signoff-levels:
 	$(MAKE) signoff-ufd_tile

@@ -90,10 +90,14 @@ Make targets
    * - ``capture-check``
      - the clock controller's testbench, which counts the pulses of every
        capture at its clock outputs
+   * - ``capture-sim-ufd_tile``, ``capture-sim-ufd_pool``
+     - scan capture simulation of the level's netlist, from a load through
+       every chain to the unload, against the functional next state
+       (``capture-sim`` runs both)
    * - ``signoff``
      - every level to GDS and a whole ``signoff run``, the tile first, then
-       the target check, the scan shift, the reset check and the capture
-       check; it takes hours and runs outside CI
+       the target check, the scan shift, the reset check, the capture check
+       and the capture simulation; it takes hours and runs outside CI
 
 ``NUM_CORES`` sets the threads of each flow stage and ``SIGNOFF_CORES`` those
 of each ``signoff`` run.
@@ -340,10 +344,10 @@ whenever the grid or the bump array changes, which ``floorplan.tcl`` shows.
 Netlist simulations
 -------------------
 
-The scan shift simulation and the reset check run on netlists with cell
-models that ``tb/cells/cell_models.py`` writes from the ASAP7 Liberty files
-(the ``ff``, ``latch`` and ``statetable`` groups and the pin functions) for
-the cells that the netlists use. The memories use the models in
+The scan shift and capture simulations and the reset check run on netlists
+with cell models that ``tb/cells/cell_models.py`` writes from the ASAP7
+Liberty files (the ``ff``, ``latch`` and ``statetable`` groups and the pin
+functions) for the cells that the netlists use. The memories use the models in
 ``tb/models``. Under Verilator the flip-flops are plain edge-triggered
 models. Under Icarus an edge from or to X, or an unknown clear or preset,
 makes the state unknown unless it would not change, and a latch or clock
@@ -395,6 +399,81 @@ of shifting (at the top, the edge of ``scan_clk`` that registers
 3% of the run at the top). OpenROAD reads the file with
 ``read_saif -scope tile_shift_tb/dut`` (or ``pool_shift_tb/dut``) for power
 and IR drop in shift mode.
+
+Scan capture
+~~~~~~~~~~~~
+
+``make capture-sim-LEVEL`` loads every chain by shift, passes one capture,
+unloads every chain and compares each flip-flop with the state that the
+level's functional logic gives from the loaded state. The netlists are
+``LEVEL_SCAN_NETLIST`` as for the scan shift, or those given with
+``LEVEL_CAPTURE_NETLIST`` (at the top, the pool netlist followed by the
+tile netlist). The simulation uses the cell and memory models of the scan
+shift in Verilator, without tracing, and the top's build takes the same
+lock. Results are in ``build/capture-sim/LEVEL``, with each run's
+``run.log``, ``unload.txt`` and ``judge.log`` in ``run`` (or in a folder
+named after the fault).
+
+``tb/scan/capture.py prepare`` traces the chains flip-flop by flip-flop, as
+``chains.py`` does, and writes the load bits (pseudo-random, one stream a
+chain, as long as the longest chain), a fixed random value for every data
+input, and at the top a task that writes the contents and the read register
+of every memory. The testbench holds the data inputs at those values for the
+whole run, with ``core_rst_n``, ``ahb_hresetn`` and ``rst_n`` high.
+
+At the top the testbench drives only the pins, and the pool's own clock
+controller gives every clock. ``scan_en`` falls half a core cycle after the
+second last load edge of the top, so that the last load edge is cycle 0 of
+the test protocol, and rises again at cycle 2.5, so that F is 28. The
+testbench writes the memories at cycle 15, when every clock is stopped, and
+strobes each chain half a core cycle before each shift edge of its phase from
+F + 12 on. It also records every rising edge at the output of the top's
+core_clk mux, at the ``clk`` pin of every tile and at the output of the
+fabric mux. Between the last load edge and the first unload edge each of them
+must rise exactly at cycles 20 and 21 (the fabric mux at cycle 24 alone),
+which ``run.log`` reports in a line ``CAPTURE PULSES PASS`` or ``FAIL``. The
+tile has no controller, so its testbench gives ``clk`` the waveform of pair
+0: shift edges every 4.704 ns, ``scan_en`` low from cycle 10 to cycle 34,
+core_clk pulses at cycles 20 and 21, and the unload from cycle 40, strobed
+one core cycle before each edge.
+
+``tb/scan/capture.py judge`` then works out the expected state from the
+netlist alone. It flattens the netlists, evaluates every cell from its
+Liberty function in three values, and sets each flip-flop to the bit that
+the load left in it, with the inversions along its chain. It traces the
+clock pin of every scan flip-flop and memory through buffers, inverters and
+clock gates to its source, which must be the output gate of a core_clk mux
+of ``ufd_test_control`` (the top and the four pairs) or of its fabric mux,
+or the tile's ``clk`` when the tile stands alone. Any other source, or an
+inverted clock, fails the run. It then applies the two core edges and the
+one fabric edge in that order. At each edge a flip-flop of that domain takes
+its functional next state (scan enable low) when every clock gate on its
+path has its enable high, keeps its state when one is low, and becomes
+unknown when one is unknown and the state would change. The memories read
+before they write, as their models do, from the contents that the testbench
+wrote. The controller's own flip-flops stay unknown throughout.
+
+The run fails on any mismatch, on any unknown expected bit, on a scan
+flip-flop that no chain holds, when no bit is compared, and when a netlist, a
+chain or a memory file is missing. At the top it also fails when the pulses
+are not those of the test protocol. ``judge.log`` gives the clock sources
+with their flip-flop counts, the reads and writes of each memory, the
+mismatches of each tile and of the top, the first 40 mismatches by chain,
+position and instance, and a last line ``CAPTURE SIM PASS`` or ``FAIL`` with
+the bits compared, the bits that the capture changed, the edges held by clock
+gates and the mismatches. ``CAPTURE_SIM_FAULT=pulse`` takes the capture edge
+at cycle 21 away (at the top from ``u_tile_3`` only, by forcing its ``clk``
+pin low for that core cycle), which must fail.
+
+The expected state comes from the netlist's logic and not from the RTL,
+because the registers cannot be loaded into the RTL by name. Synthesis
+recoded the tile's job phase as 12 one-hot flip-flops, so a random load has
+no RTL value, it left 90 tile flip-flops without a register name, and it
+merged equal registers (the controller's five scan-enable bits are one
+flip-flop). The netlists' logic is held to the RTL by sign-off's ``rtl`` and
+``gatesim`` checks. This simulation adds the scan path, the chains' order
+and polarity, the scan enables and the capture pulses that the controller
+gives through the clock trees.
 
 Workload activity
 ~~~~~~~~~~~~~~~~~

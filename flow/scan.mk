@@ -103,9 +103,10 @@ capture-check:
 
 # scan capture: load every chain, one capture as the controller gives it,
 # unload, and compare with the functional next state of the loaded netlist
-# The tile's bench plays its pair clock, and the top's bench runs the pool's
-# own controller. CAPTURE_SIM_FAULT=pulse takes the capture edge away from the
-# tile, or from u_tile_3 at the top, and must fail the check.
+# The tile's bench plays its pair clock. The top's bench runs the pool's own
+# controller and also counts the pulses at its muxes and the tile pins.
+# CAPTURE_SIM_FAULT=pulse takes the capture edge away from the tile, or from
+# u_tile_3 at the top, and must fail the check.
 CAPTURE_SIM_FAULT ?=
 CAPTURE_SIM = tb/scan/capture.py --liberty '$(CELL_LIBERTY)' $(MACRO_LIBERTY:%=--liberty %)
 VERILATE_CAPTURE = verilator --binary --timing -j $(NUM_CORES) -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
@@ -116,6 +117,7 @@ ufd_tile_CAPTURE_BENCH = tile_capture_tb
 ufd_pool_CAPTURE_BENCH = pool_capture_tb
 ufd_pool_CAPTURE_MODELS = $(MACRO_MODELS)
 ufd_pool_CAPTURE_LOCK = $(BIG_MEMORY)
+ufd_pool_CAPTURE_PULSES = grep -q "^CAPTURE PULSES PASS"
 
 .PHONY: capture-sim $(LEVELS:%=capture-sim-%)
 
@@ -151,3 +153,4 @@ $(LEVELS:%=capture-sim-%): capture-sim-%: $(BUILD)/capture-sim/%/obj/bench
 	  > $(BUILD)/capture-sim/$*/$(or $(CAPTURE_SIM_FAULT),run)/judge.log; \
 	  status=$$?; cat $(BUILD)/capture-sim/$*/$(or $(CAPTURE_SIM_FAULT),run)/judge.log; exit $$status
 	grep -q "^CAPTURE SIM PASS" $(BUILD)/capture-sim/$*/$(or $(CAPTURE_SIM_FAULT),run)/judge.log
+	$(if $($*_CAPTURE_PULSES),$($*_CAPTURE_PULSES) $(BUILD)/capture-sim/$*/$(or $(CAPTURE_SIM_FAULT),run)/run.log)

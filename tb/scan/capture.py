@@ -80,11 +80,11 @@ class Master:
         if flops:
             (state, inverse), ff = flops[0]
             self.kind = "flop"
-            self.state = (state, inverse)
             self.clock = cell_models.attribute(ff, "clocked_on")
             if self.clock not in self.inputs:
                 fail(f"{name}: clocked on {self.clock}")
-            self.next_state = compile_function(cell_models.attribute(ff, "next_state"), [p for p in self.inputs if p != self.clock])
+            data = [pin for pin in self.inputs if pin != self.clock]
+            self.next_state = compile_function(cell_models.attribute(ff, "next_state"), data)
             self.scan = "SI" in self.inputs and "SE" in self.inputs
             self.output_functions = {pin: compile_function(function, [state, inverse]) for pin, function in self.outputs.items()}
             return
@@ -349,6 +349,8 @@ class Memory:
         self.words = [None] * self.shape["words"]
         self.output = [UNKNOWN] * self.shape["width"]
         self.output_pin = "rd_out" if self.shape["kind"] == "ram" else "rdata_out"
+        self.reads = []
+        self.writes = 0
 
     def bus(self, values, pin):
         # LSB first
@@ -386,6 +388,7 @@ class Memory:
         output = self.output
         if edge_read == 1 and read_enable == 1:
             output = self.word(address)
+            self.reads.append(sum(bit << index for index, bit in enumerate(address)) if UNKNOWN not in address else None)
         elif edge_read != 0 and read_enable != 0:
             fresh = self.word(address)
             output = [old if old == new else UNKNOWN for old, new in zip(output, fresh)]
@@ -403,6 +406,7 @@ class Memory:
                         value = value if value == before else UNKNOWN
                     new.append(value)
                 updates = [(index, new)]
+            self.writes += 1
         return output, updates
 
     def load(self, words_file, output_file):
@@ -544,6 +548,20 @@ def prepare(options):
             continue
         width = len(chains.bits(port, top.ranges))
         lines.append(f"localparam logic [{width - 1}:0] HOLD_{port.upper()} = {width}'h{value:x};")
+    # clock nets whose capture pulses the top's bench counts
+    outputs = {name_of(name): connections.get("Y", [None])[0] for master, name, connections in top.instances}
+    clocks = []
+    if "u_test_control.g_core_mux[0].u_mux.u_output" in outputs:
+        clocks.append(("top_clk", outputs["u_test_control.g_core_mux[0].u_mux.u_output"]))
+        clocks += [(name_of(name), f"{name}.clk") for master, name, _ in top.instances if master == options.tile]
+        clocks.append(("fabric_clk", outputs.get("u_test_control.u_fabric_mux.u_output")))
+        if None in (net for _, net in clocks) or len(clocks) < 3:
+            fail("no clock mux outputs of the test control")
+        lines.append(f"localparam int CLOCKS = {len(clocks)};")
+        lines.append(f"localparam string CLOCK_NAME [CLOCKS] = '{{{', '.join(chr(34) + name + chr(34) for name, _ in clocks)}}};")
+        lines.append("wire [CLOCKS-1:0] capture_clock;")
+        for index, (_, net) in enumerate(clocks):
+            lines.append(f"assign capture_clock[{index}] = dut.{net} ;")
     lines.append("task automatic dump_memories(string folder);")
     lines.append("  int handle;")
     for index, (master, path) in enumerate(memories):
@@ -676,6 +694,15 @@ def judge(options):
                f"{unknown} unknown, {gated_off} flop edges held by clock gates, {len(mismatches)} mismatches")
     for source, count in sorted(sources.items()):
         print(f"clock source {source}: {count} flops")
+    for memory in evaluator.memories:
+        nonzero = sum(1 for address in memory.reads if address is not None and any(memory.words[address] or []))
+        print(f"memory {name_of(memory.path)}: {len(memory.reads)} reads ({nonzero} of a word not zero), {memory.writes} writes")
+    blocks = {}
+    for _, _, path, _, _ in mismatches:
+        block = name_of(path).split("/")[0] if "/" in path else options.top
+        blocks[block] = blocks.get(block, 0) + 1
+    for block, count in sorted(blocks.items()):
+        print(f"mismatches in {block}: {count}")
     for index, position, path, expected_state, domain in mismatches[:40]:
         print(f"mismatch: chain {index} position {position} {name_of(path)} ({domain}) expected state {expected_state}")
     if mismatches or compared == 0 or unknown:

@@ -13,6 +13,7 @@ module pool_capture_tb;
   localparam int MEMORY_DUMP = 15;
   localparam int LAUNCH = 20;
   localparam int CAPTURE = 21;
+  localparam int FABRIC_PULSE = 24;
   localparam int UNLOAD_FIRST = 40;
   localparam int WATCHDOG_CYCLES = 4 * EDGES * 2 + 400;
 
@@ -66,6 +67,48 @@ module pool_capture_tb;
     .scan_out(scan_out),
     .scan_clk(scan_clk)
   );
+
+  // rising edges at the clock mux outputs and the tile pins
+  longint rises [CLOCKS][$];
+  longint origin_time;
+
+  for (genvar k = 0; k < CLOCKS; k++) begin : g_clock
+    always @(posedge capture_clock[k]) rises[k].push_back($time);
+  end
+
+  // pulses between the last load edge and the first unload edge, against the test protocol
+  function automatic int judge_pulses();
+    int failed = 0;
+    string line = "";
+    for (int k = 0; k < CLOCKS; k++) begin
+      string cycles = "";
+      int expected [$];
+      int found [$];
+      longint since;
+      if (k == CLOCKS - 1) begin
+        expected.push_back(FABRIC_PULSE);
+      end else begin
+        expected.push_back(LAUNCH);
+        expected.push_back(CAPTURE);
+      end
+      foreach (rises[k][i]) begin
+        since = rises[k][i] - origin_time;
+        if (since > 3 * CORE_PERIOD + MARGIN && since < UNLOAD_FIRST * CORE_PERIOD - MARGIN) begin
+          found.push_back(since % CORE_PERIOD == 0 ? int'(since / CORE_PERIOD) : -1);
+          cycles = {cycles, $sformatf(" %0.1f", real'(since) / real'(CORE_PERIOD))};
+        end
+      end
+      if (found.size() != expected.size()) begin
+        failed++;
+      end else begin
+        foreach (found[i]) if (found[i] != expected[i]) failed++;
+      end
+      if (k != 0) line = {line, ", "};
+      line = {line, CLOCK_NAME[k], " at", found.size() == 0 ? string'(" none") : cycles};
+    end
+    $display("CAPTURE PULSES %s: %s", failed == 0 ? "PASS" : "FAIL", line);
+    return failed;
+  endfunction
 
   // one pair's capture edge taken away, for the fault run
   task automatic drop_pulse(bit drop);
@@ -126,6 +169,7 @@ module pool_capture_tb;
           observed[chain][(since + 1) / 4] = scan_out[chain];
         end
       end
+      if (cycle == origin) origin_time = $time - MARGIN;
       if (cycle == origin - 4) scan_en = 1'b0;
       if (cycle == origin + 2) scan_en = 1'b1;
       if (cycle == origin + 4) scan_in = '0;
@@ -142,7 +186,8 @@ module pool_capture_tb;
       $fwrite(handle, "\n");
     end
     $fclose(handle);
-    $display("CAPTURE UNLOADED: %0d chains, %0d edges%s", CHAINS, EDGES, fault == "" ? "" : {", fault ", fault});
+    void'(judge_pulses());
+    $display("CAPTURE UNLOADED: %0d chains, %0d edges%s", CHAINS, EDGES, fault == "" ? string'("") : {", fault ", fault});
     $finish;
   end
 

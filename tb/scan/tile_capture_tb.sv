@@ -98,7 +98,7 @@ module tile_capture_tb;
       $fwrite(handle, "\n");
     end
     $fclose(handle);
-    $display("CAPTURE UNLOADED: %0d chains, %0d edges%s", CHAINS, EDGES, fault == "" ? "" : {", fault ", fault});
+    $display("CAPTURE UNLOADED: %0d chains, %0d edges%s", CHAINS, EDGES, fault == "" ? string'("") : {", fault ", fault});
     $finish;
   end
 
