@@ -91,8 +91,10 @@ a layout are named as planned and do not exist yet where marked so.
      - ``+test=test_mode``; RTL assertion on enable hold around phase edges,
        which also held on both netlists in run ``2026-12-23-ufd_pool-signoff``;
        ``make capture-check`` counts the pulses of eight captures at the
-       controller's clock outputs on the RTL; netlist capture simulation
-       (planned)
+       controller's clock outputs on the RTL; ``make capture-sim`` passes one
+       capture through every chain of both routed netlists, with the pulses
+       counted at the top's muxes and every tile pin, in run
+       ``2026-12-25-ufd_pool-capture``
    * - R9
      - After a core reset alone, a round in the first cycle is judged against
        the reset value of its patch enable.
@@ -176,8 +178,9 @@ a layout are named as planned and do not exist yet where marked so.
        core two core_clk pulses and then the fabric one shift_ph0 pulse, one
        domain at a time.
      - ``+test=test_mode``; ``make capture-check`` (one shift_ph0 pulse on
-       ``fabric_clk`` at cycle 24 of every capture); netlist capture
-       simulation (planned)
+       ``fabric_clk`` at cycle 24 of every capture); ``make capture-sim`` on
+       the routed top, where the fabric flip-flops take their next state from
+       the core's captured state in run ``2026-12-25-ufd_pool-capture``
    * - S5
      - No rule covers a patch that is disabled and enabled again while its
        jobs run or are saved.
