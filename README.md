@@ -46,7 +46,7 @@ D = 4, on the commit that adds this table.
 | tile utilization | 54%, 2:1 | 53.4% at the floorplan, 56.59 x 113.18 um | 2026-12-23-ufd_tile-route-3 |
 | top utilization | 52% | 52.2% of the free area at the floorplan, 184.90 x 530.28 um | 2026-12-23-ufd_pool-grt-3 (the same floorplan in 2026-12-24-ufd_pool-route) |
 | scan chains | at most 350 flops, within 5% | 8 tile chains of 327 or 328, 50 top chains of 323 or 324; the scan shift simulation passed through all 114 chains of the routed top with its tiles (392 shift edges), on the chains as reordered by clock leaf | `make ci-targets`, `make scan-shift`, 2026-12-25-ufd_pool-route |
-| scan capture | one core_clk edge for the whole pool: two core pulses on the top and every pair, one fabric pulse | capture simulation through every chain of both routed netlists: tile 2,620 and top 37,140 bits compared, 0 mismatches; the pulses came at cycles 20 and 21 on the top and all eight tile pins and at 24 on the fabric clock | `make capture-sim`, 2026-12-25-ufd_pool-capture |
+| scan capture | unstaggered | capture simulation through every chain of both routed netlists: tile 2,620 and top 37,140 bits compared, 0 mismatches; the pulses came at cycles 20 and 21 on the top and all eight tile pins and at 24 on the fabric clock | `make capture-sim`, 2026-12-25-ufd_pool-capture |
 | hold buffers | under 8% of cell area | tile 1.75%; top 6.05% | 2026-12-24-ufd_tile-signoff, 2026-12-25-ufd_pool-route |
 | SLVT share | at most 25% of cells | tile 16.9%, top 7.1% | 2026-12-24-ufd_tile-signoff, 2026-12-25-ufd_pool-route |
 | DRC | no class beyond a stock block's | tile and top pass sign-off's drc, lvs and routing checks | 2026-12-24-ufd_tile-signoff-2, 2026-12-25-ufd_pool-route |
