@@ -66,6 +66,13 @@ Make targets
    * - ``LEVEL-report``
      - congestion and a layout picture of the placed level; with
        ``STAGE=grt`` a picture of a later database
+   * - ``LEVEL-picture``
+     - placement picture of the routed level (``placement.png``, from
+       ``final.odb``), with every cell coloured by its unit and, at the top,
+       the tiles, memories, keep-out and bump sites drawn over the die. A
+       logic cell that synthesis left without a name takes the unit of the
+       nearest register or memory that it feeds. ``PICTURES`` puts the
+       picture outside the build folder
    * - ``ci``
      - the checks run on every landing, listed below
    * - ``model``

@@ -7,7 +7,7 @@ LEVELS = ufd_tile ufd_pool
 PYTHON_EXE ?= python3
 
 .PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-scan $(level)-gpl $(level)-stitch \
-	$(level)-place $(level)-cts $(level)-grt $(level)-route $(level)-final $(level)-report) ufd_tile-eco ufd_tile-views ufd_tile-abstract ufd_pool-grid ufd_pool-eco
+	$(level)-place $(level)-cts $(level)-grt $(level)-route $(level)-final $(level)-report $(level)-picture) ufd_tile-eco ufd_tile-views ufd_tile-abstract ufd_pool-grid ufd_pool-eco
 
 # sources and constraints
 ufd_tile_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/tile/*.sv))
@@ -184,3 +184,12 @@ ufd_tile-views: ufd_tile-final
 # congestion and a layout picture of the placed level
 $(LEVELS:%=%-report): %-report: %-place
 	BUILD=$(BUILD) LEVEL=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(BUILD)/$*/report.log flow/tcl/report.tcl
+
+# placement picture of the routed level, cells coloured by unit
+# PICTURES puts the picture and its shapes outside the build folder.
+PICTURES ?= $(BUILD)
+$(LEVELS:%=%-picture): %-picture: %-final
+	$(STAGE) $(PICTURES)/$*/placement.stamp $(PICTURES)/$*/placement.png -- \
+	  $(BUILD)/$*/final.odb flow/tcl/picture.tcl flow/picture.py -- \
+	  "BUILD=$(BUILD) LEVEL=$* PICTURE=$(PICTURES)/$*/placement $(OPENROAD) -log $(PICTURES)/$*/placement.log flow/tcl/picture.tcl && \
+	   $(PYTHON_EXE) flow/picture.py $(PICTURES)/$*/placement.txt $(PICTURES)/$*/placement.png"
