@@ -337,6 +337,32 @@ def case_claim():
     return stimulus, config(sorted(checks), 0, 2000, budgets, 1)
 
 
+# Patches 24 to 26 and 27 X hold tiles 0 to 6 with far deadlines, 27 Z, with no defects, frees tile 7 at
+# once, and 17 X takes it. 17 Z, whose deadline is within the threshold, is then staged with every tile busy
+# and is decided to preempt in the cycle in which 24 X, drawn to a length that ends it there, frees tile 0.
+# 17 Z takes tile 0 instead, and 21 X, far from its deadline and in the next tournament group, is claimed
+# behind it. The two delays keep the takes of 17 and 21 in the same rounds, relative to the takes of 24
+# to 27, whatever the cycle in which the case starts.
+STALE_X_CYCLES = 182
+STALE_DELAY = 151
+STALE_GAP = 21
+
+
+def case_stale():
+    rng = random.Random(1515)
+    fill = [24, 25, 26, 27]
+    checks = {patch: long_window(rng, 0.85, 0.85, 560, 560)[0] for patch in (17, 25, 26, 21)}
+    x_words = sized_window(rng, 0.3, 0, (STALE_X_CYCLES, STALE_X_CYCLES), (0, 10))
+    z_words = long_window(rng, 0, 0.85, 0, 560)[0]
+    checks[24] = [x | z for x, z in zip(x_words, z_words)]
+    checks[27] = long_window(rng, 0.85, 0, 560, 0)[0]
+    stimulus = interleave(checks, fill, range(model.WINDOW_ROUNDS), lambda n, patch: 0)
+    stimulus += window_words(checks, 17, STALE_DELAY)
+    stimulus += window_words(checks, 21, STALE_GAP)
+    budgets = {patch: 8000 for patch in fill + [21]}
+    budgets[17] = 1500
+    return stimulus, config(sorted(checks), 0, 2000, budgets, 1)
+
 CASES = {
     "sat": case_sat,
     "load90": case_load90,
@@ -352,6 +378,7 @@ CASES = {
     "order": case_order,
     "tie": case_tie,
     "claim": case_claim,
+    "stale": case_stale,
 }
 
 

@@ -879,6 +879,10 @@ module ufd_pool_tb;
     // 29 X is claimed right after the urgent 17 Z left the loader, and is not urgent itself
     check_no_preemption("claim", "a staged job beyond the threshold");
 
+    // 24 X frees tile 0 in the cycle in which the urgent 17 Z is decided to preempt, so 17 Z takes tile 0
+    // and 21 X, claimed behind it and not urgent, must not inherit the decision
+    check_no_preemption("stale", "a decision whose staged job took a freed tile");
+
   endtask
 
   task automatic test_dense();
