@@ -564,8 +564,8 @@ module ufd_dispatcher (
     assign tile_slot_free[k] = !slot_reserved[tile_entry[k][5:1]];
     assign tile_candidate[k] = tile_busy[k] && !tile_answered[k] && !tile_preempted[k] && !tile_loading[k]
                                && tile_slot_free[k] && active[tile_entry[k][5:1]];
-    assign tile_event[k] = (dispatch_valid && dispatch_tile == 3'(k)) || (a1_valid && a1_tile == 3'(k))
-                           || frame_seen[k] || (reload_end_valid && reload_end_tile == 3'(k));
+    assign tile_event[k] = (a1_valid && a1_tile == 3'(k)) || frame_seen[k]
+                           || (reload_end_valid && reload_end_tile == 3'(k));
   end
 
   always_ff @(posedge clk) begin
@@ -663,12 +663,15 @@ module ufd_dispatcher (
     staged_distance_current <= !claim_fire;
   end
 
+  // A decision ends when its staged job leaves the loader. A job claimed behind
+  // it is judged in its own round, or it would preempt on the previous job's
+  // urgency. No decision is made in a dispatch cycle, since a tile is idle then.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       preempt_pending <= 1'b0;
     end else if (target_strobe) begin
       preempt_pending <= preempt_wanted;
-    end else if (preempt_sent || tile_event[preempt_pending_tile]) begin
+    end else if (preempt_sent || dispatch_valid || drop_valid || tile_event[preempt_pending_tile]) begin
       preempt_pending <= 1'b0;
     end
   end
