@@ -319,6 +319,12 @@ Where two requests meet on one resource, the outcome is as follows.
      - the result is applied first; a PREEMPT is not sent to a job whose
        answer has arrived, and a selected entry is checked again when it is
        dispatched
+   * - loader staging buffer
+     - dispatch of the staged job to a tile that has just freed, and a
+       PREEMPT decided for that job and not yet sent
+     - the dispatch goes first and the decision is dropped, so no job is
+       preempted for it; the job claimed next is judged on its own distance in
+       a later tournament round
    * - AHB register and its core copy
      - a write while a copy is in flight
      - the copy in flight keeps its values; a new copy follows with the new

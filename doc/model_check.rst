@@ -79,13 +79,19 @@ Pipeline model
 groups of two (group g is patch g), two tiles, and the tables that the
 dispatcher keeps: the phase, backlog, urgency and tile of each entry, the slot
 reservation of each patch, the two tournament registers, the loader's staging
-buffer, the dispatch spacing counter and the outstanding PREEMPT.
+buffer, the dispatch spacing counter, the PREEMPT decision and the outstanding
+PREEMPT.
 
 Within a cycle, the answers from the tiles are applied first. The staged job
 then goes to the lowest idle tile. The stage-2 winner enters the staging buffer
 when the buffer is empty, four cycles have passed since the previous one and
-the winner is still eligible. In a cycle that starts with no idle tile, the
-staged job may preempt a running job. Stage 1 reads the tables as registered
+the winner is still eligible. At a tournament strobe, in a cycle that starts
+with no idle tile, a PREEMPT of a running job may be decided for the staged
+job. The decision is registered and sent in a later cycle with no idle tile,
+while the victim still runs and its slot is free. It ends when it is sent, at
+any event of the victim's tile, at the next strobe, and when its staged job
+leaves the buffer. A strobe may come in any cycle, which covers the
+eight-cycle round. Stage 1 reads the tables as registered
 at the start of the cycle and stage 2 reads the stage-1 registers, so a winner
 reaches the staging buffer two cycles after the tables it was chosen from.
 
@@ -118,10 +124,18 @@ with a SAVE header and then its last beat. A RELOAD ends in any later cycle.
        idle can be reached (a rumur liveness property).
 
 Left out are patch enable, the carry rows and the context-store port, which the
-message model holds, and the beats of the links. Patch 0 can hold two windows
-of backlog and patch 1 one, against four in the specification. With two for
-both patches the model had 4.3 million states and took 275 s, most of it in
-the liveness proof.
+message model holds, and the beats of the links. A tile that frees is given the
+staged job in the same cycle, and the cycles in which the loader's beats hold
+the down link are left out, so a decision is sent in the first cycle that
+allows it. No decision is made in a cycle that sends one. The RTL can make
+one there, because the outstanding PREEMPT is registered, and with strobes in
+two consecutive cycles the model then sends a second PREEMPT for one winner.
+In the RTL the strobes are eight cycles apart, so this needs a decision held
+back for a whole round by a victim that stops being a candidate, which no
+bench case reaches. Patch 0 can hold two windows of backlog and patch 1 one,
+against four in the specification. With two for both patches the model had
+4.3 million states and took 275 s, most of it in the liveness proof, before
+the decision became a register.
 
 Results
 -------
@@ -137,7 +151,7 @@ Results
    * - link
      -
      - 3,724,134
-     - 93 s
+     - 83 s
      - no error
    * - link_slot_not_checked
      - slot free before PREEMPT
@@ -177,12 +191,12 @@ Results
    * - link_drain_early
      - drain waits for writes
      - 260,350
-     - 11 s
+     - 10 s
      - two SAVE writes queued for one row
    * - dispatcher
      -
-     - 975,487
-     - 58 s
+     - 926,052
+     - 101 s
      - no error
    * - dispatcher_no_recheck
      - re-check at dispatch, with spacing 2
@@ -191,33 +205,38 @@ Results
      - stale winner staged twice
    * - dispatcher_result_late
      - result before PREEMPT
-     - 21,151
-     - 0 s
+     - 28,528
+     - 1 s
      - PREEMPT to an answered job
    * - dispatcher_saved_ignored
      - saved entry eligible
-     - 553,785
-     - 80 s
+     - 541,594
+     - 143 s
      - liveness fails
    * - dispatcher_stale_preempt
      - PREEMPT for the staged job
-     - 4,887
-     - 0 s
+     - 7,150
+     - 1 s
      - PREEMPT for a winner already running
    * - dispatcher_second_preempt
      - one PREEMPT outstanding
-     - 28,438
-     - 1 s
+     - 39,393
+     - 2 s
      - second PREEMPT for one winner
    * - dispatcher_outstanding_to_frame
      - outstanding until the tile is idle
-     - 28,438
-     - 1 s
+     - 46,940
+     - 3 s
      - second PREEMPT for one winner
+   * - dispatcher_stale_decision
+     - decision ends with its staged job
+     - 36,943
+     - 2 s
+     - PREEMPT for a winner already running
 
 With the re-check at dispatch turned off and the specified spacing of four
-cycles, the pipeline model still passes with the same 975,487 states, and with
-a spacing of three it passes too (662,921 states). A two-stage tournament
+cycles, the pipeline model still passes with the same 926,052 states, and with
+a spacing of three it passes too (650,888 states). A two-stage tournament
 cannot hand the same winner to the staging buffer twice when dispatches are at
 least three cycles apart. The re-check is still needed
 for a patch disabled while its job is staged, which is the message model's
@@ -275,6 +294,12 @@ named, and ``run.sh`` turns it off to replay the counterexample.
        same staged job, although the first victim's tile frees with its CARRY.
      - A PREEMPT stays outstanding until the victim's tile is idle, after
        CARRY or the last SAVE beat.
+   * - ``DECISION_ENDS_WITH_STAGED_JOB``
+     - A PREEMPT is decided for the staged job, and in the next cycle the
+       other tile frees and the staged job takes it. The decision is still
+       held in the cycle after, with every tile busy again, and the PREEMPT
+       leaves for a job that already runs.
+     - A decision ends when its staged job leaves the staging buffer.
 
 The models also need entry phases that the specification's list (idle, ready,
 running, preempting, saved, reloading) does not name: staged (held in the
@@ -337,3 +362,8 @@ frame rows against the reference model in every one.
      - A PREEMPT is sent to one of two later-deadline jobs, and that job's
        FRAME arrives in the next cycle.
      - No second PREEMPT until the first victim's tile is idle.
+   * - tile freed in the cycle of a PREEMPT decision
+     - A tile frees in the cycle in which the urgent staged job is decided to
+       preempt, and a job that is not urgent is claimed behind it (case
+       ``stale``).
+     - The staged job takes the freed tile, and no job is preempted.

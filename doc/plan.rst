@@ -385,7 +385,11 @@ to the running job with the latest effective deadline, provided that its
 patch's context slot is free and its patch is enabled. Where that job's slot is taken, a running job
 with a later deadline and a free slot may be chosen instead. The winner
 compared is the job held in the loader's staging buffer, because that job
-takes the freed tile. At most one PREEMPT is outstanding at a time, and it
+takes the freed tile. The decision is made once a tournament round (eight
+cycles) and holds only for that job. When the job leaves the buffer before
+the PREEMPT is sent, because a tile has freed or its patch was disabled, the
+decision is dropped and the job claimed behind it waits for a round of its
+own. At most one PREEMPT is outstanding at a time, and it
 stays outstanding until the preempted job's tile is idle, whether the job
 answered with SAVE or with FRAME and CARRY. The slot is reserved when the PREEMPT is sent. It is released when the job
 answers with FRAME instead of SAVE, or when a RELOAD has read the last state

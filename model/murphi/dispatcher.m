@@ -13,6 +13,7 @@ const
   SAVED_ENTRY_ELIGIBLE: true;
   PREEMPT_FOR_STAGED_JOB: true;
   ONE_PREEMPT_OUTSTANDING: true;
+  DECISION_ENDS_WITH_STAGED_JOB: true;
 
   -- rule chosen where the specification is open, turned off once by run.sh to replay its counterexample
   OUTSTANDING_UNTIL_TILE_IDLE: true;
@@ -38,6 +39,12 @@ type
   end;
 
   preempt_record_t: record
+    valid: boolean;
+    winner: entry_t;
+    tile: tile_t;
+  end;
+
+  decision_t: record
     valid: boolean;
     winner: entry_t;
     tile: tile_t;
@@ -73,6 +80,7 @@ var
   preempt_pending: boolean;
   preempt_tile: tile_t;
   last_preempt: preempt_record_t;
+  decided: decision_t;
 
 -- table views
 
@@ -135,6 +143,13 @@ begin
   undefine preempt_tile;
 end;
 
+procedure end_decision();
+begin
+  decided.valid := false;
+  undefine decided.winner;
+  undefine decided.tile;
+end;
+
 procedure forget_preempt();
 begin
   last_preempt.valid := false;
@@ -179,13 +194,16 @@ end;
 
 -- one clock cycle
 
-ruleset event_0: event_t; event_1: event_t; victim_tile: tile_t do
+ruleset event_0: event_t; event_1: event_t; victim_tile: tile_t; strobe: boolean do
   rule "cycle"
     event_possible(0, event_0) & event_possible(1, event_1)
   ==>
   var
     before: array [entry_t] of entry_state_t;
-    decision: array [entry_t] of entry_state_t;
+    tiles_before: array [tile_t] of tile_state_t;
+    check: array [entry_t] of entry_state_t;
+    tile_event: array [tile_t] of boolean;
+    staged_left: boolean;
     next_stage1: array [group_t] of candidate_t;
     next_stage2: candidate_t;
     waiting: staged_t;
@@ -195,6 +213,7 @@ ruleset event_0: event_t; event_1: event_t; victim_tile: tile_t do
     victim: entry_t;
   begin
     before := entries;
+    tiles_before := tiles;
     waiting := staged;
 
     -- tournament stage 1 from the registered tables
@@ -233,6 +252,7 @@ ruleset event_0: event_t; event_1: event_t; victim_tile: tile_t do
         event := event_1;
       end;
 
+      tile_event[t] := event != 0;
       if event != 0 then
         alias e: tiles[t].entry; entry: entries[tiles[t].entry] do
           if event = 2 then
@@ -275,7 +295,8 @@ ruleset event_0: event_t; event_1: event_t; victim_tile: tile_t do
       end;
     end;
 
-    if staged.valid & idle_tile.valid then
+    staged_left := staged.valid & idle_tile.valid;
+    if staged_left then
       alias entry: entries[staged.entry]; tile: idle_tile.entry do
         if staged.reload then
           entry.phase := RELOADING;
@@ -310,28 +331,17 @@ ruleset event_0: event_t; event_1: event_t; victim_tile: tile_t do
       since_dispatch := since_dispatch + 1;
     end;
 
-    -- preempt decision, in a cycle that starts with no idle tile
+    -- PREEMPT of the decision registered in an earlier cycle, in a cycle with no idle tile
     if RESULT_BEFORE_PREEMPT then
-      decision := entries;
+      check := entries;
     else
-      decision := before;
+      check := before;
     end;
 
-    if !idle_tile.valid
-       & tiles[victim_tile].busy
-       & !(ONE_PREEMPT_OUTSTANDING & preempt_pending)
-       & (PREEMPT_FOR_STAGED_JOB -> waiting.valid)
-       & (!PREEMPT_FOR_STAGED_JOB -> stage2.valid) then
-      if PREEMPT_FOR_STAGED_JOB then
-        winner := waiting.entry;
-      else
-        winner := stage2.entry;
-      end;
-      victim := tiles[victim_tile].entry;
-      if decision[winner].urgent
-         & decision[victim].phase = RUNNING
-         & !decision[victim].urgent
-         & !slots[patch_of(victim)].reserved then
+    if decided.valid & !idle_tile.valid then
+      winner := decided.winner;
+      victim := tiles_before[decided.tile].entry;
+      if check[victim].phase = RUNNING & !slots[patch_of(victim)].reserved then
         assert entries[victim].phase = RUNNING "PREEMPT sent to a job whose answer has arrived";
         assert entries[winner].phase = STAGED | eligible(entries[winner]) "PREEMPT sent for a winner that no longer waits";
         assert !(last_preempt.valid & last_preempt.winner = winner) "second PREEMPT for one winner";
@@ -339,10 +349,44 @@ ruleset event_0: event_t; event_1: event_t; victim_tile: tile_t do
         slots[patch_of(victim)].reserved := true;
         slots[patch_of(victim)].owner := victim;
         preempt_pending := true;
-        preempt_tile := victim_tile;
+        preempt_tile := decided.tile;
         last_preempt.valid := true;
         last_preempt.winner := winner;
-        last_preempt.tile := victim_tile;
+        last_preempt.tile := decided.tile;
+        end_decision();
+      end;
+    end;
+
+    -- a decision ends with any event of the victim's tile, and with its staged job
+    if decided.valid & tile_event[decided.tile] then
+      end_decision();
+    end;
+    if DECISION_ENDS_WITH_STAGED_JOB & decided.valid & staged_left then
+      end_decision();
+    end;
+
+    -- a new decision at a tournament strobe, in a cycle that starts with no idle tile
+    if strobe then
+      end_decision();
+      if !idle_tile.valid
+         & tiles[victim_tile].busy
+         & !(ONE_PREEMPT_OUTSTANDING & preempt_pending)
+         & (PREEMPT_FOR_STAGED_JOB -> waiting.valid)
+         & (!PREEMPT_FOR_STAGED_JOB -> stage2.valid) then
+        if PREEMPT_FOR_STAGED_JOB then
+          winner := waiting.entry;
+        else
+          winner := stage2.entry;
+        end;
+        victim := tiles[victim_tile].entry;
+        if check[winner].urgent
+           & check[victim].phase = RUNNING
+           & !check[victim].urgent
+           & !slots[patch_of(victim)].reserved then
+          decided.valid := true;
+          decided.winner := winner;
+          decided.tile := victim_tile;
+        end;
       end;
     end;
 
@@ -378,6 +422,7 @@ begin
   since_dispatch := DISPATCH_INTERVAL - 1;
   end_preempt();
   forget_preempt();
+  end_decision();
 end;
 
 -- ownership
