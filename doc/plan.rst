@@ -1040,11 +1040,20 @@ touches the tile.
        with shift_ph0 high gave a ``scan_clk`` edge together with the next
        rise of ``test_mode`` that registered no ``scan_en``, so the entry
        count depended on the phase of the last exit.
+   * - A PREEMPT decision ends when its staged job leaves the loader, by
+       dispatch or drop, so a job claimed behind it is judged in its own
+       round. This adds two terms to the decision's clear, takes one from
+       the tile event and adds no register.
+     - The stale case failed. 24 X freed tile 0 in the cycle in which the
+       urgent 17 Z was decided to preempt, 17 Z took tile 0, and the PREEMPT
+       still left three cycles later with 21 X staged, which was not urgent
+       (PREEMPTIONS read 5, expected 4).
 
 The counts below are those of the frozen RTL as built now: the tile of the
 first freeze, and the top rebuilt from synthesis after the changes above. The
-divider change came after run ``2026-12-25-ufd_pool-route`` and is not yet in
-a synthesized or routed top. It adds no flop, so the flop count stands.
+divider and dispatcher changes came after run ``2026-12-25-ufd_pool-route``
+and are not yet in a synthesized or routed top. Neither adds a flop, so the
+flop count stands.
 
 .. list-table::
    :header-rows: 1
