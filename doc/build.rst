@@ -34,30 +34,36 @@ Make targets
    * - ``LEVEL-grt``
      - global route and repair on its wires (``grt.odb``); the top first
        splits clock leaves over 50 ps of slew (``clock_leaves.tcl``), puts
-       delay chains ahead of inputs with long hold (``hold_ports.tcl``) and
-       ahead of the clock muxes' test inputs (``hold_controller.tcl``), and
-       on a first global route repairs setup and makes the closing ECO's
-       clock edits, with targets raised by what global route missed on the
-       previous layout (enables to 100 ps of setup, clock pins over 50 ps of
-       slew, port registers over 30 ps from the mean), and cuts nets at
-       100 um with slew held to 70% of the limit (``grt_clocks.tcl`` with ``eco_clocks.tcl``);
-       after the stage's repair it holds the tile inputs to 30 ps of hold
-       margin (``hold_tile_inputs.tcl``)
-   * - ``LEVEL-route``, ``LEVEL-final``
-     - detailed route (``route.odb``), then fill, final database, netlist,
-       DEF, SPEF and GDS; at the top two stages come between them:
-       ``ufd_pool-grid`` redraws M8, which carries only the grid, with 2 um
-       straps at a 6.4 um pitch (``grid_eco.tcl``, ``grid.odb``), and
-       ``ufd_pool-eco`` repairs the routed top on its extracted wires
-       (``eco.tcl``, ``eco.odb``): the links' down-spine clock gates get
-       buffer chains on their clock pins until their enables meet setup, a
-       clock pin over 55 ps of slew or a port register over 40 ps from the
-       port registers' mean arrival moves to another net of its tree
-       (``eco_clocks.tcl``), then slew, setup and hold are repaired, only the
-       new and resized cells are legalized, and the touched nets and those
-       with a marker of the detailed router are routed again; its detailed
-       route does not converge (run ``2026-12-24-ufd_pool-eco``), so
-       ``ufd_pool-final`` still reads ``grid.odb``
+       delay chains ahead of the clock muxes' test inputs
+       (``hold_controller.tcl``), and on a first global route repairs setup
+       and makes the closing ECO's clock edits, with targets raised by what
+       global route missed on the previous layout (enables to 100 ps of
+       setup, clock pins over 50 ps of slew, port registers over 30 ps from
+       the mean), and cuts nets at 100 um with slew held to 70% of the limit
+       (``grt_clocks.tcl`` with ``eco_clocks.tcl``); it then puts delay
+       chains ahead of inputs with long hold, sized on the edited clocks
+       (``hold_ports.tcl``), and after the stage's repair it holds the tile
+       inputs to 30 ps of hold margin (``hold_tile_inputs.tcl``)
+   * - ``LEVEL-route``
+     - detailed route (``route.odb``); at the top ``ufd_pool-grid`` then
+       redraws M8, which carries only the grid, with 2 um straps at a
+       6.4 um pitch (``grid_eco.tcl``, ``grid.odb``)
+   * - ``LEVEL-eco``
+     - closing repair on the extracted wires of the routed level
+       (``eco.tcl``, ``eco.odb``): at the top, the links' down-spine clock
+       gates get longer buffer chains on their clock pins if their enables
+       miss 20 ps of setup, and a clock pin over 55 ps of slew or a port
+       register over 40 ps from the port registers' mean arrival moves to
+       another net of its tree (``eco_clocks.tcl``); then slew, setup at SS
+       and hold at FF are repaired and only the new and resized cells are
+       legalized. The changed nets, and those whose M1 wiring crosses a
+       changed cell, are routed again while every other net is held as
+       fixed special wiring, with its wire and guides given back afterwards
+       (``eco_route.tcl``). Every net that a router marker names is routed
+       again in a further round, each round in a session of its own, up to
+       four. A level with nothing to repair is written unchanged.
+   * - ``LEVEL-final``
+     - fill, final database, netlist, DEF, SPEF and GDS from ``eco.odb``
    * - ``ufd_tile-abstract``, ``ufd_tile-views``
      - the tile's LEF and Liberty, one session a corner, from the placed
        tile (read by the top through placement) and from the routed tile

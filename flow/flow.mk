@@ -90,7 +90,10 @@ $(LEVELS:%=%-grt): %-grt: %-cts
 	  "BUILD=$(BUILD) LEVEL=$* SDC_FILE=$($*_SDC) CORNERS='slow fast' DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	   GRT_STEPS='$($*_GRT_STEPS)' GRT_REPAIR_STEPS='$($*_GRT_REPAIR_STEPS)' \
 	   $(OPENROAD) -log $(BUILD)/$*/grt.log flow/tcl/route_global.tcl"
-ufd_pool_GRT_STEPS = flow/tcl/clock_leaves.tcl flow/tcl/hold_ports.tcl flow/tcl/hold_controller.tcl flow/tcl/grt_clocks.tcl
+# Input hold chains are sized after the clock edits, which delay the clock of
+# the down-spine registers that the scan inputs reach (scan_in[69] missed
+# hold by 26.5 ps at SS in shift on run 2026-12-25-ufd_pool-route).
+ufd_pool_GRT_STEPS = flow/tcl/clock_leaves.tcl flow/tcl/hold_controller.tcl flow/tcl/grt_clocks.tcl flow/tcl/hold_ports.tcl
 ufd_pool_GRT_REPAIR_STEPS = flow/tcl/hold_tile_inputs.tcl
 ufd_pool_GRT_INPUTS = flow/tcl/eco_clocks.tcl
 
@@ -99,13 +102,6 @@ $(LEVELS:%=%-route): %-route: %-grt
 	$(STAGE) $(BUILD)/$*/route.stamp $(BUILD)/$*/route.odb -- \
 	  $(BUILD)/$*/grt.odb flow/tcl/load.tcl flow/tcl/route_detail.tcl -- \
 	  "BUILD=$(BUILD) LEVEL=$* $(OPENROAD) -log $(BUILD)/$*/route.log flow/tcl/route_detail.tcl"
-
-# closing repair on the routed tile, timed on its extracted wires
-ufd_tile-eco: ufd_tile-route
-	$(STAGE) $(BUILD)/ufd_tile/eco.stamp $(BUILD)/ufd_tile/eco.odb -- \
-	  $(BUILD)/ufd_tile/route.odb flow/tcl/load.tcl flow/tcl/eco.tcl $(ufd_tile_SDC) $(wildcard constraints/ufd_tile/*.tcl) -- \
-	  "BUILD=$(BUILD) LEVEL=ufd_tile SDC_FILE=$(ufd_tile_SDC) CORNERS='slow fast' DONT_USE_CELLS='$(DONT_USE_CELLS)' \
-	   $(OPENROAD) -log $(BUILD)/ufd_tile/eco.log flow/tcl/eco.tcl"
 
 # fill, final database, netlist, DEF, parasitics and GDS
 # klayout finds the LEFs of its technology file relative to the DEF's folder,
@@ -123,30 +119,40 @@ ufd_pool-grid: ufd_pool-route
 	  $(BUILD)/ufd_pool/route.odb flow/tcl/load.tcl flow/tcl/grid_stage.tcl flow/tcl/grid_eco.tcl -- \
 	  "BUILD=$(BUILD) LEVEL=ufd_pool $(OPENROAD) -log $(BUILD)/ufd_pool/grid.log flow/tcl/grid_stage.tcl"
 
-# closing repair on the routed top after its grid stage, timed on its
-# extracted wires: the links' down-spine gates get their clock later, clock
-# pins far from their leaf or late at a port move to another net of their
-# tree, then slew, setup and hold are repaired and the touched nets routed
-# again, with those that carry a marker of the detailed router. Its detailed
-# route does not converge (run 2026-12-24-ufd_pool-eco), so the final stage
-# still reads the grid stage's database.
+# closing repair, timed on the extracted wires, with only the changed nets
+# routed again: the tile after its detailed route, the top after its grid
+# stage, where the links' down-spine gates get more clock delay if their
+# enables need it and clock pins far from their leaf or late at a port move
+# to another net of their tree
+ufd_tile_ECO_SOURCE = route
+ufd_pool_ECO_SOURCE = grid
+ufd_pool_ECO_STEPS = flow/tcl/eco_clocks.tcl
+ufd_tile-eco: ufd_tile-route
 ufd_pool-eco: ufd_pool-grid
-	$(STAGE) $(BUILD)/ufd_pool/eco.stamp $(BUILD)/ufd_pool/eco.odb -- \
-	  $(BUILD)/ufd_pool/grid.odb $(BUILD)/ufd_pool/route_drc.rpt flow/tcl/load.tcl flow/tcl/eco.tcl \
-	  flow/tcl/eco_clocks.tcl flow/tcl/hold_cells.tcl $(ufd_pool_SDC) $(wildcard constraints/ufd_pool/*.tcl) -- \
-	  "BUILD=$(BUILD) LEVEL=ufd_pool SDC_FILE=$(ufd_pool_SDC) CORNERS='slow fast' DONT_USE_CELLS='$(DONT_USE_CELLS)' \
-	   ECO_SOURCE=grid ECO_STEPS=flow/tcl/eco_clocks.tcl \
-	   $(OPENROAD) -log $(BUILD)/ufd_pool/eco.log flow/tcl/eco.tcl"
+$(LEVELS:%=%-eco): %-eco:
+	$(STAGE) $(BUILD)/$*/eco.stamp $(BUILD)/$*/eco.odb -- \
+	  $(BUILD)/$*/$($*_ECO_SOURCE).odb flow/tcl/load.tcl flow/tcl/eco.tcl flow/tcl/eco_route.tcl \
+	  flow/tcl/hold_cells.tcl $($*_ECO_STEPS) $($*_SDC) $(wildcard constraints/$*/*.tcl) -- \
+	  "rm -f $(BUILD)/$*/eco.odb $(BUILD)/$*/eco_placed.odb $(BUILD)/$*/eco_round.odb && \
+	   BUILD=$(BUILD) LEVEL=$* SDC_FILE=$($*_SDC) CORNERS='slow fast' DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	   ECO_SOURCE=$($*_ECO_SOURCE) ECO_STEPS='$($*_ECO_STEPS)' \
+	   $(OPENROAD) -log $(BUILD)/$*/eco.log flow/tcl/eco.tcl && \
+	 input=$(BUILD)/$*/eco_placed.odb && \
+	 for round in 1 2 3 4; do \
+	   [ -f $(BUILD)/$*/eco.odb ] && break; \
+	   BUILD=$(BUILD) LEVEL=$* ECO_INPUT=\$$input ECO_ROUND=\$$round \
+	     $(OPENROAD) -log $(BUILD)/$*/eco_route_\$$round.log flow/tcl/eco_route.tcl || exit 1; \
+	   input=$(BUILD)/$*/eco_round.odb; \
+	 done; \
+	 [ -f $(BUILD)/$*/eco.odb ] || { echo \"eco: markers remain after four rounds, see $(BUILD)/$*/eco_drc.rpt\" >&2; exit 1; }"
 
-ufd_tile_FINAL_SOURCE = route
-ufd_pool_FINAL_SOURCE = grid
-ufd_tile-final: ufd_tile-route
-ufd_pool-final: ufd_pool-grid
+ufd_tile-final: ufd_tile-eco
+ufd_pool-final: ufd_pool-eco
 $(LEVELS:%=%-final): %-final:
 	$(STAGE) $(BUILD)/$*/final.stamp \
 	  $(BUILD)/$*/final.odb $(BUILD)/$*/final.gds $(BUILD)/$*/final.v $(BUILD)/$*/final.def $(BUILD)/$*/final.spef -- \
-	  $(BUILD)/$*/$($*_FINAL_SOURCE).odb flow/tcl/load.tcl flow/tcl/finish.tcl $($*_SDC) $(wildcard constraints/$*/*.tcl) $($*_GDS) -- \
-	  "BUILD=$(BUILD) LEVEL=$* SDC_FILE=$($*_SDC) CORNERS='slow fast' QT_QPA_PLATFORM=offscreen FINAL_SOURCE=$($*_FINAL_SOURCE) \
+	  $(BUILD)/$*/eco.odb flow/tcl/load.tcl flow/tcl/finish.tcl $($*_SDC) $(wildcard constraints/$*/*.tcl) $($*_GDS) -- \
+	  "BUILD=$(BUILD) LEVEL=$* SDC_FILE=$($*_SDC) CORNERS='slow fast' QT_QPA_PLATFORM=offscreen \
 	   $(OPENROAD) -log $(BUILD)/$*/final.log flow/tcl/finish.tcl && \
 	   $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	     --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(BUILD)/$*/klayout.lyt \

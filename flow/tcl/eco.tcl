@@ -37,6 +37,7 @@ foreach net [$block getNets] {
 }
 
 # the level's own edits, timed on the extracted wires
+global_route -start_incremental
 foreach step [expr {[info exists ::env(ECO_STEPS)] ? $::env(ECO_STEPS) : {}}] {
   source $step
 }
@@ -44,7 +45,6 @@ foreach step [expr {[info exists ::env(ECO_STEPS)] ? $::env(ECO_STEPS) : {}}] {
 # repair
 # Slew and capacitance are repaired with a margin, because the new buffers are
 # timed on estimated wires until the router has placed them.
-global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
 source flow/tcl/hold_cells.tcl
@@ -95,20 +95,7 @@ dict for {name inst} $changed {
     }
   }
 }
-# Nets with a marker in the detailed router's last report are routed again.
-set marked 0
-if {[file exists $build/route_drc.rpt]} {
-  set channel [open $build/route_drc.rpt]
-  foreach {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched $name $net
-      incr marked
-    }
-  }
-  close $channel
-}
-puts "eco: [dict size $touched] nets to reroute, $marked of them with a router marker"
+puts "eco: [dict size $touched] nets to reroute"
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -118,66 +105,64 @@ dict for {name net} $touched {
 global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
 global_connect
 
-# detailed route
-# The router can stop on a pin that has lost its access points (DRT-1231),
-# also on a net that the repair did not touch. The wires of the nets around
-# that cell are then destroyed, and the route runs again on their guides. The
-# log file is not flushed when the router stops, so tee keeps each attempt's
-# messages.
-for {set attempt 1} {1} {incr attempt} {
-  set route_log $build/eco_route_$attempt.log
-  if {![catch {
-    tee -file $route_log {
-      detailed_route \
-        -output_drc $build/eco_drc.rpt \
-        -output_maze $build/eco_maze.log \
-        -drc_report_iter_step 5 \
-        -verbose 1
+# nets whose M1 wiring crosses a changed cell are routed again as well, so
+# that the new cells' pins keep their access
+set bin 5000
+set boxes {}
+foreach inst [dict values $changed] {
+  set box [$inst getBBox]
+  set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+    for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+      dict lappend boxes $x,$y $corners
     }
-  } message]} {
-    break
   }
-  puts "eco: detailed route attempt $attempt stopped: $message"
-  set channel [open $route_log]
-  set text [read $channel]
-  close $channel
-  set blocked {}
-  foreach {match name} [regexp -all -inline {DRT-1231\] Pin (\S+)/\S+ does not have access point} $text] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set box [$inst getBBox]
-    set margin 2000
-    foreach inst [$block getInsts] {
-      set other [$inst getBBox]
-      if {[$other xMax] < [$box xMin] - $margin || [$other xMin] > [$box xMax] + $margin ||
-          [$other yMax] < [$box yMin] - $margin || [$other yMin] > [$box yMax] + $margin} {
-        continue
+}
+set itr [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set crossing 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set hit 0
+  $itr begin $wire
+  while {!$hit && [$itr getNextPath $path]} {
+    while {!$hit && [$itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        set layer [expr {$via eq "NULL" ? "" : [[$via getBottomLayer] getName]}]
+      } else {
+        set layer [[$shape getTechLayer] getName]
       }
-      foreach other_iterm [$inst getITerms] {
-        set net [$other_iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-          dict set blocked [$net getName] $net
+      if {$layer ne "M1"} continue
+      set key [expr {[$shape xMin] / $bin}],[expr {[$shape yMin] / $bin}]
+      if {![dict exists $boxes $key]} continue
+      foreach corners [dict get $boxes $key] {
+        lassign $corners x0 y0 x1 y1
+        if {[$shape xMin] < $x1 && [$shape xMax] > $x0 && [$shape yMin] < $y1 && [$shape yMax] > $y0} {
+          set hit 1
         }
       }
     }
   }
-  if {$attempt >= 4 || [dict size $blocked] == 0} {
-    error "eco: detailed route failed: $message"
+  if {$hit} {
+    odb::dbWire_destroy $wire
+    dict set touched [$net getName] $net
+    incr crossing
   }
-  dict for {name net} $blocked {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "eco: wires of [dict size $blocked] nets destroyed"
 }
-check_antennas -report_file $build/eco_antennas.rpt
+puts "eco: $crossing more nets routed again, their M1 wiring crossing a changed cell"
 
-write_db $build/eco.odb
-
-# timing on the repaired cells, with the new nets estimated
-report_stage eco
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+# The changed nets are routed in rounds of their own (eco_route.tcl), each
+# in a session of its own on the database that the last one wrote, since the
+# router keeps the pin access of one run for the next in the same session
+# and held pins stay without access there (DRT-0218).
+if {[dict size $touched] == 0} {
+  write_db $build/eco.odb
+  puts "eco: nothing to route"
+} else {
+  write_db $build/eco_placed.odb
+}

@@ -1,6 +1,6 @@
 source flow/tcl/load.tcl
 
-read_db $build/$::env(FINAL_SOURCE).odb
+read_db $build/eco.odb
 
 # fill
 # Only the filler cells are used, in each Vt so that every gap matches the

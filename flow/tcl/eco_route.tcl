@@ -1,0 +1,163 @@
+source flow/tcl/load.tcl
+
+# one round of the ECO's detailed route
+# detailed_route on a routed database assigns tracks to every net's guides
+# again: on the routed top it climbed past 1.3 million violations at 38 GB
+# (run 2026-12-24-ufd_pool-eco). Every net that still has its wire is
+# therefore handed to the router as special wiring, which it reads as fixed
+# shapes and never routes, so that only the nets without a wire are routed.
+read_db $::env(ECO_INPUT)
+set block [ord::get_db_block]
+set top_layer [dict get {ufd_tile M6 ufd_pool M7} $level]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set round $::env(ECO_ROUND)
+
+# held wiring
+# The wire is detached meanwhile, since the router drops the wire of every
+# special net, and the guides are put aside, since it stops on a special net
+# that has guides (DRT-0218).
+set held {}
+set routed 0
+set itr [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    incr routed
+    continue
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  $itr begin $wire
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] \
+          [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
+  }
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+      [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  $net clearGuides
+  $wire detach
+  $net setSpecial
+  dict set held [$net getName] [list $net $wire $guides]
+}
+puts "eco route $round: $routed nets to route, [dict size $held] held"
+
+# The router rewrites the access points of the pins that it routes and
+# crashes on the stale ones of held pins (signal 11 in
+# dbITerm::setAccessPoint), so every access point is removed first.
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    $iterm clearPrefAccessPoints
+  }
+}
+foreach point [$block getAccessPoints] {
+  odb::dbAccessPoint_destroy $point
+}
+
+# The log file is not flushed when the router stops, so tee keeps the
+# round's messages for the pins without access.
+set route_log $build/eco_route_$round.drt.log
+set failed [catch {
+  tee -file $route_log [list detailed_route \
+    -output_drc $build/eco_drc.rpt \
+    -droute_end_iter 4 \
+    -verbose 1]
+} message]
+
+# wiring given back
+dict for {name entry} $held {
+  lassign $entry net wire guides
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  $wire attach $net
+  foreach guide $guides {
+    lassign $guide layer via_layer corners congested jumper term
+    set box [odb::Rect]
+    $box init {*}$corners
+    set new [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $new setIsJumper $jumper
+    $new setIsConnectedToTerm $term
+  }
+}
+
+# nets for the next round
+# Every net that a marker names is routed again, and after a stop on a pin
+# without access (DRT-1231) every net with a wire within 1 um of its cell.
+set again {}
+if {$failed} {
+  set channel [open $route_log]
+  set text [read $channel]
+  close $channel
+  set cells [regexp -all -inline {DRT-1231\] Pin (\S+)/\S+ does not have access point} $text]
+  if {![llength $cells]} {
+    error "eco route $round: detailed route stopped: $message"
+  }
+  foreach {match name} $cells {
+    set box [[$block findInst $name] getBBox]
+    set x0 [expr {[$box xMin] - 1000}]
+    set y0 [expr {[$box yMin] - 1000}]
+    set x1 [expr {[$box xMax] + 1000}]
+    set y1 [expr {[$box yMax] + 1000}]
+    dict for {held_name entry} $held {
+      set wire [lindex $entry 1]
+      $itr begin $wire
+      set near 0
+      while {!$near && [$itr getNextPath $path]} {
+        while {[$itr getNextShape $path_shape]} {
+          set shape [$path_shape cget -shape]
+          if {[$shape xMin] < $x1 && [$shape xMax] > $x0 && [$shape yMin] < $y1 && [$shape yMax] > $y0} {
+            set near 1
+            break
+          }
+        }
+      }
+      if {$near} {
+        dict set again $held_name [lindex $entry 0]
+      }
+    }
+  }
+  set markers -1
+} else {
+  set channel [open $build/eco_drc.rpt]
+  set text [read $channel]
+  close $channel
+  set markers [llength [regexp -all -inline {violation type} $text]]
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set again $name $net
+    }
+  }
+}
+
+if {$markers == 0} {
+  write_db $build/eco.odb
+} else {
+  dict for {name net} $again {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  write_db $build/eco_round.odb
+}
+puts "eco route $round: $markers markers, [dict size $again] nets to route again"
