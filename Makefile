@@ -186,3 +186,6 @@ checks-clock-phases: checks-netlists
 	    $(STA) flow/checks/clock_phases.tcl > $(CHECKS)/clock_phases-$$mode-$$corner.log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL|OPEN|note) ' $(CHECKS)/clock_phases-$$mode-$$corner.log; \
 	done; done; exit $$status
+
+# hand-off views and reports
+include flow/handoff.mk

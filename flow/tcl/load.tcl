@@ -4,7 +4,8 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 # The top is synthesized and placed against the placed tile's abstract and
 # takes the routed tile's views from the clock tree on.
-set tile_views $::env(BUILD)/ufd_tile/[expr {[info exists ::env(TILE_VIEWS)] ? $::env(TILE_VIEWS) : "views"}]
+# An absolute TILE_VIEWS, such as the hand-off folder, is taken as it is.
+set tile_views [file join $::env(BUILD)/ufd_tile [expr {[info exists ::env(TILE_VIEWS)] ? $::env(TILE_VIEWS) : "views"}]]
 
 # physical views
 read_lef $platform/lef/asap7_tech_1x_201209.lef

@@ -1,0 +1,61 @@
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_REPORTS = $(HANDOFF)/reports
+HANDOFF_LOGS = $(HANDOFF)/logs
+HANDOFF_MODES = func shift capture
+HANDOFF_TILE_VIEWS = $(abspath $(HANDOFF))/ufd_tile
+OPENROAD_GUI = QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -threads $(NUM_CORES)
+
+# The tile's Liberty is written from its flow constraints, as the top reads
+# it, and the top's from its functional mode.
+ufd_tile_VIEW_SDC = $(ufd_tile_SDC)
+ufd_pool_VIEW_SDC = constraints/ufd_pool/func.sdc
+ufd_pool_HANDOFF_INPUTS = $(HANDOFF)/ufd_tile/views.stamp
+
+HANDOFF_STEPS = layout views sdc
+.PHONY: handoff handoff-views \
+	$(foreach step,$(HANDOFF_STEPS),$(LEVELS:%=handoff-$(step)-%))
+
+handoff: handoff-views
+
+# the tile first, whose views the top reads, and one session at a time
+handoff-views: $(foreach step,$(HANDOFF_STEPS),$(LEVELS:%=handoff-$(step)-%))
+handoff-views-ufd_tile: handoff-layout-ufd_tile
+handoff-sdc-ufd_tile: handoff-views-ufd_tile
+handoff-layout-ufd_pool: handoff-sdc-ufd_tile
+handoff-views-ufd_pool: handoff-layout-ufd_pool
+handoff-sdc-ufd_pool: handoff-views-ufd_pool
+
+# GDS, parasitics, netlists and the pin and outline table
+# The platform has one RC corner, so the final stage's extraction is the
+# SPEF of every timing corner.
+$(LEVELS:%=handoff-layout-%): handoff-layout-%:
+	$(STAGE) $(HANDOFF)/$*/layout.stamp \
+	  $(HANDOFF)/$*/$*.gds $(HANDOFF)/$*/$*.v $(HANDOFF)/$*/$*_supplies.v $(HANDOFF_REPORTS)/layout-$*.csv \
+	  $(foreach process,SS TT FF,$(HANDOFF)/$*/$*_$(process).spef) -- \
+	  $(BUILD)/$*/final.odb $(BUILD)/$*/final.gds $(BUILD)/$*/final.spef flow/tcl/load.tcl flow/tcl/handoff.tcl $($*_HANDOFF_INPUTS) -- \
+	  "mkdir -p $(HANDOFF)/$* $(HANDOFF_LOGS) && \
+	   cp $(BUILD)/$*/final.gds $(HANDOFF)/$*/$*.gds && \
+	   for process in SS TT FF; do cp $(BUILD)/$*/final.spef $(HANDOFF)/$*/$*_\$$process.spef || exit 1; done && \
+	   BUILD=$(BUILD) LEVEL=$* OUTPUT=$(HANDOFF)/$* REPORTS=$(HANDOFF_REPORTS) TILE_VIEWS=$(HANDOFF_TILE_VIEWS) \
+	     $(OPENROAD) -log $(HANDOFF_LOGS)/$*-layout.log flow/tcl/handoff.tcl"
+
+# LEF abstract and Liberty, one session a corner
+$(LEVELS:%=handoff-views-%): handoff-views-%:
+	$(STAGE) $(HANDOFF)/$*/views.stamp \
+	  $(HANDOFF)/$*/$*.lef $(foreach corner,slow typical fast,$(HANDOFF)/$*/$*_$(corner).lib) -- \
+	  $(BUILD)/$*/final.odb $(BUILD)/$*/final.spef flow/tcl/load.tcl flow/tcl/views.tcl \
+	  $($*_VIEW_SDC) $(wildcard constraints/$*/*.tcl) $($*_HANDOFF_INPUTS) -- \
+	  "for corner in slow typical fast; do \
+	     BUILD=$(BUILD) LEVEL=$* SDC_FILE=$($*_VIEW_SDC) CORNER=\$$corner VIEW_FOLDER=$(abspath $(HANDOFF))/$* \
+	       TILE_VIEWS=$(HANDOFF_TILE_VIEWS) \
+	       $(OPENROAD) -log $(HANDOFF_LOGS)/$*-views-\$$corner.log flow/tcl/views.tcl || exit 1; \
+	   done"
+
+# constraints of each mode, as the timer resolves them
+$(LEVELS:%=handoff-sdc-%): handoff-sdc-%:
+	$(STAGE) $(HANDOFF)/$*/sdc.stamp $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$*/$*_$(mode).sdc) -- \
+	  $(BUILD)/$*/final.odb flow/tcl/load.tcl flow/tcl/mode_sdc.tcl $(wildcard constraints/$*/*) $($*_HANDOFF_INPUTS) -- \
+	  "for mode in $(HANDOFF_MODES); do \
+	     BUILD=$(BUILD) LEVEL=$* MODE=\$$mode OUTPUT=$(HANDOFF)/$* TILE_VIEWS=$(HANDOFF_TILE_VIEWS) \
+	       $(OPENROAD) -log $(HANDOFF_LOGS)/$*-sdc-\$$mode.log flow/tcl/mode_sdc.tcl || exit 1; \
+	   done"
