@@ -148,17 +148,22 @@ $(WORKLOAD_ACTIVITY): $(POWER)/obj/Vworkload tb/power/saif_window.py
 
 # the tile first, whose power the top's run takes for each tile; func takes
 # its activity from the workload and shift from the scan shift simulation
+# (folder, tool, settings, and a last command in place of the exit status)
+define ir-runs
+mkdir -p $(1)
+status=0; for mode in func shift; do for level in $(LEVELS); do \
+  if [ $$mode = func ]; then \
+    activity="ACTIVITY=$(WORKLOAD_ACTIVITY) SCOPE=ufd_pool_tb/dut$$( [ $$level = ufd_tile ] && echo /u_tile_0 )"; \
+  else \
+    activity="ACTIVITY=$(BUILD)/scan/$$level/shift/shift.saif SCOPE=$${level#ufd_}_shift_tb/dut"; \
+  fi; \
+  env $$activity LEVEL=$$level MODE=$$mode ODB=$(BUILD)/$$level/$(CHECK_DB).odb BUILD=$(BUILD) CHECKS=$(1) $(3) \
+    $(2) -log $(1)/ir-$$level-$$mode.log flow/checks/ir.tcl || status=1; \
+done; done; $(if $(4),$(4),exit $$status)
+endef
+
 checks-ir: $(WORKLOAD_ACTIVITY)
-	mkdir -p $(CHECKS)
-	status=0; for mode in func shift; do for level in $(LEVELS); do \
-	  if [ $$mode = func ]; then \
-	    activity="ACTIVITY=$(WORKLOAD_ACTIVITY) SCOPE=ufd_pool_tb/dut$$( [ $$level = ufd_tile ] && echo /u_tile_0 )"; \
-	  else \
-	    activity="ACTIVITY=$(BUILD)/scan/$$level/shift/shift.saif SCOPE=$${level#ufd_}_shift_tb/dut"; \
-	  fi; \
-	  env $$activity LEVEL=$$level MODE=$$mode ODB=$(BUILD)/$$level/$(CHECK_DB).odb BUILD=$(BUILD) \
-	    $(CHECK) -log $(CHECKS)/ir-$$level-$$mode.log flow/checks/ir.tcl || status=1; \
-	done; done; exit $$status
+	$(call ir-runs,$(CHECKS),$(CHECK))
 
 checks-netlists:
 	mkdir -p $(CHECKS)

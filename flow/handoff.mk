@@ -12,10 +12,10 @@ ufd_pool_VIEW_SDC = constraints/ufd_pool/func.sdc
 ufd_pool_HANDOFF_INPUTS = $(HANDOFF)/ufd_tile/views.stamp
 
 HANDOFF_STEPS = layout views sdc
-.PHONY: handoff handoff-views \
+.PHONY: handoff handoff-views handoff-reports handoff-ir \
 	$(foreach step,$(HANDOFF_STEPS),$(LEVELS:%=handoff-$(step)-%))
 
-handoff: handoff-views
+handoff: handoff-views handoff-reports
 
 # the tile first, whose views the top reads, and one session at a time
 handoff-views: $(foreach step,$(HANDOFF_STEPS),$(LEVELS:%=handoff-$(step)-%))
@@ -59,3 +59,16 @@ $(LEVELS:%=handoff-sdc-%): handoff-sdc-%:
 	     BUILD=$(BUILD) LEVEL=$* MODE=\$$mode OUTPUT=$(HANDOFF)/$* TILE_VIEWS=$(HANDOFF_TILE_VIEWS) \
 	       $(OPENROAD) -log $(HANDOFF_LOGS)/$*-sdc-\$$mode.log flow/tcl/mode_sdc.tcl || exit 1; \
 	   done"
+
+# reports
+# A miss is a figure of the report. Only a run that gives no figure stops
+# make, in the report scripts.
+handoff-reports: handoff-ir
+
+# Static IR of each level in func and shift by the own check, run under the
+# GUI so that it also writes a drop map of M7, where the top's straps land on
+# the tiles' M6. The bins are wider than the 8.64 um strap pitch, so that
+# each holds a strap.
+handoff-ir: handoff-layout-ufd_pool handoff-views-ufd_tile
+	$(call ir-runs,$(HANDOFF_REPORTS)/ir,$(OPENROAD_GUI),TILE_VIEWS=$(HANDOFF_TILE_VIEWS) MAP_BIN=10 MAP_LAYERS=M7,true)
+	$(PYTHON_EXE) flow/reports/ir_report.py --reports $(HANDOFF_REPORTS)

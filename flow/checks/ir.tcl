@@ -64,6 +64,7 @@ if {$share eq ""} {
 }
 set scale 1.25
 set limit [expr {$scale * $share}]
+set checks [expr {[info exists ::env(CHECKS)] ? $::env(CHECKS) : "$::env(BUILD)/checks"}]
 
 # activity
 # The workload's activity file is used when ACTIVITY names one, and the drop
@@ -133,7 +134,7 @@ foreach inst [$block getInsts] {
   if {[dict exists $macro_mw $master]} {
     set power [expr {$macro_scale * [dict get $macro_mw $master] * 1e-3}]
   } elseif {$master eq "ufd_tile"} {
-    set tile_file $::env(BUILD)/checks/ir-ufd_tile-$mode.power
+    set tile_file $checks/ir-ufd_tile-$mode.power
     need_file $tile_file
     set handle [open $tile_file]
     set power [string trim [read $handle]]
@@ -144,9 +145,9 @@ foreach inst [$block getInsts] {
   set_pdnsim_inst_power -inst [$inst getName] -power $power
   set total [expr {$total + $power}]
 }
-file mkdir $::env(BUILD)/checks
+file mkdir $checks
 if {$level eq "ufd_tile"} {
-  set handle [open $::env(BUILD)/checks/ir-ufd_tile-$mode.power w]
+  set handle [open $checks/ir-ufd_tile-$mode.power w]
   puts $handle $total
   close $handle
 }
@@ -156,7 +157,7 @@ set tile_sources [expr {[info exists ::env(SOURCES)] ? $::env(SOURCES) : "signof
 need_file $tile_sources
 set supply 0.7
 foreach net {VDD VSS} {
-  set sources $::env(BUILD)/checks/ir-$level-$mode-$net.vsrc
+  set sources $checks/ir-$level-$mode-$net.vsrc
   set handle [open $sources w]
   set count 0
   if {$level eq "ufd_pool"} {
@@ -187,13 +188,27 @@ foreach net {VDD VSS} {
 
   utl::teeStringBegin
   set failed_run [catch {analyze_power_grid -net $net -vsrc $sources \
-    -voltage_file $::env(BUILD)/checks/ir-$level-$mode-$net.csv} message]
+    -voltage_file $checks/ir-$level-$mode-$net.csv} message]
   set said [utl::teeStringEnd]
   if {$failed_run || ![regexp {Worstcase IR drop:\s*([\d.eE+-]+) V} $said -> drop]
       || ![regexp {Total power\s*:\s*([\d.eE+-]+) W} $said -> solved_power]} {
     unreadable ir-$mode-$net-$level "analyze_power_grid gave no drop: $message"
     continue
   }
+  # drop maps
+  # Under the GUI the solution is also written as a heat map on each layer
+  # of MAP_LAYERS, in bins of MAP_BIN microns, unscaled.
+  if {[gui::enabled] && [info exists ::env(MAP_LAYERS)]} {
+    gui::set_heatmap IRDrop Net $net
+    gui::set_heatmap IRDrop GridX $::env(MAP_BIN)
+    gui::set_heatmap IRDrop GridY $::env(MAP_BIN)
+    foreach layer $::env(MAP_LAYERS) {
+      gui::set_heatmap IRDrop Layer $layer
+      gui::set_heatmap IRDrop rebuild
+      gui::dump_heatmap IRDrop $checks/ir-$level-$mode-$net-$layer.map.csv
+    }
+  }
+
   set drop [expr {$drop_scale * $drop}]
   set percent [expr {100.0 * $drop / $supply}]
   judge [expr {$percent < $limit}] ir-$mode-$net-$level \
