@@ -12,7 +12,7 @@ ufd_pool_VIEW_SDC = constraints/ufd_pool/func.sdc
 ufd_pool_HANDOFF_INPUTS = $(HANDOFF)/ufd_tile/views.stamp
 
 HANDOFF_STEPS = layout views sdc
-.PHONY: handoff handoff-views handoff-reports handoff-ir \
+.PHONY: handoff handoff-views handoff-reports handoff-ir handoff-hold handoff-shares \
 	$(foreach step,$(HANDOFF_STEPS),$(LEVELS:%=handoff-$(step)-%))
 
 handoff: handoff-views handoff-reports
@@ -63,7 +63,7 @@ $(LEVELS:%=handoff-sdc-%): handoff-sdc-%:
 # reports
 # A miss is a figure of the report. Only a run that gives no figure stops
 # make, in the report scripts.
-handoff-reports: handoff-ir
+handoff-reports: handoff-ir handoff-hold
 
 # Static IR of each level in func and shift by the own check, run under the
 # GUI so that it also writes a drop map of M7, where the top's straps land on
@@ -72,3 +72,28 @@ handoff-reports: handoff-ir
 handoff-ir: handoff-layout-ufd_pool handoff-views-ufd_tile
 	$(call ir-runs,$(HANDOFF_REPORTS)/ir,$(OPENROAD_GUI),TILE_VIEWS=$(HANDOFF_TILE_VIEWS) MAP_BIN=10 MAP_LAYERS=M7,true)
 	$(PYTHON_EXE) flow/reports/ir_report.py --reports $(HANDOFF_REPORTS)
+
+# hold of each level alone and flat, at the slow and fast corners, with the
+# hold buffers' share of each level's cell area
+handoff-hold: handoff-views handoff-shares
+	mkdir -p $(HANDOFF_REPORTS)/hold
+	for mode in $(HANDOFF_MODES); do for corner in slow fast; do \
+	  process=$$([ $$corner = slow ] && echo SS || echo FF); \
+	  for level in $(LEVELS); do \
+	    LEVEL=$$level MODE=$$mode CORNER=$$corner NETLIST=$(HANDOFF)/$$level/$$level.v \
+	      SPEF=$(HANDOFF)/$$level/$${level}_$$process.spef TILE_VIEWS=$(HANDOFF_TILE_VIEWS) \
+	      $(STA) flow/reports/level_timing.tcl > $(HANDOFF_REPORTS)/hold/$$level-$$mode-$$corner.log 2>&1; \
+	  done; \
+	  KIND=hold MODE=$$mode CORNER=$$corner \
+	    POOL_NETLIST=$(HANDOFF)/ufd_pool/ufd_pool.v TILE_NETLIST=$(HANDOFF)/ufd_tile/ufd_tile.v \
+	    POOL_SPEF=$(HANDOFF)/ufd_pool/ufd_pool_$$process.spef TILE_SPEF=$(HANDOFF)/ufd_tile/ufd_tile_$$process.spef \
+	    $(STA) flow/checks/flat_timing.tcl > $(HANDOFF_REPORTS)/hold/flat-$$mode-$$corner.log 2>&1; \
+	done; done; true
+	$(PYTHON_EXE) flow/reports/hold_report.py --reports $(HANDOFF_REPORTS)
+
+handoff-shares:
+	mkdir -p $(HANDOFF_REPORTS)/hold
+	for level in $(LEVELS); do \
+	  LEVEL=$$level ODB=$(BUILD)/$$level/final.odb \
+	    $(CHECK) -log $(HANDOFF_REPORTS)/hold/shares-$$level.log flow/checks/shares.tcl; \
+	done; true

@@ -42,9 +42,9 @@ if {$tile_registers == 0} {
   exit 1
 }
 
-# setup at the slow corner, hold at the fast one
-set kind [dict get {slow setup fast hold} $corner]
-set limit [dict get {slow max fast min} $corner]
+# setup at the slow corner, hold at the fast one, or KIND at either
+set kind [expr {[info exists ::env(KIND)] ? $::env(KIND) : [dict get {slow setup fast hold} $corner]}]
+set limit [dict get {setup max hold min} $kind]
 set worst [worst_slack -$limit]
 set total [total_negative_slack -$limit]
 if {![string is double -strict $worst]} {
@@ -53,6 +53,6 @@ if {![string is double -strict $worst]} {
 }
 report_checks -path_delay $limit -group_path_count 5 -digits 1
 judge [expr {$worst >= 0}] flat_timing-$kind-$mode \
-  [format "%s at %s, worst %.1f ps, total %.1f ps, %d tile registers among the endpoints, parasitics %s" \
-    $kind $corner $worst $total $tile_registers $parasitics]
+  [format "%s at %s, worst %.1f ps, total %.1f ps, %d of %d endpoints below zero, %d tile registers among the endpoints, parasitics %s" \
+    $kind $corner $worst $total [sta::endpoint_violation_count $limit] [sta::endpoint_count] $tile_registers $parasitics]
 finish
