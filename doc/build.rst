@@ -111,6 +111,14 @@ Make targets
      - every level to GDS and a whole ``signoff run``, the tile first, then
        the target check, the scan shift, the reset check, the capture check
        and the capture simulation; it takes hours and runs outside CI
+   * - ``handoff``
+     - the hand-off views of both levels from their final databases (GDS,
+       LEF, Liberty at SS, TT and FF, netlists, SPEF and the SDC of each
+       mode), then the IR and hold reports, under ``HANDOFF``
+       (``build/handoff`` unless given); ``handoff-views`` and
+       ``handoff-reports`` build one part, and the integration notes
+       describe both; it reads the workload's and the shift simulation's
+       activity files as they stand and does not build them
 
 ``NUM_CORES`` sets the threads of each flow stage and ``SIGNOFF_CORES`` those
 of each ``signoff`` run.

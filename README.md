@@ -57,7 +57,7 @@ D = 4, on the commit that adds this table.
 
 | folder | content |
 |---|---|
-| `doc/` | the specification (`plan.rst`), the interface specification (`interface.rst`), the design review table, the floorplan derivation, the model-checking notes and the build notes |
+| `doc/` | the specification (`plan.rst`), the interface specification (`interface.rst`), the design review table, the floorplan derivation, the model-checking notes, the build notes and the integration notes |
 | `rtl/` | `common/` (package, clock gate and synchronizer wrappers), `tile/`, `pool/` |
 | `tb/` | the self-checking top-level testbench, the clock controller's testbench and the simulation models of the memories and kit cells |
 | `model/` | the Python reference model, the case generator and the Murphi models |
