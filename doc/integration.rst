@@ -187,16 +187,17 @@ budgeted by the chip.
      - 0.09%
      - 0.11%
      - 12%, 15%
-     - clock buffers near the pin edge
+     - VDD at a clock buffer by the pin edge, VSS at the clock root in the
+       middle
    * - tile
      - shift
      - 0.05%
      - 0.05%
      - 7%, 7%
-     - clock buffers near the pin edge
+     - clock buffers by the pin edge
 
-Sign-off's own IR check of the top, on its default activity, gives VDD 1.69%
-(run ``2026-12-25-ufd_pool-route``).
+Sign-off's IR check of the top gives VDD 1.69% (run
+``2026-12-25-ufd_pool-route``).
 
 The drops of the two levels add where a tile stands. At each tile position
 the top's worst drop on its M7 straps over the tile is added to the tile's
@@ -309,7 +310,8 @@ Resets
      - 8 core_clk cycles
    * - ``ahb_hresetn``
      - ahb_hclk
-     - released synchronously to ``ahb_hclk``, as AHB-Lite requires
+     - released synchronously to ``ahb_hclk``, as AHB-Lite requires, and
+       timed as an AHB-Lite input
      - 2 ahb_hclk cycles
 
 Either reset may be applied alone. After a core reset ``syn_ready`` stays
@@ -350,7 +352,7 @@ follows.
      - launch and capture at core_clk cycles 20 and 21 after the edge that
        registers ``scan_en`` low, one fabric pulse at 24; with ``scan_en``
        high again at the next edge, the first shift edge follows at cycle 40,
-       ten ``scan_clk`` periods after the first
+       ten ``scan_clk`` periods after cycle 0
    * - exit
      - ``test_mode`` lowered
      - every clock runs from ``core_clk`` or ``ahb_hclk`` again within nine
@@ -473,7 +475,10 @@ and the constraints derate them by 10%.
 Reports
 ~~~~~~~
 
-``make handoff`` also writes ``HANDOFF/reports/``:
+``make handoff`` also writes ``HANDOFF/reports/``. The IR runs read the
+workload's activity (``make workload-activity``) and the shift simulation's
+(``make scan-shift``) as they stand, so those must have run on the same
+databases first.
 
 .. list-table::
    :header-rows: 1
