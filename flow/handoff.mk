@@ -67,10 +67,9 @@ handoff-reports: handoff-ir handoff-hold
 
 # Static IR of each level in func and shift by the own check, run under the
 # GUI so that it also writes a drop map of M7, where the top's straps land on
-# the tiles' M6. The bins are wider than the 8.64 um strap pitch, so that
-# each holds a strap.
+# the tiles' M6.
 handoff-ir: handoff-layout-ufd_pool handoff-views-ufd_tile
-	$(call ir-runs,$(HANDOFF_REPORTS)/ir,$(OPENROAD_GUI),TILE_VIEWS=$(HANDOFF_TILE_VIEWS) MAP_BIN=10 MAP_LAYERS=M7,true)
+	$(call ir-runs,$(HANDOFF_REPORTS)/ir,$(OPENROAD_GUI),TILE_VIEWS=$(HANDOFF_TILE_VIEWS) MAP_BIN=5 MAP_LAYERS=M7,true)
 	$(PYTHON_EXE) flow/reports/ir_report.py --reports $(HANDOFF_REPORTS)
 
 # hold of each level alone and flat, at the slow and fast corners, with the

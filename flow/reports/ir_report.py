@@ -172,8 +172,16 @@ def draw_map(path, level, layout, cells, scale, full_mv, tile_bins):
     for name, master, box in layout["blocks"]:
         left, right, top, bottom = pixels(box)
         image[top:bottom, left:right] = (200, 200, 200)
-    for bx0, by0, bx1, by1, millivolts in tile_bins:
-        left, right, top, bottom = pixels((bx0, by0, bx1, by1))
+    # The 5 um bins are narrower than the 8.64 um pitch of the M7 straps, so
+    # some hold no value. Each is drawn twice as wide within its tile, the
+    # worst last.
+    tiles = [box for name, master, box in layout["blocks"] if master == "ufd_tile"]
+    for bx0, by0, bx1, by1, millivolts in sorted(tile_bins, key=lambda entry: entry[4]):
+        half = (bx1 - bx0) / 2
+        centre = ((bx0 + bx1) / 2, (by0 + by1) / 2)
+        box = next(tile for tile in tiles if tile[0] <= centre[0] <= tile[2] and tile[1] <= centre[1] <= tile[3])
+        left, right, top, bottom = pixels((max(bx0 - half, box[0]), max(by0, box[1]),
+                                           min(bx1 + half, box[2]), min(by1, box[3])))
         image[top:bottom, left:right] = colour(millivolts * scale / full_mv)
 
     filled = worst >= 0
@@ -276,7 +284,6 @@ def main():
                 picture = f"ir-{level}-{mode}-{net}.png"
                 draw_map(arguments.reports / picture, level, layout, cells, check["scale"], full_mv, tile_bins)
                 pictures.append(f"  {picture}: 0 to {full_mv:.1f} mV")
-    lines.append("")
     lines.append("")
     lines.append("Drop maps, worst cell drop per pixel from dark blue (none) to red (full scale), "
                  "blocks outlined in black, the keep-out in magenta, and at the top each tile "
