@@ -17,6 +17,9 @@ HANDOFF_STEPS = layout views sdc
 
 handoff: handoff-views handoff-reports
 
+# one session at a time on the top, under -j too
+.NOTPARALLEL: handoff handoff-reports
+
 # the tile first, whose views the top reads, and one session at a time
 handoff-views: $(foreach step,$(HANDOFF_STEPS),$(LEVELS:%=handoff-$(step)-%))
 handoff-views-ufd_tile: handoff-layout-ufd_tile
