@@ -5,7 +5,13 @@
 # this flow 58 register clock pins on eight such nets read up to 166 ps on the
 # placement estimate (about the same at SS as at TT, since the wire dominates).
 # Each net that drives a clock pin over 50 ps at SS gets its loads split into
-# compact groups, each behind a BUFx12 of its own at the group's centre.
+# compact groups. Each group gets a copy of the net's buffer at its centre,
+# fed from that buffer's input, so that its registers keep their depth in the
+# tree. A BUFx12 added behind the net instead, as on run
+# 2026-12-25-ufd_pool-route, made 2,000 registers and the gates among them
+# about 25 ps later than the rest of the tree at SS after routing. A net that
+# no buffer drives, such as a gate's output, still gets a buffer in front of
+# each group.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 estimate_parasitics -placement
@@ -64,7 +70,14 @@ for {set round 0} {$round < 2} {incr round} {
         lappend loads $iterm
       }
     }
-    foreach group [clock_groups $loads] {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUFx* [[[$iterm getInst] getMaster] getName]]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set groups [clock_groups $loads]
+    foreach group $groups {
       set x 0
       set y 0
       foreach iterm $group {
@@ -72,11 +85,28 @@ for {set round 0} {$round < 2} {incr round} {
         incr x $pin_x
         incr y $pin_y
       }
-      set location [list [expr {double($x) / [llength $group] / $dbu}] [expr {double($y) / [llength $group] / $dbu}]]
       set prefix clock_leaf_${added}
-      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -location $location \
-        -load_pins [lmap iterm $group {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}] \
-        -buffer_name $prefix -net_name $prefix
+      if {$driver ne "NULL" && $group ne [lindex $groups 0]} {
+        set copy [odb::dbInst_create $block [$driver getMaster] $prefix]
+        $copy setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+        $copy setPlacementStatus PLACED
+        set output [odb::dbNet_create $block $prefix]
+        $output setSigType CLOCK
+        [$copy findITerm A] connect [[$driver findITerm A] getNet]
+        [$copy findITerm Y] connect $output
+        foreach iterm $group {
+          $iterm disconnect
+          $iterm connect $output
+        }
+      } elseif {$driver ne "NULL"} {
+        $driver setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+        continue
+      } else {
+        set location [list [expr {double($x) / [llength $group] / $dbu}] [expr {double($y) / [llength $group] / $dbu}]]
+        insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -location $location \
+          -load_pins [lmap iterm $group {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}] \
+          -buffer_name $prefix -net_name $prefix
+      }
       incr added
     }
   }

@@ -105,6 +105,182 @@ foreach inst $chains {
 estimate_parasitics -placement
 puts "balance: [llength $chains] delay buffers taken out ahead of the clock muxes"
 
+# gate groups and register leaves to one arrival
+# The tree builder joins the clock gates' own tree to the registers' tree by
+# whole delay buffers on its own estimate. On the tree of run
+# 2026-12-25-ufd_pool-route the gate groups reached their registers 0 to
+# 80 ps ahead of the registers' tree at SS on the placement estimate, and
+# the branch over the south-west pocket (17 leaves on one net, 60 by 67 um)
+# 35 ps behind it, so that shift_ph0 spread over 237 ps after routing. A
+# branch whose registers arrive more than 15 ps behind the registers' mean
+# is fed from one level higher up. Then every gate on the registers' tree,
+# and every leaf of it, whose registers arrive more than 12 ps ahead of that
+# mean gets delay buffers at the gate's clock pin or at the leaf buffer.
+proc is_tree_buffer {inst} {
+  return [string match BUFx* [[$inst getMaster] getName]]
+}
+
+proc is_clock_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+proc registers_below {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_tree_buffer $inst] || [is_clock_gate $inst]} {
+        set output [[$inst findITerm [expr {[is_clock_gate $inst] ? "GCLK" : "Y"}]] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } elseif {[[$inst getMaster] isSequential]} {
+        lappend found [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  return $found
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc register_latencies {} {
+  set found {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    if {[dict exists $corners slow]} {
+      dict set found [get_full_name $pin] [expr {1e12 * [dict get $corners slow]}]
+    }
+  }
+  return $found
+}
+
+proc group_mean {latencies pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set name [get_full_name [sta::find_pin $pin]]
+    if {[dict exists $latencies $name]} {
+      set sum [expr {$sum + [dict get $latencies $name]}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+
+# gates on the registers' tree and the leaves of that tree
+proc tree_groups {root_net} {
+  set gates {}
+  set leaves {}
+  set nets [list $root_net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_tree_buffer $inst]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } elseif {[is_clock_gate $inst]} {
+        dict set gates [$inst getName] $inst
+      } elseif {[[$inst getMaster] isSequential]} {
+        dict lappend leaves [$net getName] [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  return [list $gates $leaves]
+}
+
+set tree_root [$top_root getNet]
+lassign [tree_groups $tree_root] gates leaves
+set latencies [register_latencies]
+set tree_mean [group_mean $latencies [concat {*}[dict values $leaves]]]
+
+# late branches one level up
+set branches {}
+dict for {name pins} $leaves {
+  set driver [net_driver [$block findNet $name]]
+  if {$driver eq "NULL" || ![is_tree_buffer $driver]} continue
+  dict lappend branches [[[$driver findITerm A] getNet] getName] {*}$pins
+}
+set raised 0
+dict for {name pins} $branches {
+  set mean [group_mean $latencies $pins]
+  if {$mean eq "" || $mean - $tree_mean <= 15.0} continue
+  set late [expr {$mean - $tree_mean}]
+  set branch [net_driver [$block findNet $name]]
+  if {$branch eq "NULL" || ![is_tree_buffer $branch]} continue
+  set parent [net_driver [[$branch findITerm A] getNet]]
+  if {$parent eq "NULL" || ![is_tree_buffer $parent]} continue
+  set upper [[$parent findITerm A] getNet]
+  set input [$branch findITerm A]
+  $input disconnect
+  $input connect $upper
+  incr raised
+  puts [format "balance: branch %s %.1f ps late, fed from %s" [$branch getName] $late [$upper getName]]
+}
+estimate_parasitics -placement
+
+# early gates and leaves delayed
+set latencies [register_latencies]
+lassign [tree_groups $tree_root] gates leaves
+set tree_mean [group_mean $latencies [concat {*}[dict values $leaves]]]
+set delays {}
+dict for {name gate} $gates {
+  set mean [group_mean $latencies [registers_below [[$gate findITerm GCLK] getNet]]]
+  if {$mean eq ""} continue
+  lappend delays [list [$gate getName]/CLK [expr {$tree_mean - $mean}] [$gate getLocation]]
+}
+# a leaf that also feeds gates or buffers is left to them
+dict for {name pins} $leaves {
+  set net [$block findNet $name]
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![is_tree_buffer $driver]} continue
+  set mixed 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && ([is_clock_gate $inst] || ([is_tree_buffer $inst] && [[$inst findITerm Y] getNet] ne "NULL"))} {
+      set mixed 1
+    }
+  }
+  if {$mixed} continue
+  set mean [group_mean $latencies $pins]
+  if {$mean eq ""} continue
+  lappend delays [list [$driver getName]/A [expr {$tree_mean - $mean}] [$driver getLocation]]
+}
+set delayed 0
+set delay_buffers 0
+foreach entry $delays {
+  lassign $entry pin early location
+  if {$early <= 12.0} continue
+  set count [expr {int(round($early / 20.0))}]
+  lassign $location x y
+  set prefix [string map {. _ / _ [ _ ] _ $ _ \\ {}} $pin]_balance
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [list $pin] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name $prefix -net_name $prefix
+  }
+  incr delayed
+  incr delay_buffers $count
+}
+estimate_parasitics -placement
+puts [format "balance: registers' tree at %.1f ps at SS, %d branches raised, %d of %d gates and leaves delayed by %d buffers" \
+  $tree_mean $raised $delayed [llength $delays] $delay_buffers]
+
 # latencies of the built tree
 # Every count and choice below is taken from the latencies of the built tree
 # before any buffer goes in. A tile's registers are clocked at the latency of

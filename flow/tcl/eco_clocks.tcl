@@ -17,9 +17,9 @@
 # A register clock pin whose slew at SS is over 55 ps (sign-off allows 60 ps
 # at TT, which read 60.13 ps on such a pin, 65 ps at SS), and a port
 # register whose arrival is over 40 ps from the mean of the port registers
-# (sign-off allows 58.8 ps at each corner), are moved to the nearest net of
-# the same tree whose loads arrive when this one should: at its present
-# arrival for the first, at the mean for the second.
+# (sign-off allows 58.8 ps at each corner), are moved to the nearest leaf
+# net of the same tree whose registers arrive when this one should: at its
+# present arrival for the first, at the mean for the second.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -44,6 +44,12 @@ set enable_target [expr {[info exists ::eco_enable_target] ? $::eco_enable_targe
 set slew_limit [expr {[info exists ::eco_slew_limit] ? $::eco_slew_limit : 55.0}]
 set port_offset_limit [expr {[info exists ::eco_port_offset] ? $::eco_port_offset : 40.0}]
 set chain_limit 12
+# The chain delays the gate's 64 registers as well, and they shift on
+# shift_ph0 with the rest of the top and tiles 0 and 4, whose arrivals must
+# stay within 100 ps. Chains of up to 8 buffers put them 75 to 155 ps behind
+# the top's other registers at SS (run 2026-12-25-ufd_pool-route), so the
+# global route stage caps the chain's delay at the gate's clock pin.
+set chain_window [expr {[info exists ::eco_chain_window] ? $::eco_chain_window : 1e9}]
 set chain_cells 0
 for {set k 0} {$k < 8} {incr k} {
   set name "g_tile\\\[$k\\\].u_link.u_down_spine_gate.u_icg"
@@ -56,17 +62,22 @@ for {set k 0} {$k < 8} {incr k} {
   lassign [$gate getLocation] x y
   set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   set before [eco_slack $enable max]
+  set start [eco_arrival $clock]
+  set step 15.0
   set added 0
-  while {[eco_slack $enable max] < $enable_target && $added < $chain_limit} {
+  while {[eco_slack $enable max] < $enable_target && $added < $chain_limit &&
+         [eco_arrival $clock] - $start + $step <= $chain_window} {
     set prefix spine_gate_delay_${k}_$added
+    set reached [eco_arrival $clock]
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -location $location \
       -load_pins [list $name/CLK] -buffer_name $prefix -net_name ${prefix}_net
     [$clock getNet] setSigType CLOCK
+    set step [expr {[eco_arrival $clock] - $reached}]
     incr added
     incr chain_cells
   }
-  puts [format "eco clocks: down-spine gate %d, enable setup %.1f ps before, %.1f ps after %d buffers" \
-    $k $before [eco_slack $enable max] $added]
+  puts [format "eco clocks: down-spine gate %d, enable setup %.1f ps before, %.1f ps after %d buffers, %.1f ps later" \
+    $k $before [eco_slack $enable max] $added [expr {[eco_arrival $clock] - $start}]]
 }
 
 # Arrivals are read in the functional mode, as sign-off's port skew is: the
@@ -104,20 +115,28 @@ proc register_clock_pin {inst} {
   return $iterm
 }
 
+# Only leaf nets, whose loads are all register or memory clock pins, take a
+# moved pin. A port register moved onto a branch net of the register tree
+# read 220 ps of clock slew at sign-off (u_frame_unit.frm_rsp_valid on
+# clknet_4_0_0, run 2026-12-25-ufd_pool-route).
 set leaves {}
 foreach net [$block getNets] {
   set root [leaf_root [$net getName]]
   if {$root eq ""} continue
   set sinks {}
   set driver NULL
+  set leaf 1
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
     } elseif {[$iterm isInputSignal]} {
       lappend sinks $iterm
+      if {![[[$iterm getInst] getMaster] isSequential]} {
+        set leaf 0
+      }
     }
   }
-  if {$driver eq "NULL" || ![llength $sinks]} continue
+  if {$driver eq "NULL" || ![llength $sinks] || !$leaf} continue
   set arrival 0.0
   foreach sink $sinks {
     set arrival [expr {$arrival + [eco_arrival $sink]}]
@@ -126,8 +145,8 @@ foreach net [$block getNets] {
   dict lappend leaves $root [list $net $x $y [expr {$arrival / [llength $sinks]}] [llength [$net getITerms]]]
 }
 
-# nearest net of the same tree, within 40 um and 12 ps of the arrival wanted,
-# with at most 24 pins, else one up the present net's branch
+# nearest leaf net of the same tree, within 40 um and 12 ps of the arrival
+# wanted, with at most 24 pins
 proc move_clock_pin {iterm target reason} {
   global leaves dbu
   set net [$iterm getNet]
@@ -146,29 +165,6 @@ proc move_clock_pin {iterm target reason} {
     if {$distance < $best_distance} {
       set best $other
       set best_distance $distance
-    }
-  }
-  # else the net that feeds the present one's buffer, or the one before it:
-  # its wire already reaches that buffer, next to this register
-  set net_up $net
-  while {$best eq "NULL"} {
-    set driver NULL
-    foreach other [$net_up getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [$other getInst]
-      }
-    }
-    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
-    set input [$driver findITerm A]
-    set net_up [$input getNet]
-    if {$net_up eq "NULL" || [leaf_root [$net_up getName]] ne $root} break
-    set arrival [eco_arrival $input]
-    if {abs($arrival - $target) <= 12.0} {
-      set best $net_up
-      lassign [$driver getLocation] leaf_x leaf_y
-      set best_distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    } elseif {$arrival < $target} {
-      break
     }
   }
   if {$best eq "NULL"} {

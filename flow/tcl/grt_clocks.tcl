@@ -24,6 +24,13 @@ set eco_enable_target 100.0
 set eco_slew_limit 50.0
 set eco_port_offset 30.0
 
+# The tree step brings each down-spine gate's registers to the mean of the
+# register tree, which moves the gate's clock later and gives its enable
+# that much more time. Its chain may delay them by 25 ps more, the room that
+# the shift_ph0 spread leaves above the top's registers (the memories sit
+# 50 ps ahead of them and the tiles within 20 ps).
+set eco_chain_window 25.0
+
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $build/grt_congestion_clocks.rpt
 estimate_parasitics -global_routing
