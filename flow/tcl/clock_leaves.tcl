@@ -6,12 +6,12 @@
 # placement estimate (about the same at SS as at TT, since the wire dominates).
 # Each net that drives a clock pin over 50 ps at SS gets its loads split into
 # compact groups. Each group gets a copy of the net's buffer at its centre,
-# fed from that buffer's input, so that its registers keep their depth in the
-# tree. A BUFx12 added behind the net instead, as on run
-# 2026-12-25-ufd_pool-route, made 2,000 registers and the gates among them
-# about 25 ps later than the rest of the tree at SS after routing. A net that
-# no buffer drives, such as a gate's output, still gets a buffer in front of
-# each group.
+# fed from that buffer's input, and the buffer itself goes, so that the
+# registers keep their depth in the tree. A BUFx12 added behind the net
+# instead, as on run 2026-12-25-ufd_pool-route, made 2,000 registers and the
+# gates among them about 25 ps later than the rest of the tree at SS after
+# routing. A net that no buffer drives, such as a gate's output, still gets a
+# buffer in front of each group.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 estimate_parasitics -placement
@@ -63,6 +63,7 @@ set added 0
 for {set round 0} {$round < 2} {incr round} {
   set nets [slow_clock_nets]
   if {![llength $nets]} break
+  set buffered {}
   foreach net $nets {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -86,29 +87,38 @@ for {set round 0} {$round < 2} {incr round} {
         incr y $pin_y
       }
       set prefix clock_leaf_${added}
-      if {$driver ne "NULL" && $group ne [lindex $groups 0]} {
+      if {$driver ne "NULL"} {
         set copy [odb::dbInst_create $block [$driver getMaster] $prefix]
         $copy setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
         $copy setPlacementStatus PLACED
         set output [odb::dbNet_create $block $prefix]
-        $output setSigType CLOCK
         [$copy findITerm A] connect [[$driver findITerm A] getNet]
         [$copy findITerm Y] connect $output
         foreach iterm $group {
           $iterm disconnect
           $iterm connect $output
         }
-      } elseif {$driver ne "NULL"} {
-        $driver setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-        continue
       } else {
-        set location [list [expr {double($x) / [llength $group] / $dbu}] [expr {double($y) / [llength $group] / $dbu}]]
-        insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -location $location \
-          -load_pins [lmap iterm $group {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}] \
-          -buffer_name $prefix -net_name $prefix
+        lappend buffered [list $prefix [expr {double($x) / [llength $group] / $dbu}] \
+          [expr {double($y) / [llength $group] / $dbu}] \
+          [lmap iterm $group {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
       }
       incr added
     }
+    if {$driver ne "NULL"} {
+      set output [[$driver findITerm Y] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $output
+    }
+  }
+
+  # insert_buffer stops on the estimate of nets edited in the database
+  # (EST-0104), so the buffered groups follow a fresh estimate
+  estimate_parasitics -placement
+  foreach entry $buffered {
+    lassign $entry prefix x y pins
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -location [list $x $y] -load_pins $pins \
+      -buffer_name $prefix -net_name $prefix
   }
   estimate_parasitics -placement
   puts "clock leaves: round $round, [llength $nets] nets over $slew_limit ps, $added buffers so far"

@@ -351,28 +351,41 @@ foreach tile $tiles {
 # its root until its registers' mean shift_ph0 latency matches that of the
 # core registers. ahb_clk is asynchronous to the core, so this changes no
 # functional check.
-estimate_parasitics -placement
-set registers [::clock_arrival::latencies [::clock_arrival::macros]]
-set fabric_pins [dict keys [dict get $registers ahb_clk]]
-set sums {fabric {0.0 0} core {0.0 0}}
-dict for {pin corners} [dict get $registers shift_ph0] {
-  if {![dict exists $corners slow]} continue
-  set side [expr {$pin in $fabric_pins ? "fabric" : "core"}]
-  lassign [dict get $sums $side] sum count
-  dict set sums $side [list [expr {$sum + 1e12 * [dict get $corners slow]}] [incr count]]
-}
-foreach side {fabric core} {
-  lassign [dict get $sums $side] sum count
-  if {$count == 0} {
-    error "balance: no $side registers on shift_ph0"
+# The chain's delay is measured as it grows: at 20 ps a buffer, 15 buffers
+# put the fabric registers 41 ps behind the core registers.
+proc shift_means {} {
+  set registers [::clock_arrival::latencies [::clock_arrival::macros]]
+  set fabric_pins [dict keys [dict get $registers ahb_clk]]
+  set sums {fabric {0.0 0} core {0.0 0}}
+  dict for {pin corners} [dict get $registers shift_ph0] {
+    if {![dict exists $corners slow]} continue
+    set side [expr {$pin in $fabric_pins ? "fabric" : "core"}]
+    lassign [dict get $sums $side] sum count
+    dict set sums $side [list [expr {$sum + 1e12 * [dict get $corners slow]}] [incr count]]
   }
-  set shift_mean($side) [expr {$sum / $count}]
+  set means {}
+  foreach side {fabric core} {
+    lassign [dict get $sums $side] sum count
+    if {$count == 0} {
+      error "balance: no $side registers on shift_ph0"
+    }
+    lappend means [expr {$sum / $count}]
+  }
+  return $means
 }
+
+estimate_parasitics -placement
+lassign [shift_means] fabric_mean core_mean
 set fabric_root [[$block findInst u_test_control.u_fabric_mux.u_output] findITerm Y]
-set fabric_count [add_delay [expr {$shift_mean(core) - $shift_mean(fabric)}] "" [[$fabric_root getNet] getName] \
-  [pin_location $fabric_root] fabric_clock]
-puts [format "balance: fabric registers at %.1f ps and core registers at %.1f ps on shift_ph0 at SS, %d delay buffers at the fabric tree's root" \
-  $shift_mean(fabric) $shift_mean(core) $fabric_count]
+set fabric_net [[$fabric_root getNet] getName]
+set fabric_count [add_delay [expr {$core_mean - $fabric_mean - 60.0}] "" $fabric_net [pin_location $fabric_root] fabric_clock]
+lassign [shift_means] fabric_late core_late
+while {$core_late - $fabric_late > 10.0} {
+  incr fabric_count [add_delay 20.0 "" $fabric_net [pin_location $fabric_root] fabric_clock]
+  lassign [shift_means] fabric_late core_late
+}
+puts [format "balance: fabric registers at %.1f ps and core registers at %.1f ps on shift_ph0 at SS, %d delay buffers at the fabric tree's root, then %.1f ps apart" \
+  $fabric_mean $core_mean $fabric_count [expr {$fabric_late - $core_late}]]
 
 # memory clock pins on an early tap
 # Each memory clock pin is fed from a tap of the built tree through a chain of
