@@ -44,3 +44,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 2026-12-25-ufd_pool-route,ufd_pool,signoff,-0.028,-0.242,-0.026,0,0,12443,"clock edits ahead of global-route repair; down-spine enables met; whole sign-off: setup -27.9 ps (22 endpoints), hold -26.5 ps SS shift from scan_in[69], 1 slew pin, 3 clock-slew pins, 1 port register over skew; drc, lvs, gatesim, mutants pass"
 2026-12-25-ufd_pool-capture,ufd_pool,checks,,,,,,,"scan capture simulation PASS on both routed netlists: tile 2620 and top 37140 bits compared, 0 mismatches; pulses at cycles 20 and 21 on the top and every tile pin, 24 on the fabric; dropping u_tile_3's capture edge fails with 68 mismatches"
 2026-12-25-handoff-trial,both,handoff,,,-0.037,,,,"make handoff on the final databases of 2026-12-25-ufd_pool-route and 2026-12-24-ufd_tile-signoff: every view built in 36 min, 4.5 GB peak; worst sum of both levels at a tile 0.63% (shift VSS, u_tile_7 beside the keep-out); hold flat -36.8 ps SS shift, -31.4 ps FF shift on 329 endpoints, from scan_in[69]"
+2026-12-25-ufd_pool-cts,ufd_pool,cts,-0.007,-0.012,0.004,,,11592,"tree trial: gate groups and register leaves balanced, shift_ph0 spread at the tree 144.3 -> 117.4 ps SS, 103.4 -> 81.9 ps FF (placement estimate); port registers' worst 70.5 -> 16.6 ps; 4717 hold buffers = 4.13%; not routed"

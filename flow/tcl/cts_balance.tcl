@@ -111,7 +111,7 @@ puts "balance: [llength $chains] delay buffers taken out ahead of the clock muxe
 # 2026-12-25-ufd_pool-route the gate groups reached their registers 0 to
 # 80 ps ahead of the registers' tree at SS on the placement estimate, and
 # the branch over the south-west pocket (17 leaves on one net, 60 by 67 um)
-# 35 ps behind it, so that shift_ph0 spread over 237 ps after routing. A
+# about 30 ps behind it, so that shift_ph0 spread over 237 ps after routing. A
 # branch whose registers arrive more than 15 ps behind the registers' mean
 # is fed from one level higher up. Then every gate on the registers' tree,
 # and every leaf of it, whose registers arrive more than 12 ps ahead of that
