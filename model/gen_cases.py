@@ -363,6 +363,34 @@ def case_stale():
     budgets[17] = 1500
     return stimulus, config(sorted(checks), 0, 2000, budgets, 1)
 
+
+# Every job holds the single-qubit errors on qubits 0 and 12 from round 2. Qubit 12 gives a defect pair across
+# space edge 110, which merges in the first step, and qubit 0 a defect next to the boundary, whose boundary
+# edge in group 6 merges a step later. The first job of each tile meets the peel unit's leaf flags as they
+# came up at power-up, which must not touch an edge while the forest is written.
+def case_cold_start():
+    patches = list(range(8))
+    error = (1 << 0) | (1 << 12)
+    words = model.syndrome(error, 0) | (model.syndrome(error, 1) << model.CHECKS)
+    checks = {patch: [words if n >= 2 else 0 for n in range(model.WINDOW_ROUNDS)] for patch in patches}
+    stimulus = interleave(checks, patches, range(model.WINDOW_ROUNDS), lambda n, patch: 0)
+    budgets = {patch: 4000 for patch in patches}
+    return stimulus, config(patches, 0, 0, budgets, 1)
+
+
+# Check 10 of both types reads wrong in two rounds running, so each window has a pair of defects two layers
+# apart, joined through time edges that each grow from one side, half and then full. In the first window
+# the pair sits in layers 1 and 3, in the second in layers 0 and 2.
+def case_time_pairs():
+    patches = list(range(8, 16))
+    flip = (1 << 10) | (1 << (model.CHECKS + 10))
+    wrong = {1, 2, model.WINDOW_ROUNDS, model.WINDOW_ROUNDS + 1}
+    checks = {patch: [flip if n in wrong else 0 for n in range(2 * model.WINDOW_ROUNDS)] for patch in patches}
+    stimulus = interleave(checks, patches, range(2 * model.WINDOW_ROUNDS), lambda n, patch: 0)
+    budgets = {patch: 4000 for patch in patches}
+    return stimulus, config(patches, 0, 0, budgets, 2)
+
+
 CASES = {
     "sat": case_sat,
     "load90": case_load90,
@@ -379,6 +407,8 @@ CASES = {
     "tie": case_tie,
     "claim": case_claim,
     "stale": case_stale,
+    "cold_start": case_cold_start,
+    "time_pairs": case_time_pairs,
 }
 
 

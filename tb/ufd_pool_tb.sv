@@ -890,7 +890,14 @@ module ufd_pool_tb;
     logic [31:0] jobs_before;
     watchdog_limit = 30000;
     power_up();
-    run_case("dense", '1, done_cycle);
+
+    // the first job of every tile, with the peel unit's leaf flags as they came up at power-up
+    run_case("cold_start", '1, done_cycle);
+    expect_no_drops("cold_start");
+
+    start_next_case("dense", jobs_before);
+    wait_jobs(int'(jobs_before) + expected_jobs, 20000, "dense", done_cycle);
+    check_frames("dense");
     expect_no_drops("dense");
 
     // nearly every window leaves a carry that the next window of its row folds in
@@ -898,6 +905,12 @@ module ufd_pool_tb;
     wait_jobs(int'(jobs_before) + expected_jobs, 20000, "carry", done_cycle);
     check_frames("carry");
     expect_no_drops("carry");
+
+    // defect pairs two layers apart, joined through time edges that grow from one side
+    start_next_case("time_pairs", jobs_before);
+    wait_jobs(int'(jobs_before) + expected_jobs, 20000, "time_pairs", done_cycle);
+    check_frames("time_pairs");
+    expect_no_drops("time_pairs");
   endtask
 
   // dense noise on every patch
