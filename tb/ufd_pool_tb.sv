@@ -87,6 +87,8 @@ module ufd_pool_tb;
   bit reads_busy = 1'b0;
   int reads = 0;
   bit scan_toggling = 1'b0;
+  bit id_watch = 1'b0;
+  bit id_seen = 1'b0;
   logic [63:0] progress_values [16][8];
   int progress_level [16];
   int progress_windows;
@@ -1511,6 +1513,21 @@ module ufd_pool_tb;
     end
   endtask
 
+  // a read of ID held on the AHB pins through a capture, which the fabric's single capture pulse must take
+  task automatic hold_id_read(bit hold);
+    ahb_hready = 1'b1;
+    ahb_hsel = hold;
+    ahb_htrans = hold ? TRANS_NONSEQ : TRANS_IDLE;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_haddr = hold ? ADDR_ID : '0;
+  endtask
+
+  always @(negedge core_clk) begin
+    if (id_watch && ahb_hrdata === {16'h55FD, 8'(window_rounds), 8'h01})
+      id_seen = 1'b1;
+  end
+
   task automatic quick_check(string label);
     longint done_cycle;
     logic [31:0] jobs_before;
@@ -1539,6 +1556,7 @@ module ufd_pool_tb;
     int rises;
     int wrong_periods;
     longint done_cycle;
+    logic [31:0] value;
     watchdog_limit = 40000;
 
     // power-up: both resets from the start, scan inputs moving while test_mode is low
@@ -1560,15 +1578,23 @@ module ufd_pool_tb;
     for (int phase = 0; phase < 4; phase++) begin
       string label;
       label = $sformatf("test_mode exit %0d", phase);
+      // the data phase register holds PATCH_ENABLE, not ID, when test mode starts
+      if (phase == 0)
+        ahb_read(ADDR_PATCH_ENABLE, value);
+
       bench_armed = 1'b0;
       @(negedge core_clk);
       test_mode = 1'b1;
       scan_en = 1'b1;
       shift_cycles(16, rises, wrong_periods);
+      if (phase == 0)
+        hold_id_read(1'b1);
       shift_cycles(32, rises, wrong_periods);
       if (rises < 7 || wrong_periods != 0)
         fail($sformatf("%s: scan_clk rose %0d times in 32 shift cycles, %0d periods not 4 cycles",
                        label, rises, wrong_periods));
+      id_seen = 1'b0;
+      id_watch = phase == 0;
       scan_en = 1'b0;
       shift_cycles(24, rises, wrong_periods);
       scan_en = 1'b1;
@@ -1576,6 +1602,12 @@ module ufd_pool_tb;
       if (rises < 4 || wrong_periods != 0)
         fail($sformatf("%s: after capture scan_clk rose %0d times in 48 shift cycles, %0d periods not 4 cycles",
                        label, rises, wrong_periods));
+      if (phase == 0) begin
+        id_watch = 1'b0;
+        hold_id_read(1'b0);
+        if (!id_seen)
+          fail($sformatf("%s: ahb_hrdata never showed ID after a capture with a read of ID on the AHB pins", label));
+      end
 
       rises = 0;
       while (rises == 0)
@@ -1604,6 +1636,32 @@ module ufd_pool_tb;
     core_cycles(12);
     scan_en = 1'b0;
     expect_no_drops("test_mode short");
+
+    // a core reset from the pin while test mode holds without a scan session reaches the core through the
+    // test reset register, so the frame port closes at once and the counters and frame rows clear
+    bench_armed = 1'b0;
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    core_cycles(16);
+    if (!frm_req_ready)
+      fail("test_mode reset: frm_req_ready low before the reset");
+    core_rst_n = 1'b0;
+    core_cycles(8);
+    if (frm_req_ready)
+      fail("test_mode reset: frm_req_ready high after 8 cycles of core reset in test mode");
+    core_rst_n = 1'b1;
+    core_cycles(16);
+    test_mode = 1'b0;
+    core_cycles(16);
+    frm_pending.delete();
+    bench_armed = 1'b1;
+    wait_config_valid("test_mode reset");
+    expect_counters_clear("test_mode reset");
+    read_frames();
+    for (int row = 0; row < row_count; row++) begin
+      if (frame_values[row] !== '0)
+        fail($sformatf("test_mode reset: frame row %0d is 0x%013h after the reset", row, frame_values[row]));
+    end
   endtask
 
   initial begin
