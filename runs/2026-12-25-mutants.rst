@@ -6,8 +6,11 @@ levels: 3 of 30 over all modules and 2 of 20 in control logic in the tile
 (run ``2026-12-24-ufd_tile-signoff-2``), 4 of 30 and 2 of 20 at the top (run
 ``2026-12-25-ufd_pool-route``). Both levels passed the bars. Each survivor was
 read in the mutated netlist and replayed, where it could be caught, in the
-reference model and in a mutant build of the testbench. The RTL and the draw
-are unchanged, so the same mutants were drawn again.
+reference model and in a mutant build of the testbench. The tile's RTL is
+unchanged, and the top's differs only in the divider's run term (commit
+``c32794a``), so the same mutants were drawn again at both levels. The runs
+below are on the tree with that commit, and an earlier set on commit
+``35a3d42`` gave the same verdicts.
 
 Four survivors now fail a run. In the tile, edge 230 losing its mark on a
 half-to-full step (control 104) needs two defects two layers apart on the
@@ -33,21 +36,24 @@ the cycle.
 ::
 
     signoff run -j 4 signoff/ufd_tile.toml --only mutants --out <own folder>
-    PASS  mutants      2 of 2 items passed, 327 s
+    PASS  mutants      2 of 2 items passed, 334 s
             note: survivor 1 (all): rtl/tile/ufd_link_interface.sv:211: u_link.save_count[1] inverted ...
             note: survivor 10 (all): rtl/tile/ufd_peel_unit.sv:100: u_peel.defect_or_boundary[75] stuck at 1 ...
             note: survivor 21 (all): rtl/tile/ufd_peel_unit.sv:40: u_peel.g_leaf[25].tree_x[5] stuck at 1 ...
             note: survivor 108 (control): rtl/tile/ufd_growth_array.sv:95: u_control.grow stuck at 1 ...
 
     signoff run -j 4 signoff/ufd_pool.toml --only mutants --out <own folder>
-    PASS  mutants      2 of 2 items passed, 950 s
+    PASS  mutants      2 of 2 items passed, 898 s
             note: survivor 29 (all): rtl/pool/ufd_ring_ram.sv:10: u_ingress.ring_write_data[60] inverted ...
             note: survivor 30 (all): rtl/tile/ufd_growth_array.sv:43: ... stuck at 1, in the logic of u_tile_4.u_growth.g_group[18].u_gate.enable
             note: survivor 100 (control): rtl/tile/ufd_growth_array.sv:84: 'state == HALF' stuck at 1, ... u_tile_5.u_growth.g_edge[282].becomes_full
 
     signoff run -j 4 signoff/ufd_pool.toml --only bench --out <own folder>
-    PASS  bench        16 of 16 items passed, 90 s
+    PASS  bench        16 of 16 items passed, 102 s
     figures: bench_cycles_per_job=10.85 bench_deadline_misses=0
+
+    signoff run -j 4 signoff/ufd_pool.toml --only gatesim --out <own folder>
+    PASS  gatesim      24 of 24 items passed, 290 s
 
 .. list-table::
    :header-rows: 1
@@ -78,8 +84,9 @@ the cycle.
      - 19 of 20
      - 94 by ``test=dense``
 
-The bench's twelve runs take 9.0 s together (``rtl_simulation_s``), and
-``dense`` grows from 6,604 to 8,099 core cycles. Gate-level simulation,
-coverage and the other checks did not run on this change. The new
-``test_mode`` checks avoid any shift between the event and the check, so that
-they hold on the scan netlist too, but that was not simulated.
+The bench's twelve runs take 8.4 s together (``rtl_simulation_s``), and
+``dense`` grows from 6,604 to 8,099 core cycles. The new ``test_mode`` checks
+leave no shift between the event and the check, so that they hold on the
+scan netlist too. Gatesim confirms it on the top's netlists of run
+``2026-12-25-ufd_pool-route``, which predate the divider commit. The tile's
+gatesim, coverage and the other checks did not run on this change.

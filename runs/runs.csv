@@ -46,4 +46,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 2026-12-25-handoff-trial,both,handoff,,,-0.037,,,,"make handoff on the final databases of 2026-12-25-ufd_pool-route and 2026-12-24-ufd_tile-signoff: every view built in 36 min, 4.5 GB peak; worst sum of both levels at a tile 0.63% (shift VSS, u_tile_7 beside the keep-out); hold flat -36.8 ps SS shift, -31.4 ps FF shift on 329 endpoints, from scan_in[69]"
 2026-12-25-ufd_pool-cts,ufd_pool,cts,-0.007,-0.012,0.004,,,11592,"tree trial: gate groups and register leaves balanced, shift_ph0 spread at the tree 144.3 -> 117.4 ps SS, 103.4 -> 81.9 ps FF (placement estimate); port registers' worst 70.5 -> 16.6 ps; 4717 hold buffers = 4.13%; not routed"
 2026-12-25-mutants,ufd_tile,mutants,,,,,,,"mutants only, same draw: 27 of 30 and 19 of 20 (control 104 caught by case time_pairs); survivors 1, 10, 21, 108 explained in the case notes"
-2026-12-25-mutants,ufd_pool,mutants,,,,,,,"mutants only, same draw: 28 of 30 and 19 of 20 (15 and 24 caught by test_mode checks, control 94 by case cold_start); survivors 29, 30, 100 explained in the case notes; bench 16 of 16"
+2026-12-25-mutants,ufd_pool,mutants,,,,,,,"mutants only, same draw: 28 of 30 and 19 of 20 (15 and 24 caught by test_mode checks, control 94 by case cold_start); survivors 29, 30, 100 explained in the case notes; bench 16 of 16, gatesim 24 of 24"
