@@ -25,7 +25,10 @@ port to close and the counters and frames to clear. Edge 110 of tile 4
 leaving the forest on a stale leaf flag (control 94) shows only from the
 power-up state, because every peel ends with all leaf flags low. Case
 ``cold_start`` runs first in the ``dense`` run, so that every tile's first job
-merges edge 110 and then another edge of its scan group.
+merges edge 110 and then another edge of its scan group. Whether the mutant
+shows still depends on the random start, which sets at least one of the two
+flags at edge 110's ends in three starts out of four. Sign-off's mutant runs
+all start from Verilator's seed 1, which sets one in tile 4.
 
 The other seven are explained in the case notes, under mutants without a
 test. Six are equivalent. The tile's save counter mutant (1) is not: a save
