@@ -58,6 +58,9 @@ the cycle.
     signoff run -j 4 signoff/ufd_pool.toml --only gatesim --out <own folder>
     PASS  gatesim      24 of 24 items passed, 290 s
 
+    signoff run -j 4 signoff/ufd_tile.toml --only bench --out <own folder>
+    PASS  bench        15 of 15 items passed, 88 s
+
 .. list-table::
    :header-rows: 1
 
