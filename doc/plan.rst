@@ -538,8 +538,8 @@ Core and fabric registers take their reset synchronously, so every one of them
 can become a scan flop. Only the reset synchronizers, the clock-mux flops and
 the crossing synchronizers have asynchronous clears. In test mode the core
 reset bypasses its synchronizer and comes from ``core_rst_n`` through one
-register, so the tester controls it from the pin or through the scan chain,
-and the core registers take it one core_clk edge after the pin. The register
+register, so the tester controls it through the scan chain, and the core
+registers take it one core_clk edge after that register. The register
 keeps the path from the pin out of the reset tree, which spans the whole top
 and takes most of a cycle.
 

@@ -19,9 +19,13 @@ same check, which noise at these densities hardly ever gives. Case
 carry where none belongs. At the top, the fabric clock mux whose test branch
 never opens (15) and the test reset register stuck high (24) left nothing to
 see at the pins. The ``test_mode`` run now holds a read of ID on the AHB pins
-through a capture and expects ``ahb_hrdata`` to show it, and pulls
-``core_rst_n`` low in test mode outside a scan session and expects the frame
-port to close and the counters and frames to clear. Edge 110 of tile 4
+through a capture and expects ``ahb_hrdata`` to show it. The runs below also
+had a check that pulled ``core_rst_n`` low in test mode outside a scan
+session, which caught 24. That check was removed after the runs, because the
+test protocol keeps ``core_rst_n`` high from the entry into test mode to the
+exit, and 24 is listed in the case notes as out of the RTL bench's reach. The
+top's figure with the tree as committed is therefore expected at 27 of 30 and
+has not been run. Edge 110 of tile 4
 leaving the forest on a stale leaf flag (control 94) shows only from the
 power-up state, because every peel ends with all leaf flags low. Case
 ``cold_start`` runs first in the ``dense`` run, so that every tile's first job
@@ -82,8 +86,8 @@ the cycle.
    * - top
      - all modules
      - 26 of 30
-     - 28 of 30
-     - 15 and 24 by ``test=test_mode``
+     - 28 of 30 (27 of 30 expected without the reset check, not run)
+     - 15 by ``test=test_mode``, 24 only by the removed reset check
    * - top
      - control
      - 18 of 20

@@ -1636,32 +1636,6 @@ module ufd_pool_tb;
     core_cycles(12);
     scan_en = 1'b0;
     expect_no_drops("test_mode short");
-
-    // a core reset from the pin while test mode holds without a scan session reaches the core through the
-    // test reset register, so the frame port closes at once and the counters and frame rows clear
-    bench_armed = 1'b0;
-    @(negedge core_clk);
-    test_mode = 1'b1;
-    core_cycles(16);
-    if (!frm_req_ready)
-      fail("test_mode reset: frm_req_ready low before the reset");
-    core_rst_n = 1'b0;
-    core_cycles(8);
-    if (frm_req_ready)
-      fail("test_mode reset: frm_req_ready high after 8 cycles of core reset in test mode");
-    core_rst_n = 1'b1;
-    core_cycles(16);
-    test_mode = 1'b0;
-    core_cycles(16);
-    frm_pending.delete();
-    bench_armed = 1'b1;
-    wait_config_valid("test_mode reset");
-    expect_counters_clear("test_mode reset");
-    read_frames();
-    for (int row = 0; row < row_count; row++) begin
-      if (frame_values[row] !== '0)
-        fail($sformatf("test_mode reset: frame row %0d is 0x%013h after the reset", row, frame_values[row]));
-    end
   endtask
 
   initial begin

@@ -10,7 +10,15 @@ Pauli frame per patch and check type, which the control sequencer reads. It
 is built in ASAP7 for 850 MHz at the slow corner, with RTL in SystemVerilog,
 OpenROAD-flow-scripts through synthesis and own Tcl stages after it.
 
-![Routed top with the 2 um M8 grid](runs/2026-12-24-ufd_pool-route.png)
+![Placement of the routed top, cells coloured by unit](runs/2026-12-25-ufd_pool-placement.png)
+
+Placement of the routed top of run 2026-12-25-ufd_pool-route, north up,
+drawn by `make ufd_pool-picture` with the power grid and signal wires left
+out. The tiles stand in two columns beside the spine, the four context
+memories in the middle of the spine, and the ring and frame memories in the
+south-west pocket. The 60 um keep-out is at the north-east corner, and the
+rings mark the VDD and VSS bump sites. Cells that synthesis left without a
+name are drawn in the unit of the nearest register or memory that they feed.
 
 **The design is not signed off.** The tile is routed to GDS with scan, its
 clock tree and fill, and passed its whole sign-off on this tree (run
@@ -51,7 +59,7 @@ D = 4, on the commit that adds this table.
 | SLVT share | at most 25% of cells | tile 16.9%, top 7.1% | 2026-12-24-ufd_tile-signoff, 2026-12-25-ufd_pool-route |
 | DRC | no class beyond a stock block's | tile and top pass sign-off's drc, lvs and routing checks | 2026-12-24-ufd_tile-signoff-2, 2026-12-25-ufd_pool-route |
 | IR drop | under 3% per rail at 1.25 times | tile 0.09% VDD and 0.11% VSS in func from the workload's gate-level activity, 0.05% in shift; top: sign-off's IR passes with VDD 1.69% against its 1.8%; the own checks read VDD 2.09% and VSS 1.51% in func from the workload's gate-level activity, with every pin annotated, and VDD 1.19% and VSS 1.10% in shift from the shift simulation | `flow/checks/ir.tcl`, 2026-12-25-ufd_pool-route |
-| mutants | 26 of 30 and 14 of 20 | tile 27 of 30 and 19 of 20; top 28 of 30 and 19 of 20; every survivor left is explained in the case notes | 2026-12-25-mutants |
+| mutants | 26 of 30 and 14 of 20 | tile 27 of 30 and 19 of 20; top 28 of 30 and 19 of 20 with a reset check since removed as outside the test protocol (27 of 30 expected, not rerun); every survivor left is explained in the case notes | 2026-12-25-mutants |
 
 ## Layout of the repository
 
