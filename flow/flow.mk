@@ -54,8 +54,9 @@ $(LEVELS:%=%-scan): %-scan: %-floorplan
 # global placement
 $(LEVELS:%=%-gpl): %-gpl: %-scan
 	$(STAGE) $(BUILD)/$*/gpl.stamp $(BUILD)/$*/gpl.odb -- \
-	  $(BUILD)/$*/scan.odb flow/tcl/load.tcl flow/tcl/global_place.tcl $($*_SDC) $(wildcard constraints/$*/*.tcl) -- \
+	  $(BUILD)/$*/scan.odb flow/tcl/load.tcl flow/tcl/global_place.tcl $($*_GPL_STEPS) $($*_SDC) $(wildcard constraints/$*/*.tcl) -- \
 	  "BUILD=$(BUILD) LEVEL=$* TILE_VIEWS=abstract SDC_FILE=$($*_SDC) DONT_USE_CELLS='$(DONT_USE_CELLS)' $(OPENROAD) -log $(BUILD)/$*/gpl.log flow/tcl/global_place.tcl"
+ufd_pool_GPL_STEPS = flow/tcl/place_frame_unit.tcl
 
 # scan chains stitched by location
 $(LEVELS:%=%-stitch): %-stitch: %-gpl

@@ -14,7 +14,19 @@ set_global_routing_layer_adjustment M2-$top_layer 0.25
 remove_buffers
 buffer_ports
 
+if {$level eq "ufd_pool"} {
+  source flow/tcl/place_frame_unit.tcl
+}
+
 global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+
+# The frame unit's registers are held for global placement only, so that
+# legalization and repair can still move them.
+if {$level eq "ufd_pool"} {
+  foreach inst $anchored {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
