@@ -897,6 +897,18 @@ spine, centred on the die height, with their pins toward the dispatcher on
 the spine's west side. The east side of the spine is left to the east tiles'
 link stages.
 
+The frame unit's registers and clock gates are held in a block just north of
+the frame memory during global placement, one line of twelve registers for
+each frame bit (response, combined, drain, bypass and the eight pending
+deltas, from west to east), with the row, valid and control registers in the
+lines next to the memory. Left free, the pending registers follow the FRAME
+pipes to the spine stages beside the receive buffers at the north end of the
+spine, and the request-row compare and ``frm_req_ready`` then cross the die
+twice in one cycle. The FRAME pipe's last hop, from the spine stage to the
+pending register, is a plain register transfer and takes the long wire
+instead. The block is released before legalization, so that repair can
+still move its cells.
+
 A 60 um square at the north-east corner is kept out for the process and
 voltage monitor. It has a hard placement blockage and routing obstructions on
 M1 to M7. It lies above the east column, in the 70 um pocket that the column
