@@ -104,6 +104,63 @@ The new worst endpoints are ``g_tile[1]`` and ``g_tile[0].u_link.down_spine_inve
 the global-route clock edits repair. The wire length grows by 12.6%, mostly
 the FRAME pipes, which now run the length of the spine.
 
+The clock tree stage was then run on this placement (``make ufd_pool-cts``,
+1 h 4 min on 4 threads; a first attempt was killed by the kernel for memory
+during setup repair). Its own report lines, then the previous layout's::
+
+    tree: setup WNS -0.264 ns, TNS -36.994 ns, hold WNS -0.507 ns, TNS -65.336 ns
+    cts: 63246 cells, 11640.8 um2, 7.4% SLVT, 4885 hold buffers, 4.26% of cell area
+    cts: setup WNS 0.015 ns, TNS 0.000 ns, hold WNS 0.001 ns, TNS 0.000 ns
+
+    tree: setup WNS -0.323 ns, TNS -12.522 ns, hold WNS -0.512 ns, TNS -61.463 ns
+    cts: 61601 cells, 11416.8 um2, 7.4% SLVT, 4081 hold buffers, 3.63% of cell area
+    cts: setup WNS -0.027 ns, TNS -0.078 ns, hold WNS -0.001 ns, TNS -0.001 ns
+
+Setup repair started from 800 endpoints under its 20 ps margin, against 536.
+Slack after the stage, slow corner, propagated clocks, flow SDC, wires
+estimated from placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - previous layout
+     - frame unit held
+   * - ``bypass_q[13]``
+     - 111.4 ps
+     - 459.0 ps
+   * - worst ``bypass_q``
+     - 61.2 ps
+     - 394.6 ps
+   * - ``frm_req_ready``
+     - 50.3 ps
+     - 170.3 ps
+   * - ``a_deadline[0][14]``
+     - 24.8 ps
+     - 43.0 ps
+   * - worst tournament register
+     - 23.3 ps
+     - 23.4 ps
+   * - ``g_tile[4].u_link.up_ready``
+     - 155.9 ps
+     - 295.8 ps
+   * - worst down-spine gate enable
+     - -27.5 ps
+     - 14.5 ps
+   * - worst ``u_regs.ahb_hrdata``
+     - -3.4 ps
+     - 29.0 ps
+   * - stage WNS, TNS
+     - -27.5 ps, -65.7 ps
+     - 14.5 ps, 0
+
+On the previous layout ``bypass_q[13]`` lost 139 ps and ``a_deadline[0][14]``
+45 ps between this stage and sign-off, so the frame unit should now meet
+setup with margin, while the tournament's first stage is only a little
+better and may still miss. It needs the window mux near its registers, or a
+stage before the group select, which is a change of the RTL. Hold buffers rose
+from 3.63% to 4.26% of cell area at this stage.
+
 Not run
 -------
 

@@ -47,3 +47,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 2026-12-25-ufd_pool-cts,ufd_pool,cts,-0.007,-0.012,0.004,,,11592,"tree trial: gate groups and register leaves balanced, shift_ph0 spread at the tree 144.3 -> 117.4 ps SS, 103.4 -> 81.9 ps FF (placement estimate); port registers' worst 70.5 -> 16.6 ps; 4717 hold buffers = 4.13%; not routed"
 2026-12-25-mutants,ufd_tile,mutants,,,,,,,"mutants only, same draw: 27 of 30 and 19 of 20 (control 104 caught by case time_pairs); survivors 1, 10, 21, 108 explained in the case notes"
 2026-12-25-mutants,ufd_pool,mutants,,,,,,,"mutants only, same draw: 28 of 30 and 19 of 20 (15 and 24 caught by test_mode checks, control 94 by case cold_start); survivors 29, 30, 100 explained in the case notes; bench 16 of 16, gatesim 24 of 24"
+2026-12-25-ufd_pool-place-frame,ufd_pool,place,-0.007,-0.009,0.012,,,9993,"frame unit held north of its memory in global placement; bypass_q[13] 160.7 -> 492.9 ps and frm_req_ready 78.9 -> 218.0 ps at placement; HPWL +12.6%; not routed"
+2026-12-25-ufd_pool-place-frame,ufd_pool,cts,0.015,0.000,0.001,,,11641,"clock tree on the placement with the frame unit held; bypass_q[13] 111.4 -> 459.0 ps, frm_req_ready 50.3 -> 170.3 ps, a_deadline[0][14] 24.8 -> 43.0 ps against the previous tree; hold buffers 4.26%; not routed"
