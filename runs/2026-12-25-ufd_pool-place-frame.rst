@@ -103,9 +103,12 @@ The new worst endpoints are ``g_tile[1]`` and ``g_tile[0].u_link.down_spine_inve
 (-7.3 and -1.4 ps), from ``u_loader.release_entry[2]``, the path family that
 the global-route clock edits repair. The wire length grows by 12.6%, mostly
 the FRAME pipes, which now run the length of the spine.
+The reset synchronizer (``u_reset_sync``) moved from (53.6, 54.7) to
+(70.4, 504.9), 450 um from ``core_rst_n``, and no path from it fails at
+either stage.
 
 The clock tree stage was then run on this placement (``make ufd_pool-cts``,
-1 h 4 min on 4 threads; a first attempt was killed by the kernel for memory
+42 min on 4 threads; a first attempt was killed by the kernel for memory
 during setup repair). Its own report lines, then the previous layout's::
 
     tree: setup WNS -0.264 ns, TNS -36.994 ns, hold WNS -0.507 ns, TNS -65.336 ns
