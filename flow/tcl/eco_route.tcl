@@ -71,13 +71,17 @@ foreach point [$block getAccessPoints] {
   odb::dbAccessPoint_destroy $point
 }
 
-# The log file is not flushed when the router stops, so tee keeps the
-# round's messages for the pins without access.
+# The first round stops after four iterations, where the markers on held
+# nets no longer fall; later rounds route few nets and run until clean, so
+# that the router's later iterations can move a net off a power strap. The
+# log file is not flushed when the router stops, so tee keeps the round's
+# messages for the pins without access.
+set iterations [expr {$round == 1 ? {-droute_end_iter 4} : {}}]
 set route_log $build/eco_route_$round.drt.log
 set failed [catch {
   tee -file $route_log [list detailed_route \
     -output_drc $build/eco_drc.rpt \
-    -droute_end_iter 4 \
+    {*}$iterations \
     -verbose 1]
 } message]
 
