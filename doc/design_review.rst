@@ -3,10 +3,12 @@ Design review
 
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, and who reported faults that they could show with a
-failing case. A second reading of the plan added cases S1 to S5. The table
-gives each case, its severity, the fix or the reason for none, and the test or
-run that covers it. Runs named ``+test=...`` are testbench runs. Runs that need
-a layout are named as planned and do not exist yet where marked so.
+failing case. A second reading of the plan added cases S1 to S5, and a review
+of the dispatcher change that ends a PREEMPT decision with its staged job
+added D1 to D6. The table gives each case, its severity, the fix or the reason
+for none, and the test or run that covers it. Runs named ``+test=...`` are
+testbench runs. Runs that need a layout are named as planned and do not exist
+yet where marked so.
 
 .. list-table::
    :header-rows: 1
@@ -189,3 +191,118 @@ a layout are named as planned and do not exist yet where marked so.
        saved context and then clears its history (PATCH_IDLE). A new enable
        takes effect only after that, and clears the frame rows first.
      - ``+test=overflow``
+   * - D1
+     - A PREEMPT decision for the urgent staged job outlives that job. Tile 0
+       frees in the cycle of the decision, the staged job takes it, and the
+       decision still goes out three cycles later, with a job staged behind
+       it that is not urgent (case ``stale``, 17 Z and 21 X).
+     - minor
+     - Fixed. ``preempt_pending`` is also cleared by ``dispatch_valid`` or
+       ``drop_valid``. A staged job leaves the loader only by dispatch or
+       drop, because a claim needs one of them while a job is staged, so no
+       decision survives its job. No decision can be made in a dispatch
+       cycle, since a dispatch needs an idle tile and a decision needs every
+       tile busy.
+     - Read the dispatcher, ``ufd_loader.sv``, ``ufd_tournament.sv`` and
+       ``ufd_dispatch_entry.sv``. The bench (``signoff run --only bench``)
+       passes 16 of 16 on the changed RTL. With the previous dispatcher put
+       back in the review worktree it passes 15 of 16, and ``+test=preempt``
+       fails on ``stale`` with PREEMPTIONS 5 against 4 at cycle 14,288. A
+       monitor bound into the dispatcher outside the repository shows the
+       case in the window. The decision for entry 35 (17 Z) against tile 6
+       is made at a strobe with every tile busy, tile 0 is idle in the next
+       cycle, and 17 Z is dispatched to tile 0 two cycles later while the
+       decision is pending.
+   * - D2
+     - Could the new clear drop a preemption that is still wanted, or hold
+       one back longer than the specification allows?
+     - none
+     - No change needed. A decision is dropped only when its own staged job
+       leaves, and then that job no longer needs a tile. The job claimed
+       behind it is judged at the first strobe at least two cycles after its
+       claim, so at most nine cycles later, as before the change. The
+       previous RTL only sent it earlier by reusing the old job's decision.
+       This is what the plan's dispatcher section and the interface's
+       shared-resource table state.
+     - Read as in D1. The monitor saw 7 decisions in ``+test=preempt`` and
+       none in the other 11 runs. Five were sent in the cycle after their
+       strobe. The other two were held and then cleared, one by an event of
+       the victim's tile two cycles later and one by the dispatch in
+       ``stale``.
+   * - D3
+     - The dispatch term is taken out of ``tile_event``. Does any other
+       behaviour change?
+     - none
+     - No change needed. ``tile_event`` is read only by the clear of
+       ``preempt_pending``, and its old dispatch term (a dispatch to the
+       victim's tile) is a subset of the new ``dispatch_valid`` term, so
+       the clear is the same or wider and nothing else reads the term.
+     - Read by search of ``rtl/`` for ``tile_event``. The bench figures are
+       the same on both RTL versions (cycles_per_job 10.85,
+       deadline_misses 0).
+   * - D4
+     - The model check notes leave open a second PREEMPT for one waiting job
+       when a PREEMPT goes out in a strobe cycle, because the RTL's
+       ``tile_preempted`` is registered and a new decision can then be made.
+     - none
+     - Not reachable after the change, which is stronger than the notes'
+       "no bench case reaches". A decision made at strobe S is sent at S + 1
+       or never. At S + 1 no loader beat can block it. Trailing JOB beats
+       would need a dispatch at S - 1, which leaves no decision at S, and
+       reload beats run only while no job is staged. Every other block (an
+       idle tile, a victim that has answered, is loading, has a reserved
+       slot or a disabled patch) lasts until a dispatch or an event of the
+       victim's tile, which clears the decision, or until the next strobe,
+       which replaces it. The previous RTL could reach it. A dispatch to
+       another tile at S + 5 put its trailing beats at S + 6 and S + 7, and
+       the PREEMPT then left at S + 8, the next strobe. The notes may say
+       so, which this review does not change.
+     - Read as in D1. The monitor saw no PREEMPT sent in a strobe cycle in
+       any of the 12 runs. ``dispatcher.m`` was run alone: no error in
+       926,052 states (100 s), and with DECISION_ENDS_WITH_STAGED_JOB off
+       "PREEMPT sent for a winner that no longer waits" in 36,943 states,
+       as the model check results give. The other ``make model`` runs were
+       not repeated.
+   * - D5
+     - The victim is stale when its tile has just changed jobs. The target
+       round samples tile k at S - 10 + k for the strobe at S. Tile v holds
+       the latest-deadline job J1 when it is sampled, J1 then sends FRAME
+       and CARRY, and the staged job S1 is dispatched to tile v at S - 2 or
+       earlier, with S2 claimed in that cycle. At S every tile is busy, S2
+       is urgent and is compared with J1's distance, and at S + 1
+       ``tile_candidate[v]`` describes S1, so PREEMPT goes to S1. S1 started
+       a few cycles earlier and was staged ahead of S2, so its deadline is
+       usually the earlier one, against the plan's rule that PREEMPT goes to
+       the running job with the latest effective deadline.
+     - minor
+     - Open, RTL not changed by this review. The change neither causes nor
+       closes it, because the old dispatch term of ``tile_event`` acted only
+       on dispatches after the strobe. A fix could drop a round's target
+       when its tile has a dispatch or an answer between its sample and the
+       strobe. The pipeline model takes the victim from the current tables,
+       so it does not cover the round's sampled tile data. Results do not
+       change, but S1 pays a save and a reload and can miss its deadline.
+     - Found by reading ``ufd_tournament.sv`` and the dispatcher. No bench
+       case shows it. The monitor found none of the 7 decisions on a tile
+       dispatched after its sample (the closest, in ``credit``, was
+       dispatched two cycles before). A case needs J1's FRAME within three
+       cycles after its tile's sample, no earlier strobe at which S1 is
+       staged while J1 can still be preempted, and S2 claimed at least two
+       cycles before the strobe. With the PREEMPTIONS count as the only
+       check, S1 must also be no later than S2. One draft with S2 as the other type
+       of S1's patch, run only with the monitor, did not reach the window,
+       because S2 was claimed 24 cycles after S1, after the strobe that
+       follows J1's answer. No case is added.
+   * - D6
+     - Do the plan, the interface specification, the model check notes and
+       ``dispatcher.m`` say what the RTL does?
+     - none
+     - Yes for the decision and its clear. The plan and the interface give
+       the dispatch and the drop, and the model ends a decision when it is
+       sent, at an event of the victim's tile, at a strobe and when its
+       staged job leaves, as the RTL does. The interface row names only the
+       dispatch to a freed tile, while the plan also names a disabled patch
+       (the drop). The model's strobe may come in any cycle, which includes
+       the RTL's eight-cycle round. The model leaves out the victim's
+       staleness of D5 and the drop, since it has no patch enable.
+     - Read the four files at the change and the RTL as in D1.
