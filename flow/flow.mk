@@ -132,9 +132,11 @@ ufd_tile-eco: ufd_tile-route
 ufd_pool-eco: ufd_pool-grid
 $(LEVELS:%=%-eco): %-eco:
 	$(STAGE) $(BUILD)/$*/eco.stamp $(BUILD)/$*/eco.odb -- \
-	  $(BUILD)/$*/$($*_ECO_SOURCE).odb flow/tcl/load.tcl flow/tcl/eco.tcl flow/tcl/eco_route.tcl \
+	  $(BUILD)/$*/$($*_ECO_SOURCE).odb flow/tcl/load.tcl flow/tcl/eco_extract.tcl flow/tcl/eco.tcl flow/tcl/eco_route.tcl \
 	  flow/tcl/hold_cells.tcl $($*_ECO_STEPS) $($*_SDC) $(wildcard constraints/$*/*.tcl) -- \
 	  "rm -f $(BUILD)/$*/eco.odb $(BUILD)/$*/eco_placed.odb $(BUILD)/$*/eco_round.odb && \
+	   BUILD=$(BUILD) LEVEL=$* ECO_SOURCE=$($*_ECO_SOURCE) \
+	     $(OPENROAD) -log $(BUILD)/$*/eco_extract.log flow/tcl/eco_extract.tcl && \
 	   BUILD=$(BUILD) LEVEL=$* SDC_FILE=$($*_SDC) CORNERS='slow fast' DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	   ECO_SOURCE=$($*_ECO_SOURCE) ECO_STEPS='$($*_ECO_STEPS)' \
 	   $(OPENROAD) -log $(BUILD)/$*/eco.log flow/tcl/eco.tcl && \

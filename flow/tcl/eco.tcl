@@ -13,10 +13,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set top_layer [dict get {ufd_tile M6 ufd_pool M7} $level]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
-# extracted parasitics of the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco_routed.spef
+# parasitics extracted by eco_extract.tcl
 foreach corner_name $corners {
   read_spef -corner $corner_name $build/eco_routed.spef
 }
