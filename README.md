@@ -20,22 +20,26 @@ south-west pocket. The 60 um keep-out is at the north-east corner, and the
 rings mark the VDD and VSS bump sites. Cells that synthesis left without a
 name are drawn in the unit of the nearest register or memory that they feed.
 
-**The design is not signed off.** The tile is routed to GDS with scan, its
-clock tree and fill, and passed its whole sign-off on this tree (run
-2026-12-24-ufd_tile-signoff-2). The top is routed to GDS and its whole
-sign-off ends in SIGNOFF OPEN (run 2026-12-25-ufd_pool-route). Its global route stage makes clock
-edits on a first global route, ahead of its own repair
-(`flow/tcl/grt_clocks.tcl`): delay chains on the tile links' down-spine gate
-clocks, late or slow clock pins moved, and long nets cut at 100 um. DRC, LVS,
-gatesim, bench, coverage, mutants, rtl, equivalence, crossings and IR (VDD
-1.69%) pass. Slack (setup -27.9 ps on 22 endpoints, hold -26.5 ps from
-`scan_in[69]`), clocks (one register at 220 ps of clock slew, one over the
-port skew) and electrical (one pin at 0.349 ns) stay open. The down-spine
-gate enables, at -115 ps on the previous layout (run
-2026-12-24-ufd_pool-route), now meet setup. No ECO on the routed database
-has been run on this layout.
-Every open item of either level is
-listed in `signoff/pending` with the run that measured it.
+**The design is not signed off.** The tile passed its whole sign-off on the
+RTL it still has (run 2026-12-24-ufd_tile-signoff-2). The top's last routed
+layout (run 2026-12-25-ufd_pool-route) ended its whole sign-off in SIGNOFF
+OPEN, with slack, clocks and electrical open. Since then the clock
+controller's divider and the dispatcher's preemption decision have changed in
+the RTL, each with a failing test as its reason, so that layout no longer
+matches the RTL, and both levels are being rebuilt from the committed tree
+with the outlines fixed at freeze, 9.99 um channels, the frame unit held
+beside its memory for placement, a rebalanced phase 0 tree and the ECO stage
+in the chain. That rebuild has not finished, and nothing below comes from it.
+
+The ECO stage now routes only the changed nets and holds every other wire
+(run 2026-12-25-ufd_pool-eco). On the layout of run 2026-12-25-ufd_pool-route
+it added 808 hold buffers and resized 31 cells and routed 1,745 nets in two
+rounds in about 27 minutes. Sign-off's lvs, electrical and every hold item
+then passed, and setup missed by 12.2 ps on 3 frame-unit endpoints. The new
+wires left 196 routing and 120 DRC markers, mostly corner spacing against the
+held wiring, which the router does not check against special wiring, and the
+clock slew and port skew misses were unchanged. Every open item of
+either level is listed in `signoff/pending` with the run that measured it.
 
 ## Targets and results
 
@@ -44,8 +48,8 @@ D = 4, on the commit that adds this table.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.176 ns, WNS >= 0 | tile +91.6 ps in sign-off; top -27.9 ps in sign-off in func (22 endpoints) and capture (23), on long-wire paths in the frame unit and the tournament | 2026-12-24-ufd_tile-signoff-2, 2026-12-25-ufd_pool-route |
-| hold at FF | WNS >= 0 | tile +9.7 ps in sign-off; top -12.3 ps at FF in func and capture at one endpoint (from `scan_in[69]`), -18.3 ps at FF in shift on 319 endpoints, and -26.5 ps at SS in shift, in sign-off | 2026-12-24-ufd_tile-signoff-2, 2026-12-25-ufd_pool-route |
+| core clock, setup at SS | 1.176 ns, WNS >= 0 | tile +91.6 ps in sign-off; top -27.9 ps in sign-off in func (22 endpoints) and capture (23), on long-wire paths in the frame unit and the tournament ; top -12.2 ps on 3 endpoints after the closing ECO on that layout | 2026-12-24-ufd_tile-signoff-2, 2026-12-25-ufd_pool-route, 2026-12-25-ufd_pool-eco |
+| hold at FF | WNS >= 0 | tile +9.7 ps in sign-off; top -12.3 ps at FF in func and capture at one endpoint (from `scan_in[69]`), -18.3 ps at FF in shift on 319 endpoints, and -26.5 ps at SS in shift, in sign-off ; every hold item of the top passes after the closing ECO on that layout | 2026-12-24-ufd_tile-signoff-2, 2026-12-25-ufd_pool-route, 2026-12-25-ufd_pool-eco |
 | throughput | at most 36 cycles per job | 10.85 cycles per job | bench `+test=workload`, 2026-12-24-ufd_tile-signoff-2 |
 | deadline misses below 90% load | 0 | 0 | bench `+test=load90` |
 | cycles from JOB to CARRY | at most 270 on average | 36.8 (model) | `python3 model/ufd_model.py --cycles` |
@@ -57,7 +61,7 @@ D = 4, on the commit that adds this table.
 | scan capture | unstaggered | capture simulation through every chain of both routed netlists: tile 2,620 and top 37,140 bits compared, 0 mismatches; the pulses came at cycles 20 and 21 on the top and all eight tile pins and at 24 on the fabric clock | `make capture-sim`, 2026-12-25-ufd_pool-capture |
 | hold buffers | under 8% of cell area | tile 1.75%; top 6.05% | 2026-12-24-ufd_tile-signoff, 2026-12-25-ufd_pool-route |
 | SLVT share | at most 25% of cells | tile 16.9%, top 7.1% | 2026-12-24-ufd_tile-signoff, 2026-12-25-ufd_pool-route |
-| DRC | no class beyond a stock block's | tile and top pass sign-off's drc, lvs and routing checks | 2026-12-24-ufd_tile-signoff-2, 2026-12-25-ufd_pool-route |
+| DRC | no class beyond a stock block's | tile and top pass sign-off's drc, lvs and routing checks ; after the closing ECO the top has 120 deck and 196 routing markers, corner spacing between rerouted and held wires | 2026-12-24-ufd_tile-signoff-2, 2026-12-25-ufd_pool-route, 2026-12-25-ufd_pool-eco |
 | IR drop | under 3% per rail at 1.25 times | tile 0.09% VDD and 0.11% VSS in func from the workload's gate-level activity, 0.05% in shift; top: sign-off's IR passes with VDD 1.69% against its 1.8%; the own checks read VDD 2.09% and VSS 1.51% in func from the workload's gate-level activity, with every pin annotated, and VDD 1.19% and VSS 1.10% in shift from the shift simulation | `flow/checks/ir.tcl`, 2026-12-25-ufd_pool-route |
 | mutants | 26 of 30 and 14 of 20 | tile 27 of 30 and 19 of 20; top 28 of 30 and 19 of 20 with a reset check since removed as outside the test protocol (27 of 30 expected, not rerun); every survivor left is explained in the case notes | 2026-12-25-mutants |
 
