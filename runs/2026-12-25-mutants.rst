@@ -24,8 +24,9 @@ had a check that pulled ``core_rst_n`` low in test mode outside a scan
 session, which caught 24. That check was removed after the runs, because the
 test protocol keeps ``core_rst_n`` high from the entry into test mode to the
 exit, and 24 is listed in the case notes as out of the RTL bench's reach. The
-top's figure with the tree as committed is therefore expected at 27 of 30 and
-has not been run. Edge 110 of tile 4
+mutants check of ``make ci`` on commit ``184b1ed``, with the check removed,
+gave 27 of 30 and 19 of 20 at the top, with 24 among the survivors, and the
+same 27 of 30 and 19 of 20 at the tile. Edge 110 of tile 4
 leaving the forest on a stale leaf flag (control 94) shows only from the
 power-up state, because every peel ends with all leaf flags low. Case
 ``cold_start`` runs first in the ``dense`` run, so that every tile's first job
@@ -86,7 +87,7 @@ the cycle.
    * - top
      - all modules
      - 26 of 30
-     - 28 of 30 (27 of 30 expected without the reset check, not run)
+     - 28 of 30 (27 of 30 without the reset check, ``make ci`` on ``184b1ed``)
      - 15 by ``test=test_mode``, 24 only by the removed reset check
    * - top
      - control

@@ -63,7 +63,7 @@ D = 4, on the commit that adds this table.
 | SLVT share | at most 25% of cells | tile 16.9%, top 7.1% | 2026-12-24-ufd_tile-signoff, 2026-12-25-ufd_pool-route |
 | DRC | no class beyond a stock block's | tile and top pass sign-off's drc, lvs and routing checks ; after the closing ECO the top has 120 deck and 196 routing markers, corner spacing between rerouted and held wires | 2026-12-24-ufd_tile-signoff-2, 2026-12-25-ufd_pool-route, 2026-12-25-ufd_pool-eco |
 | IR drop | under 3% per rail at 1.25 times | tile 0.09% VDD and 0.11% VSS in func from the workload's gate-level activity, 0.05% in shift; top: sign-off's IR passes with VDD 1.69% against its 1.8%; the own checks read VDD 2.09% and VSS 1.51% in func from the workload's gate-level activity, with every pin annotated, and VDD 1.19% and VSS 1.10% in shift from the shift simulation | `flow/checks/ir.tcl`, 2026-12-25-ufd_pool-route |
-| mutants | 26 of 30 and 14 of 20 | tile 27 of 30 and 19 of 20; top 28 of 30 and 19 of 20 with a reset check since removed as outside the test protocol (27 of 30 expected, not rerun); every survivor left is explained in the case notes | 2026-12-25-mutants |
+| mutants | 26 of 30 and 14 of 20 | tile 27 of 30 and 19 of 20; top 27 of 30 and 19 of 20; every survivor left is explained in the case notes | 2026-12-25-mutants, and `make ci` on commit 184b1ed for the top |
 
 ## Layout of the repository
 
