@@ -72,11 +72,13 @@ foreach point [$block getAccessPoints] {
 }
 
 # The first round stops after four iterations, where the markers on held
-# nets no longer fall; later rounds route few nets and run until clean, so
-# that the router's later iterations can move a net off a power strap. The
-# log file is not flushed when the router stops, so tee keeps the round's
+# nets no longer fall. Later rounds route few nets and run up to 20
+# iterations, so that the router's later iterations can move a net off a
+# power strap (the top's fifth round cleared its last 4 markers in 6), while
+# a marker that only a held net can clear goes to the next round. The log
+# file is not flushed when the router stops, so tee keeps the round's
 # messages for the pins without access.
-set iterations [expr {$round == 1 ? {-droute_end_iter 4} : {}}]
+set iterations [expr {$round == 1 ? {-droute_end_iter 4} : {-droute_end_iter 20}}]
 set route_log $build/eco_route_$round.drt.log
 set failed [catch {
   tee -file $route_log [list detailed_route \
