@@ -74,7 +74,7 @@ foreach point [$block getAccessPoints] {
 # The first round stops after four iterations, where the markers on held
 # nets no longer fall. Later rounds route few nets and run up to 20
 # iterations, so that the router's later iterations can move a net off a
-# power strap (the top's fifth round cleared its last 4 markers in 6), while
+# power strap (the second round of the top's trial was clean after 6), while
 # a marker that only a held net can clear goes to the next round. The log
 # file is not flushed when the router stops, so tee keeps the round's
 # messages for the pins without access.
