@@ -1,0 +1,77 @@
+Rebuild of both levels with the closure changes, stopped at global route
+========================================================================
+
+Both levels were rebuilt from the committed tree after this session's
+upstream changes: the outlines fixed at freeze and 9.99 um channels, the
+clock controller's divider and the dispatcher's decision clear in the RTL,
+the frame unit held beside its memory for global placement, the top tree
+balanced at its gates and leaves with clock pins moved only onto leaf nets
+and the down-spine chains capped at 25 ps, input hold chains sized after the
+clock edits, and the ECO stage in the chain. The tile finished; the top was
+stopped in its global route stage, because its tree came out far slower than
+either trial that the change was taken from.
+
+Tile
+----
+
+The tile's outline and placement came out as before (the floorplan script's
+fixed outline gives the same die, 53.4% utilization). Its ECO stage found
+one hold miss and two cells to resize, routed 6 nets, and left the level at
+setup +15 ps and hold +10 ps on the flow's constraints:
+
+::
+
+    eco: 3 new or resized cells
+    eco: 6 nets to reroute
+    final: 26149 cells, 3499.9 um2, 16.9% SLVT, 839 hold buffers, 1.75% of cell area
+    final: setup WNS 0.015 ns, TNS 0.000 ns, hold WNS 0.010 ns, TNS 0.000 ns
+
+The rebuilt tile has not had a whole sign-off.
+
+Top
+---
+
+::
+
+    floorplan: die 184.896 x 530.280 um, spine 49.572 um, cells 9211 um2, memories 7256 um2
+    frame unit: 727 registers held in 61 lines, (58.5, 33.2) to (90.3, 66.2)
+    place: 54232 cells, 10019.5 um2, 7.4% SLVT          worst setup -84.0 ps
+    balance: registers' tree at 994.3 ps at SS, 2 branches raised, 205 of 549 gates and leaves delayed by 282 buffers
+    cts: setup WNS -0.155 ns, TNS -2.166 ns, hold WNS 0.004 ns (54 endpoints left, worst the down-spine gate enables)
+    grt-clocks-before: setup WNS -0.693 ns, TNS -153.905 ns, hold WNS -0.243 ns
+    eco clocks: 121 port registers of core_clk, mean arrival 1339.9 ps at SS in func
+    eco clocks: down-spine gate enables -108 to -298 ps before, -71 to -277 ps after one buffer each
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tree trial (run ``2026-12-25-ufd_pool-cts``)
+     - frame-unit trial (run ``2026-12-25-ufd_pool-place-frame``)
+     - this rebuild
+   * - register tree's mean at SS
+     - 786.1 ps
+     - not balanced
+     - 994.3 ps
+   * - setup WNS after the tree stage
+     - -7 ps
+     - +15 ps
+     - -155 ps
+   * - port registers' mean at global route
+     - not run
+     - not run
+     - 1339.9 ps (886.1 ps in run ``2026-12-24-ufd_pool-grt-2``)
+
+The two changes had each been tried on the previous placement, the tree
+balance on the old frame-unit placement and the frame-unit placement with the
+old tree. Together, and with the RTL changes, the register tree sits about
+200 ps later than in the tree trial, and the down-spine gate enables, whose
+chains the balance now caps at 25 ps, miss by up to 298 ps on the first
+global route. The global route stage was stopped after its clock edits,
+because its repair would have started from 154 ns of total negative slack.
+Not yet found: which branch carries the extra latency (the frame unit's 727
+registers held in the south-west pocket, far from the tree's root, are the
+first suspect) and whether the down-spine gates need their old chains back
+or a flatter gated subtree. The stage logs of this run were kept outside the
+repository; the next rebuild starts from the tree stage once the cause is
+fixed.

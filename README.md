@@ -26,10 +26,13 @@ layout (run 2026-12-25-ufd_pool-route) ended its whole sign-off in SIGNOFF
 OPEN, with slack, clocks and electrical open. Since then the clock
 controller's divider and the dispatcher's preemption decision have changed in
 the RTL, each with a failing test as its reason, so that layout no longer
-matches the RTL, and both levels are being rebuilt from the committed tree
-with the outlines fixed at freeze, 9.99 um channels, the frame unit held
-beside its memory for placement, a rebalanced phase 0 tree and the ECO stage
-in the chain. That rebuild has not finished, and nothing below comes from it.
+matches the RTL. A rebuild from the committed tree, with the outlines fixed
+at freeze, 9.99 um channels, the frame unit held beside its memory for
+placement, a rebalanced phase 0 tree and the ECO stage in the chain, finished
+the tile but was stopped in the top's global route (run
+2026-12-25-ufd_pool-rebuild): the top's register tree came out about 200 ps
+later than in its trial and the down-spine gate enables missed setup by up to
+298 ps. Nothing in the table below comes from that rebuild.
 
 The ECO stage now routes only the changed nets and holds every other wire
 (run 2026-12-25-ufd_pool-eco). On the layout of run 2026-12-25-ufd_pool-route
