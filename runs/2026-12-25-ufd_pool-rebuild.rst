@@ -26,7 +26,7 @@ setup +15 ps and hold +10 ps on the flow's constraints:
     final: 26149 cells, 3499.9 um2, 16.9% SLVT, 839 hold buffers, 1.75% of cell area
     final: setup WNS 0.015 ns, TNS 0.000 ns, hold WNS 0.010 ns, TNS 0.000 ns
 
-The rebuilt tile has not had a whole sign-off.
+The rebuilt tile has not had a whole sign-off yet.
 
 Top
 ---
@@ -69,9 +69,37 @@ old tree. Together, and with the RTL changes, the register tree sits about
 chains the balance now caps at 25 ps, miss by up to 298 ps on the first
 global route. The global route stage was stopped after its clock edits,
 because its repair would have started from 154 ns of total negative slack.
-Not yet found: which branch carries the extra latency (the frame unit's 727
-registers held in the south-west pocket, far from the tree's root, are the
-first suspect) and whether the down-spine gates need their old chains back
-or a flatter gated subtree. The stage logs of this run were kept outside the
-repository; the next rebuild starts from the tree stage once the cause is
-fixed.
+
+Cause
+-----
+
+The tree builder reports the root net ``core_clk``, from the pin to the five
+clock muxes, at 606.6 um of average sink wire, against 66.8 um in the tree
+trial. Global placement moved the whole clock controller to the north end of
+the spine, about 480 um from its pins on the west edge of the pocket:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - run ``2026-12-25-ufd_pool-eco`` (old placement)
+     - this rebuild
+   * - ``u_test_control.g_core_mux*`` (70)
+     - x 31.9 to 103.5, y 10.8 to 440.9 um
+     - x 68.3 to 124.6, y 512.7 to 528.7 um
+   * - ``u_test_control.u_phase*`` (4)
+     - y 7.8 to 20.5 um
+     - y 526.2 to 527.6 um
+   * - ``u_reset_sync*`` (6)
+     - y 53.2 to 55.6 um
+     - y 514.4 to 519.5 um
+   * - ``core_clk`` and ``core_rst_n`` pins
+     - (0, 41.4) and (0, 59.9) um
+     - the same
+
+Every clock of the top and the tiles therefore starts with about 500 um of
+wire ahead of its tree. The frame-unit trial already showed the reset
+synchronizer 450 um from its pin. The fix is to hold the clock controller
+beside its pins for global placement as the frame unit is held, and to check
+the root net's length at the tree before routing. The stage logs of this run
+were kept outside the repository.

@@ -30,9 +30,10 @@ matches the RTL. A rebuild from the committed tree, with the outlines fixed
 at freeze, 9.99 um channels, the frame unit held beside its memory for
 placement, a rebalanced phase 0 tree and the ECO stage in the chain, finished
 the tile but was stopped in the top's global route (run
-2026-12-25-ufd_pool-rebuild): the top's register tree came out about 200 ps
-later than in its trial and the down-spine gate enables missed setup by up to
-298 ps. Nothing in the table below comes from that rebuild.
+2026-12-25-ufd_pool-rebuild): global placement moved the clock controller
+about 480 um from its pins, so every clock arrived about 200 ps later and the
+down-spine gate enables missed setup by up to 298 ps. Nothing in the table
+below comes from that rebuild.
 
 The ECO stage now routes only the changed nets and holds every other wire
 (run 2026-12-25-ufd_pool-eco). On the layout of run 2026-12-25-ufd_pool-route
