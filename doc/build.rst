@@ -61,7 +61,9 @@ Make targets
        fixed special wiring, with its wire and guides given back afterwards
        (``eco_route.tcl``). Every net that a router marker names is routed
        again in a further round, each round in a session of its own, up to
-       four. A level with nothing to repair is written unchanged.
+       four. A level without edits of its own that meets timing and its
+       limits on its extracted wires is written unchanged, since rerouted
+       wires can come too close to held ones at corners.
    * - ``LEVEL-final``
      - fill, final database, netlist, DEF, SPEF and GDS from ``eco.odb``
    * - ``ufd_tile-abstract``, ``ufd_tile-views``

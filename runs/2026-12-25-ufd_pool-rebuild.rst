@@ -15,18 +15,26 @@ Tile
 ----
 
 The tile's outline and placement came out as before (the floorplan script's
-fixed outline gives the same die, 53.4% utilization). Its ECO stage found
-one hold miss and two cells to resize, routed 6 nets, and left the level at
-setup +15 ps and hold +10 ps on the flow's constraints:
+fixed outline gives the same die, 53.4% utilization). Its ECO stage first
+resized or added 3 cells for the hold margin of 10 ps and routed 6 nets. A
+whole sign-off of that tile (``signoff run signoff/ufd_tile.toml -j 12``,
+15 min) passed 25 checks and failed routing and drc on 7 and 2
+corner-spacing markers at those nets, the same kind that the top's ECO left
+(run ``2026-12-25-ufd_pool-eco``). The ECO stage now writes a level without
+edits of its own unchanged when it meets timing and its limits on its
+extracted wires, which the tile does:
 
 ::
 
-    eco: 3 new or resized cells
-    eco: 6 nets to reroute
-    final: 26149 cells, 3499.9 um2, 16.9% SLVT, 839 hold buffers, 1.75% of cell area
-    final: setup WNS 0.015 ns, TNS 0.000 ns, hold WNS 0.010 ns, TNS 0.000 ns
+    eco-routed: setup WNS 0.015 ns, TNS 0.000 ns, hold WNS 0.010 ns, TNS 0.000 ns
+    eco: the level meets timing on its extracted wires, nothing to repair
+    final: 26146 cells, 3499.2 um2, 16.9% SLVT, 838 hold buffers, 1.75% of cell area
 
-The rebuilt tile has not had a whole sign-off yet.
+On this final tile, ``signoff run signoff/ufd_tile.toml -j 12 --only
+routing,drc,lvs,slack,clocks,electrical`` passed all six (5 min). The other
+25 checks passed in the whole run on the variant with the 3 ECO cells, whose
+netlist differs from this one only in those cells; no whole run has been
+made on this final tile.
 
 Top
 ---

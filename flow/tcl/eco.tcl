@@ -20,6 +20,19 @@ foreach corner_name $corners {
 report_stage eco-routed
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# A level without edits of its own that meets timing and its limits on the
+# extracted wires is written unchanged: a repair for margin alone reroutes
+# nets, and rerouted wires come too close to held ones at corners (the
+# rebuilt tile's ECO moved 3 cells for hold margin and left 7 corner-spacing
+# markers, run 2026-12-25-ufd_pool-rebuild).
+if {[info exists ::env(ECO_STEPS)] && $::env(ECO_STEPS) eq "" &&
+    [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 &&
+    [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+  write_db $build/eco.odb
+  puts "eco: the level meets timing on its extracted wires, nothing to repair"
+  exit
+}
+
 # cells and connections before the repair
 set masters {}
 foreach inst [$block getInsts] {

@@ -21,7 +21,9 @@ rings mark the VDD and VSS bump sites. Cells that synthesis left without a
 name are drawn in the unit of the nearest register or memory that they feed.
 
 **The design is not signed off.** The tile passed its whole sign-off on the
-RTL it still has (run 2026-12-24-ufd_tile-signoff-2). The top's last routed
+RTL it still has (run 2026-12-24-ufd_tile-signoff-2), and the tile rebuilt
+from the committed tree passed routing, drc, lvs, slack, clocks and
+electrical (run 2026-12-25-ufd_pool-rebuild). The top's last routed
 layout (run 2026-12-25-ufd_pool-route) ended its whole sign-off in SIGNOFF
 OPEN, with slack, clocks and electrical open. Since then the clock
 controller's divider and the dispatcher's preemption decision have changed in
