@@ -7,8 +7,7 @@ failing case. A second reading of the plan added cases S1 to S5, and a review
 of the dispatcher change that ends a PREEMPT decision with its staged job
 added D1 to D6. The table gives each case, its severity, the fix or the reason
 for none, and the test or run that covers it. Runs named ``+test=...`` are
-testbench runs. Runs that need a layout are named as planned and do not exist
-yet where marked so.
+testbench runs.
 
 .. list-table::
    :header-rows: 1
@@ -205,10 +204,10 @@ yet where marked so.
        tile busy.
      - Read the dispatcher, ``ufd_loader.sv``, ``ufd_tournament.sv`` and
        ``ufd_dispatch_entry.sv``. The bench (``signoff run --only bench``)
-       passes 16 of 16 on the changed RTL. With the previous dispatcher put
-       back in the review worktree it passes 15 of 16, and ``+test=preempt``
-       fails on ``stale`` with PREEMPTIONS 5 against 4 at cycle 14,288. A
-       monitor bound into the dispatcher outside the repository shows the
+       passes 16 of 16 on the changed RTL. With the previous dispatcher
+       restored it passes 15 of 16, and ``+test=preempt`` fails on ``stale``
+       with PREEMPTIONS 5 against 4 at cycle 14,288. A monitor bound into the
+       dispatcher for this review, and not kept in the repository, shows the
        case in the window. The decision for entry 35 (17 Z) against tile 6
        is made at a strobe with every tile busy, tile 0 is idle in the next
        cycle, and 17 Z is dispatched to tile 0 two cycles later while the

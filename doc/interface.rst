@@ -1,9 +1,11 @@
 Interface specification
 =======================
 
-This is what is seen at the ports and registers of ``ufd_pool`` and
-``ufd_tile``. Times are in cycles of the clock named. The functions behind them
-are described in the specification (``doc/plan.rst``).
+The pool (``ufd_pool``) is driven through its syndrome, frame, AHB-Lite and
+test ports and configured through the AHB-Lite registers below, and each tile
+(``ufd_tile``) through its two links. Times are in cycles of the clock named.
+The functions behind the ports are described in the specification
+(Hummingbird-UFD decoder pool).
 
 Pool ports
 ----------

@@ -9,8 +9,8 @@ resulting corrections to a Pauli frame for each patch and check type. The pool
 is built in ASAP7 for 850 MHz at the slow corner. The chip carries four pools.
 
 Everything runs on the core clock except the AHB-Lite register file, which runs
-on the fabric clock. The port and register tables are in the interface
-specification (``doc/interface.rst``).
+on the fabric clock. The port and register tables are in the Interface
+specification.
 
 Decoding job
 ------------
@@ -1097,7 +1097,7 @@ as the Algorithm section gives it, folds carries between windows, and
 schedules jobs at transaction level. ``model/gen_cases.py`` writes the
 testbench's stimulus and expected frames into ``tests/cases/``. Two Murphi
 models check the link and context protocol and the dispatcher pipeline
-(``make model``, see the model-checking notes in ``doc/model_check.rst``).
+(``make model``, described in Protocol model checks).
 
 The top-level testbench (``tb/ufd_pool_tb.sv``) drives the pool's ports only
 and checks every frame row against the model. Its runs are listed in the
