@@ -1,7 +1,7 @@
 Building and testing
 ====================
 
-The repository builds from its own checkout with the installed tools:
+The repository builds from a checkout with the installed tools:
 OpenROAD-flow-scripts in ``$FLOW_HOME`` with its ASAP7 platform, OpenROAD,
 Yosys, Verilator and the ``signoff`` command. Every build output goes under
 ``build/``, one folder for each level (``build/ufd_tile``, ``build/ufd_pool``).
@@ -16,111 +16,117 @@ Make targets
    * - target
      - what it does
    * - ``ufd_tile-synth``, ``ufd_pool-synth``
-     - synthesis with ORFS Yosys, giving ``build/LEVEL/synth.v``
+     - Synthesis with ORFS Yosys, giving ``build/LEVEL/synth.v``.
    * - ``LEVEL-floorplan``
-     - floorplan, macros, pins, power grid and taps (``floorplan.odb``)
+     - Floorplan, macros, pins, power grid and taps (``floorplan.odb``).
    * - ``LEVEL-scan``
-     - scan flops in place of the plain flops (``scan.odb``)
+     - Scan flops in place of the plain flops (``scan.odb``).
    * - ``LEVEL-gpl``, ``LEVEL-stitch``, ``LEVEL-place``
-     - global placement (``gpl.odb``), scan chains stitched by location
-       (``stitch.odb``), then detailed placement (``place.odb``)
+     - Global placement (``gpl.odb``), scan chains stitched by location
+       (``stitch.odb``), then detailed placement (``place.odb``).
    * - ``LEVEL-cts``
-     - clock tree, at the top with the memory taps and the tile, fabric
-       and root balance (``cts_memories.tcl``, ``cts_balance.tcl``) and its
-       own chains put in order of their flops' clock leaves
-       (``scan_reorder.tcl``), then repair of setup at SS and hold at FF
-       (``cts.odb``); the top's hold repair may use the RVT HB delay cells,
-       which the platform otherwise bars (``hold_cells.tcl``)
+     - Clock tree, then repair of setup at SS and hold at FF (``cts.odb``).
+       At the top the stage also builds the memory taps, balances the tiles,
+       the fabric and the root (``cts_memories.tcl``, ``cts_balance.tcl``),
+       and puts the top's chains in order of their flops' clock leaves
+       (``scan_reorder.tcl``). The top's hold repair may use the RVT HB delay
+       cells, which the platform otherwise bars (``hold_cells.tcl``).
    * - ``LEVEL-grt``
-     - global route and repair on its wires (``grt.odb``); the top first
-       splits clock leaves over 50 ps of slew (``clock_leaves.tcl``), puts
-       delay chains ahead of the clock muxes' test inputs
-       (``hold_controller.tcl``), and on a first global route repairs setup
-       and makes the closing ECO's clock edits, with targets raised by what
+     - Global route and repair on its wires (``grt.odb``). At the top the
+       stage first splits clock leaves over 50 ps of slew
+       (``clock_leaves.tcl``) and puts delay chains ahead of the clock muxes'
+       test inputs (``hold_controller.tcl``). On a first global route it
+       repairs setup, cuts nets at 100 um with slew held to 70% of the limit,
+       and makes the closing ECO's clock edits with targets raised by what
        global route missed on the previous layout (enables to 100 ps of
        setup, clock pins over 50 ps of slew, port registers over 30 ps from
-       the mean), and cuts nets at 100 um with slew held to 70% of the limit
-       (``grt_clocks.tcl`` with ``eco_clocks.tcl``); it then puts delay
-       chains ahead of inputs with long hold, sized on the edited clocks
-       (``hold_ports.tcl``), and after the stage's repair it holds the tile
-       inputs to 30 ps of hold margin (``hold_tile_inputs.tcl``)
+       the mean), all in ``grt_clocks.tcl`` with ``eco_clocks.tcl``. Delay
+       chains sized on the edited clocks then go ahead of inputs with long
+       hold (``hold_ports.tcl``), and after the stage's repair the tile
+       inputs are held to 30 ps of hold margin (``hold_tile_inputs.tcl``).
    * - ``LEVEL-route``
-     - detailed route (``route.odb``); at the top ``ufd_pool-grid`` then
+     - Detailed route (``route.odb``). At the top ``ufd_pool-grid`` then
        redraws M8, which carries only the grid, with 2 um straps at a
-       6.4 um pitch (``grid_eco.tcl``, ``grid.odb``)
+       6.4 um pitch (``grid_eco.tcl``, ``grid.odb``).
    * - ``LEVEL-eco``
-     - closing repair on the extracted wires of the routed level
-       (``eco.tcl``, ``eco.odb``): at the top, the links' down-spine clock
-       gates get longer buffer chains on their clock pins if their enables
-       miss 20 ps of setup, and a clock pin over 55 ps of slew or a port
-       register over 40 ps from the port registers' mean arrival moves to
-       another net of its tree (``eco_clocks.tcl``); then slew, setup at SS
-       and hold at FF are repaired and only the new and resized cells are
-       legalized. The changed nets, and those whose M1 wiring crosses a
-       changed cell, are routed again while every other net is held as
-       fixed special wiring, with its wire and guides given back afterwards
-       (``eco_route.tcl``). Every net that a router marker names is routed
-       again in a further round, each round in a session of its own, up to
-       four. A level without edits of its own that meets timing and its
-       limits on its extracted wires is written unchanged, since rerouted
-       wires can come too close to held ones at corners.
+     - Closing repair on the extracted wires of the routed level
+       (``eco.tcl``, ``eco.odb``). At the top the links' down-spine clock
+       gates first get longer buffer chains on their clock pins if their
+       enables miss 20 ps of setup, and a clock pin over 55 ps of slew or a
+       port register over 40 ps from the port registers' mean arrival moves
+       to the nearest leaf net of its tree that arrives when it should
+       (``eco_clocks.tcl``). Slew, setup at SS and hold at FF are then
+       repaired, and only the new and resized cells are legalized. The
+       changed nets, and those whose M1 wiring crosses a changed cell, are
+       routed again while every other net is held as fixed special wiring,
+       and each held net gets its wire and guides back afterwards
+       (``eco_route.tcl``). Each round runs in a separate session, and
+       every net that a router marker names is routed again in the next
+       round, up to four rounds. A level without edits of its own that meets
+       timing and its limits on its extracted wires is written unchanged,
+       because rerouted wires can come too close to held ones at corners.
    * - ``LEVEL-final``
-     - fill, final database, netlist, DEF, SPEF and GDS from ``eco.odb``
+     - Fill, final database, netlist, DEF, SPEF and GDS from ``eco.odb``.
    * - ``ufd_tile-abstract``, ``ufd_tile-views``
-     - the tile's LEF and Liberty, one session a corner, from the placed
-       tile (read by the top through placement) and from the routed tile
-       (read from the top's clock tree on); both LEFs obstruct every
-       occupied layer over the whole die, so they are the same file
+     - The tile's LEF and Liberty, one session a corner. The top reads the
+       views of the placed tile through placement and those of the routed
+       tile from its clock tree on. Both LEFs obstruct every occupied layer
+       over the whole die, so they are the same file.
    * - ``LEVEL-report``
-     - congestion and a layout picture of the placed level; with
-       ``STAGE=grt`` a picture of a later database
+     - Congestion and a layout picture of the placed level, or with
+       ``STAGE=grt`` a picture of a later database.
    * - ``LEVEL-picture``
-     - placement picture of the routed level (``placement.png``, from
+     - Placement picture of the routed level (``placement.png``, from
        ``final.odb``), with every cell coloured by its unit and, at the top,
        the tiles, memories, keep-out and bump sites drawn over the die. A
        logic cell that synthesis left without a name takes the unit of the
        nearest register or memory that it feeds. ``PICTURES`` puts the
-       picture outside the build folder
+       picture outside the build folder.
    * - ``ci``
-     - the checks run on every landing, listed below
+     - The checks run on every landing, listed below.
    * - ``model``
-     - the Murphi models of the link protocol and the dispatcher pipeline
-       (needs the Debian package ``rumur``)
+     - The Murphi models of the link protocol and the dispatcher pipeline
+       (needs the Debian package ``rumur``).
    * - ``targets``
-     - the floorplan and scan target check on both placed levels
+     - The floorplan and scan target check on both placed levels.
    * - ``checks``
-     - the own target checks on both levels (shares, floorplan, IR, flat
-       timing, shift phases), described below
+     - The project's target checks on both levels (shares, floorplan, IR,
+       flat timing, shift phases), described below.
    * - ``power-sources``
-     - sign-off's IR feed points of both levels, from the top's floorplan
+     - Sign-off's IR feed points of both levels, from the top's floorplan.
    * - ``scan-shift-ufd_tile``, ``scan-shift-ufd_pool``
-     - scan shift simulation of the level's netlist through every chain,
-       with the activity of the shift run (``scan-shift`` runs both)
+     - Scan shift simulation of the level's netlist through every chain,
+       with the activity of the shift run (``scan-shift`` runs both).
    * - ``workload-activity``
-     - the bench's saturated workload run on the netlists of both levels,
-       recorded as the activity for IR in func (``checks-ir`` runs it first)
+     - The bench's saturated workload run on the netlists of both levels,
+       recorded as the activity for IR in func (``checks-ir`` runs it first).
    * - ``reset-check-ufd_tile``, ``reset-check-ufd_pool``
-     - four-state reset simulation of the level's synthesized netlist in
-       Icarus (``reset-check`` runs both)
+     - Four-state reset simulation of the level's synthesized netlist in
+       Icarus (``reset-check`` runs both).
    * - ``capture-check``
-     - the clock controller's testbench, which counts the pulses of every
-       capture at its clock outputs
+     - The clock controller's testbench, which counts the pulses of every
+       capture at its clock outputs.
    * - ``capture-sim-ufd_tile``, ``capture-sim-ufd_pool``
-     - scan capture simulation of the level's netlist, from a load through
+     - Scan capture simulation of the level's netlist, from a load through
        every chain to the unload, against the functional next state
-       (``capture-sim`` runs both)
+       (``capture-sim`` runs both).
    * - ``signoff``
-     - every level to GDS and a whole ``signoff run``, the tile first, then
+     - Every level to GDS and a whole ``signoff run``, the tile first, then
        the target check, the scan shift, the reset check, the capture check
-       and the capture simulation; it takes hours and runs outside CI
+       and the capture simulation. It takes hours and runs outside CI.
    * - ``handoff``
-     - the hand-off views of both levels from their final databases (GDS,
+     - The hand-off views of both levels from their final databases (GDS,
        LEF, Liberty at SS, TT and FF, netlists, SPEF and the SDC of each
        mode), then the IR and hold reports, under ``HANDOFF``
-       (``build/handoff`` unless given); ``handoff-views`` and
-       ``handoff-reports`` build one part, and the integration notes
-       describe both; it reads the workload's and the shift simulation's
-       activity files as they stand and does not build them
+       (``build/handoff`` unless given). ``handoff-views`` and
+       ``handoff-reports`` build one part, and both are described in the
+       Integration notes. The target reads the workload's and the shift
+       simulation's activity files as they stand and does not build them.
+
+On the routed top of run ``2026-12-25-ufd_pool-eco`` the ECO stage routed
+1,745 nets in two rounds and held every other net. It left 196 routing
+markers and 120 deck markers between routed and held wires, most of them
+corner spacing, and these are still open.
 
 ``NUM_CORES`` sets the threads of each flow stage and ``SIGNOFF_CORES`` those
 of each ``signoff`` run.
@@ -142,7 +148,6 @@ holds every landing to the following checks. A failing check fails the run.
        for both levels, since each level draws its own mutants
      - a changed locked file, a design description that is untrue of the
        sources, a failing testbench run, fewer mutants caught than the bars
-       (the top's shortfall is listed in ``signoff/pending``)
    * - constraints before routing
      - ``signoff run --early`` on the tile's globally placed database and on
        the top's synthesized netlist
@@ -225,7 +230,7 @@ and ``ODB`` in the environment, ``TILE_ODB`` for the top, and
 Chains are traced backward from each ``scan_out`` bit through buffers,
 inverters, AND gates with ``test_mode`` and the tiles, and a check that
 finds no chain fails. On the top's floorplan the memories' cells and the
-chains do not exist yet. The check says so on a line of its own, and judges
+chains do not exist yet. The check says so on a separate line, and judges
 them on the placed top in ``make targets``.
 
 Constraints
@@ -252,8 +257,8 @@ to reach the tile pin and the tile keeps the other three. Its input delay in
 shift is 1,176 ps, and the flow's constraints, which give it 550 ps of the
 core period, stay the tighter of the two.
 
-Own target checks
------------------
+Target checks outside sign-off
+------------------------------
 
 The specification's targets that ``signoff`` does not measure are judged by
 five scripts under ``flow/checks/``. Each prints one line for each target,
@@ -263,7 +268,7 @@ lists under the line's key (``shares-slvt-ufd_pool``, for example) prints
 OPEN instead and does not fail the run, as in the floorplan target check.
 Setting ``PENDING=/dev/null`` judges every line. ``make checks`` runs all five
 on ``build/LEVEL/$(CHECK_DB).odb``, where ``CHECK_DB`` is ``final`` by default
-and ``place`` until the levels are routed. ``make checks-shares``,
+and ``place`` judges the placed levels. ``make checks-shares``,
 ``checks-floorplan``, ``checks-ir``, ``checks-flat-timing`` and
 ``checks-clock-phases`` run one of them, with logs in ``build/checks/``.
 
@@ -309,7 +314,7 @@ floorplan targets in CI. A copy of the top with one VDD pad added in the
 keep-out and one VSS pad moved by 1 um failed every bump line.
 
 ``clock_phases.tcl`` and ``flat_timing.tcl`` run in OpenSTA on the top's
-netlist with the eight tiles as their own netlist, written from the chosen
+netlist with the eight tiles as a separate netlist, written from the chosen
 databases by ``make checks-netlists``. Each tile's SPEF is read under its
 instance name (``read_spef -path``). The phases are timed in shift with
 propagated clocks. A phase's offset is the mean arrival of its registers,
@@ -318,18 +323,25 @@ registers as well as tiles 0 and 4. The clock controller's own flops hang
 on the divider's outputs ahead of the muxes, some on the falling edge, and
 are left out of the phases. In func the registers at both ends of every
 tile link, clock gates aside, are held within 5% of the period of the mean
-arrival of all registers. ``flat_timing.tcl`` times one mode at one corner in each session
-with 5% derates. Until the levels are routed both read placed netlists
-without SPEF. The clocks are then ideal in the timing check, and in the clock
-check they are the unbuffered nets, so its figures only show that the
-arrivals are read. The real figures await the clock trees.
+arrival of all registers. ``flat_timing.tcl`` times one mode at one corner
+in each session with 5% derates. With ``CHECK_DB=place`` both scripts read
+placed netlists without SPEF. The clocks are then ideal in the timing check,
+and in the clock check they are the unbuffered nets, so the figures only show
+that the arrivals are read.
+
+On the routed top of run ``2026-12-25-ufd_pool-route``, read with the
+parasitics of its sign-off run, the flat checks miss setup at SS and hold
+at FF in func, hold at FF in shift, the spread of shift_ph0 at SS and FF, and
+the port-register skew at SS. Setup in shift, the offsets and spread of
+shift_ph1 to shift_ph3, and the port-register skew at FF pass. The misses,
+with those of capture, stand in ``signoff/pending`` with their figures.
 
 ``ir.tcl`` runs ``analyze_power_grid`` on each rail at the typical corner,
 as sign-off does, and compares the worst drop with 1.25 times the level's
 share in its locked limits. The top is fed at its bump pads and the tile at
 the points in ``signoff/ufd_tile.sources.toml``. The memories take the
 specification's estimates and each tile instance at the top takes the power
-of the tile's own run, so the tile runs first. ``ACTIVITY`` names a VCD or
+of the tile's run, so the tile runs first. ``ACTIVITY`` names a VCD or
 SAIF file and ``SCOPE`` its instance path. ``make checks-ir`` gives func the
 workload's file (``build/power/workload.saif``, described below) with the
 scope ``ufd_pool_tb/dut`` at the top and ``ufd_pool_tb/dut/u_tile_0`` at the
@@ -350,11 +362,6 @@ The running clocks of each mode are declared in the script, because this
 OpenROAD build crashes in its power analysis on the mode SDCs' case analysis
 and returns NaN on their generated clocks. Fed at a single point on each
 rail, the placed tile failed at 29.9% on VDD and 28.3% on VSS.
-
-On today's placed databases the flat checks fail on their own figures: hold
-by 21 ps at FF in every mode, setup in shift and capture on the recovery of
-``core_rst_n`` at the clock-mux flops, and every phase and port-skew line for
-want of clock trees. These misses stand in ``signoff/pending``.
 
 ``make power-sources`` writes ``signoff/ufd_pool.sources.toml`` and
 ``signoff/ufd_tile.sources.toml`` from the top's floorplan with

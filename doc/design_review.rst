@@ -142,7 +142,8 @@ testbench runs.
      - The top's share is sized for the larger of func and shift, and the
        straps under each bump carry the current.
      - IR reports in func and shift at both levels (``make checks-ir``). The
-       top's shift drop was 1.52% on the globally routed top. Its func drop
+       top's shift drop was 1.52% on the globally routed top of run
+       ``2026-12-23-ufd_pool-route``. Its func drop
        from the workload's gate-level activity, with every pin annotated,
        read 2.07% on VDD and 1.50% on VSS at 1.25 times against 2.25% on
        the layout of run ``2026-12-24-ufd_pool-route`` (run
@@ -254,8 +255,7 @@ testbench runs.
        victim's tile, which clears the decision, or until the next strobe,
        which replaces it. The previous RTL could reach it. A dispatch to
        another tile at S + 5 put its trailing beats at S + 6 and S + 7, and
-       the PREEMPT then left at S + 8, the next strobe. The notes may say
-       so, which this review does not change.
+       the PREEMPT then left at S + 8, the next strobe.
      - Read as in D1. The monitor saw no PREEMPT sent in a strobe cycle in
        any of the 12 runs. ``dispatcher.m`` was run alone: no error in
        926,052 states (100 s), and with DECISION_ENDS_WITH_STAGED_JOB off

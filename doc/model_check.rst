@@ -127,12 +127,13 @@ Left out are patch enable, the carry rows and the context-store port, which the
 message model holds, and the beats of the links. A tile that frees is given the
 staged job in the same cycle, and the cycles in which the loader's beats hold
 the down link are left out, so a decision is sent in the first cycle that
-allows it. No decision is made in a cycle that sends one. The RTL can make
-one there, because the outstanding PREEMPT is registered, and with strobes in
-two consecutive cycles the model then sends a second PREEMPT for one winner.
-In the RTL the strobes are eight cycles apart, so this needs a decision held
-back for a whole round by a victim that stops being a candidate, which no
-bench case reaches. Patch 0 can hold two windows of backlog and patch 1 one,
+allows it. No decision is made in a cycle that sends one. The RTL could make
+one there before a decision ended with its staged job, because the
+outstanding PREEMPT is registered, and with strobes in two consecutive cycles
+the model then sends a second PREEMPT for one winner. Since that change a
+decision made at a strobe is sent in the next cycle or never, so the RTL no
+longer reaches the case (Design review, case D4). Patch 0 can hold two
+windows of backlog and patch 1 one,
 against four in the specification. With two for both patches the model had
 4.3 million states and took 275 s, most of it in the liveness proof, before
 the decision became a register.

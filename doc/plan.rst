@@ -1061,11 +1061,12 @@ touches the tile.
        still left three cycles later with 21 X staged, which was not urgent
        (PREEMPTIONS read 5, expected 4).
 
-The counts below are those of the frozen RTL as built now: the tile of the
-first freeze, and the top rebuilt from synthesis after the changes above. The
-divider and dispatcher changes came after run ``2026-12-25-ufd_pool-route``
-and are not yet in a synthesized or routed top. Neither adds a flop, so the
-flop count stands.
+The counts below are those of the tile of the first freeze and of the top
+rebuilt from synthesis after the changes above. The divider and dispatcher
+changes came after run ``2026-12-25-ufd_pool-route``. The rebuild of run
+``2026-12-25-ufd_pool-rebuild`` carries them through synthesis, placement and
+the clock tree, but it was stopped in global route, so no routed top holds
+them yet. Neither change adds a flop, so the flop count stands.
 
 .. list-table::
    :header-rows: 1
