@@ -30,10 +30,11 @@ epoch that changes whenever a patch is enabled again.
 The top holds the window loader with its one staging buffer, dispatch to any
 idle tile, the context slot of each patch with its reservation, the two carry
 rows of each patch, and the enable and drain of each patch. A FRAME is checked
-when it arrives against the window that the entry is decoding. The context-store port performs queued SAVE and CARRY writes in any
-order, which covers every outcome of the round-robin grant. PREEMPT may be sent
-to any running job whose slot is free, whatever the other entries hold, so the
-model allows more preemptions than the deadline rule does. The workload is two
+when it arrives against the window that the entry is decoding. The
+context-store port performs queued SAVE and CARRY writes in any order, which
+covers every outcome of the round-robin grant. PREEMPT may be sent to any
+running job whose slot is free, whatever the other entries hold, so the model
+allows more preemptions than the deadline rule does. The workload is two
 windows in all and one patch disable, after which the patch may be enabled
 again.
 

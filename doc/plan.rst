@@ -106,7 +106,7 @@ Grow step
 Merge phase
   The new edges are taken one at a time in increasing index. For edge e,
   ra = parent(a) and rb = parent(b). If ra = rb the edge stays in state 2.
-  Otherwise it moves to state 3 and the clusters merge: the survivor s is the
+  Otherwise it moves to state 3 and the clusters merge. The survivor s is the
   lower of ra and rb, and the other root l is absorbed. parity(s) becomes
   parity(ra) xor parity(rb) and boundary(s) becomes boundary(ra) or
   boundary(rb). Every vertex whose parent is l gets parent s, and every vertex
@@ -141,10 +141,10 @@ the peel unit is parallel and local.
 Saved state
 ~~~~~~~~~~~
 
-A preempted job is saved at a step boundary: after a merge phase and before the
-next grow step, or before the first grow step. Nothing of a phase is in flight
-then, so the state is the list below. A preempt that reaches a tile in the
-peel or result phase is ignored, and the job finishes.
+A preempted job is saved at a step boundary, which is after a merge phase and
+before the next grow step, or before the first grow step. Nothing of a phase is
+in flight then, so the state is the list below. A preempt that reaches a tile
+in the peel or result phase is ignored, and the job finishes.
 
 .. list-table:: Saved state, in order from bit 0 of the first state beat
    :header-rows: 1
@@ -257,7 +257,7 @@ Bits 63:61 of a header beat give its kind. Bits 60:56 carry the patch and bit
      - down
      - 3
      - beat 0 bits 47:0 hold defects 47:0, beat 1 defects 111:48, beat 2
-       defects 175:112 (zero beyond V-1); the carry is already folded in
+       defects 175:112 (zero beyond V-1), with the carry already folded in
    * - 2 RELOAD
      - down
      - 1 + S
@@ -302,7 +302,7 @@ Up link
   the top's link register and the spine stage, at most five beats arrive after
   the top's logic lowers ``up_ready``. The buffer holds 8 beats, and
   ``up_ready`` is high only while at least 6 entries are free. A FRAME beat does
-  not wait for ``up_ready``: the tile sends it only when its output register is
+  not wait for ``up_ready``. The tile sends it only when its output register is
   empty, and the top steers it into the frame pipe, which never stalls.
 
 Answers and the preempt race
@@ -358,10 +358,10 @@ Dispatcher
 
 The dispatcher keeps 64 entries, one for each patch and type (entry
 2 patch + type). An entry holds its state (idle, ready, staged, running,
-preempting, saving, answered, saved, reloading), the deadline of its oldest pending window, its backlog
-of complete windows not yet decoded (0 to 4, because the ring can hold three
-unloaded windows behind the one being decoded), the tile that runs it, and
-whether a carry is stored for it.
+preempting, saving, answered, saved, reloading), the deadline of its oldest
+pending window, its backlog of complete windows not yet decoded (0 to 4,
+because the ring can hold three unloaded windows behind the one being
+decoded), the tile that runs it, and whether a carry is stored for it.
 
 A window's deadline is its completion stamp plus the patch's DEADLINE_BUDGET,
 modulo 2^20. The effective deadline of an entry is its deadline minus
@@ -372,29 +372,33 @@ more urgent, and a tie goes to the lower entry.
 An entry is eligible when its patch is enabled, its backlog is at least 1, it
 is neither staged, running, being saved nor being reloaded, its last carry has
 been written to the context store, and, for a saved entry, every state row has
-been written. A staged job is checked again when it is dispatched. A pipelined tournament picks
-the most urgent eligible entry, first within each group of eight entries and
-then among the eight group winners. At most one job is dispatched every four
-cycles.
+been written. A staged job is checked again when it is dispatched. A pipelined
+tournament picks the most urgent eligible entry, first within each group of
+eight entries and then among the eight group winners. At most one job is
+dispatched every four cycles.
 
-When a tile is idle, the winner is sent to the lowest idle tile: a JOB for a
-fresh window, a RELOAD for a saved one. When no tile is idle, the winner's
-distance to its effective deadline is below PREEMPT_THRESHOLD, and a running
-job has a later effective deadline than the winner, the dispatcher sends PREEMPT
-to the running job with the latest effective deadline, provided that its
-patch's context slot is free and its patch is enabled. Where that job's slot is taken, a running job
-with a later deadline and a free slot may be chosen instead. The winner
-compared is the job held in the loader's staging buffer, because that job
-takes the freed tile. The decision is made once a tournament round (eight
-cycles) and holds only for that job. When the job leaves the buffer before
-the PREEMPT is sent, because a tile has freed or its patch was disabled, the
-decision is dropped and the job claimed behind it waits for a round of its
-own. At most one PREEMPT is outstanding at a time, and it
-stays outstanding until the preempted job's tile is idle, whether the job
-answered with SAVE or with FRAME and CARRY. The slot is reserved when the PREEMPT is sent. It is released when the job
-answers with FRAME instead of SAVE, or when a RELOAD has read the last state
-row. A patch therefore never has more than one saved or saving job, whichever
-type it is.
+When a tile is idle, the winner is sent to the lowest idle tile, as a JOB for a
+fresh window or a RELOAD for a saved one.
+
+When no tile is idle, the dispatcher may preempt a running job for the winner.
+The winner compared is the job held in the loader's staging buffer, because
+that job takes the freed tile. A PREEMPT is sent when the winner's distance to
+its effective deadline is below PREEMPT_THRESHOLD and a running job has a later
+effective deadline. It goes to the running job with the latest effective
+deadline, provided that its patch is enabled and its patch's context slot is
+free. Where that job's slot is taken, a running job with a later deadline and a
+free slot may be chosen instead. The decision is made once a tournament round
+(eight cycles) and holds only for the staged job. When that job leaves the
+buffer before the PREEMPT is sent, because a tile has freed or its patch was
+disabled, the decision is dropped and the job claimed behind it waits for a
+round of its own.
+
+At most one PREEMPT is outstanding at a time. It stays outstanding until the
+preempted job's tile is idle, whether the job answered with SAVE or with FRAME
+and CARRY. The slot is reserved when the PREEMPT is sent, and it is released
+when the job answers with FRAME instead of SAVE or when a RELOAD has read the
+last state row. A patch therefore never has more than one saved or saving job,
+whichever type it is.
 
 When a CARRY arrives, its entry's backlog falls by one, the carry is written
 to the context store and the entry becomes idle or ready. A job whose CARRY
@@ -448,7 +452,7 @@ of its entries. A job already running finishes, and its FRAME and CARRY are
 applied. A saved context of the patch is discarded and its slot released,
 including one whose SAVE completes after the disable. Once neither entry has a
 job on a tile or in the loader, and no context write of the patch is still
-queued, the patch is drained: its
+queued, the patch is drained. Its
 expected round, window count, backlogs, stored carries, completion stamps and
 error bit are cleared and its bit in PATCH_IDLE rises. The frame rows keep
 their values, so the control sequencer can still read them. Setting the enable
@@ -461,14 +465,14 @@ Registers and crossings
 The AHB-Lite register file runs on ``ahb_hclk`` and is reset by
 ``ahb_hresetn`` directly, so a transfer in the first cycle after the reset ends
 is served. The configuration (patch enables, deadline budgets, backlog credit
-and preempt threshold) crosses to the core by a four-phase handshake: the
+and preempt threshold) crosses to the core by a four-phase handshake. The
 fabric side copies its registers into a hold register, raises a request, and
 keeps the hold register still until the core's acknowledge returns. The core
 side synchronizes the request in two flops, loads its copy from the hold
 register, sets its configuration-valid bit and raises the acknowledge. The
 fabric side starts a copy after any write to PATCH_ENABLE, BACKLOG_CREDIT,
 PREEMPT_THRESHOLD or a DEADLINE_BUDGET register, even one that leaves the value
-as it was, after a write of 1 to a PATCH_ERROR bit, after its own reset, and
+as it was, after a write of 1 to a PATCH_ERROR bit, after a fabric reset, and
 when the core reports that its copy is not valid. A write in the cycle in which
 a copy starts is carried by the next copy.
 
@@ -554,13 +558,13 @@ Modes
      - clocks
    * - func
      - test_mode 0, scan_en 0
-     - core_clk, ahb_clk; shift_ph0 to shift_ph3 idle
+     - core_clk and ahb_clk, with shift_ph0 to shift_ph3 idle
    * - shift
-     - test_mode 1, controller at shift; scan_en free
+     - test_mode 1, controller at shift, scan_en free
      - shift_ph0 to shift_ph3, core_clk, ahb_clk
    * - capture
      - test_mode 1, controller at capture, scan_en 0
-     - core_clk, ahb_clk; shift_ph0 to shift_ph3 idle
+     - core_clk and ahb_clk, with shift_ph0 to shift_ph3 idle
 
 Test control
 ~~~~~~~~~~~~
@@ -762,7 +766,7 @@ net that the RTL already ties to every clock gate's test enable (``scan_en``
 in the tile, ``top_scan_en`` at the top).
 
 One chain length L serves the whole pool. Each level splits its flops into
-its own chains within one flop of each other, and the chain counts are chosen
+chains within one flop of each other, and the chain counts are chosen
 so that the longest chain of the pool holds at most 350 flops and the
 shortest is within 5% of it. ``TILE_CHAINS`` and ``TOP_CHAINS`` in
 ``ufd_pkg`` set the port widths, and the flow takes the counts from the
@@ -799,7 +803,7 @@ output reaches no other register and never ends a chain.
 ``SDFH`` has only an inverted output, so every stage inverts. A register takes
 the complement of the register ahead of it in the chain, the first takes the
 complement of ``scan_in``, and ``scan_out`` shows the complement of the last.
-The top's own chains leave through an AND gate with ``test_mode``, as the
+The top's chains leave through an AND gate with ``test_mode``, as the
 tiles' chains do in the RTL, and the gate does not invert.
 
 Floorplan
@@ -807,8 +811,8 @@ Floorplan
 
 The pool is two columns of four hardened tiles with a spine between them.
 Every tile faces the spine with all of its pins, so each link runs straight
-across a 10 um channel from the tile's pin edge to its register stage in the
-spine. The top's own logic, the context memories and the tile ports fill the
+across its channel from the tile's pin edge to its register stage in the
+spine. The top's logic, the context memories and the tile ports fill the
 spine. Ingress and the frame path sit in a pocket at the south-west corner,
 next to their pins on the west edge. Both outlines were derived from the
 synthesized areas at RTL freeze and are fixed figures in the floorplan
@@ -823,8 +827,8 @@ taps over the core). With a cell area A and a core margin of 1.08 um on every
 side, the die width W solves (W - 2.16)(2 W - 2.16) = A / 0.54 and is rounded
 up to a multiple of 0.432 um, so that the placement sites and the M4 and M5
 tracks stay on grid when the top mirrors the tile. The flops count at the
-size of the scan flops that replace them before placement. At freeze the
-cell area was 3,191 um2 and the taps took 36 um2, which gives W = 56.592 um.
+size of the scan flops that replace them before placement. The areas at
+freeze and the outline that they give are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -859,18 +863,18 @@ Top outline
 The west tiles 0 to 3 stand south to north from 70 um above the south edge,
 pins east. The east tiles 4 to 7 are mirrored (MY), so their pins face west,
 and their column ends 70 um below the north edge. Tiles of a column are 2 um
-apart (rounded up to whole rows), and each column is 9.99 um from the spine.
-Rows are cut 9.99 um beside every tile and 2 um above and below it, so the
+apart (rounded up to whole rows). Each column stands 9.99 um from the spine,
+the widest whole number of 0.054 um sites within the 10 um channel limit,
+because the row cut beside a tile snaps outward to whole sites. Rows are cut
+over the whole channel beside every tile and 2 um above and below it, so the
 channels and the gaps between tiles hold no cells and serve routing only.
 
 The die height is 70 um plus the column height plus the margin. The top's
 utilization counts its standard cells, taps and memories over the core less
 the tile outlines, the channels, the gaps and the keep-out. For a spine S um
-wide the free area with the present tile is about 6,400 + 577 S um2. At
-freeze, S was solved for 52% from the synthesized cell area (with 1% for
+wide the free area with the frozen tile outline is about 6,400 + 577 S um2.
+At freeze, S was solved for 52% from the synthesized cell area (with 1% for
 taps) and the memory area, and the core width was rounded up to 0.432 um.
-Each channel is 9.99 um, the widest whole number of 0.054 um sites within
-10 um, because the row cut beside a tile snaps outward to whole sites.
 
 .. list-table::
    :header-rows: 1
@@ -919,28 +923,28 @@ and ``core_rst_n`` use the west edge of the pocket. AHB-Lite and the test
 pins use the south edge west of the east column, since the east tile covers
 the rest of it.
 
-The top's grid has M1 and M2 rails and M5 and M6 straps over its own logic as
-in the tile, M7 straps every 8.64 um over the whole die joined to the tiles'
-M6 pins, and M8 straps 2 um wide at a 6.4 um pitch that alternate between VDD
-and VSS. The memories get M5 straps over their M4 supply pins. Signals route
-on M2 to M7, so M8 and M9 carry only the grid. The floorplan still draws M8 at
-1.6 um every 10 um, and a grid stage after detailed routing redraws it at the
-final width. With the narrower M8 the own IR check read 25.6 mV of VDD drop
-at the frame memory, which stands under a VSS bump, against 15.3 mV with the
-final M8 on the same placement (run ``2026-12-24-ufd_pool-grt``).
+The top's grid has M1 and M2 rails and M5 and M6 straps over its logic as
+in the tile, M7 straps every 8.64 um over the whole die joined to the tiles' M6
+pins, and M8 straps 2 um wide at a 6.4 um pitch that alternate between VDD and
+VSS. The memories get M5 straps over their M4 supply pins. Signals route on M2
+to M7, so M8 and M9 carry only the grid. The floorplan still draws M8 at 1.6 um
+every 10 um, and a grid stage after detailed routing redraws it at the final
+width. With the narrower M8 the project's IR check read 25.6 mV of VDD drop at
+the frame memory, which stands under a VSS bump, against 15.3 mV with the final
+M8 on the same placement (run ``2026-12-24-ufd_pool-grt``).
 
-Bumps stand on a 50 um array centred on the die, VDD and VSS in a
-checkerboard. A bump is an 18 um square pad on M9, the supply pin of the top,
-drawn as six 2 um fingers 1.2 um apart, because the deck allows no M9 wider
-than 2 um. Because a column of the checkerboard holds both nets, M9 carries
-no strap through the pads, and 2 um M9 straps run between neighbouring bump
-columns instead. The floorplan asks for three pairs of them in each gap, but
-pdngen keeps only the VSS strap of the first pair, so each gap holds three
-VDD straps and one VSS strap. A bump whose pad would reach over the keep-out
-is left out. With the present die of 184.9 x 530.3 um the array has 4 columns
-and 11 rows, and four of its 44 sites fall on the keep-out, which leaves 40
-bumps. Vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9
-0.114 um, to keep the via arrays within the deck's spacing.
+Bumps stand on a 50 um array centred on the die, VDD and VSS in a checkerboard.
+A bump is an 18 um square pad on M9, the supply pin of the top, drawn as six 2
+um fingers 1.2 um apart, because the deck allows no M9 wider than 2 um. Because
+a column of the checkerboard holds both nets, M9 carries no strap through the
+pads, and 2 um M9 straps run between neighbouring bump columns instead. The
+floorplan asks for three pairs of them in each gap, but pdngen keeps only the
+VSS strap of the first pair, so each gap holds three VDD straps and one VSS
+strap. A bump whose pad would reach over the keep-out is left out. On the top's
+die the array has 4 columns and 11 rows, and four of its 44 sites fall on the
+keep-out, which leaves 40 bumps. Vias from M6 to M7 use a cut pitch of 0.078 um
+and those from M8 to M9 0.114 um, to keep the via arrays within the deck's
+spacing.
 
 The static drop is shared between the levels, because a tile's drop adds to
 the top's. At 1.25 times the workload the top may drop 2.25% and a tile
@@ -1013,10 +1017,11 @@ of the plain ones (runs ``2026-12-24-ufd_tile-signoff-2`` and
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at D = 4 with the counts and outlines below. A later RTL
-change needs a reason from a report, a review finding or a failing test. The
-top's flops include 49 with an asynchronous clear in the rebuilt top (51
-at the first freeze), which stay off the scan chains.
+The RTL is frozen at D = 4 with the counts below, in the outlines of the
+Floorplan section. A later RTL change needs a reason from a report, a review
+finding or a failing test. The top's flops include 49 with an asynchronous
+clear in the rebuilt top (51 at the first freeze), which stay off the scan
+chains.
 
 The changes that followed the first freeze are listed below. None of them
 touches the tile.
@@ -1075,19 +1080,16 @@ them yet. Neither change adds a flop, so the flop count stands.
      - synthesized cells
      - cells after routing
      - flops
-     - outline
      - run
    * - ``ufd_tile``
      - 25,840 (sign-off's count)
      - 26,146
      - 2,620
-     - 56.592 x 113.184 um
      - ``2026-12-24-ufd_tile-signoff-2``
    * - ``ufd_pool``
      - 49,020 (sign-off's count)
      - 68,393 (sign-off's count)
      - 16,229
-     - 184.896 x 530.280 um
      - ``2026-12-25-ufd_pool-route``
 
 Verification
