@@ -67,7 +67,8 @@ Pool ports
      - out
      - 64
      - core_clk
-     - bits 48:0 the frame, bits 63:49 zero; valid with ``frm_rsp_valid``
+     - frame in bits 48:0 and zero in bits 63:49, valid with
+       ``frm_rsp_valid``
    * - ``ahb_hclk``
      - in
      - 1
@@ -103,7 +104,8 @@ Pool ports
      - in
      - 114
      - scan_clk
-     - chain inputs: tile k chain i at bit 8 k + i, top chain j at 64 + j
+     - chain inputs, tile k chain i at bit 8 k + i and top chain j at
+       bit 64 + j
    * - ``scan_out``
      - out
      - 114
@@ -130,8 +132,8 @@ phase, and an output is stable for the 2 ns before the next rising edge of
 its chain's phase.
 
 The tester counts every step of entry, capture and exit in ``scan_clk``
-edges, as the test protocol in the specification gives them (Test protocol,
-Entry, exit and reset). The first ``scan_clk`` edge after ``test_mode``
+edges, as the specification gives them (section Test protocol, part Entry,
+exit and reset). The first ``scan_clk`` edge after ``test_mode``
 rises registers ``scan_en`` on every entry, provided that ``test_mode`` was
 low for the protocol's minimum time before it.
 
@@ -237,12 +239,14 @@ the core's values from then on.
      - PATCH_IDLE
      - RO
      - 0xFFFFFFFF
-     - bit p: patch p is drained (see Patch enable and disable)
+     - bit p is set while patch p is drained (see the specification,
+       Patch enable and disable)
    * - 0x00C
      - PATCH_ERROR
      - RW1C
      - 0
-     - bit p: patch p dropped a word for its round or for overflow
+     - bit p is set when patch p drops a word for its round or for
+       overflow
    * - 0x010
      - BACKLOG_CREDIT
      - RW
@@ -301,33 +305,33 @@ Where two requests meet on one resource, the outcome is as follows.
      - outcome
    * - ring macro port
      - ingress write and window-loader read
-     - the write goes first; the read waits a cycle. They never address the
-       same row, because a needed row is never overwritten.
+     - The write goes first and the read waits a cycle. They never address
+       the same row, because a needed row is never overwritten.
    * - context macro port
      - SAVE write, CARRY write, RELOAD read, carry read
-     - granted round robin in that order; the order is free, because no two
+     - Granted round robin in that order. The order is free, because no two
        of them address the same row in flight (a slot has one owner, and an
-       entry's carry is read only after its write)
+       entry's carry is read only after its write).
    * - frame row
      - drain write, pending delta, ``frm_`` read
-     - the read returns the stored row xor the pending delta of any tile, so
-       the result is the same before, during and after the drain
+     - The read returns the stored row xor the pending delta of any tile, so
+       the result is the same before, during and after the drain.
    * - frame memory read port
      - drain and ``frm_`` request
-     - the drain goes first; ``frm_req_ready`` is low in the cycle before its
-       read
+     - The drain goes first, and ``frm_req_ready`` is low in the cycle before
+       its read.
    * - dispatcher entry
      - CARRY or SAVE result, PREEMPT decision, selection
-     - the result is applied first; a PREEMPT is not sent to a job whose
+     - The result is applied first. A PREEMPT is not sent to a job whose
        answer has arrived, and a selected entry is checked again when it is
-       dispatched
+       dispatched.
    * - loader staging buffer
      - dispatch of the staged job to a tile that has just freed, and a
        PREEMPT decided for that job and not yet sent
-     - the dispatch goes first and the decision is dropped, so no job is
-       preempted for it; the job claimed next is judged on its own distance in
-       a later tournament round
+     - The dispatch goes first and the decision is dropped, so no job is
+       preempted for it. The job claimed next is judged on its own distance
+       in a later tournament round.
    * - AHB register and its core copy
      - a write while a copy is in flight
-     - the copy in flight keeps its values; a new copy follows with the new
-       ones. Writes between two copies reach the core together.
+     - The copy in flight keeps its values, and a new copy follows with the
+       new ones. Writes between two copies reach the core together.
