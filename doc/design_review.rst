@@ -27,8 +27,8 @@ testbench runs.
      - FRAME beats never stall. An equal-depth pipe from every tile ends in a
        pending register per tile, and reads of a row xor its pending delta, so
        the update is visible at +3. Drains write the memory by +11.
-     - ``+test=frame_port``; RTL assertion in the frame unit on visibility from
-       the pending register on
+     - ``+test=frame_port``, and an RTL assertion in the frame unit on
+       visibility from the pending register on
    * - R2
      - At D = 6 the saved state with an 8-bit cluster size runs into the carry
        rows of the context slot.
@@ -36,15 +36,15 @@ testbench runs.
      - The union keeps every parent pointer at its root, so neither size nor
        rank is stored. The saved state is derived field by field for D = 4, 5
        and 6 and needs at most 21 of the 30 rows.
-     - Saved state table in the specification; ``+test=preempt`` compares
-       preempted results with unpreempted ones
+     - Saved state table in the specification. ``+test=preempt`` compares
+       preempted results with unpreempted ones.
    * - R3
      - After CARRY a tile idles about 16 cycles for dispatch, ring reads and
        the JOB beats, which leaves too little of the 288 cycles per job.
      - minor
      - The loader stages the next JOB before a tile frees. The model reports
        the cycles per job at D = 4, 5 and 6 against the limit of 270.
-     - model cycle report; ``+test=workload`` prints cycles_per_job
+     - model cycle report, and ``+test=workload`` prints cycles_per_job
    * - R4
      - The first die of 160 x 510 um gives the top 41% utilization, not 52%,
        and the tile estimate was low because the platform bars the xp cells.
@@ -71,8 +71,8 @@ testbench runs.
        check_setup reports unclocked registers.
      - serious
      - shift_ph0 to shift_ph3 are defined in every mode.
-     - ``signoff run --early``, check constrained; passed on the routed top
-       in run ``2026-12-23-ufd_pool-signoff``
+     - ``signoff run --early``, check constrained, which passed on the
+       routed top in run ``2026-12-23-ufd_pool-signoff``
    * - R7
      - ``test_mode`` falls while muxes select phases, the divider stops with two
        phases high, and the pool loses its clock. Power-up can hang the same
@@ -81,21 +81,21 @@ testbench runs.
      - The divider runs while ``test_mode`` is high or any mux selects a phase.
        The mux flops clear to core_clk on the raw core reset.
      - ``+test=test_mode`` (test exit with each mux on its phase, power-up from
-       a random state); passed on the synthesized and the final netlist from
-       four starts in run ``2026-12-23-ufd_pool-signoff``
+       a random state), which passed on the synthesized and the final netlist
+       from four starts in run ``2026-12-23-ufd_pool-signoff``
    * - R8
      - A per-pair scan-enable pipeline drops the pairs' enables a core period
        apart, so capture is staggered across the pool.
      - serious
      - The clock controller stops all phases, changes every enable, switches
        all muxes on one core_clk edge, and passes exactly two capture pulses.
-     - ``+test=test_mode``; RTL assertion on enable hold around phase edges,
-       which also held on both netlists in run ``2026-12-23-ufd_pool-signoff``;
-       ``make capture-check`` counts the pulses of eight captures at the
-       controller's clock outputs on the RTL; ``make capture-sim`` passes one
-       capture through every chain of both routed netlists, with the pulses
-       counted at the top's muxes and every tile pin, in run
-       ``2026-12-25-ufd_pool-capture``
+     - ``+test=test_mode``, and an RTL assertion on enable hold around phase
+       edges, which also held on both netlists in run
+       ``2026-12-23-ufd_pool-signoff``. ``make capture-check`` counts the
+       pulses of eight captures at the controller's clock outputs on the RTL.
+       ``make capture-sim`` passes one capture through every chain of both
+       routed netlists, with the pulses counted at the top's muxes and every
+       tile pin, in run ``2026-12-25-ufd_pool-capture``.
    * - R9
      - After a core reset alone, a round in the first cycle is judged against
        the reset value of its patch enable.
@@ -117,7 +117,7 @@ testbench runs.
      - serious
      - SRAM clock pins on an early tap about 50 ps ahead, frame memory mask
        tied high, and a hold-buffer line in the area estimate.
-     - hold-buffer share check at both levels (``make checks-shares``); the
+     - hold-buffer share check at both levels (``make checks-shares``). The
        routed tile has 1.75% in run ``2026-12-23-ufd_tile-route-3``. The
        memories' clock pins are reached 44 to 57 ps ahead of the registers in
        run ``2026-12-23-ufd_pool-route``, but the top has 11.84% after global
@@ -131,8 +131,9 @@ testbench runs.
    * - R12
      - Tile chains of 317 and top chains of 335 flops differ by 5.8%.
      - minor
-     - One chain length L for the pool; each level has ceil(flops / L) chains.
-     - scan chain target check in CI (``make ci-targets``): 327 or 328
+     - One chain length L serves the pool, and each level has ceil(flops / L)
+       chains.
+     - scan chain target check in CI (``make ci-targets``), with 327 or 328
        flops in each tile chain and 322 or 323 in each top chain
    * - R13
      - A VDD and VSS checkerboard gives each bump twice the area, and shift
@@ -156,22 +157,23 @@ testbench runs.
      - The slot is reserved per patch when PREEMPT is sent, and released when
        FRAME answers instead or when a RELOAD has read the last row. The
        message model has both types of each patch.
-     - Murphi message model; ``+test=preempt``
+     - Murphi message model and ``+test=preempt``
    * - S2
-     - Ready registered at both ends: a top that lowers ``up_ready`` during
-       three saves to one context macro drops the beats already in flight.
+     - Ready is registered at both ends, so a top that lowers ``up_ready``
+       during three saves to one context macro drops the beats already in
+       flight.
      - serious
      - ``up_ready`` is advance notice. The receiver takes every beat, holds an
        8-beat buffer and raises ready only while 6 entries are free.
-     - RTL assertion on the receive buffer; ``+test=preempt`` saves several
-       jobs at once
+     - RTL assertion on the receive buffer, and ``+test=preempt`` saves
+       several jobs at once
    * - S3
      - The tester cannot know the phase of the internal shift divider, so scan
        data can change 0.35 ns before the real edge.
      - serious
      - ``scan_clk`` carries shift_ph0 out on the south edge, and scan pins are
        specified against it.
-     - ``+test=test_mode``; shift-mode port budgets in ``signoff run``
+     - ``+test=test_mode`` and the shift-mode port budgets in ``signoff run``
    * - S4
      - In capture the fabric flops run on the asynchronous ahb_clk and receive
        two or three pulses, depending on phase.
@@ -179,9 +181,9 @@ testbench runs.
      - In test mode the fabric registers run on shift_ph0. Capture gives the
        core two core_clk pulses and then the fabric one shift_ph0 pulse, one
        domain at a time.
-     - ``+test=test_mode``; ``make capture-check`` (one shift_ph0 pulse on
-       ``fabric_clk`` at cycle 24 of every capture); ``make capture-sim`` on
-       the routed top, where the fabric flip-flops take their next state from
+     - ``+test=test_mode``, and ``make capture-check`` (one shift_ph0 pulse
+       on ``fabric_clk`` at cycle 24 of every capture). ``make capture-sim``
+       on the routed top, where the fabric flip-flops take their next state from
        the core's captured state in run ``2026-12-25-ufd_pool-capture``
    * - S5
      - No rule covers a patch that is disabled and enabled again while its
@@ -257,8 +259,8 @@ testbench runs.
        another tile at S + 5 put its trailing beats at S + 6 and S + 7, and
        the PREEMPT then left at S + 8, the next strobe.
      - Read as in D1. The monitor saw no PREEMPT sent in a strobe cycle in
-       any of the 12 runs. ``dispatcher.m`` was run alone: no error in
-       926,052 states (100 s), and with DECISION_ENDS_WITH_STAGED_JOB off
+       any of the 12 runs. ``dispatcher.m`` was run alone. It gave no error
+       in 926,052 states (100 s), and with DECISION_ENDS_WITH_STAGED_JOB off
        "PREEMPT sent for a winner that no longer waits" in 36,943 states,
        as the model check results give. The other ``make model`` runs were
        not repeated.
@@ -288,10 +290,10 @@ testbench runs.
        cycles after its tile's sample, no earlier strobe at which S1 is
        staged while J1 can still be preempted, and S2 claimed at least two
        cycles before the strobe. With the PREEMPTIONS count as the only
-       check, S1 must also be no later than S2. One draft with S2 as the other type
-       of S1's patch, run only with the monitor, did not reach the window,
-       because S2 was claimed 24 cycles after S1, after the strobe that
-       follows J1's answer. No case is added.
+       check, S1 must also be no later than S2. One draft with S2 as the
+       other type of S1's patch, run only with the monitor, did not reach
+       the window, because S2 was claimed 24 cycles after S1, after the
+       strobe that follows J1's answer. No case is added.
    * - D6
      - Do the plan, the interface specification, the model check notes and
        ``dispatcher.m`` say what the RTL does?
