@@ -11,12 +11,12 @@ to, from the final databases of both levels (see Views).
 
 .. note::
 
-   The figures below were taken from the current databases: run
-   ``2026-12-25-ufd_pool-route`` for the top and run
-   ``2026-12-24-ufd_tile-signoff-2`` for the tile, and from the hand-off
-   built on them (run ``2026-12-25-handoff-trial``). The run that made each
-   figure is named with it. All of them will be replaced by those of the
-   release run. The pool is not signed off (see Open items).
+   The figures below come from the top of run
+   ``2026-12-25-ufd_pool-route``, the tile of run
+   ``2026-12-24-ufd_tile-signoff-2`` and the hand-off built on them (run
+   ``2026-12-25-handoff-trial``). The run that made each figure is named with
+   it, and all of them will be replaced by those of the release run. The pool
+   is not signed off (see Open items).
 
 Outline and placement
 ---------------------
@@ -155,8 +155,8 @@ IR drop
 ~~~~~~~
 
 The specification allows 3% of the supply per rail at 1.25 times the
-workload. The pool takes all of it: 1.8% at the workload's own power for the
-top and 0.6% inside a tile, which is 2.25% and 0.75% at 1.25 times. The
+workload. The pool takes all of it, with 1.8% at the workload's own power for
+the top and 0.6% inside a tile, which is 2.25% and 0.75% at 1.25 times. The
 analysis feeds every bump pad at exactly 0.7 V, so the drop in the chip's
 package, bumps and redistribution comes on top of the pool's and must be
 budgeted by the chip.
@@ -291,7 +291,7 @@ after the edge at the ``scan_clk`` pin at SS (370 to 410 ps at FF), and those
 of pairs 1 to 3 take theirs 80 to 190 ps (70 to 130 ps) after the
 ``scan_clk`` edge that leads them by k core_clk periods. Both lie well
 inside the 2 ns windows of the scan pins. The spread of shift_ph0 over its
-registers is 237 ps at SS (run ``2026-12-25-ufd_pool-route``, own checks),
+registers is 237 ps at SS (target checks of run ``2026-12-25-ufd_pool-route``),
 over the specification's 100 ps, and is an open item.
 
 Resets
@@ -338,25 +338,26 @@ follows.
      - timing
    * - entry
      - ``core_rst_n`` high, ``test_mode`` raised, then ``scan_en`` high
-     - the core and pair clocks give at most four more core_clk pulses and
-       stop, and the pool waits as in capture; shifting starts 12 to 15
+     - The core and pair clocks give at most four more core_clk pulses and
+       stop, and the pool waits as in capture. Shifting starts 12 to 15
        core_clk cycles after the ``scan_clk`` edge that registers ``scan_en``
-       high
+       high.
    * - shift
      - ``scan_in`` and ``scan_en`` driven, ``scan_out`` strobed
-     - one shift per ``scan_clk`` period (4.704 ns); inputs stable from 2 ns
-       before to 0 ns after the rising edge of the chain's phase, outputs
-       stable for the 2 ns before the next one; a full load takes 328 periods
+     - One shift per ``scan_clk`` period (4.704 ns). Inputs are stable from
+       2 ns before to 0 ns after the rising edge of the chain's phase, and
+       outputs are stable for the 2 ns before the next one. A full load takes
+       328 periods.
    * - capture
      - ``scan_en`` low for at least one ``scan_clk`` edge
-     - launch and capture at core_clk cycles 20 and 21 after the edge that
-       registers ``scan_en`` low, one fabric pulse at 24; with ``scan_en``
-       high again at the next edge, the first shift edge follows at cycle 40,
-       ten ``scan_clk`` periods after cycle 0
+     - Launch and capture at core_clk cycles 20 and 21 after the edge that
+       registers ``scan_en`` low, and one fabric pulse at 24. With
+       ``scan_en`` high again at the next edge, the first shift edge follows
+       at cycle 40, ten ``scan_clk`` periods after cycle 0.
    * - exit
      - ``test_mode`` lowered
-     - every clock runs from ``core_clk`` or ``ahb_hclk`` again within nine
-       core_clk cycles; ``scan_clk`` and every ``scan_out`` are low
+     - Every clock runs from ``core_clk`` or ``ahb_hclk`` again within nine
+       core_clk cycles, and ``scan_clk`` and every ``scan_out`` are low.
 
 .. list-table:: Scan pin map
    :header-rows: 1
@@ -440,7 +441,7 @@ the repository.
    * - file
      - content
    * - ``LEVEL.gds``
-     - the final layout; the top's holds the tile's cells
+     - the final layout, the top's holding the tile's cells
    * - ``LEVEL.lef``
      - abstract with the pins on their edges, obstructions by layer and
        the supply pins (the tile's is the LEF that the top reads)
@@ -450,7 +451,7 @@ the repository.
    * - ``LEVEL.v``, ``LEVEL_supplies.v``
      - netlist without taps and fill, and the same with VDD and VSS
    * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
-     - parasitics; the platform has one RC corner, so the three are equal
+     - parasitics, all three equal because the platform has one RC corner
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_capture.sdc``
      - the constraints of each mode as the timer reads them, in ps and fF,
        with clocks propagated
@@ -468,9 +469,9 @@ In shift and capture the top's constraints end the scan-enable paths at the
 tiles' ``scan_en`` pins with four core cycles. A flat run must give the same
 cycles through those pins into the tiles' flops (``set_multicycle_path
 -setup -start 4`` and ``-hold -start 5`` from
-``u_test_control.scan_enable[*]`` through ``u_tile_*/scan_en``), as the own
-flat timing check does. The memories have one timing view for every corner,
-and the constraints derate them by 10%.
+``u_test_control.scan_enable[*]`` through ``u_tile_*/scan_en``), as the
+project's flat timing check does. The memories have one timing view for every
+corner, and the constraints derate them by 10%.
 
 Reports
 ~~~~~~~
@@ -492,11 +493,13 @@ databases first.
    * - ``ir-LEVEL-MODE-RAIL.png``
      - drop map
    * - ``ir/``
-     - the own IR check's logs, cell voltages and the top's M7 drop map
+     - logs of the project's IR check, cell voltages and the top's M7 drop
+       map
    * - ``hold.txt``
-     - hold of each level alone and flat, in func, shift and capture at SS
-       and FF: worst path, slack and endpoint counts; each level's hold
-       buffer share of its cell area; the scan clock's latencies
+     - Worst path, slack and endpoint counts of hold for each level alone
+       and flat, in func, shift and capture at SS and FF. It also gives each
+       level's hold-buffer share of its cell area and the scan clock's
+       latencies.
    * - ``hold/``
      - the timer's logs with the five worst paths of each run
    * - ``layout-LEVEL.csv``
