@@ -447,17 +447,17 @@ the frame unit writes zeros to all 64 rows before ``frm_req_ready`` rises.
 Patch enable and disable
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Clearing a patch's enable stops its ingress at once and stops new dispatches
-of its entries. A job already running finishes, and its FRAME and CARRY are
+Clearing a patch's enable stops its ingress at once and stops new dispatches of
+its entries. A job already running finishes, and its FRAME and CARRY are
 applied. A saved context of the patch is discarded and its slot released,
 including one whose SAVE completes after the disable. Once neither entry has a
 job on a tile or in the loader, and no context write of the patch is still
-queued, the patch is drained. Its
-expected round, window count, backlogs, stored carries, completion stamps and
-error bit are cleared and its bit in PATCH_IDLE rises. The frame rows keep
-their values, so the control sequencer can still read them. Setting the enable
-again takes effect only once the bit is high. The patch then starts at round
-0, and its two frame rows are written to zero before its first word is taken.
+queued, the patch is drained. Its expected round, window count, backlogs,
+stored carries, completion stamps and error bit are cleared and its bit in
+PATCH_IDLE rises. The frame rows keep their values, so the control sequencer
+can still read them. Setting the enable again takes effect only once the bit is
+high. The patch then starts at round 0, and its two frame rows are written to
+zero before its first word is taken.
 
 Registers and crossings
 ~~~~~~~~~~~~~~~~~~~~~~~
