@@ -56,7 +56,7 @@ $(LEVELS:%=%-gpl): %-gpl: %-scan
 	$(STAGE) $(BUILD)/$*/gpl.stamp $(BUILD)/$*/gpl.odb -- \
 	  $(BUILD)/$*/scan.odb flow/tcl/load.tcl flow/tcl/global_place.tcl $($*_GPL_STEPS) $($*_SDC) $(wildcard constraints/$*/*.tcl) -- \
 	  "BUILD=$(BUILD) LEVEL=$* TILE_VIEWS=abstract SDC_FILE=$($*_SDC) DONT_USE_CELLS='$(DONT_USE_CELLS)' $(OPENROAD) -log $(BUILD)/$*/gpl.log flow/tcl/global_place.tcl"
-ufd_pool_GPL_STEPS = flow/tcl/place_frame_unit.tcl
+ufd_pool_GPL_STEPS = flow/tcl/place_frame_unit.tcl flow/tcl/place_clock_control.tcl
 
 # scan chains stitched by location
 $(LEVELS:%=%-stitch): %-stitch: %-gpl

@@ -16,12 +16,13 @@ buffer_ports
 
 if {$level eq "ufd_pool"} {
   source flow/tcl/place_frame_unit.tcl
+  source flow/tcl/place_clock_control.tcl
 }
 
 global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
 
-# The frame unit's registers are held for global placement only, so that
-# legalization and repair can still move them.
+# The frame unit's registers and the clock controller are held for global
+# placement only, so that legalization and repair can still move them.
 if {$level eq "ufd_pool"} {
   foreach inst $anchored {
     $inst setPlacementStatus PLACED
