@@ -22,10 +22,10 @@ ufd_tile,core_area_um2,6040.32
 ufd_tile,die_area_um2,6405.31
 ufd_tile,excepted_endpoints,0
 ufd_tile,exceptions,5
-ufd_tile,hold_slack_ns,0.009723
+ufd_tile,hold_slack_ns,0.009654
 ufd_tile,period_ns,1.176
-ufd_tile,power_mw,2.13861
-ufd_tile,setup_slack_ns,0.091558
+ufd_tile,power_mw,2.13831
+ufd_tile,setup_slack_ns,0.092621
 ufd_tile,synth_cells,25840
 ufd_tile,timed_endpoints,18698
-ufd_tile,wire_length_um,208399
+ufd_tile,wire_length_um,208394
