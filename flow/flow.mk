@@ -133,21 +133,26 @@ ufd_pool-eco: ufd_pool-grid
 $(LEVELS:%=%-eco): %-eco:
 	$(STAGE) $(BUILD)/$*/eco.stamp $(BUILD)/$*/eco.odb -- \
 	  $(BUILD)/$*/$($*_ECO_SOURCE).odb flow/tcl/load.tcl flow/tcl/eco_extract.tcl flow/tcl/eco.tcl flow/tcl/eco_route.tcl \
-	  flow/tcl/hold_cells.tcl $($*_ECO_STEPS) $($*_SDC) $(wildcard constraints/$*/*.tcl) -- \
-	  "rm -f $(BUILD)/$*/eco.odb $(BUILD)/$*/eco_placed.odb $(BUILD)/$*/eco_round.odb && \
+	  flow/tcl/eco_check.tcl flow/tcl/hold_cells.tcl $($*_ECO_STEPS) $($*_SDC) $(wildcard constraints/$*/*.tcl) -- \
+	  "rm -f $(BUILD)/$*/eco.odb $(BUILD)/$*/eco_placed.odb $(BUILD)/$*/eco_round.odb \
+	     $(BUILD)/$*/eco_again.txt $(BUILD)/$*/eco_routed.txt && \
 	   BUILD=$(BUILD) LEVEL=$* ECO_SOURCE=$($*_ECO_SOURCE) \
 	     $(OPENROAD) -log $(BUILD)/$*/eco_extract.log flow/tcl/eco_extract.tcl && \
 	   BUILD=$(BUILD) LEVEL=$* SDC_FILE=$($*_SDC) CORNERS='slow fast' DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	   ECO_SOURCE=$($*_ECO_SOURCE) ECO_STEPS='$($*_ECO_STEPS)' \
 	   $(OPENROAD) -log $(BUILD)/$*/eco.log flow/tcl/eco.tcl && \
 	 input=$(BUILD)/$*/eco_placed.odb && \
-	 for round in 1 2 3 4; do \
+	 for round in 1 2 3 4 5 6; do \
 	   [ -f $(BUILD)/$*/eco.odb ] && break; \
 	   BUILD=$(BUILD) LEVEL=$* ECO_INPUT=\$$input ECO_ROUND=\$$round \
 	     $(OPENROAD) -log $(BUILD)/$*/eco_route_\$$round.log flow/tcl/eco_route.tcl || exit 1; \
 	   input=$(BUILD)/$*/eco_round.odb; \
+	   [ -s $(BUILD)/$*/eco_again.txt ] && continue; \
+	   BUILD=$(BUILD) LEVEL=$* ECO_INPUT=\$$input \
+	     $(OPENROAD) -log $(BUILD)/$*/eco_check_\$$round.log flow/tcl/eco_check.tcl || exit 1; \
+	   [ -s $(BUILD)/$*/eco_again.txt ] || cp $(BUILD)/$*/eco_round.odb $(BUILD)/$*/eco.odb; \
 	 done; \
-	 [ -f $(BUILD)/$*/eco.odb ] || { echo \"eco: markers remain after four rounds, see $(BUILD)/$*/eco_drc.rpt\" >&2; exit 1; }"
+	 [ -f $(BUILD)/$*/eco.odb ] || { echo \"eco: markers remain after six rounds, see $(BUILD)/$*/eco_drc.rpt and eco_check.rpt\" >&2; exit 1; }"
 
 ufd_tile-final: ufd_tile-eco
 ufd_pool-final: ufd_pool-eco

@@ -12,12 +12,24 @@ set top_layer [dict get {ufd_tile M6 ufd_pool M7} $level]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set round $::env(ECO_ROUND)
 
+# nets that the last round's markers named
+if {[file exists $build/eco_again.txt]} {
+  set channel [open $build/eco_again.txt]
+  foreach name [split [string trim [read $channel]] \n] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  close $channel
+}
+
 # held wiring
 # The wire is detached meanwhile, since the router drops the wire of every
 # special net, and the guides are put aside, since it stops on a special net
 # that has guides (DRT-0218).
 set held {}
-set routed 0
+set routed {}
 set itr [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
@@ -25,7 +37,7 @@ foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} {
-    incr routed
+    lappend routed [$net getName]
     continue
   }
   set swire [odb::dbSWire_create $net ROUTED]
@@ -57,7 +69,10 @@ foreach net [$block getNets] {
   $net setSpecial
   dict set held [$net getName] [list $net $wire $guides]
 }
-puts "eco route $round: $routed nets to route, [dict size $held] held"
+puts "eco route $round: [llength $routed] nets to route, [dict size $held] held"
+set channel [open $build/eco_routed.txt a]
+puts $channel [join $routed \n]
+close $channel
 
 # The router rewrites the access points of the pins that it routes and
 # crashes on the stale ones of held pins (signal 11 in
@@ -155,15 +170,10 @@ if {$failed} {
   }
 }
 
-if {$markers == 0} {
-  write_db $build/eco.odb
-} else {
-  dict for {name net} $again {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  write_db $build/eco_round.odb
-}
+# The nets for the next round lose their wire there, since the rule check
+# after a clean round names nets without writing a database.
+set channel [open $build/eco_again.txt w]
+puts -nonewline $channel [join [dict keys $again] \n]
+close $channel
+write_db $build/eco_round.odb
 puts "eco route $round: $markers markers, [dict size $again] nets to route again"
