@@ -135,7 +135,7 @@ $(LEVELS:%=%-eco): %-eco:
 	  $(BUILD)/$*/$($*_ECO_SOURCE).odb flow/tcl/load.tcl flow/tcl/eco_extract.tcl flow/tcl/eco.tcl flow/tcl/eco_route.tcl \
 	  flow/tcl/eco_check.tcl flow/tcl/hold_cells.tcl $($*_ECO_STEPS) $($*_SDC) $(wildcard constraints/$*/*.tcl) -- \
 	  "rm -f $(BUILD)/$*/eco.odb $(BUILD)/$*/eco_placed.odb $(BUILD)/$*/eco_round.odb \
-	     $(BUILD)/$*/eco_again.txt $(BUILD)/$*/eco_routed.txt && \
+	     $(BUILD)/$*/eco_again.txt $(BUILD)/$*/eco_routed.txt $(BUILD)/$*/eco_keepout.txt && \
 	   BUILD=$(BUILD) LEVEL=$* ECO_SOURCE=$($*_ECO_SOURCE) \
 	     $(OPENROAD) -log $(BUILD)/$*/eco_extract.log flow/tcl/eco_extract.tcl && \
 	   BUILD=$(BUILD) LEVEL=$* SDC_FILE=$($*_SDC) CORNERS='slow fast' DONT_USE_CELLS='$(DONT_USE_CELLS)' \

@@ -86,6 +86,22 @@ foreach point [$block getAccessPoints] {
   odb::dbAccessPoint_destroy $point
 }
 
+# keep-out boxes
+# The router misses most corner-spacing and end-of-line markers against held
+# wiring, so each marker box that the last check found is drawn as an
+# obstruction on its layer for the round and removed afterwards. The rerouted
+# net then keeps its spacing from the box instead of landing on it again.
+set keepouts {}
+if {[file exists $build/eco_keepout.txt]} {
+  set channel [open $build/eco_keepout.txt]
+  foreach line [split [string trim [read $channel]] \n] {
+    lassign $line layer x0 y0 x1 y1
+    lappend keepouts [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1]
+  }
+  close $channel
+}
+puts "eco route $round: [llength $keepouts] keep-out boxes"
+
 # The first round stops after four iterations, where the markers on held
 # nets no longer fall. Later rounds route few nets and run up to 20
 # iterations, so that the router's later iterations can move a net off a
@@ -101,6 +117,10 @@ set failed [catch {
     {*}$iterations \
     -verbose 1]
 } message]
+
+foreach obstruction $keepouts {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # wiring given back
 dict for {name entry} $held {
