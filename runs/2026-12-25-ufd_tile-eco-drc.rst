@@ -6,14 +6,14 @@ detailed router as special wiring. The router misses most corner-spacing and
 end-of-line markers of its new wires against special wiring, so
 ``drt::check_drc`` finds markers once every net is regular again (551 on the
 top trial of run ``2026-12-25-ufd_pool-eco``). This run tried several ways of
-clearing them on the tile, and none reached zero new markers. Each was judged by the checker's markers over the
-strips of ``eco_check.tcl`` around the rerouted nets, wall time, peak memory
-and the wiring of held nets.
+clearing them on the tile, and none reached zero new markers. Each was judged
+by the checker's markers over the strips of ``eco_check.tcl`` around the
+rerouted nets, wall time, peak memory and the wiring of held nets.
 
 The main finding is that most of the checker's markers were there before the
 ECO. In the strips of the second special-hold round, the test case with its
-44 nets still unwired already has 242 of the 260 markers, all between held
-nets. The loop in ``eco_check.tcl`` reroutes both nets of every marker, so it
+44 nets still unwired already has 242 of the 260 markers, none of them on a
+rerouted net. The loop in ``eco_check.tcl`` reroutes both nets of every marker, so it
 chases markers that the ECO did not make and does not converge. Only 18
 markers were new, each between one rerouted net and one held net.
 
