@@ -62,9 +62,16 @@ Make targets
        and each held net gets its wire and guides back afterwards
        (``eco_route.tcl``). Each round runs in a separate session, and
        every net that a router marker names is routed again in the next
-       round, up to four rounds. A level without edits of its own that meets
-       timing and its limits on its extracted wires is written unchanged,
-       because rerouted wires can come too close to held ones at corners.
+       round. The router misses most corner-spacing and end-of-line
+       markers against special wiring, so after a clean round its checker
+       runs with every net regular over the strips that hold the wiring
+       routed since the last check, on the round's result and on the ECO's
+       placed input side by side (``eco_check.tcl``). Only the markers that
+       the input lacks count (``eco_markers.py``). Their rerouted nets
+       are routed again with every such marker's box drawn as an
+       obstruction on its layer, up to six rounds in all. A level without
+       edits of its own that meets timing and its limits on its extracted
+       wires is written unchanged.
    * - ``LEVEL-final``
      - Fill, final database, netlist, DEF, SPEF and GDS from ``eco.odb``.
    * - ``ufd_tile-abstract``, ``ufd_tile-views``
@@ -126,7 +133,11 @@ Make targets
 On the routed top of run ``2026-12-25-ufd_pool-eco`` the ECO stage routed
 1,745 nets in two rounds and held every other net. It left 196 routing
 markers and 120 deck markers between routed and held wires, most of them
-corner spacing, and these are still open.
+corner spacing, which led to the rule check between rounds. The checker
+reads markers in held wiring that were there before the ECO (552 over the
+whole routed tile, run ``2026-12-25-ufd_tile-eco-drc``), so a round is
+judged only by the markers that its input lacks. The check has not yet run
+in an ECO of the top.
 
 ``NUM_CORES`` sets the threads of each flow stage and ``SIGNOFF_CORES`` those
 of each ``signoff`` run.

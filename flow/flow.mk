@@ -130,12 +130,17 @@ ufd_pool_ECO_SOURCE = grid
 ufd_pool_ECO_STEPS = flow/tcl/eco_clocks.tcl
 ufd_tile-eco: ufd_tile-route
 ufd_pool-eco: ufd_pool-grid
+# The rule check runs on the round's result and on the ECO's input side by
+# side, each on half the cores.
+ECO_CHECK = openroad -no_init -no_splash -exit -threads $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
 $(LEVELS:%=%-eco): %-eco:
 	$(STAGE) $(BUILD)/$*/eco.stamp $(BUILD)/$*/eco.odb -- \
 	  $(BUILD)/$*/$($*_ECO_SOURCE).odb flow/tcl/load.tcl flow/tcl/eco_extract.tcl flow/tcl/eco.tcl flow/tcl/eco_route.tcl \
-	  flow/tcl/eco_check.tcl flow/tcl/hold_cells.tcl $($*_ECO_STEPS) $($*_SDC) $(wildcard constraints/$*/*.tcl) -- \
+	  flow/tcl/eco_check.tcl flow/eco_markers.py flow/tcl/hold_cells.tcl $($*_ECO_STEPS) $($*_SDC) \
+	  $(wildcard constraints/$*/*.tcl) -- \
 	  "rm -f $(BUILD)/$*/eco.odb $(BUILD)/$*/eco_placed.odb $(BUILD)/$*/eco_round.odb \
-	     $(BUILD)/$*/eco_again.txt $(BUILD)/$*/eco_routed.txt $(BUILD)/$*/eco_keepout.txt && \
+	     $(BUILD)/$*/eco_again.txt $(BUILD)/$*/eco_routed.txt $(BUILD)/$*/eco_unchecked.txt \
+	     $(BUILD)/$*/eco_keepout.txt $(BUILD)/$*/eco_named.txt && \
 	   BUILD=$(BUILD) LEVEL=$* ECO_SOURCE=$($*_ECO_SOURCE) \
 	     $(OPENROAD) -log $(BUILD)/$*/eco_extract.log flow/tcl/eco_extract.tcl && \
 	   BUILD=$(BUILD) LEVEL=$* SDC_FILE=$($*_SDC) CORNERS='slow fast' DONT_USE_CELLS='$(DONT_USE_CELLS)' \
@@ -148,12 +153,17 @@ $(LEVELS:%=%-eco): %-eco:
 	     $(OPENROAD) -log $(BUILD)/$*/eco_route_\$$round.log flow/tcl/eco_route.tcl || exit 1; \
 	   input=$(BUILD)/$*/eco_round.odb; \
 	   [ -s $(BUILD)/$*/eco_again.txt ] && continue; \
-	   BUILD=$(BUILD) LEVEL=$* ECO_INPUT=\$$input \
-	     $(OPENROAD) -log $(BUILD)/$*/eco_check_\$$round.log flow/tcl/eco_check.tcl || exit 1; \
+	   BUILD=$(BUILD) LEVEL=$* ECO_INPUT=$(BUILD)/$*/eco_placed.odb ECO_CHECK_OUT=$(BUILD)/$*/eco_check_input.txt \
+	     $(ECO_CHECK) -log $(BUILD)/$*/eco_check_input_\$$round.log flow/tcl/eco_check.tcl & input_check=\$$!; \
+	   BUILD=$(BUILD) LEVEL=$* ECO_INPUT=\$$input ECO_CHECK_OUT=$(BUILD)/$*/eco_check_round.txt \
+	     $(ECO_CHECK) -log $(BUILD)/$*/eco_check_round_\$$round.log flow/tcl/eco_check.tcl || exit 1; \
+	   wait \$$input_check || exit 1; \
+	   $(PYTHON_EXE) flow/eco_markers.py $(BUILD)/$*/eco_check_round.txt $(BUILD)/$*/eco_check_input.txt \
+	     $(BUILD)/$*/eco_routed.txt $(BUILD)/$*/ || exit 1; \
+	   rm $(BUILD)/$*/eco_unchecked.txt; \
 	   [ -s $(BUILD)/$*/eco_again.txt ] || cp $(BUILD)/$*/eco_round.odb $(BUILD)/$*/eco.odb; \
 	 done; \
-	 [ -f $(BUILD)/$*/eco.odb ] || { echo \"eco: markers remain after six rounds, see $(BUILD)/$*/eco_drc.rpt and eco_check.rpt\" >&2; exit 1; }"
-
+	 [ -f $(BUILD)/$*/eco.odb ] || { echo \"eco: markers remain after six rounds, see $(BUILD)/$*/eco_drc.rpt and eco_check_round.txt\" >&2; exit 1; }"
 ufd_tile-final: ufd_tile-eco
 ufd_pool-final: ufd_pool-eco
 $(LEVELS:%=%-final): %-final:

@@ -159,3 +159,63 @@ the folder of the test case::
 
 The keep-out boxes of earlier rounds were appended to ``eco_keepout.txt`` by
 hand before each round.
+
+The check in the flow
+---------------------
+
+The ECO stage then took the keep-out method into its round loop: the
+router's markers against an obstruction are left to the rule check while
+keep-out boxes are drawn, the strips cover every net routed since the last
+check, both checks run side by side on half the cores
+(``flow/tcl/eco_check.tcl``), and ``flow/eco_markers.py`` names the rerouted
+nets of each new marker, or every source of a marker whose rerouted net an
+earlier round had named already. A replica of the stage's loop ran on the
+same test case, 6 threads for the router and 3 for each check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - nets routed
+     - router markers
+     - new checker markers
+     - wall time, route and check
+   * - 1
+     - 44
+     - 13
+     - not checked
+     - 3 min 31 s
+   * - 2
+     - 14
+     - 0
+     - 18 (11 nets named)
+     - 4 min 8 s, 3 min 19 s
+   * - 3
+     - 11
+     - 3
+     - not checked
+     - 5 min 52 s
+   * - 4
+     - 2
+     - 0
+     - 5 (9 nets named)
+     - 57 s, about 2 min 30 s
+   * - 5
+     - 9
+     - 0
+     - 8 (11 nets named)
+     - 4 min 53 s, about 2 min 30 s
+   * - 6
+     - 11
+     - 0
+     - 7
+     - 4 min 58 s, about 2 min 30 s
+
+The new markers did not fall below 5 in six rounds, so the stage stops with
+"markers remain after six rounds" on this case, about 40 minutes in. Naming
+the held neighbour of a net that an earlier round named already moved the
+markers on to that neighbour's other neighbours. The flow's stage therefore
+fails whenever its repair changes nets that it cannot route clean, instead of
+writing a layout with these markers as it did in run
+``2026-12-25-ufd_pool-eco``. A level without edits of its own is still
+written unchanged, which is how the rebuilt tile passes.

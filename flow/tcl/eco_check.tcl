@@ -1,72 +1,23 @@
 source flow/tcl/load.tcl
 
-# rule check around the rerouted nets
-# The router reads held wiring as fixed special wiring and checks neither
-# corner spacing nor end-of-line rules of its new wires against it, so a round
-# that the router calls clean can still leave such markers between a rerouted
-# net and a held one (196 on the top's trial, run 2026-12-25-ufd_pool-eco).
-# Once a round is clean, the router's own checker runs with every net regular
-# over strips that cover the wiring of every net that the ECO routed, and each
-# net that one of its markers names loses its wire for the next round, held
-# nets among them.
+# rule check in the strips of the last round
+# The router misses most corner-spacing and end-of-line markers of its new
+# wires against held special wiring. Once a round is clean, the router's own
+# checker runs with every net regular over the strips that hold the round's
+# wiring, on the round's result and on the ECO's placed input, and only the
+# markers that the input lacks count (flow/eco_markers.py). The checker
+# reads 552 markers over the whole routed tile that were there before any ECO
+# (run 2026-12-25-ufd_tile-eco-drc). Every strip is checked with 1 um around
+# it, and a marker counts in the strip that holds its lower left corner, since
+# shapes cut at a box's edge give false markers there.
 read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-
-set channel [open $build/eco_routed.txt]
-set names [lsort -unique [split [string trim [read $channel]] \n]]
-close $channel
-
-# strips
-# Each 10 um band of rows is cut into runs of 10 um bins that hold wiring of a
-# routed net, at most 60 um long, and every run is checked with 1 um around
-# it. A marker counts in the run whose own area it touches, since shapes cut
-# at a box's edge give false markers there.
-set bin [expr {10 * $dbu}]
 set margin [expr {1 * $dbu}]
-set columns [expr {([$die xMax] - [$die xMin] + $bin - 1) / $bin}]
-set occupied [dict create]
-set itr [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-set wired 0
-foreach name $names {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [set wire [$net getWire]] eq "NULL"} continue
-  incr wired
-  $itr begin $wire
-  while {[$itr getNextPath $path]} {
-    while {[$itr getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      set column0 [expr {([$shape xMin] - [$die xMin]) / $bin}]
-      set column1 [expr {([$shape xMax] - [$die xMin]) / $bin}]
-      set row0 [expr {([$shape yMin] - [$die yMin]) / $bin}]
-      set row1 [expr {([$shape yMax] - [$die yMin]) / $bin}]
-      for {set row $row0} {$row <= $row1} {incr row} {
-        for {set column $column0} {$column <= $column1} {incr column} {
-          dict set occupied $row $column 1
-        }
-      }
-    }
-  }
-}
-set strips {}
-foreach row [lsort -integer [dict keys $occupied]] {
-  set start -1
-  for {set column 0} {$column <= $columns} {incr column} {
-    set full [dict exists $occupied $row $column]
-    if {$full && $start < 0} {
-      set start $column
-    }
-    if {$start >= 0 && (!$full || $column - $start == 6)} {
-      lappend strips [list [expr {[$die xMin] + $start * $bin}] [expr {[$die yMin] + $row * $bin}] \
-        [expr {min([$die xMin] + $column * $bin, [$die xMax])}] [expr {min([$die yMin] + ($row + 1) * $bin, [$die yMax])}]]
-      set start [expr {$full ? $column : -1}]
-    }
-  }
-}
-puts "eco check: $wired routed nets with wire in [llength $strips] strips"
+
+set channel [open $build/eco_strips.txt]
+set strips [split [string trim [read $channel]] \n]
+close $channel
 
 # The checker reads every guide of the block on each call, so the guides are
 # cleared in this session, which writes no database.
@@ -75,39 +26,32 @@ foreach net [$block getNets] {
 }
 
 set found [dict create]
-set again [dict create]
 set index 0
+set report $::env(ECO_CHECK_OUT).part
 foreach strip $strips {
   lassign $strip x0 y0 x1 y1
-  set report $build/eco_check.rpt
   drt::check_drc -box [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]] \
     -output_file $report -marker_name eco_check_[incr index]
   set channel [open $report]
   set text [read $channel]
   close $channel
-  foreach {match type sources corners far_corners layer} [regexp -all -inline \
-      {violation type: ([^\n]+)\n\s*srcs:([^\n]*)\n\s*bbox = \(([^)]+)\) - \(([^)]+)\) on Layer (\S+)} $text] {
-    lassign [split [string map {" " ""} $corners] ,] mx0 my0
-    set mx0 [expr {round($mx0 * $dbu)}]
-    set my0 [expr {round($my0 * $dbu)}]
+  set entries [regexp -all -inline \
+    {violation type: ([^\n]+)\n\s*srcs:([^\n]*)\n\s*bbox = \(([^)]+)\) - \(([^)]+)\) on Layer (\S+)} $text]
+  if {[llength $entries] / 6 != [llength [regexp -all -inline {violation type} $text]]} {
+    error "eco check: unparsed markers in strip $index"
+  }
+  foreach {match type sources corner far_corner layer} $entries {
+    lassign [lmap value [split [string map {" " ""} $corner] ,] {expr {round($value * $dbu)}}] mx0 my0
+    lassign [lmap value [split [string map {" " ""} $far_corner] ,] {expr {round($value * $dbu)}}] mx1 my1
     if {$mx0 < $x0 || $mx0 > $x1 || $my0 < $y0 || $my0 > $y1} continue
-    set key [list $type $layer $mx0 $my0]
-    if {[dict exists $found $key]} continue
-    dict set found $key $sources
-    foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-        dict set again $name 1
-      }
-    }
+    dict set found [list $type $layer $mx0 $my0] [list $mx1 $my1 [regexp -all -inline {net:\S+} $sources]]
   }
 }
-set types [dict create]
-dict for {key sources} $found {
-  dict incr types [lindex $key 0]
-}
-puts "eco check: [dict size $found] markers ([join [lmap {type count} $types {format "%s %d" $type $count}] {, }]), [dict size $again] nets to route again"
+file delete $report
 
-set channel [open $build/eco_again.txt w]
-puts -nonewline $channel [join [dict keys $again] \n]
+set channel [open $::env(ECO_CHECK_OUT) w]
+dict for {key value} $found {
+  puts $channel [join [concat $key $value] \t]
+}
 close $channel
+puts "eco check: [dict size $found] markers in [llength $strips] strips of [file tail $::env(ECO_INPUT)]"

@@ -70,9 +70,11 @@ foreach net [$block getNets] {
   dict set held [$net getName] [list $net $wire $guides]
 }
 puts "eco route $round: [llength $routed] nets to route, [dict size $held] held"
-set channel [open $build/eco_routed.txt a]
-puts $channel [join $routed \n]
-close $channel
+foreach file {eco_routed.txt eco_unchecked.txt} {
+  set channel [open $build/$file a]
+  puts $channel [join $routed \n]
+  close $channel
+}
 
 # The router rewrites the access points of the pins that it routes and
 # crashes on the stale ones of held pins (signal 11 in
@@ -178,17 +180,69 @@ if {$failed} {
   }
   set markers -1
 } else {
+  # A marker against an obstruction is left to the rule check while keep-out
+  # boxes are drawn, since the router reads the boxes as real shapes and a
+  # box can lie on the rerouted net's own pin.
   set channel [open $build/eco_drc.rpt]
   set text [read $channel]
   close $channel
-  set markers [llength [regexp -all -inline {violation type} $text]]
-  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set again $name $net
+  set markers 0
+  foreach {match sources} [regexp -all -inline {violation type: [^\n]+\n\s*srcs:([^\n]*)} $text] {
+    if {[llength $keepouts] && [string match *obstruction:* $sources]} continue
+    incr markers
+    foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set again $name $net
+      }
     }
   }
 }
+
+# strips for the rule check
+# Each 10 um band of rows is cut into runs of 10 um bins that hold wiring of a
+# net routed since the last check, at most 60 um long.
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set bin [expr {10 * $dbu}]
+set columns [expr {([$die xMax] - [$die xMin] + $bin - 1) / $bin}]
+set occupied [dict create]
+set channel [open $build/eco_unchecked.txt]
+set unchecked [lsort -unique [split [string trim [read $channel]] \n]]
+close $channel
+foreach name $unchecked {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [set wire [$net getWire]] eq "NULL"} continue
+  $itr begin $wire
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      for {set row [expr {([$shape yMin] - [$die yMin]) / $bin}]} {$row <= ([$shape yMax] - [$die yMin]) / $bin} {incr row} {
+        for {set column [expr {([$shape xMin] - [$die xMin]) / $bin}]} {$column <= ([$shape xMax] - [$die xMin]) / $bin} {incr column} {
+          dict set occupied $row $column 1
+        }
+      }
+    }
+  }
+}
+set strips {}
+foreach row [lsort -integer [dict keys $occupied]] {
+  set start -1
+  for {set column 0} {$column <= $columns} {incr column} {
+    set full [dict exists $occupied $row $column]
+    if {$full && $start < 0} {
+      set start $column
+    }
+    if {$start >= 0 && (!$full || $column - $start == 6)} {
+      lappend strips [list [expr {[$die xMin] + $start * $bin}] [expr {[$die yMin] + $row * $bin}] \
+        [expr {min([$die xMin] + $column * $bin, [$die xMax])}] [expr {min([$die yMin] + ($row + 1) * $bin, [$die yMax])}]]
+      set start [expr {$full ? $column : -1}]
+    }
+  }
+}
+set channel [open $build/eco_strips.txt w]
+puts -nonewline $channel [join $strips \n]
+close $channel
 
 # The nets for the next round lose their wire there, since the rule check
 # after a clean round names nets without writing a database.
@@ -196,4 +250,4 @@ set channel [open $build/eco_again.txt w]
 puts -nonewline $channel [join [dict keys $again] \n]
 close $channel
 write_db $build/eco_round.odb
-puts "eco route $round: $markers markers, [dict size $again] nets to route again"
+puts "eco route $round: $markers markers, [dict size $again] nets to route again, [llength $strips] strips to check"
