@@ -212,7 +212,7 @@ same test case, 6 threads for the router and 3 for each check:
      - 4 min 58 s, 2 min 20 s
 
 The new markers did not fall below 5 in six rounds, so the stage stops with
-"markers remain after six rounds" on this case, 41 minutes in. Naming
+"markers remain after six rounds" on this case, about 34 minutes in. Naming
 the held neighbour of a net that an earlier round named already moved the
 markers on to that neighbour's other neighbours. The flow's stage therefore
 fails whenever its repair changes nets that it cannot route clean, instead of

@@ -52,3 +52,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 2026-12-25-ufd_pool-eco,ufd_pool,eco,-0.012,-0.030,0.004,,120,12520,"closing ECO on the layout of 2026-12-25-ufd_pool-route routing only the changed nets: 808 hold buffers and 31 resized cells, 1745 nets routed in two rounds in about 27 min at 22 GB; sign-off with --only: lvs and electrical pass, every hold item passes, setup -12.2 ps on 3 endpoints, clock slew and port skew unchanged, 196 routing and 120 deck markers (corner spacing between routed and held wires)"
 2026-12-25-ufd_pool-rebuild,ufd_pool,cts,-0.155,-2.166,0.004,,,,"rebuild with the closure changes: tile rebuilt with its ECO stage (setup +15 ps, hold +10 ps); top tree 994.3 ps at SS against 786.1 ps in the tree trial, down-spine enables -158 ps after the tree and -108 to -298 ps at the first global route, port registers at 1339.9 ps; stopped in global route"
 2026-12-25-ufd_tile-signoff,ufd_tile,signoff,0.093,0.000,0.010,,0,3499,"whole sign-off of the tile rebuilt from the committed tree: SIGNOFF PASS, 28 groups, 18 min at -j 6"
+2026-12-25-ufd_pool-rebuild-2,ufd_pool,grt,-0.566,-185.412,-0.478,0,,12634,"clock controller held at its pins: register tree 770.0 ps at SS (994.3 ps before, 786.1 ps in the tree trial), cts setup -20 ps; global route -434 ps before repair on the tournament, dispatcher gate enables and reset paths, 613 input hold buffers on 46 inputs; not routed"
+2026-12-25-ufd_tile-eco-drc,ufd_tile,eco,,,,,7,,"ECO routing against the router's checker on a tile test case with 19 trial buffers: 242 of 260 checker markers were in the held wiring before the ECO; keep-out rounds in the stage's loop left 18, 5, 8 and 7 new markers over six rounds in about 34 min"

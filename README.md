@@ -20,32 +20,34 @@ south-west pocket. The 60 um keep-out is at the north-east corner, and the
 rings mark the VDD and VSS bump sites. Cells that synthesis left without a
 name are drawn in the unit of the nearest register or memory that they feed.
 
-**The design is not signed off.** The tile passed its whole sign-off on the
-RTL it still has (run 2026-12-24-ufd_tile-signoff-2), and the tile rebuilt
-from the committed tree passed routing, drc, lvs, slack, clocks and
-electrical (run 2026-12-25-ufd_pool-rebuild). The top's last routed
-layout (run 2026-12-25-ufd_pool-route) ended its whole sign-off in SIGNOFF
-OPEN, with slack, clocks and electrical open. Since then the clock
-controller's divider and the dispatcher's preemption decision have changed in
-the RTL, each with a failing test as its reason, so that layout no longer
-matches the RTL. A rebuild from the committed tree, with the outlines fixed
-at freeze, 9.99 um channels, the frame unit held beside its memory for
-placement, a rebalanced phase 0 tree and the ECO stage in the chain, finished
-the tile but was stopped in the top's global route (run
-2026-12-25-ufd_pool-rebuild): global placement moved the clock controller
-about 480 um from its pins, so every clock arrived about 200 ps later and the
-down-spine gate enables missed setup by up to 298 ps. Nothing in the table
-below comes from that rebuild.
+**The design is not signed off.** The tile, rebuilt from the committed
+tree with its outline fixed at freeze, passed its whole sign-off (SIGNOFF
+PASS, run 2026-12-25-ufd_tile-signoff). The top's last routed layout (run
+2026-12-25-ufd_pool-route) ended its whole sign-off in SIGNOFF OPEN, with
+slack, clocks and electrical open, and it no longer matches the RTL: the
+clock controller's divider and the dispatcher's preemption decision have
+changed since, each with a failing test as its reason.
 
-The ECO stage now routes only the changed nets and holds every other wire
-(run 2026-12-25-ufd_pool-eco). On the layout of run 2026-12-25-ufd_pool-route
-it added 808 hold buffers and resized 31 cells and routed 1,745 nets in two
-rounds in about 27 minutes. Sign-off's lvs, electrical and every hold item
-then passed, and setup missed by 12.2 ps on 3 frame-unit endpoints. The new
-wires left 196 routing and 120 DRC markers, mostly corner spacing against the
-held wiring, which the router does not check against special wiring, and the
-clock slew and port skew misses were unchanged. Every open item of
-either level is listed in `signoff/pending` with the run that measured it.
+Two rebuilds of the top from the committed tree have not reached detailed
+routing. In the first (run 2026-12-25-ufd_pool-rebuild), global placement
+drew the clock controller to the north end of the spine and every clock
+arrived about 200 ps late. With the controller held beside its pins, the
+second (run 2026-12-25-ufd_pool-rebuild-2) brought the register tree back to
+770 ps, but its global route read -434 ps of setup before repair, against
+-89 ps on the routed layout, on the tournament's first stage, the
+dispatcher's clock-gate enables and the reset synchronizer's paths, and 46
+scan inputs took hold chains where 4 had before. Nothing in the table below
+comes from either rebuild.
+
+The ECO stage routes only the changed nets and holds every other wire. On
+the routed layout it fixed every hold item and all but 12.2 ps of setup
+(run 2026-12-25-ufd_pool-eco), but the router does not check corner spacing
+and end-of-line rules against the held wiring, and 196 routing and 120 DRC
+markers were left. The stage now checks each clean round with the router's
+checker, counts only markers that its input lacks, and routes their nets
+again around keep-out boxes (run 2026-12-25-ufd_tile-eco-drc); this has run
+on the tile only. Every open item of either level is listed in
+`signoff/pending` with the run that measured it.
 
 ## Targets and results
 
@@ -54,20 +56,20 @@ D = 4, on the commit that adds this table.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.176 ns, WNS >= 0 | tile +91.6 ps in sign-off; top -27.9 ps in sign-off in func (22 endpoints) and capture (23), on long-wire paths in the frame unit and the tournament ; top -12.2 ps on 3 endpoints after the closing ECO on that layout | 2026-12-24-ufd_tile-signoff-2, 2026-12-25-ufd_pool-route, 2026-12-25-ufd_pool-eco |
-| hold at FF | WNS >= 0 | tile +9.7 ps in sign-off; top -12.3 ps at FF in func and capture at one endpoint (from `scan_in[69]`), -18.3 ps at FF in shift on 319 endpoints, and -26.5 ps at SS in shift, in sign-off ; every hold item of the top passes after the closing ECO on that layout | 2026-12-24-ufd_tile-signoff-2, 2026-12-25-ufd_pool-route, 2026-12-25-ufd_pool-eco |
-| throughput | at most 36 cycles per job | 10.85 cycles per job | bench `+test=workload`, 2026-12-24-ufd_tile-signoff-2 |
+| core clock, setup at SS | 1.176 ns, WNS >= 0 | tile +92.6 ps in sign-off; top -27.9 ps in sign-off in func (22 endpoints) and capture (23), on long-wire paths in the frame unit and the tournament ; top -12.2 ps on 3 endpoints after the closing ECO on that layout | 2026-12-25-ufd_tile-signoff, 2026-12-25-ufd_pool-route, 2026-12-25-ufd_pool-eco |
+| hold at FF | WNS >= 0 | tile +9.7 ps in sign-off; top -12.3 ps at FF in func and capture at one endpoint (from `scan_in[69]`), -18.3 ps at FF in shift on 319 endpoints, and -26.5 ps at SS in shift, in sign-off ; every hold item of the top passes after the closing ECO on that layout | 2026-12-25-ufd_tile-signoff, 2026-12-25-ufd_pool-route, 2026-12-25-ufd_pool-eco |
+| throughput | at most 36 cycles per job | 10.85 cycles per job | bench `+test=workload`, 2026-12-25-ufd_tile-signoff |
 | deadline misses below 90% load | 0 | 0 | bench `+test=load90` |
 | cycles from JOB to CARRY | at most 270 on average | 36.8 (model) | `python3 model/ufd_model.py --cycles` |
-| tile size | about 25,000 instances | 25,840 synthesized, 26,146 after routing | 2026-12-24-ufd_tile-signoff |
+| tile size | about 25,000 instances | 25,840 synthesized, 26,146 after routing | 2026-12-25-ufd_tile-signoff |
 | top size | at most 54,000 synthesized cells (1.5 x 36,000) | 49,020 synthesized and 68,393 after routing, in sign-off's counts (7,411 of them hold buffers) | 2026-12-25-ufd_pool-route |
 | tile utilization | 54%, 2:1 | 53.4% at the floorplan, 56.59 x 113.18 um | 2026-12-23-ufd_tile-route-3 |
 | top utilization | 52% | 52.2% of the free area at the floorplan, 184.90 x 530.28 um | 2026-12-23-ufd_pool-grt-3 (the same floorplan in 2026-12-24-ufd_pool-route) |
 | scan chains | at most 350 flops, within 5% | 8 tile chains of 327 or 328, 50 top chains of 323 or 324; the scan shift simulation passed through all 114 chains of the routed top with its tiles (392 shift edges), on the chains as reordered by clock leaf | `make ci-targets`, `make scan-shift`, 2026-12-25-ufd_pool-route |
 | scan capture | unstaggered | capture simulation through every chain of both routed netlists: tile 2,620 and top 37,140 bits compared, 0 mismatches; the pulses came at cycles 20 and 21 on the top and all eight tile pins and at 24 on the fabric clock | `make capture-sim`, 2026-12-25-ufd_pool-capture |
-| hold buffers | under 8% of cell area | tile 1.75%; top 6.05% | 2026-12-24-ufd_tile-signoff, 2026-12-25-ufd_pool-route |
-| SLVT share | at most 25% of cells | tile 16.9%, top 7.1% | 2026-12-24-ufd_tile-signoff, 2026-12-25-ufd_pool-route |
-| DRC | no class beyond a stock block's | tile and top pass sign-off's drc, lvs and routing checks ; after the closing ECO the top has 120 deck and 196 routing markers, corner spacing between rerouted and held wires | 2026-12-24-ufd_tile-signoff-2, 2026-12-25-ufd_pool-route, 2026-12-25-ufd_pool-eco |
+| hold buffers | under 8% of cell area | tile 1.75%; top 6.05% | 2026-12-25-ufd_tile-signoff, 2026-12-25-ufd_pool-route |
+| SLVT share | at most 25% of cells | tile 16.9%, top 7.1% | 2026-12-25-ufd_tile-signoff, 2026-12-25-ufd_pool-route |
+| DRC | no class beyond a stock block's | tile and top pass sign-off's drc, lvs and routing checks ; after the closing ECO the top has 120 deck and 196 routing markers, corner spacing between rerouted and held wires | 2026-12-25-ufd_tile-signoff, 2026-12-25-ufd_pool-route, 2026-12-25-ufd_pool-eco |
 | IR drop | under 3% per rail at 1.25 times | tile 0.09% VDD and 0.11% VSS in func from the workload's gate-level activity, 0.05% in shift; top: sign-off's IR passes with VDD 1.69% against its 1.8%; the own checks read VDD 2.09% and VSS 1.51% in func from the workload's gate-level activity, with every pin annotated, and VDD 1.19% and VSS 1.10% in shift from the shift simulation | `flow/checks/ir.tcl`, 2026-12-25-ufd_pool-route |
 | mutants | 26 of 30 and 14 of 20 | tile 27 of 30 and 19 of 20; top 27 of 30 and 19 of 20; every survivor left is explained in the case notes | 2026-12-25-mutants, and `make ci` on commit 184b1ed for the top |
 
