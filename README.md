@@ -34,7 +34,7 @@ drew the clock controller to the north end of the spine and every clock
 arrived about 200 ps late. With the controller held beside its pins, the
 second (run 2026-12-25-ufd_pool-rebuild-2) brought the register tree back to
 770 ps, but its global route read -434 ps of setup before repair, against
--89 ps on the routed layout, on the tournament's first stage, the
+-89 ps on the previous layout (run 2026-12-24-ufd_pool-grt-2), on the tournament's first stage, the
 dispatcher's clock-gate enables and the reset synchronizer's paths, and 46
 scan inputs took hold chains where 4 had before. Nothing in the table below
 comes from either rebuild.
@@ -45,8 +45,9 @@ the routed layout it fixed every hold item and all but 12.2 ps of setup
 and end-of-line rules against the held wiring, and 196 routing and 120 DRC
 markers were left. The stage now checks each clean round with the router's
 checker, counts only markers that its input lacks, and routes their nets
-again around keep-out boxes (run 2026-12-25-ufd_tile-eco-drc); this has run
-on the tile only. Every open item of either level is listed in
+again around keep-out boxes. On a tile test case 7 new markers were still
+left after six rounds (run 2026-12-25-ufd_tile-eco-drc), so the stage now
+stops on a level whose repair it cannot route clean. Every open item of either level is listed in
 `signoff/pending` with the run that measured it.
 
 ## Targets and results
