@@ -99,9 +99,12 @@ What is next
 - Keep the clock controller's root gates at the pins, but release the reset
   synchronizer, or give its output a placed buffer tree, so that reset paths
   do not cross the spine.
-- Find why 46 scan inputs need hold chains after the clock edits (the tree
-  stage's repair had covered them) and place the chains along the route to
-  their loads instead of at the pin.
+- Find why 46 scan inputs need hold chains, and place the chains along the
+  route to their loads instead of at the pin. On the tree stage's database,
+  with placement estimates and both corners loaded, 23 scan inputs already
+  missed hold, 19 of them into tiles 5 to 7 of the east column, worst
+  ``scan_in[48]`` at -193.6 ps into ``u_tile_6/scan_in[0]``. The tree
+  stage's hold repair had left them (hold WNS -0.167 ns there).
 - The tournament's first stage needs its group select beside its deadline
   registers, in placement or in the RTL.
 
