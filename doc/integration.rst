@@ -584,17 +584,16 @@ its figure. Those that concern the chip are:
    * - channels beside the tiles
      - 10.04 um against 10 um
      - none
-   * - test entry
-     - a ``scan_clk`` edge that registers no ``scan_en`` after an exit with
-       shift_ph0 stopped high
-     - a tester counting ``scan_clk`` edges from ``test_mode`` may be one
-       edge off at entry
-   * - netlist capture simulation
-     - not yet run
-     - the capture pulse counts rest on the clock controller's own bench
-   * - a stale preemption decision
-     - found by reading the dispatcher, not reached by the bench
-     - none at the ports
+   * - a stale preemption victim
+     - found by the design review of the stale-decision fix, not reached by
+       the bench
+     - none at the ports, a job may pay a save and a reload
+
+These figures come from the layout of run ``2026-12-25-ufd_pool-route``,
+which predates the RTL changes for test entry and the stale preemption
+decision. The test entry count is now stated in the test protocol and
+checked by ``make capture-check``, and the netlist capture simulation
+passed on both routed netlists (run ``2026-12-25-ufd_pool-capture``).
 
 Not built by ``make handoff``: layout views of the memories, a Liberty of
 the pool in shift or capture, and an LVS of the pool's GDS against its
