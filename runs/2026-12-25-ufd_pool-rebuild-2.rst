@@ -108,5 +108,7 @@ What is next
 - The tournament's first stage needs its group select beside its deadline
   registers, in placement or in the RTL.
 
-The stage's repair was still running when the session's time for runs ended,
-so this layout was not routed.
+The global route stage was stopped after 4 h 47 min, still in the repair that
+follows the ``grt:`` report, which it had reached after about 3 h (the stage
+took about 1 h 50 min on the previous layout). It wrote no database, and this
+layout was not routed.
