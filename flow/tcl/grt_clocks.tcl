@@ -42,6 +42,7 @@ report_stage grt-clocks-before
 global_route -start_incremental
 repair_timing -setup -setup_margin 40 -repair_tns 100
 source flow/tcl/eco_clocks.tcl
+report_stage grt-clocks-edits
 
 # Slew: 48 pins read over 0.32 ns at SS on the previous layout's extracted
 # wires, the worst the inputs of the repeaters that carry the link buses
@@ -55,3 +56,4 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/grt_congestion_wires.rpt
 estimate_parasitics -global_routing
 report_stage grt-clocks
+report_checks -path_delay max -group_path_count 12 -endpoint_path_count 1 -format end -digits 1

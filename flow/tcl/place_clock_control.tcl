@@ -1,12 +1,18 @@
-# clock controller and reset synchronizer beside their pins
+# clock controller beside its pins
 # Left free, global placement drew the clock controller and the reset
 # synchronizer to the north end of the spine, about 480 um from core_clk and
 # core_rst_n on the west edge, and the root net then carried 606.6 um of sink
 # wire against 66.8 um with the controller at the pins (run
-# 2026-12-25-ufd_pool-rebuild). Their registers and gates are held in a block
-# between the ring memories and tile 0, beside the two pins, during global
-# placement. The scan clock gate stays free, since it drives the scan_clk
-# output on the south edge.
+# 2026-12-25-ufd_pool-rebuild). The cells on the clock path, the divider,
+# the phase buffers and each clock mux's gates and state flops, are held in a
+# block between the ring memories and tile 0, beside the two pins, during
+# global placement.
+# The controller's step and state registers, its scan enable registers and
+# the reset synchronizer stay free: held in the block as well, they took the
+# test reset 107 endpoints below zero at the first global route, since their
+# loads stand along the spine (run 2026-12-25-ufd_pool-rebuild-2). The scan
+# clock gate stays free, since it drives the scan_clk output on the south
+# edge.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -22,12 +28,12 @@ set controller {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[[$inst getMaster] getType] ne "CORE"} continue
-  if {![string match u_test_control.* $name] && ![string match u_reset_sync.* $name]} continue
-  if {$name eq "u_test_control.u_scan_clock"} continue
+  if {![string match u_test_control.g_core_mux* $name] && ![string match u_test_control.u_fabric_mux.* $name]
+      && ![string match u_test_control.u_phase_* $name] && ![string match u_test_control.divider* $name]} continue
   lappend controller [list $name $inst]
 }
-if {[llength $controller] < 60} {
-  error "clock controller: [llength $controller] cells found, expected the muxes, phases, divider and reset synchronizer"
+if {[llength $controller] != 54} {
+  error "clock controller: [llength $controller] cells found, expected 54 of the six muxes, four phases and the divider"
 }
 set controller [lmap item [lsort -index 0 $controller] {lindex $item 1}]
 
