@@ -57,21 +57,23 @@ Make targets
        to the nearest leaf net of its tree that arrives when it should
        (``eco_clocks.tcl``). Slew, setup at SS and hold at FF are then
        repaired, and only the new and resized cells are legalized. The
-       changed nets, and those whose M1 wiring crosses a changed cell, are
-       routed again while every other net is held as fixed special wiring,
-       and each held net gets its wire and guides back afterwards
-       (``eco_route.tcl``). Each round runs in a separate session, and
-       every net that a router marker names is routed again in the next
-       round. The router misses most corner-spacing and end-of-line
-       markers against special wiring, so after a clean round its checker
-       runs with every net regular over the strips that hold the wiring
-       routed since the last check, on the round's result and on the ECO's
-       placed input side by side (``eco_check.tcl``). Only the markers that
-       the input lacks count (``eco_markers.py``). Their rerouted nets
-       are routed again with every such marker's box drawn as an
-       obstruction on its layer, up to six rounds in all. A level without
-       edits of its own that meets timing and its limits on its extracted
-       wires is written unchanged.
+       changed nets, and those whose M1 wiring crosses a changed cell, lose
+       their wire and get guides from an incremental global route. The
+       detailed router then runs with every other net in place as an
+       ordinary net (``eco_route.tcl``), so it checks the new wires against
+       the held ones and may move a held net to clear a violation. A route
+       that stops on a pin without access (DRT-1231) runs again in a new
+       session with that pin's net unwired as well, and a route that ends
+       with violations is followed by a route of every signal net from its
+       guides. The router misses some spacing markers where its worker
+       boxes meet, so after each clean route its checker runs over the
+       strips that hold every changed net, on the result and on the ECO's
+       placed input side by side (``eco_check.tcl``). The nets of each
+       marker that the input lacks (``eco_markers.py``) are routed again in
+       the next try, up to six tries (``ECO_TRIES``), and the stage fails if
+       violations or new markers remain. A level without edits of its own
+       that meets timing and its limits on its extracted wires is written
+       unchanged.
    * - ``LEVEL-final``
      - Fill, final database, netlist, DEF, SPEF and GDS from ``eco.odb``.
    * - ``ufd_tile-abstract``, ``ufd_tile-views``

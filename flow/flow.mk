@@ -130,40 +130,43 @@ ufd_pool_ECO_SOURCE = grid
 ufd_pool_ECO_STEPS = flow/tcl/eco_clocks.tcl
 ufd_tile-eco: ufd_tile-route
 ufd_pool-eco: ufd_pool-grid
-# The rule check runs on the round's result and on the ECO's input side by
-# side, each on half the cores.
+# The changed nets are routed with every other net as it is, and every net
+# is routed again from its guides when that route ends with violations. Each
+# clean route is checked on its result and on the ECO's input side by side,
+# each on half the cores, and the nets of new markers go to the next try.
+# ECO_ROUTE_ITERATIONS, if set, caps the router's iterations.
+ECO_TRIES ?= 6
 ECO_CHECK = openroad -no_init -no_splash -exit -threads $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
 $(LEVELS:%=%-eco): %-eco:
 	$(STAGE) $(BUILD)/$*/eco.stamp $(BUILD)/$*/eco.odb -- \
 	  $(BUILD)/$*/$($*_ECO_SOURCE).odb flow/tcl/load.tcl flow/tcl/eco_extract.tcl flow/tcl/eco.tcl flow/tcl/eco_route.tcl \
 	  flow/tcl/eco_check.tcl flow/eco_markers.py flow/tcl/hold_cells.tcl $($*_ECO_STEPS) $($*_SDC) \
 	  $(wildcard constraints/$*/*.tcl) -- \
-	  "rm -f $(BUILD)/$*/eco.odb $(BUILD)/$*/eco_placed.odb $(BUILD)/$*/eco_round.odb \
-	     $(BUILD)/$*/eco_again.txt $(BUILD)/$*/eco_routed.txt $(BUILD)/$*/eco_unchecked.txt \
-	     $(BUILD)/$*/eco_keepout.txt $(BUILD)/$*/eco_named.txt && \
+	  "rm -f $(BUILD)/$*/eco.odb $(BUILD)/$*/eco_placed.odb $(BUILD)/$*/eco_round.odb $(BUILD)/$*/eco_routed.odb \
+	     $(BUILD)/$*/eco_again.txt $(BUILD)/$*/eco_access.txt $(BUILD)/$*/eco_whole $(BUILD)/$*/eco_changed.txt && \
 	   BUILD=$(BUILD) LEVEL=$* ECO_SOURCE=$($*_ECO_SOURCE) \
 	     $(OPENROAD) -log $(BUILD)/$*/eco_extract.log flow/tcl/eco_extract.tcl && \
 	   BUILD=$(BUILD) LEVEL=$* SDC_FILE=$($*_SDC) CORNERS='slow fast' DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	   ECO_SOURCE=$($*_ECO_SOURCE) ECO_STEPS='$($*_ECO_STEPS)' \
 	   $(OPENROAD) -log $(BUILD)/$*/eco.log flow/tcl/eco.tcl && \
 	 input=$(BUILD)/$*/eco_placed.odb && \
-	 for round in 1 2 3 4 5 6; do \
+	 for try in $(shell seq $(ECO_TRIES)); do \
 	   [ -f $(BUILD)/$*/eco.odb ] && break; \
-	   BUILD=$(BUILD) LEVEL=$* ECO_INPUT=\$$input ECO_ROUND=\$$round \
-	     $(OPENROAD) -log $(BUILD)/$*/eco_route_\$$round.log flow/tcl/eco_route.tcl || exit 1; \
+	   BUILD=$(BUILD) LEVEL=$* ECO_INPUT=\$$input ECO_TRY=\$$try ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
+	     $(OPENROAD) -log $(BUILD)/$*/eco_route_\$$try.log flow/tcl/eco_route.tcl || exit 1; \
+	   [ -f $(BUILD)/$*/eco_routed.odb ] || continue; \
+	   mv $(BUILD)/$*/eco_routed.odb $(BUILD)/$*/eco_round.odb; \
 	   input=$(BUILD)/$*/eco_round.odb; \
-	   [ -s $(BUILD)/$*/eco_again.txt ] && continue; \
 	   BUILD=$(BUILD) LEVEL=$* ECO_INPUT=$(BUILD)/$*/eco_placed.odb ECO_CHECK_OUT=$(BUILD)/$*/eco_check_input.txt \
-	     $(ECO_CHECK) -log $(BUILD)/$*/eco_check_input_\$$round.log flow/tcl/eco_check.tcl & input_check=\$$!; \
+	     $(ECO_CHECK) -log $(BUILD)/$*/eco_check_input_\$$try.log flow/tcl/eco_check.tcl & input_check=\$$!; \
 	   BUILD=$(BUILD) LEVEL=$* ECO_INPUT=\$$input ECO_CHECK_OUT=$(BUILD)/$*/eco_check_round.txt \
-	     $(ECO_CHECK) -log $(BUILD)/$*/eco_check_round_\$$round.log flow/tcl/eco_check.tcl || exit 1; \
+	     $(ECO_CHECK) -log $(BUILD)/$*/eco_check_round_\$$try.log flow/tcl/eco_check.tcl || exit 1; \
 	   wait \$$input_check || exit 1; \
 	   $(PYTHON_EXE) flow/eco_markers.py $(BUILD)/$*/eco_check_round.txt $(BUILD)/$*/eco_check_input.txt \
-	     $(BUILD)/$*/eco_routed.txt $(BUILD)/$*/ || exit 1; \
-	   rm $(BUILD)/$*/eco_unchecked.txt; \
+	     $(BUILD)/$*/ || exit 1; \
 	   [ -s $(BUILD)/$*/eco_again.txt ] || cp $(BUILD)/$*/eco_round.odb $(BUILD)/$*/eco.odb; \
 	 done; \
-	 [ -f $(BUILD)/$*/eco.odb ] || { echo \"eco: markers remain after six rounds, see $(BUILD)/$*/eco_drc.rpt and eco_check_round.txt\" >&2; exit 1; }"
+	 [ -f $(BUILD)/$*/eco.odb ] || { echo \"eco: violations or new markers remain after $(ECO_TRIES) tries, see $(BUILD)/$*/eco_drc.rpt and eco_check_round.txt\" >&2; exit 1; }"
 ufd_tile-final: ufd_tile-eco
 ufd_pool-final: ufd_pool-eco
 $(LEVELS:%=%-final): %-final:

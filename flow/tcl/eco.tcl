@@ -166,10 +166,7 @@ foreach net [$block getNets] {
 }
 puts "eco: $crossing more nets routed again, their M1 wiring crossing a changed cell"
 
-# The changed nets are routed in rounds of their own (eco_route.tcl), each
-# in a session of its own on the database that the last one wrote, since the
-# router keeps the pin access of one run for the next in the same session
-# and held pins stay without access there (DRT-0218).
+# routed by eco_route.tcl in sessions of its own
 if {[dict size $touched] == 0} {
   write_db $build/eco.odb
   puts "eco: nothing to route"

@@ -1,14 +1,15 @@
 source flow/tcl/load.tcl
 
-# rule check in the strips of the last round
-# The router misses most corner-spacing and end-of-line markers of its new
-# wires against held special wiring. Once a round is clean, the router's own
-# checker runs with every net regular over the strips that hold the round's
-# wiring, on the round's result and on the ECO's placed input, and only the
-# markers that the input lacks count (flow/eco_markers.py). The checker
-# reads 552 markers over the whole routed tile that were there before any ECO
-# (run 2026-12-25-ufd_tile-eco-drc). Every strip is checked with 1 um around
-# it, and a marker counts in the strip that holds its lower left corner, since
+# rule check in the strips of the last route
+# The router can leave spacing markers where its worker boxes meet, which it
+# does not see itself (two M3 via enclosures 2 nm apart at a corner on the
+# tile test case, run 2026-12-25-ufd_tile-eco-converge). Its own checker
+# therefore runs over the strips that hold every net that the ECO changed,
+# on the route's result and on the ECO's placed input, and only the markers
+# that the input lacks count (flow/eco_markers.py). The checker reads 552
+# markers over the whole routed tile that were there before any ECO (run
+# 2026-12-25-ufd_tile-eco-drc). Every strip is checked with 1 um around it,
+# and a marker counts in the strip that holds its lower left corner, since
 # shapes cut at a box's edge give false markers there.
 read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
