@@ -39,15 +39,16 @@ dispatcher's clock-gate enables and the reset synchronizer's paths, and 46
 scan inputs took hold chains where 4 had before. Nothing in the table below
 comes from either rebuild.
 
-The ECO stage routes only the changed nets and holds every other wire. On
-the routed layout it fixed every hold item and all but 12.2 ps of setup
-(run 2026-12-25-ufd_pool-eco), but the router does not check corner spacing
-and end-of-line rules against the held wiring, and 196 routing and 120 DRC
-markers were left. The stage now checks each clean round with the router's
-checker, counts only markers that its input lacks, and routes their nets
-again around keep-out boxes. On a tile test case 7 new markers were still
-left after six rounds (run 2026-12-25-ufd_tile-eco-drc), so the stage now
-stops on a level whose repair it cannot route clean. Every open item of either level is listed in
+The ECO stage used to route only the changed nets and hold every other wire
+as special wiring. On the routed top that fixed every hold item and all but
+12.2 ps of setup (run 2026-12-25-ufd_pool-eco), but the router does not
+check corner spacing and end-of-line rules against special wiring, and 196
+routing and 120 DRC markers were left. The stage now routes with every held
+net as an ordinary net, checks each clean route with the router's checker
+against its input, and routes the nets of new markers again. On a tile test
+case with 19 trial buffers it converged in three tries (66 min, 327 held
+nets moved, no new markers, run 2026-12-25-ufd_tile-eco-converge); the top
+has not been run with it. Every open item of either level is listed in
 `signoff/pending` with the run that measured it.
 
 ## Targets and results
