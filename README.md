@@ -28,16 +28,21 @@ slack, clocks and electrical open, and it no longer matches the RTL: the
 clock controller's divider and the dispatcher's preemption decision have
 changed since, each with a failing test as its reason.
 
-Two rebuilds of the top from the committed tree have not reached detailed
+Three rebuilds of the top from the committed tree have not reached detailed
 routing. In the first (run 2026-12-25-ufd_pool-rebuild), global placement
 drew the clock controller to the north end of the spine and every clock
 arrived about 200 ps late. With the controller held beside its pins, the
 second (run 2026-12-25-ufd_pool-rebuild-2) brought the register tree back to
-770 ps, but its global route read -434 ps of setup before repair, against
--89 ps on the previous layout (run 2026-12-24-ufd_pool-grt-2), on the tournament's first stage, the
-dispatcher's clock-gate enables and the reset synchronizer's paths, and 46
-scan inputs took hold chains where 4 had before. Nothing in the table below
-comes from either rebuild.
+770 ps, but the reset synchronizer, held there too, took the test reset
+across the spine, and its global route read -566 ps of setup. The third
+(run 2026-12-25-ufd_pool-rebuild-3) holds only the clock path of the
+controller. Its register tree is at 787.6 ps, and its global route read
+-195 ps and -3.2 ns before the stage's repair. After the repair setup and
+hold both read +4 ps on the global-route wires, with hold buffers at 7.17% of
+the cell area and one clock net of the shift path over the slew limit. Its
+detailed route was stopped at the end of the session, and the next one
+starts from the stage's database. Nothing in the table below comes from
+these rebuilds.
 
 The ECO stage used to route only the changed nets and hold every other wire
 as special wiring. On the routed top that fixed every hold item and all but
