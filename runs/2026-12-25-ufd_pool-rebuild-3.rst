@@ -158,8 +158,16 @@ On placement estimates the cuts found 2,458 long wires, against 3,386 on the
 global-route estimate. They took at most 18 minutes, against 55 to 76
 minutes in the committed stage (both read from the logs at intervals).
 The end of the incremental session, which routes the cut nets and runs the
-detailed placement, had not finished 17 minutes after the cuts, so the
-saving is smaller than the cuts alone suggest, and the trial's slack after
-the cuts was not reached.
+detailed placement, took over 17 minutes more, so the saving is smaller
+than the cuts alone suggest. The slack after it was much worse than the
+committed stage's:
+
+::
+
+    grt-clocks: 66428 cells, 12200.0 um2, 7.7% SLVT, 5005 hold buffers, 4.17% of cell area
+    grt-clocks: setup WNS -0.530 ns, TNS -11.558 ns, hold WNS -0.449 ns, TNS -68.741 ns
+
+against -142 ps and -6.6 ns, so the cuts on placement estimates are not
+taken. Why the fewer cuts cost more setup was not found.
 The session ended before the trial reached its hold repair, so the hold
 step's time and result on placement estimates were not measured.
