@@ -123,11 +123,12 @@ ufd_pool-grid: ufd_pool-route
 # closing repair, timed on the extracted wires, with only the changed nets
 # routed again: the tile after its detailed route, the top after its grid
 # stage, where the links' down-spine gates get more clock delay if their
-# enables need it and clock pins far from their leaf or late at a port move
-# to another net of their tree
+# enables need it, clock pins far from their leaf or late at a port move
+# to another net of their tree, and long clock-path nets above the trees'
+# roots get buffers
 ufd_tile_ECO_SOURCE = route
 ufd_pool_ECO_SOURCE = grid
-ufd_pool_ECO_STEPS = flow/tcl/eco_clocks.tcl
+ufd_pool_ECO_STEPS = flow/tcl/eco_clocks.tcl flow/tcl/eco_clock_nets.tcl
 ufd_tile-eco: ufd_tile-route
 ufd_pool-eco: ufd_pool-grid
 # The changed nets are routed with every other net as it is, and every net
