@@ -124,11 +124,12 @@ ufd_pool-grid: ufd_pool-route
 # routed again: the tile after its detailed route, the top after its grid
 # stage, where the links' down-spine gates get more clock delay if their
 # enables need it, clock pins far from their leaf or late at a port move
-# to another net of their tree, and long clock-path nets above the trees'
-# roots get buffers
+# to another net of their tree, long clock-path nets above the trees' roots
+# get buffers, and clock-path cells against the keep-out move away from it
 ufd_tile_ECO_SOURCE = route
 ufd_pool_ECO_SOURCE = grid
-ufd_pool_ECO_STEPS = flow/tcl/eco_clocks.tcl flow/tcl/eco_clock_nets.tcl
+ufd_pool_ECO_STEPS = flow/tcl/eco_clocks.tcl flow/tcl/eco_clock_nets.tcl flow/tcl/eco_keepout_clearance.tcl
+ufd_pool_ECO_INPUTS = $(BUILD)/ufd_pool/route_drc.rpt
 ufd_tile-eco: ufd_tile-route
 ufd_pool-eco: ufd_pool-grid
 # The changed nets are routed with every other net as it is, and every net
@@ -141,7 +142,7 @@ ECO_CHECK = openroad -no_init -no_splash -exit -threads $(shell echo $$(( ($(NUM
 $(LEVELS:%=%-eco): %-eco:
 	$(STAGE) $(BUILD)/$*/eco.stamp $(BUILD)/$*/eco.odb -- \
 	  $(BUILD)/$*/$($*_ECO_SOURCE).odb flow/tcl/load.tcl flow/tcl/eco_extract.tcl flow/tcl/eco.tcl flow/tcl/eco_route.tcl \
-	  flow/tcl/eco_check.tcl flow/eco_markers.py flow/tcl/hold_cells.tcl $($*_ECO_STEPS) $($*_SDC) \
+	  flow/tcl/eco_check.tcl flow/eco_markers.py flow/tcl/hold_cells.tcl $($*_ECO_STEPS) $($*_ECO_INPUTS) $($*_SDC) \
 	  $(wildcard constraints/$*/*.tcl) -- \
 	  "rm -f $(BUILD)/$*/eco.odb $(BUILD)/$*/eco_placed.odb $(BUILD)/$*/eco_round.odb $(BUILD)/$*/eco_routed.odb \
 	     $(BUILD)/$*/eco_again.txt $(BUILD)/$*/eco_access.txt $(BUILD)/$*/eco_whole $(BUILD)/$*/eco_changed.txt && \

@@ -60,13 +60,17 @@ repair_timing -setup -setup_margin 5 -repair_tns 100
 source flow/tcl/hold_cells.tcl
 repair_timing -hold -hold_margin 10
 
-# new and resized cells
+# new, resized and moved cells (a step lists the cells that it moved in
+# ::eco_moved)
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
     dict set changed $name $inst
   }
+}
+foreach name [expr {[info exists ::eco_moved] ? $::eco_moved : {}}] {
+  dict set changed $name [$block findInst $name]
 }
 puts "eco: [dict size $changed] new or resized cells"
 
