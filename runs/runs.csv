@@ -57,3 +57,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 2026-12-25-ufd_tile-eco-converge,ufd_tile,eco,,,,,0,,"ECO stage with every held net routed as an ordinary net, on the tile test case with 19 trial buffers: converged in three tries (new checker markers 4, 3, 0, router clean each time) in 67 min at 11.0 GB, 327 held nets moved; one route of it alone 22 min at 10.8 GB, a route of every net from its guides 44 min at 12.8 GB with 14,152 held nets moved and 233 markers at new places; with the router capped at two iterations the stage failed as it should (3,879 violations after the fallback, no eco.odb)"
 2026-12-25-ufd_pool-rebuild-3,ufd_pool,cts,-0.008,-0.025,-0.145,,,11633,"only the clock path of the controller held at the pins (54 cells), reset synchronizer and state registers free; register tree 787.6 ps at SS; 4963 hold buffers = 4.34%"
 2026-12-25-ufd_pool-rebuild-3,ufd_pool,grt,0.004,0.000,0.004,0,,13066,"-734 ps before the first repair, +35 ps after it and the clock edits, -142 ps after the long-wire cuts, -195 ps / -3.2 ns at the stage's global route; 9500 hold buffers = 7.17%; one clock slew miss (750 ps, test branch of core mux 1); stage 4 h 0 min on 8 threads; detailed route stopped after its 0th iteration (41574 violations)"
+2026-12-26-ufd_tile-signoff,ufd_tile,signoff,0.093,0.000,0.010,,0,3499,"whole sign-off of the tile on the committed tree after its ECO stage ran again and wrote the level unchanged: SIGNOFF PASS, 28 groups, 73 min at -j 1"
