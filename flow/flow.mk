@@ -144,7 +144,7 @@ $(LEVELS:%=%-eco): %-eco:
 	  $(BUILD)/$*/$($*_ECO_SOURCE).odb flow/tcl/load.tcl flow/tcl/eco_extract.tcl flow/tcl/eco.tcl flow/tcl/eco_route.tcl \
 	  flow/tcl/eco_check.tcl flow/eco_markers.py flow/tcl/hold_cells.tcl $($*_ECO_STEPS) $($*_ECO_INPUTS) $($*_SDC) \
 	  $(wildcard constraints/$*/*.tcl) -- \
-	  "rm -f $(BUILD)/$*/eco.odb $(BUILD)/$*/eco_placed.odb $(BUILD)/$*/eco_round.odb $(BUILD)/$*/eco_routed.odb \
+	  "rm -f $(BUILD)/$*/eco_violations_*.odb $(BUILD)/$*/eco.odb $(BUILD)/$*/eco_placed.odb $(BUILD)/$*/eco_round.odb $(BUILD)/$*/eco_routed.odb \
 	     $(BUILD)/$*/eco_again.txt $(BUILD)/$*/eco_access.txt $(BUILD)/$*/eco_whole $(BUILD)/$*/eco_changed.txt && \
 	   BUILD=$(BUILD) LEVEL=$* ECO_SOURCE=$($*_ECO_SOURCE) \
 	     $(OPENROAD) -log $(BUILD)/$*/eco_extract.log flow/tcl/eco_extract.tcl && \

@@ -4,12 +4,15 @@
 # its edge, so a cell may stand against it. The detailed route of the rebuilt
 # top ended with one marker that 60 optimization iterations did not clear: M4
 # spacing between the keep-out and the output net of tile link 5's entry-4
-# clock gate, which stands 0.16 um from it (run 2026-12-26-ufd_pool-route).
-# For each marker of the detailed route's last report between an obstruction
-# and one net, the cell of that net nearest the marker, if it stands within
-# 2 um of the keep-out, moves 1.5 um away from it, and the ECO legalizes it
-# and routes its nets again. Of the 129 cells with a clock pin within 0.5 um
-# of the keep-out, only this one had a marker.
+# clock gate, which stood 0.16 um west of it while the net's root buffer
+# stands under its south edge, so the net ran along the keep-out's edge (run
+# 2026-12-26-ufd_pool-route). An ECO that moved the gate 1.5 um west left the
+# same marker 0.3 um lower, since the net still turned round the keep-out's
+# corner. For each marker of the detailed route's last report between an
+# obstruction and one net, the cell of that net nearest the marker, if it
+# stands within 2 um of the keep-out, moves to the mean of the net's other
+# cells, kept 1.5 um outside the keep-out on the side nearer that point, and
+# the ECO legalizes it and routes its nets again.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -73,16 +76,39 @@ foreach {match sources bx0 by0 bx1 by1} [regexp -all -inline \
     puts "eco keep-out: [$best getName] of marker net [$net getName] is not beside the keep-out, left"
     continue
   }
-  lassign [$best getLocation] x y
-  if {$west} {
-    set x [expr {$kx0 - $away - ($x1 - $x0)}]
-  } else {
-    set y [expr {$ky0 - $away - ($y1 - $y0)}]
+  # the mean of the net's other cells
+  set sum_x 0
+  set sum_y 0
+  set others 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $best} continue
+    lassign [$inst getLocation] ox oy
+    incr sum_x $ox
+    incr sum_y $oy
+    incr others
+  }
+  if {!$others} {
+    error "eco keep-out: marker net [$net getName] has no other cell"
+  }
+  set width [expr {$x1 - $x0}]
+  set height [expr {$y1 - $y0}]
+  set x [expr {$sum_x / $others}]
+  set y [expr {$sum_y / $others}]
+  # kept outside the keep-out, grown by the clearance, on the nearer side
+  if {$x + $width > $kx0 - $away && $x < $kx1 + $away && $y + $height > $ky0 - $away && $y < $ky1 + $away} {
+    set to_west [expr {$x + $width - ($kx0 - $away)}]
+    set to_south [expr {$y + $height - ($ky0 - $away)}]
+    if {$to_west <= $to_south} {
+      set x [expr {$kx0 - $away - $width}]
+    } else {
+      set y [expr {$ky0 - $away - $height}]
+    }
   }
   $best setPlacementStatus PLACED
   $best setLocation $x $y
   lappend ::eco_moved [$best getName]
-  puts [format "eco keep-out: %s of net %s moved to (%.3f, %.3f), 1.5 um from the keep-out" [$best getName] \
+  puts [format "eco keep-out: %s of net %s moved to (%.3f, %.3f), beside its net's other cells" [$best getName] \
     [$net getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 puts "eco keep-out: $markers markers between an obstruction and one net, [llength $::eco_moved] cells moved"

@@ -128,6 +128,8 @@ set channel [open $build/eco_drc.rpt]
 set violations [llength [regexp -all -inline {violation type:} [read $channel]]]
 close $channel
 if {$violations} {
+  # kept for reading the markers on their wiring
+  write_db $build/eco_violations_$try.odb
   if {$whole} {
     error "eco route $try: $violations violations after routing every net again, see $build/eco_drc.rpt"
   }
