@@ -55,8 +55,15 @@ Make targets
        enables miss 20 ps of setup, and a clock pin over 55 ps of slew or a
        port register over 40 ps from the port registers' mean arrival moves
        to the nearest leaf net of its tree that arrives when it should
-       (``eco_clocks.tcl``). Slew, setup at SS and hold at FF are then
-       repaired, and only the new and resized cells are legalized. The
+       (``eco_clocks.tcl``). A net of the clock path above the trees'
+       roots with one load whose slew at SS is over 150 ps gets clock
+       buffers at most 50 um apart along its path (``eco_clock_nets.tcl``),
+       and the cell of a marker that the detailed route left between the
+       keep-out and one net moves beside that net's other cells, 1.5 um
+       outside the keep-out (``eco_keepout_clearance.tcl``). Slew, setup at
+       SS and hold at FF are then repaired, and only the new, resized and
+       moved cells are legalized. A route that ends with violations keeps
+       its database as ``eco_violations_TRY.odb``. The
        changed nets, and those whose M1 wiring crosses a changed cell, lose
        their wire and get guides from an incremental global route. The
        detailed router then runs with every other net in place as an

@@ -58,3 +58,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 2026-12-25-ufd_pool-rebuild-3,ufd_pool,cts,-0.008,-0.025,-0.145,,,11633,"only the clock path of the controller held at the pins (54 cells), reset synchronizer and state registers free; register tree 787.6 ps at SS; 4963 hold buffers = 4.34%"
 2026-12-25-ufd_pool-rebuild-3,ufd_pool,grt,0.004,0.000,0.004,0,,13066,"-734 ps before the first repair, +35 ps after it and the clock edits, -142 ps after the long-wire cuts, -195 ps / -3.2 ns at the stage's global route; 9500 hold buffers = 7.17%; one clock slew miss (750 ps, test branch of core mux 1); stage 4 h 0 min on 8 threads; detailed route stopped after its 0th iteration (41574 violations)"
 2026-12-26-ufd_tile-signoff,ufd_tile,signoff,0.093,0.000,0.010,,0,3499,"whole sign-off of the tile on the committed tree after its ECO stage ran again and wrote the level unchanged: SIGNOFF PASS, 28 groups, 73 min at -j 1"
+2026-12-26-ufd_pool-route,ufd_pool,route,,,,,1,,"detailed route of the third rebuild on 14 threads: 2 h 26 min, peak 34.8 GB, 1,203,614 um, 938,194 vias, one M4 spacing marker against the keep-out on tile link 5's entry-4 clock-gate net, which turns round the keep-out's corner"
+2026-12-26-ufd_pool-route,ufd_pool,eco,-0.046,-1.267,-0.038,,1,,"first ECO on the extracted wires: 14 spine-gate delay buffers, 10 clock-path buffers on 5 nets (mux 1 test branch 493 ps and clock_leaf_36 512 ps of slew), repair to setup +6.4 ps and hold +10.0 ps (815 hold buffers), 1844 nets rerouted; route 1 h 52 min, peak 36.4 GB, ended with the same marker 0.3 um lower after its gate moved 1.5 um west; stopped before the route of every net"

@@ -1,0 +1,62 @@
+Detailed route and first ECO of the top's third rebuild
+======================================================
+
+The top of run ``2026-12-25-ufd_pool-rebuild-3`` (global route stage's
+database of commit ``0bf7072``, unchanged through ``134b6aa``) was
+detailed-routed on 14 threads, its grid stage was run, and the ECO stage
+ran once on it. The tile was that of run ``2026-12-26-ufd_tile-signoff``.
+
+Detailed route
+--------------
+
+::
+
+    [INFO DRT-0267] cpu time = 28:33:12, elapsed time = 02:26:20, memory = 29377.07 (MB), peak = 34805.51 (MB)
+    iterations 0 to 3: 33001, 6435, 5163, 247 violations; 1 from the stubborn-tile passes to the 64th
+    Total wire length = 1203614 um.
+    Total number of vias = 938194.
+    [INFO ANT-0002] Found 0 net violations.
+
+The one marker left is M4 spacing between the keep-out's obstruction and
+``g_tile[5].u_link.u_buffer.g_entry[4].entry_clock``, at (124.835, 478.944)
+to (124.896, 478.968). The net runs from the entry's clock gate, which
+stood 0.16 um west of the keep-out, to its root buffer
+``clkbuf_0_g_tile[5].u_link.u_buffer.g_entry[4].entry_clock`` at (133.38,
+469.53), under the keep-out's south edge, so it turns round the keep-out's
+south-west corner. The grid stage then redrew M8 (105 straps removed, 165
+added).
+
+First ECO
+---------
+
+The ECO stage timed the routed top on its extracted wires (commit
+``fde598a``):
+
+::
+
+    eco-routed: setup WNS -0.046 ns, TNS -1.267 ns, hold WNS -0.038 ns, TNS -1.632 ns
+    max slew: clock_leaf_36/A 512.30 ps, u_test_control.g_core_mux[1].u_mux.u_output/B 493.42 ps (limit 320 ps)
+    eco clocks: 14 delay buffers on the down-spine gates, 0 clock pins moved
+      (gate 3 enable -30.6 to +33.1 ps with 4 buffers, gate 7 -38.1 to +26.2 ps with 4)
+    eco clock nets: ...g_core_mux[1].u_mux.func_gated, 126.7 um, slew 225.4 ps, 2 buffers
+    eco clock nets: ...g_core_mux[1].u_mux.test_branch, 123.0 um, slew 493.4 ps, 2 buffers
+    eco clock nets: ...g_core_mux[2].u_mux.func_gated, 94.2 um, slew 176.0 ps, 1 buffers
+    eco clock nets: u_test_control.u_fabric_mux.test_branch, 94.9 um, slew 158.8 ps, 1 buffers
+    eco clock nets: net24755, 248.9 um, slew 512.3 ps at clock_leaf_36/A, 4 buffers
+    eco keep-out: g_tile[5].u_link.u_buffer.g_entry[4].u_gate.u_icg moved 1.5 um west of the keep-out
+    repair_timing -setup: -45.9 ps on 95 endpoints to +6.4 ps (75 cells resized, 1 cloned)
+    repair_timing -hold: -24.3 ps, -7.99 ns on 859 endpoints to +10.0 ps with 815 hold buffers
+    eco: 908 new or resized cells, 1844 nets to reroute
+
+Its first route kept every other wire as an ordinary net. It took 1 h 52 min
+on 14 threads at a peak of 36.4 GB, with 6337, 2721, 2600, 50 and 4
+violations after iterations 0 to 4, and ended at the 64th with one: the
+same M4 spacing on the same net, at (124.835, 478.656), 0.3 um lower. The
+gate had moved west, but the net still turned round the keep-out's corner
+to its root buffer. The stage's second try, a route of every net from its
+guides, was stopped at its start, since it would meet the same corner.
+
+The ECO step now moves the cell of such a marker beside the net's other
+cells, 1.5 um outside the keep-out on the nearer side: the gate goes to
+(133.38, 468.51), under its root buffer. That ECO started at 04:41 on
+commit ``e9c8a67`` and had not finished when this record was written.

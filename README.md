@@ -20,41 +20,43 @@ south-west pocket. The 60 um keep-out is at the north-east corner, and the
 rings mark the VDD and VSS bump sites. Cells that synthesis left without a
 name are drawn in the unit of the nearest register or memory that they feed.
 
-**The design is not signed off.** The tile, rebuilt from the committed
-tree with its outline fixed at freeze, passed its whole sign-off (SIGNOFF
-PASS, run 2026-12-25-ufd_tile-signoff). The top's last routed layout (run
-2026-12-25-ufd_pool-route) ended its whole sign-off in SIGNOFF OPEN, with
-slack, clocks and electrical open, and it no longer matches the RTL: the
-clock controller's divider and the dispatcher's preemption decision have
-changed since, each with a failing test as its reason.
+**The design is not signed off.** The tile passed its whole sign-off on
+the committed tree (SIGNOFF PASS, run 2026-12-26-ufd_tile-signoff, with the
+figures of run 2026-12-25-ufd_tile-signoff). The top's last signed-off
+layout (run 2026-12-25-ufd_pool-route) ended its whole sign-off in SIGNOFF
+OPEN, with slack, clocks and electrical open, and it no longer matches the
+RTL: the clock controller's divider and the dispatcher's preemption
+decision have changed since, each with a failing test as its reason.
 
-Three rebuilds of the top from the committed tree have not reached detailed
-routing. In the first (run 2026-12-25-ufd_pool-rebuild), global placement
-drew the clock controller to the north end of the spine and every clock
-arrived about 200 ps late. With the controller held beside its pins, the
-second (run 2026-12-25-ufd_pool-rebuild-2) brought the register tree back to
-770 ps, but the reset synchronizer, held there too, took the test reset
-across the spine, and its global route read -566 ps of setup. The third
-(run 2026-12-25-ufd_pool-rebuild-3) holds only the clock path of the
-controller. Its register tree is at 787.6 ps, and its global route read
--195 ps and -3.2 ns before the stage's repair. After the repair setup and
-hold both read +4 ps on the global-route wires, with hold buffers at 7.17% of
-the cell area and one clock net of the shift path over the slew limit. Its
-detailed route was stopped at the end of the session, and the next one
-starts from the stage's database. Nothing in the table below comes from
-these rebuilds.
+The top's third rebuild from the committed tree (run
+2026-12-25-ufd_pool-rebuild-3) holds only the clock path of the controller
+at its pins. Its register tree is at 787.6 ps at SS, and after the global
+route stage's repair setup and hold read +4 ps on the global-route wires,
+with hold buffers at 7.17% of the cell area. Its detailed route took 2 h 26
+min on 14 threads and ended with one M4 spacing marker between the keep-out
+and a clock-gate net of tile link 5 that turns round the keep-out's corner
+(run 2026-12-26-ufd_pool-route). On its extracted wires it read setup -46 ps
+and hold -38 ps. The ECO buffered the clock-path nets whose slew was over
+the limit, gave the links' down-spine gates their delay, and repaired setup
+to +6.4 ps and hold to +10.0 ps (815 hold buffers) before routing. Its
+route, with every held wire as an ordinary net, took 1 h 52 min and ended
+with the same marker, since the gate had moved west but its net still
+turned round the corner. The ECO now moves such a gate beside its root
+buffer, and that ECO had not finished when this status was written. Nothing
+in the table below comes from the rebuilt top.
 
 The ECO stage used to route only the changed nets and hold every other wire
-as special wiring. On the routed top that fixed every hold item and all but
-12.2 ps of setup (run 2026-12-25-ufd_pool-eco), but the router does not
-check corner spacing and end-of-line rules against special wiring, and 196
-routing and 120 DRC markers were left. The stage now routes with every held
-net as an ordinary net, checks each clean route with the router's checker
-against its input, and routes the nets of new markers again. On a tile test
-case with 19 trial buffers it converged in three tries (66 min, 327 held
-nets moved, no new markers, run 2026-12-25-ufd_tile-eco-converge); the top
-has not been run with it. Every open item of either level is listed in
-`signoff/pending` with the run that measured it.
+as special wiring. On the top's previous layout that fixed every hold item
+and all but 12.2 ps of setup (run 2026-12-25-ufd_pool-eco), but the router
+does not check corner spacing and end-of-line rules against special wiring,
+and 196 routing and 120 DRC markers were left. The stage now routes with
+every held net as an ordinary net, checks each clean route with the
+router's checker against its input, and routes the nets of new markers
+again. On a tile test case with 19 trial buffers it converged in three
+tries (66 min, run 2026-12-25-ufd_tile-eco-converge). On the top one such
+route walks the whole die, about as long as its detailed route. Every open
+item of either level is listed in `signoff/pending` with the run that
+measured it.
 
 ## Targets and results
 
