@@ -60,3 +60,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 2026-12-26-ufd_tile-signoff,ufd_tile,signoff,0.093,0.000,0.010,,0,3499,"whole sign-off of the tile on the committed tree after its ECO stage ran again and wrote the level unchanged: SIGNOFF PASS, 28 groups, 73 min at -j 1"
 2026-12-26-ufd_pool-route,ufd_pool,route,,,,,1,,"detailed route of the third rebuild on 14 threads: 2 h 26 min, peak 34.8 GB, 1,203,614 um, 938,194 vias, one M4 spacing marker against the keep-out on tile link 5's entry-4 clock-gate net, which turns round the keep-out's corner"
 2026-12-26-ufd_pool-route,ufd_pool,eco,-0.046,-1.267,-0.038,,1,,"first ECO on the extracted wires: 14 spine-gate delay buffers, 10 clock-path buffers on 5 nets (mux 1 test branch 493 ps and clock_leaf_36 512 ps of slew), repair to setup +6.4 ps and hold +10.0 ps (815 hold buffers), 1844 nets rerouted; route 1 h 52 min, peak 36.4 GB, ended with the same marker 0.3 um lower after its gate moved 1.5 um west; stopped before the route of every net"
+2026-12-25-ufd_pool-cts-ph0,ufd_pool,cts,0.000,0.000,-0.256,,,12062,"tree balanced on the platform clock wire estimate, late branches split and raised: shift_ph0 spread at the tree 223.8 to 200.4 ps at SS and 244.4 to 174.8 ps at FF on that estimate, 178.4 to 202.1 ps at SS as M5; register mean 30 ps later; 7938 hold buffers (6.69%); not routed"
+2026-12-25-ufd_pool-cts-ph0-2,ufd_pool,cts,-0.024,-0.309,-0.012,,,11918,"as run 2026-12-25-ufd_pool-cts-ph0 without raising split copies: shift_ph0 spread at the tree 223.8 to 165.8 ps at SS on the platform estimate, 16,181 of 16,189 pins within 100 ps; register mean 8 ps later; 7492 hold buffers (6.39%); FF not read; not routed"
