@@ -57,6 +57,50 @@ to its root buffer. The stage's second try, a route of every net from its
 guides, was stopped at its start, since it would meet the same corner.
 
 The ECO step now moves the cell of such a marker beside the net's other
-cells, 1.5 um outside the keep-out on the nearer side: the gate goes to
-(133.38, 468.51), under its root buffer. That ECO started at 04:41 on
-commit ``e9c8a67`` and had not finished when this record was written.
+cells, 1.5 um outside the keep-out on the nearer side. The gate goes to
+(133.38, 468.51), under its root buffer and beside the delay buffer that
+drives its clock input (134.57, 468.99). Its output net is a root net with
+the tree's double-spacing rule, which is why the router could not fit it
+beside the keep-out's edge. That ECO (commit ``e9c8a67``) was started and
+then stopped: its route alone takes about two hours, and it could not end
+within the session.
+
+Sign-off of the routed top before its ECO
+-----------------------------------------
+
+To read the rebuilt top in sign-off before any ECO, the grid stage's
+database was copied to ``eco.odb`` and the final stage run on it (4 min).
+Its final report read setup -46 ps (TNS -1.27 ns) and hold -39 ps. Sign-off
+ran with ``--only slack,clocks,electrical,drc`` into a folder of its own, on
+12 cores:
+
+::
+
+    FAIL  electrical   10 of 19 items passed, 622 s
+          slew: clock_leaf_36/A 512.3 ps, u_test_control.g_core_mux[1].u_mux.u_output/B 493.4 ps at SS (at most 320)
+    OPEN  slack        61 of 69 items passed, 623 s
+          setup/func/SS: -45.9 ps, group_select[5] to u_tournament.a_deadline[1][3], 76 of 34,055 endpoints
+          hold/func/SS: -4.1 ps, 4 endpoints (tournament into tile link 7's buffer, scan input)
+          hold/func/FF: -38.7 ps, 26 endpoints, tile link 7's beat count into tile link 5's up spine (scan input)
+          hold/shift/FF: -38.7 ps, 154 of 50,757 endpoints
+
+Both slew misses are the nets that the ECO's clock-net step buffers, and
+the ECO's own timing on the same wires (setup -46 ps, hold -38 ps) matches
+sign-off's. The ECO repaired them to +6.4 ps and +10.0 ps before its route.
+
+The own clock phase check ran on the netlists of this final database with
+sign-off's parasitics of the same run:
+
+::
+
+    OPEN  clock_phases-spread_ph0-slow: shift_ph0 arrivals spread over 284.8 ps, 21429 registers of the top and tiles 0 and 4 (under 100 ps)
+    OPEN  clock_phases-spread_ph0-fast: shift_ph0 arrivals spread over 237.6 ps
+    PASS  phases 1 to 3: offsets -65.0 to -122.4 ps at SS and -30.2 to -50.6 ps at FF (within 150 ps),
+          spreads 36.6 to 45.5 ps at SS and 25.6 to 28.2 ps at FF (under 100 ps)
+
+The phase 0 spread is wider than on the previous layout (237.0 and 171.9 ps,
+run ``2026-12-25-ufd_pool-route``). Its tree is the committed balance, and
+the registers that set it were not read for this run.
+
+The placement picture of this database is ``2026-12-26-ufd_pool-route.png``
+(``make ufd_pool-picture``).

@@ -10,15 +10,16 @@ Pauli frame per patch and check type, which the control sequencer reads. It
 is built in ASAP7 for 850 MHz at the slow corner, with RTL in SystemVerilog,
 OpenROAD-flow-scripts through synthesis and own Tcl stages after it.
 
-![Placement of the routed top, cells coloured by unit](runs/2026-12-25-ufd_pool-placement.png)
+![Placement of the rebuilt top after its detailed route, cells coloured by unit](runs/2026-12-26-ufd_pool-route.png)
 
-Placement of the routed top of run 2026-12-25-ufd_pool-route, north up,
-drawn by `make ufd_pool-picture` with the power grid and signal wires left
-out. The tiles stand in two columns beside the spine, the four context
-memories in the middle of the spine, and the ring and frame memories in the
-south-west pocket. The 60 um keep-out is at the north-east corner, and the
-rings mark the VDD and VSS bump sites. Cells that synthesis left without a
-name are drawn in the unit of the nearest register or memory that they feed.
+Placement of the rebuilt top after its detailed route and before its ECO
+(run 2026-12-26-ufd_pool-route), north up, drawn by `make ufd_pool-picture`
+with the power grid and signal wires left out. The tiles stand in two
+columns beside the spine, the four context memories in the middle of the
+spine, and the ring and frame memories in the south-west pocket. The 60 um
+keep-out is at the north-east corner, and the rings mark the VDD and VSS
+bump sites. Cells that synthesis left without a name are drawn in the unit
+of the nearest register or memory that they feed.
 
 **The design is not signed off.** The tile passed its whole sign-off on
 the committed tree (SIGNOFF PASS, run 2026-12-26-ufd_tile-signoff, with the
@@ -42,8 +43,12 @@ to +6.4 ps and hold to +10.0 ps (815 hold buffers) before routing. Its
 route, with every held wire as an ordinary net, took 1 h 52 min and ended
 with the same marker, since the gate had moved west but its net still
 turned round the corner. The ECO now moves such a gate beside its root
-buffer, and that ECO had not finished when this status was written. Nothing
-in the table below comes from the rebuilt top.
+buffer; that ECO was started and stopped, since its route takes about two
+hours. Sign-off of the routed top before any ECO read setup -45.9 ps on 76
+endpoints, hold -38.7 ps at FF, and two clock-path nets over the slew
+limit, and the own clock phase check read the phase 0 spread at 284.8 ps at
+SS and 237.6 ps at FF (run 2026-12-26-ufd_pool-route). Nothing in the table
+below comes from the rebuilt top.
 
 The ECO stage used to route only the changed nets and hold every other wire
 as special wiring. On the top's previous layout that fixed every hold item
