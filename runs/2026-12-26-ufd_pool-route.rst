@@ -83,6 +83,11 @@ ran with ``--only slack,clocks,electrical,drc`` into a folder of its own, on
           hold/func/SS: -4.1 ps, 4 endpoints (tournament into tile link 7's buffer, scan input)
           hold/func/FF: -38.7 ps, 26 endpoints, tile link 7's beat count into tile link 5's up spine (scan input)
           hold/shift/FF: -38.7 ps, 154 of 50,757 endpoints
+    FAIL  drc          3 of 4 items passed, 1237 s
+          deck ran 258 rules in 206 of 1026 windows, no marker; the pending row ufd_pool:drc fails no more
+    OPEN  clocks       18 of 21 items passed, 1267 s
+          slew/TT: 71.2 ps on u_dispatcher.g_entry_state[18].u_entry.window[1]/CLK, 7 of 16,229 pins over 60 ps
+          port_skew: every item passes, core_clk 28.6 ps at SS
 
 Both slew misses are the nets that the ECO's clock-net step buffers, and
 the ECO's own timing on the same wires (setup -46 ps, hold -38 ps) matches
@@ -99,8 +104,34 @@ sign-off's parasitics of the same run:
           spreads 36.6 to 45.5 ps at SS and 25.6 to 28.2 ps at FF (under 100 ps)
 
 The phase 0 spread is wider than on the previous layout (237.0 and 171.9 ps,
-run ``2026-12-25-ufd_pool-route``). Its tree is the committed balance, and
-the registers that set it were not read for this run.
+run ``2026-12-25-ufd_pool-route``). A probe with the check's setup read the
+shift_ph0 arrivals at SS by group:
+
+=======================  ========  ==============  ==============
+group                    pins      mean            range
+=======================  ========  ==============  ==============
+top's units and links    16,189    3772 to 3803    3715.7 to 3849.1
+``u_tile_0``             2,620     3924.4          3910.7 to 3943.5
+``u_tile_4``             2,620     3942.1          3928.3 to 3961.2
+=======================  ========  ==============  ==============
+
+The one top register outside 3716 to 3850 ps is
+``g_tile[5].u_link.up_spine_inverted[62]`` at 4000.5 ps. Tiles 0 and 4 are
+clocked through core clock mux 1. Its test branch reaches the output OR at
+3226.1 ps with 493 ps of slew, after 142 ps on the unbuffered net from the
+cut gate, and the OR's output follows at 3342.1 ps. Mux 0, whose branch the
+global route stage had buffered, gives its output at 3232.8 ps. The ECO's
+clock-net step buffers both branch nets of mux 1. The rest of the spread
+is the top's own registers, about 135 ps wide.
+
+Sign-off's clocks group read port skew within its limit (``u_ingress.ready_q``
+28.6 ps at SS, at most 58.8 ps; 70.5 ps on the previous layout) and clock
+slew over it at 7 of 16,229 pins (71.2 ps at TT at worst, on
+``u_dispatcher.g_entry_state[18]``'s leaf and ``u_dispatcher.g_tile_job[4]``'s
+leaves). The ECO's clock-pin step found no leaf net near those registers to
+move them to. The deck found nothing in its 206 windows (258 rules), so the
+drc group failed only on its pending row, which no longer fails and was
+removed.
 
 The placement picture of this database is ``2026-12-26-ufd_pool-route.png``
 (``make ufd_pool-picture``).

@@ -46,9 +46,13 @@ turned round the corner. The ECO now moves such a gate beside its root
 buffer; that ECO was started and stopped, since its route takes about two
 hours. Sign-off of the routed top before any ECO read setup -45.9 ps on 76
 endpoints, hold -38.7 ps at FF, and two clock-path nets over the slew
-limit, and the own clock phase check read the phase 0 spread at 284.8 ps at
-SS and 237.6 ps at FF (run 2026-12-26-ufd_pool-route). Nothing in the table
-below comes from the rebuilt top.
+limit, and 7 register clock pins over 60 ps of clock slew (71.2 ps at
+worst). Its port skew passed (28.6 ps at SS), and the deck found no marker.
+The own clock phase check read the phase 0 spread at 284.8 ps at SS and
+237.6 ps at FF: tiles 0 and 4 arrive 140 to 160 ps after the top's
+registers, behind core clock mux 1, whose two unbuffered branch nets the
+ECO now buffers (run 2026-12-26-ufd_pool-route). Nothing in the table below
+comes from the rebuilt top.
 
 The ECO stage used to route only the changed nets and hold every other wire
 as special wiring. On the top's previous layout that fixed every hold item
