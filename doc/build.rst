@@ -55,24 +55,24 @@ Make targets
        enables miss 20 ps of setup, and a clock pin over 55 ps of slew or a
        port register over 40 ps from the port registers' mean arrival moves
        to the nearest leaf net of its tree that arrives when it should
-       (``eco_clocks.tcl``). A net of the clock path above the trees'
-       roots with one load whose slew at SS is over 150 ps gets clock
+       (``eco_clocks.tcl``). Pins still over the limit get a clock buffer
+       of their own at their centre, fed by the same leaf net, with the
+       net's pins within 10 um of them (``eco_clock_slew.tcl``). A net of
+       the clock path above the trees' roots with one load whose slew at SS is over 150 ps gets clock
        buffers at most 50 um apart along its path (``eco_clock_nets.tcl``),
        and the cell of a marker that the detailed route left between the
        keep-out and one net moves beside that net's other cells, 1.5 um
        outside the keep-out (``eco_keepout_clearance.tcl``). Slew, setup at
        SS and hold at FF are then repaired, and only the new, resized and
-       moved cells are legalized. A route that ends with violations keeps
-       its database as ``eco_violations_TRY.odb``. The
-       changed nets, and those whose M1 wiring crosses a changed cell, lose
+       moved cells are legalized. The changed nets, and those whose M1 wiring crosses a changed cell, lose
        their wire and get guides from an incremental global route. The
        detailed router then runs with every other net in place as an
        ordinary net (``eco_route.tcl``), so it checks the new wires against
        the held ones and may move a held net to clear a violation. A route
        that stops on a pin without access (DRT-1231) runs again in a new
        session with that pin's net unwired as well, and a route that ends
-       with violations is followed by a route of every signal net from its
-       guides. The router misses some spacing markers where its worker
+       with violations keeps its database as ``eco_violations_TRY.odb`` and
+       is followed by a route of every signal net from its guides. The router misses some spacing markers where its worker
        boxes meet, so after each clean route its checker runs over the
        strips that hold every changed net, on the result and on the ECO's
        placed input side by side (``eco_check.tcl``). The nets of each

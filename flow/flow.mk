@@ -124,11 +124,13 @@ ufd_pool-grid: ufd_pool-route
 # routed again: the tile after its detailed route, the top after its grid
 # stage, where the links' down-spine gates get more clock delay if their
 # enables need it, clock pins far from their leaf or late at a port move
-# to another net of their tree, long clock-path nets above the trees' roots
-# get buffers, and clock-path cells against the keep-out move away from it
+# to another net of their tree, clock pins still over the slew limit get a
+# leaf buffer of their own, long clock-path nets above the trees' roots get
+# buffers, and the cell of a marker against the keep-out moves away from it
 ufd_tile_ECO_SOURCE = route
 ufd_pool_ECO_SOURCE = grid
-ufd_pool_ECO_STEPS = flow/tcl/eco_clocks.tcl flow/tcl/eco_clock_nets.tcl flow/tcl/eco_keepout_clearance.tcl
+ufd_pool_ECO_STEPS = flow/tcl/eco_clocks.tcl flow/tcl/eco_clock_slew.tcl flow/tcl/eco_clock_nets.tcl \
+  flow/tcl/eco_keepout_clearance.tcl
 ufd_pool_ECO_INPUTS = $(BUILD)/ufd_pool/route_drc.rpt
 ufd_tile-eco: ufd_tile-route
 ufd_pool-eco: ufd_pool-grid

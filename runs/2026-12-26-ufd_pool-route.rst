@@ -135,3 +135,11 @@ removed.
 
 The placement picture of this database is ``2026-12-26-ufd_pool-route.png``
 (``make ufd_pool-picture``).
+
+For those seven pins the ECO now has a step of its own
+(``eco_clock_slew.tcl``): the pins of a leaf net still over 55 ps at SS,
+with the net's pins within 10 um of them, get a clock buffer at their
+centre. Run alone on the grid stage's database with its extracted wires and
+a 65 ps limit, it put one buffer beside ``u_dispatcher.g_entry_state[18]``'s
+two registers and one beside seven registers of
+``u_dispatcher.g_tile_job[4]``. It has not run inside an ECO.
