@@ -62,8 +62,8 @@ cells, 1.5 um outside the keep-out on the nearer side. The gate goes to
 drives its clock input (134.57, 468.99). Its output net is a root net with
 the tree's double-spacing rule, which is why the router could not fit it
 beside the keep-out's edge. That ECO (commit ``e9c8a67``) was started and
-then stopped: its route alone takes about two hours, and it could not end
-within the session.
+then stopped: its route alone takes about two hours, more than the time
+that was left for it.
 
 Sign-off of the routed top before its ECO
 -----------------------------------------
