@@ -46,5 +46,5 @@ set_false_path -from [get_clocks {core_clk ahb_clk}] -to [get_ports {scan_out[*]
 # and the clock gates' test enables, where the tree's latency stands against
 # the controller's early register, is therefore not repaired here. The shift
 # and capture sign-off modes time them against their phases.
-set_false_path -hold -from [get_cells u_test_control.scan_enable*]
+set_false_path -hold -from [get_cells {u_test_control.scan_enable[*}]
 
