@@ -133,8 +133,10 @@ testbench runs.
      - minor
      - One chain length L serves the pool, and each level has ceil(flops / L)
        chains.
-     - scan chain target check in CI (``make ci-targets``), with 327 or 328
-       flops in each tile chain and 322 or 323 in each top chain
+     - scan chain target check, in CI for the tile (``make ci-targets``)
+       with 327 or 328 flops in each chain, and on the stitched top (``make
+       targets``) with 323 or 324 in each top chain in run
+       ``2026-12-23-ufd_pool-grt-3``
    * - R13
      - A VDD and VSS checkerboard gives each bump twice the area, and shift
        draws as much average current as func, so a share sized on functional

@@ -548,8 +548,11 @@ The worst path of every top and flat run is the same, from ``scan_in[69]``
 into ``g_tile[0].u_link.down_spine_inverted[37]``, whose clock comes late
 through a delay chain. The port's input delay counts from the mean clock
 arrival, which the flat run takes over the tiles' registers as well, so the
-same path reads 4 to 12 ps worse flat. Hold buffers take 1.75% of the tile's
-cell area, 6.05% of the top's and 3.07% of the whole pool's, against 8%.
+same path reads 4 to 12 ps worse flat. Hold cells take 1.75% of the tile's
+cell area, 6.13% of the top's and 3.09% of the whole pool's, against 8%. The
+top's share counts all 7,548 hold cells of its routed database, as the flow's
+stage report of run ``2026-12-25-ufd_pool-route`` does, with the delay chains
+ahead of tile and controller inputs that ``hold.txt`` left out.
 
 Open items
 ----------

@@ -10,9 +10,9 @@ if {$block eq "NULL" || [$block getName] ne $level} {
 }
 
 # standard cells, without taps, fill and decap
-# repair_timing -hold names every buffer it inserts holdN, and the top's
-# delay chains ahead of scan inputs are hold_scan_in_ and a number, which is
-# how the hold buffers are told from the others.
+# hold cells by the names that the flow gives them: holdN from repair_timing
+# -hold, and the delay chains ahead of scan inputs, tile input pins and the
+# clock controller's inputs
 set cells 0
 set cell_area 0.0
 set slvt 0
@@ -34,7 +34,7 @@ foreach inst [$block getInsts] {
   if {$flavour eq "SL"} {
     incr slvt
   }
-  if {[regexp {^hold(\d+|_scan_in_\d+)$} [$inst getName]]} {
+  if {[regexp {^hold(\d+|_(scan_in|tile|control)_.+)$} [$inst getName]]} {
     incr hold_cells
     set hold_area [expr {$hold_area + $area}]
   }

@@ -79,17 +79,24 @@ D = 4, on the commit that adds this table.
 | throughput | at most 36 cycles per job | 10.85 cycles per job | bench `+test=workload`, 2026-12-25-ufd_tile-signoff |
 | deadline misses below 90% load | 0 | 0 | bench `+test=load90` |
 | cycles from JOB to CARRY | at most 270 on average | 36.8 (model) | `python3 model/ufd_model.py --cycles` |
-| tile size | about 25,000 instances | 25,840 synthesized, 26,146 after routing | 2026-12-25-ufd_tile-signoff |
-| top size | at most 54,000 synthesized cells (1.5 x 36,000) | 49,020 synthesized and 68,393 after routing, in sign-off's counts (7,411 of them hold buffers) | 2026-12-25-ufd_pool-route |
+| tile size | about 25,000 instances | 25,840 synthesized, 26,146 after routing, 5% over | 2026-12-25-ufd_tile-signoff |
+| top size | about 18,000 instances | **missed:** 49,020 synthesized and 68,393 after routing, 2.7 and 3.8 times the estimate | 2026-12-25-ufd_pool-route |
+| pool size | about 218,000 placed instances | **missed:** about 277,600 (eight tiles of 26,146 and the top's 68,393), 27% over | 2026-12-25-ufd_tile-signoff, 2026-12-25-ufd_pool-route |
 | tile utilization | 54%, 2:1 | 53.4% at the floorplan, 56.59 x 113.18 um | 2026-12-23-ufd_tile-route-3 |
 | top utilization | 52% | 52.2% of the free area at the floorplan, 184.90 x 530.28 um | 2026-12-23-ufd_pool-grt-3 (the same floorplan in 2026-12-24-ufd_pool-route) |
-| scan chains | at most 350 flops, within 5% | 8 tile chains of 327 or 328, 50 top chains of 323 or 324; the scan shift simulation passed through all 114 chains of the routed top with its tiles (392 shift edges), on the chains as reordered by clock leaf | `make ci-targets`, `make scan-shift`, 2026-12-25-ufd_pool-route |
+| scan chains | at most 350 flops, within 5% | 8 tile chains of 327 or 328; 50 top chains of 323 or 324 at the top's stitch, 114 chains of 323 to 328 traced through the routed top with its tiles; the scan shift simulation passed through all 114 chains (392 shift edges), on the chains as reordered by clock leaf | tile: `make ci-targets`; top: 2026-12-23-ufd_pool-grt-3, 2026-12-24-ufd_pool-checks; shift: `make scan-shift`, 2026-12-25-ufd_pool-route |
 | scan capture | unstaggered | capture simulation through every chain of both routed netlists: tile 2,620 and top 37,140 bits compared, 0 mismatches; the pulses came at cycles 20 and 21 on the top and all eight tile pins and at 24 on the fabric clock | `make capture-sim`, 2026-12-25-ufd_pool-capture |
-| hold buffers | under 8% of cell area | tile 1.75%; top 6.05% | 2026-12-25-ufd_tile-signoff, 2026-12-25-ufd_pool-route |
+| hold buffers | under 8% of cell area | tile 1.75%; top 6.13% (7,548 hold cells, with the delay chains ahead of tile and controller inputs) | 2026-12-25-ufd_tile-signoff, 2026-12-25-ufd_pool-route |
 | SLVT share | at most 25% of cells | tile 16.9%, top 7.1% | 2026-12-25-ufd_tile-signoff, 2026-12-25-ufd_pool-route |
 | DRC | no class beyond a stock block's | tile and top pass sign-off's drc, lvs and routing checks ; after the closing ECO the top has 120 deck and 196 routing markers, corner spacing between rerouted and held wires | 2026-12-25-ufd_tile-signoff, 2026-12-25-ufd_pool-route, 2026-12-25-ufd_pool-eco |
 | IR drop | under 3% per rail at 1.25 times | tile 0.09% VDD and 0.11% VSS in func from the workload's gate-level activity, 0.05% in shift; top: sign-off's IR passes with VDD 1.69% against its 1.8%; the own checks read VDD 2.09% and VSS 1.51% in func from the workload's gate-level activity, with every pin annotated, and VDD 1.19% and VSS 1.10% in shift from the shift simulation | `flow/checks/ir.tcl`, 2026-12-25-ufd_pool-route |
 | mutants | 26 of 30 and 14 of 20 | tile 27 of 30 and 19 of 20; top 27 of 30 and 19 of 20; every survivor left is explained in the case notes | 2026-12-25-mutants, and `make ci` on commit 184b1ed for the top |
+
+The top and the pool are over the requirements' size estimates. The top's
+flops are mostly the tile link and spine stages, the eight up-link receive
+buffers and the three copies of the configuration, as the specification's
+Sizes section gives, and routing adds the hold cells (7,548) and long-wire
+buffers.
 
 ## Layout of the repository
 
