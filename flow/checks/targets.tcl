@@ -435,14 +435,70 @@ if {$level eq "ufd_pool"} {
   judge [expr {[llength $wide] == 0}] channels "hard blockages other than the keep-out at most [dict get $target channel] um wide[listing wider $wide]"
 }
 
-# memories
+# memories at the floorplan
+# Every memory stands unrotated with its pins on its west edge. The ring and
+# frame memories form one row at the south edge, below the west tile column,
+# and the context memories one column in the spine, centred on the die height.
+if {$stage eq "floorplan" && $level eq "ufd_pool"} {
+  set west_column [lmap tile $tiles {expr {[$tile getOrient] eq "R0" ? [box_of [$tile getBBox]] : [continue]}}]
+  set east_column [lmap tile $tiles {expr {[$tile getOrient] eq "MY" ? [box_of [$tile getBBox]] : [continue]}}]
+  set spine_left [tcl::mathfunc::max {*}[lmap box $west_column {lindex $box 2}]]
+  set spine_right [tcl::mathfunc::min {*}[lmap box $east_column {lindex $box 0}]]
+  set pocket_top [tcl::mathfunc::min {*}[lmap box $west_column {lindex $box 1}]]
+  set row_bottoms {}
+  set column_lefts {}
+  set column_boxes {}
+  foreach macro $macros {
+    set frame [box_of [$macro getBBox]]
+    lassign $frame x0 y0 x1 y1
+    set edges {}
+    foreach iterm [$macro getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      lappend edges [edge_of [box_of [$iterm getBBox]] $frame]
+    }
+    set edges [lsort -unique $edges]
+    set master [[$macro getMaster] getName]
+    set faults {}
+    if {[$macro getOrient] ne "R0"} {
+      lappend faults "orientation [$macro getOrient]"
+    }
+    if {$edges ne "west"} {
+      lappend faults "pins on the [join $edges {, }] edge"
+    }
+    if {![$macro isFixed]} {
+      lappend faults [$macro getPlacementStatus]
+    }
+    if {$master eq "fakeram_256x128"} {
+      lappend column_lefts $x0
+      lappend column_boxes $frame
+      if {$x0 < $spine_left || $x1 > $spine_right} {
+        lappend faults "outside the spine"
+      }
+    } else {
+      lappend row_bottoms $y0
+      if {$y1 > $pocket_top || abs([um [expr {$y0 - [lindex $core_box 1]}]]) > 5.0} {
+        lappend faults "outside the south row below the west column"
+      }
+    }
+    judge [expr {[llength $faults] == 0}] macro_floorplan/[$macro getName] \
+      [format "%s %s at (%.2f, %.2f) um, pins on the %s edge%s" $master [$macro getOrient] [um $x0] [um $y0] \
+        [join $edges {, }] [expr {[llength $faults] ? ": [join $faults {, }]" : ""}]]
+  }
+  set column_bottom [tcl::mathfunc::min {*}[lmap box $column_boxes {lindex $box 1}]]
+  set column_top [tcl::mathfunc::max {*}[lmap box $column_boxes {lindex $box 3}]]
+  set offset [um [expr {($column_bottom + $column_top) / 2.0 - ($die_bottom + $die_top) / 2.0}]]
+  judge [expr {[llength $column_lefts] == 4 && [llength [lsort -unique $column_lefts]] == 1 && abs($offset) <= 2.0}] \
+    macro_floorplan/contexts [format "%d context memories in %d column, centre %.2f um from the die's centre height (at most 2)" \
+      [llength $column_lefts] [llength [lsort -unique $column_lefts]] $offset]
+  judge [expr {[llength $row_bottoms] == 3 && [llength [lsort -unique $row_bottoms]] == 1}] \
+    macro_floorplan/rings [format "%d ring and frame memories in %d row" [llength $row_bottoms] [llength [lsort -unique $row_bottoms]]]
+}
+
+# memories after placement
 # A memory's pins face the cells that it serves: the centre of its signal
 # nets' other cells lies beyond the edge that holds its pins.
 foreach macro $macros {
-  if {$stage eq "floorplan"} {
-    puts "note  macro_side/[$macro getName]: [$macro getOrient]; its cells are not placed yet, so the placed database is judged"
-    continue
-  }
+  if {$stage eq "floorplan"} continue
   set frame [box_of [$macro getBBox]]
   set edges {}
   set xs {}
@@ -461,10 +517,6 @@ foreach macro $macros {
   }
   set edges [lsort -unique $edges]
   set name [$macro getName]
-  if {[llength $xs] == 0 && $stage eq "floorplan"} {
-    puts "note  macro_side/$name: [$macro getOrient], pins on the $edges edge; its cells are not placed yet, so the placed database is judged"
-    continue
-  }
   if {[llength $xs] == 0} {
     judge 0 macro_side/$name "no placed cell on its nets, so its side can't be judged"
     continue
