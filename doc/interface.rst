@@ -141,8 +141,15 @@ Syndrome ingress
 ~~~~~~~~~~~~~~~~
 
 ``syn_ready`` is low while the core is in reset, until the core holds a valid
-configuration, and in any cycle the ingress cannot take a word. The sender may
-hold ``syn_valid`` high and change ``syn_data`` only after a transfer.
+configuration, and in any cycle the ingress cannot take a word. It is also
+low, for every patch, in the cycle after any cycle in which an enabled patch
+has its PATCH_IDLE bit set in the core. Such patches have their two frame rows
+cleared one at a time, each in three core_clk cycles plus any cycle in which a
+frame delta is pending, and after a core reset the first starts only once all
+frames are cleared. Enabling all 32 patches at once while they are idle
+therefore closes the ingress for 96 cycles plus the cycles with a delta
+pending. The sender may hold ``syn_valid`` high and change ``syn_data`` only
+after a transfer.
 
 Frame port
 ~~~~~~~~~~
@@ -152,6 +159,8 @@ while the frames are cleared after a core reset (at least 64 cycles after the
 synchronized release), and in the cycle in which a drain is selected, because
 the drain then reads the frame memory in the cycle that a request taken there
 would. Responses come in request order, one a cycle at most.
+A core reset cancels the answers of requests that are still due at its first
+core_clk edge.
 
 AHB-Lite
 ~~~~~~~~
@@ -214,8 +223,13 @@ Registers
 Registers are 32 bits wide at word addresses on the AHB-Lite port. Reset
 values apply after ``ahb_hresetn``. Status registers are snapshots of the
 core (see the specification, Registers and crossings). After a fabric reset
-alone they read their reset values until the first new snapshot arrives, and
-the core's values from then on.
+alone they read their reset values until the first snapshot after the release
+arrives, which can be as early as the first read after the release. That
+snapshot can hold values taken before the reset began, older than the reset
+was long, because the core's snapshot request waits through the reset with
+its hold register loaded. From 6 ahb_hclk plus 6 core_clk cycles after the
+release, a read again returns values at most 9 ahb_hclk plus 7 core_clk cycles
+old.
 
 .. list-table::
    :header-rows: 1
@@ -234,7 +248,8 @@ the core's values from then on.
      - PATCH_ENABLE
      - RW
      - 0
-     - bit p enables patch p
+     - bit p enables patch p. To restart patch p, software clears the bit,
+       waits until PATCH_IDLE bit p reads 1, and then sets it.
    * - 0x008
      - PATCH_IDLE
      - RO
@@ -251,12 +266,17 @@ the core's values from then on.
      - BACKLOG_CREDIT
      - RW
      - 0
-     - 19:0 cycles of deadline credit for each further window in backlog
+     - 19:0 cycles of deadline credit for each further window in backlog, at
+       most 0x2AAAA (see the specification, Dispatcher). Larger values are not
+       allowed.
    * - 0x014
      - PREEMPT_THRESHOLD
      - RW
      - 0
-     - 19:0 distance to the effective deadline below which a job may preempt
+     - 19:0 distance to the effective deadline below which a job may
+       preempt, an unsigned number of cycles. A winner past its effective
+       deadline is urgent at any threshold, and 0x80000 and above make every
+       winner urgent.
    * - 0x018
      - CONFIG_STATUS
      - RO
@@ -286,11 +306,15 @@ the core's values from then on.
      - DEADLINE_BUDGET[p]
      - RW
      - 0x00400
-     - 19:0 cycles from a window's completion to its deadline, patch p
+     - 19:0 cycles from a window's completion to its deadline, patch p,
+       below 0x80000. Larger values are not allowed.
 
 Counters clear on a core reset. PATCH_ERROR bit p is set by the core and
 cleared by writing 1. A set that arrives in the cycle of the clearing write
 wins.
+
+A read of PATCH_ERROR between the clearing write and the second snapshot after
+the clear has reached the core may return the bit set or clear.
 
 Shared resources
 ----------------

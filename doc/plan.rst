@@ -367,7 +367,13 @@ A window's deadline is its completion stamp plus the patch's DEADLINE_BUDGET,
 modulo 2^20. The effective deadline of an entry is its deadline minus
 BACKLOG_CREDIT times (backlog - 1). Deadlines are compared by their distance
 from the current stamp, as signed 20-bit numbers, so the smaller distance is
-more urgent, and a tie goes to the lower entry.
+more urgent, and a tie goes to the lower entry. The effective deadline is
+taken modulo 2^20 like the deadline, so a credit that carries an entry's
+distance below -2^19 wraps it to a large positive distance, and the entry is
+then less urgent than with no credit. More backlog never lowers urgency while
+the distance without credit is at least 3 BACKLOG_CREDIT - 2^19, which holds
+for every entry not past its deadline as long as three credits stay below
+2^19.
 
 An entry is eligible when its patch is enabled, its backlog is at least 1, it
 is neither staged, running, being saved nor being reloaded, its last carry has
@@ -457,7 +463,11 @@ stored carries, completion stamps and error bit are cleared and its bit in
 PATCH_IDLE rises. The frame rows keep their values, so the control sequencer
 can still read them. Setting the enable again takes effect only once the bit is
 high. The patch then starts at round 0, and its two frame rows are written to
-zero before its first word is taken.
+zero before its first word is taken. Patches whose rows wait to be cleared are
+served one at a time, and the ingress takes no word of any patch until the
+last of them has started (see the interface specification, Syndrome ingress).
+A clear and a set of one enable that reach the core in one copy never disable
+the patch, so it neither drains nor restarts at round 0.
 
 Registers and crossings
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -478,9 +488,13 @@ a copy starts is carried by the next copy.
 
 The request rises one ahb_hclk cycle after the data phase of the write, and
 the core copy lands 2 to 3 core_clk cycles later. The handshake is idle again
-at most 6 ahb_hclk plus 3 core_clk cycles after the copy lands, which is at
-most 10 ahb_hclk cycles from the data phase at the nominal periods. After a
-core reset, a pending copy lands 2 to 9 core_clk cycles after the request.
+at most 6 ahb_hclk plus 3 core_clk cycles after the copy lands, so at most 7
+ahb_hclk plus 6 core_clk cycles after the data phase. It returns to idle on an
+ahb_hclk edge, and at the nominal periods that is the ninth edge after the
+data phase in every phase of the two clocks. A read of CONFIG_STATUS whose
+address phase is the tenth cycle after the data phase then finds bit 0 clear,
+unless a later write has started another copy. After a core reset, a pending
+copy lands 2 to 9 core_clk cycles after the request.
 
 Status and counters cross the other way by the same handshake, started by the
 core whenever the fabric side has acknowledged the previous snapshot. A
@@ -1104,6 +1118,26 @@ models check the link and context protocol and the dispatcher pipeline
 
 The top-level testbench (``tb/ufd_pool_tb.sv``) drives the pool's ports only
 and checks every frame row against the model. Its runs are listed in the
-design review table against the cases they cover. ``FIGURE cycles_per_job`` is
-printed by the saturated workload run and ``FIGURE deadline_misses`` by each
-run below 90% offered load.
+design review table against the cases they cover.
+
+The sustained workload is the run ``+test=workload`` on case ``sat``. All 32
+patches are enabled with budgets of 100,000 cycles, BACKLOG_CREDIT 0 and
+PREEMPT_THRESHOLD 0, and each sends six windows. The rounds carry
+phenomenological noise at a density of 1%. In every round each data qubit
+takes an X error and a Z error with probability 0.01 each, the errors
+accumulate from round to round, and each check bit is misread with
+probability 0.01. Round n of patches 0 to 31 is offered in patch order, one
+word a cycle, so a window of every patch makes a wave of 128 words, and the
+six waves are 320 idle cycles apart. ``FIGURE cycles_per_job`` is the number
+of core_clk cycles from the first word taken to the first read of JOBS_DONE
+that returns all 384 jobs, divided by 384.
+
+Offered load is counted against one job per 36 core_clk cycles. At 90% the
+pool receives one job per 40 cycles, which at D = 4 is one syndrome word every
+20 core_clk cycles across the pool, since the D words of a window give two
+jobs. The run ``+test=load90`` on case ``load90`` offers this load with the
+same noise and the same order of rounds, six windows of every patch, with an
+idle gap of 11 to 27 cycles, drawn uniformly, before each word. Each patch's
+budget is drawn from 600 to 3,000 cycles, BACKLOG_CREDIT is 50 and
+PREEMPT_THRESHOLD 300. ``FIGURE deadline_misses`` is DEADLINE_MISSES read
+after all 384 jobs of the run are done.

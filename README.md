@@ -76,8 +76,8 @@ D = 4, on the commit that adds this table.
 |---|---|---|---|
 | core clock, setup at SS | 1.176 ns, WNS >= 0 | tile +92.6 ps in sign-off; top -27.9 ps in sign-off in func (22 endpoints) and capture (23), on long-wire paths in the frame unit and the tournament ; top -12.2 ps on 3 endpoints after the closing ECO on that layout | 2026-12-25-ufd_tile-signoff, 2026-12-25-ufd_pool-route, 2026-12-25-ufd_pool-eco |
 | hold at FF | WNS >= 0 | tile +9.7 ps in sign-off; top -12.3 ps at FF in func and capture at one endpoint (from `scan_in[69]`), -18.3 ps at FF in shift on 319 endpoints, and -26.5 ps at SS in shift, in sign-off ; every hold item of the top passes after the closing ECO on that layout | 2026-12-25-ufd_tile-signoff, 2026-12-25-ufd_pool-route, 2026-12-25-ufd_pool-eco |
-| throughput | at most 36 cycles per job | 10.85 cycles per job | bench `+test=workload`, 2026-12-25-ufd_tile-signoff |
-| deadline misses below 90% load | 0 | 0 | bench `+test=load90` |
+| throughput | at most 36 cycles per job on the sustained workload (the specification, Verification) | 10.85 cycles per job | bench `+test=workload`, 2026-12-25-ufd_tile-signoff |
+| deadline misses below 90% load | 0 at 90% of one job per 36 cycles (the specification, Verification) | 0 | bench `+test=load90` |
 | cycles from JOB to CARRY | at most 270 on average | 36.8 (model) | `python3 model/ufd_model.py --cycles` |
 | tile size | about 25,000 instances | 25,840 synthesized, 26,146 after routing | 2026-12-25-ufd_tile-signoff |
 | top size | at most 54,000 synthesized cells (1.5 x 36,000) | 49,020 synthesized and 68,393 after routing, in sign-off's counts (7,411 of them hold buffers) | 2026-12-25-ufd_pool-route |
