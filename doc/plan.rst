@@ -544,8 +544,9 @@ synchronizer on core_clk, then reaches each tile through two registered
 copies. It must stay low for at least 8 core_clk cycles. A core reset alone
 clears the ingress, ring pointers, dispatcher, loader, context bookkeeping,
 tiles and frames, and keeps the fabric registers. ``syn_ready`` stays low until
-the configuration has been copied into the core again, and ``frm_req_ready``
-until all 64 frame rows have been cleared (64 cycles).
+the configuration has been copied into the core again, all 64 frame rows have
+been cleared (64 cycles) and every enabled patch has had its own two rows
+cleared, and ``frm_req_ready`` until the 64 frame rows have been cleared.
 
 ``ahb_hresetn`` resets the fabric registers directly and must stay low for at
 least 2 ahb_hclk cycles. A fabric reset alone restores the default
