@@ -118,8 +118,9 @@ Pool ports
      - shift_ph0 while ``test_mode`` is high, else low
 
 Every input except the clocks and resets is sampled by a register at the port,
-and every output except ``scan_clk`` comes from a register (``syn_ready`` is a
-register gated by ``core_rst_n``, so it falls as soon as the reset is asserted).
+and every output except ``scan_clk`` comes from a register (``syn_ready`` and
+``frm_req_ready`` are registers gated by ``core_rst_n``, so they fall as soon as
+the reset is asserted).
 
 Scan pins
 ~~~~~~~~~

@@ -1065,6 +1065,14 @@ touches the tile.
        urgent 17 Z was decided to preempt, 17 Z took tile 0, and the PREEMPT
        still left three cycles later with 21 X staged, which was not urgent
        (PREEMPTIONS read 5, expected 4).
+   * - ``frm_req_ready`` is its register gated by the ``core_rst_n`` pin, as
+       ``syn_ready`` is. This adds one gate and a path from the reset pin to
+       the port.
+     - The port monitor's reset check, extended to the first edge that sees
+       the pin low, failed in ``+test=reset_core``, ``reset_both`` and
+       ``test_mode``. A request held through the reset was taken at that
+       edge, at which the synchronized reset clears the request pipe, and was
+       never answered.
 
 The counts below are those of the tile of the first freeze and of the top
 rebuilt from synthesis after the changes above. The divider and dispatcher

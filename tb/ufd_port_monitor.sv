@@ -38,14 +38,14 @@ module ufd_port_monitor (
       ahb_armed <= 1'b1;
   end
 
-  // the first edge of an asynchronous assertion is exempt, the two synchronizer edges after release are not
+  // both readies are low at every edge that sees the pin low and at the two synchronizer edges after release
   always @(posedge core_clk) begin
     reset_history <= {reset_history[1:0], !core_rst_n};
   end
 
   no_syn_transfer_in_reset : assert property (
     @(posedge core_clk) disable iff (!core_armed || test_mode)
-    (|reset_history) |-> !syn_ready
+    (!core_rst_n || |reset_history) |-> !syn_ready
   ) else begin
     errors++;
     $display("BENCH FAIL syn_ready high during or right after core reset at %0t", $realtime);
@@ -53,7 +53,7 @@ module ufd_port_monitor (
 
   no_frm_transfer_in_reset : assert property (
     @(posedge core_clk) disable iff (!core_armed || test_mode)
-    (|reset_history) |-> !frm_req_ready
+    (!core_rst_n || |reset_history) |-> !frm_req_ready
   ) else begin
     errors++;
     $display("BENCH FAIL frm_req_ready high during or right after core reset at %0t", $realtime);

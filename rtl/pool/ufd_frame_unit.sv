@@ -1,6 +1,7 @@
 module ufd_frame_unit (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            rst_n_raw,
   input  logic            test_enable,
   input  logic [7:0]      frame_valid,
   input  logic [8*6-1:0]  frame_row,
@@ -178,7 +179,9 @@ module ufd_frame_unit (
     end
   end
 
-  assign frm_req_ready = ready_q;
+  // The port closes as soon as the pin asserts, because the first edge after
+  // it clears the request pipe and a request taken there is never answered.
+  assign frm_req_ready = ready_q && rst_n_raw;
 
   // request and bypass of pending deltas
   always_ff @(posedge clk) begin

@@ -364,6 +364,7 @@ module ufd_pool (
   ufd_frame_unit u_frame_unit (
     .clk(top_clk),
     .rst_n(core_rst_n_sync),
+    .rst_n_raw(core_rst_n),
     .test_enable(top_scan_en),
     .frame_valid(frame_valid),
     .frame_row(frame_row),
