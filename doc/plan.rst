@@ -1073,6 +1073,12 @@ touches the tile.
        ``test_mode``. A request held through the reset was taken at that
        edge, at which the synchronized reset clears the request pipe, and was
        never answered.
+   * - A PATCH_ERROR bit is set only by a word with a wrong round or one that
+       would overflow the ring, not by a word dropped because the bit is
+       already set.
+     - ``+test=ahb`` failed at each of four clock phases when a word of the
+       expected round was checked in the core cycle in which the clearing
+       copy landed. The word set the bit again and the clear was lost.
 
 The counts below are those of the tile of the first freeze and of the top
 rebuilt from synthesis after the changes above. The divider and dispatcher

@@ -573,6 +573,34 @@ module ufd_pool_tb;
     #(period * real'(random_range(1, 99)) / 100.0);
   endtask
 
+  // the two clocks return to one phase after a whole number of periods of each
+  function automatic real common_period();
+    longint core_ps;
+    longint ahb_ps;
+    longint a;
+    longint b;
+    longint rest;
+    core_ps = longint'(core_period * 1000.0);
+    ahb_ps = longint'(ahb_period * 1000.0);
+    a = core_ps;
+    b = ahb_ps;
+    while (b != 0) begin
+      rest = a % b;
+      a = b;
+      b = rest;
+    end
+    return real'(core_ps / a * ahb_ps) / 1000.0;
+  endfunction
+
+  // waits for the next common period counted from origin, so that every trial meets the clocks in one phase
+  task automatic wait_clock_phase(real origin);
+    real period;
+    real next;
+    period = common_period();
+    next = origin + period * $ceil(($realtime - origin) / period);
+    #(next - $realtime);
+  endtask
+
   // case files
   task automatic load_case(string name);
     string path;
@@ -1303,6 +1331,9 @@ module ufd_pool_tb;
     logic [11:0] unmapped [8];
     logic [31:0] value;
     bit busy_seen;
+    real origin;
+    int expected_round;
+    int dropped;
     watchdog_limit = 20000;
     power_up();
     wait_config_valid("ahb");
@@ -1488,6 +1519,57 @@ module ufd_pool_tb;
     ahb_read(ADDR_PATCH_IDLE, value);
     if (value !== 32'hFFFF_FFF7)
       fail($sformatf("ahb: PATCH_IDLE 0x%08h with patch 3 enabled", value));
+
+    // A clear whose copy lands in the cycle in which a word of the expected round is checked. Each trial
+    // sets the error with a wrong round, clears it and offers one word of the expected round at the given
+    // core edge after the write. Trials of one phase start a common period apart, so the offsets step
+    // across the landing edge one by one. The word may drop, but the bit must clear in every trial.
+    origin = $realtime;
+    expected_round = 1;
+    dropped = 1;
+    for (int phase = 0; phase < 4; phase++) begin
+      string outcomes;
+      outcomes = "";
+      for (int offset = 0; offset < 8; offset++) begin
+        string label;
+        label = $sformatf("ahb: clear at phase %0d, word at core edge %0d after the write", phase, offset);
+        wait_clock_phase(origin);
+        ahb_cycles(phase);
+        schedule.delete();
+        schedule.push_back({16'd0, syndrome_word(3, expected_round + 2, '0)});
+        start_traffic(0);
+        wait (!traffic_busy);
+        dropped++;
+        core_cycles(4);
+        ahb_write(ADDR_PATCH_ERROR, 32'h0000_0008);
+        @(posedge ahb_hclk);
+        core_cycles(offset);
+        schedule.delete();
+        schedule.push_back({16'd0, syndrome_word(3, expected_round, '0)});
+        start_traffic(0);
+        wait (!traffic_busy);
+        core_cycles(20);
+        wait_status_fresh();
+        wait_status_fresh();
+        ahb_read(ADDR_ROUNDS_DROPPED, value);
+        if (value == 32'(dropped + 1)) begin
+          dropped++;
+          outcomes = {outcomes, "d"};
+        end else if (value == 32'(dropped)) begin
+          expected_round++;
+          outcomes = {outcomes, "w"};
+        end else begin
+          fail($sformatf("%s: ROUNDS_DROPPED %0d, expected %0d or %0d", label, value, dropped, dropped + 1));
+          outcomes = {outcomes, "?"};
+        end
+        expect_register(ADDR_PATCH_ERROR, '0, label);
+      end
+
+      // the offsets must step across the landing, from dropped words to written ones
+      $display("ahb: clear at phase %0d, words at core edges 0 to 7 after the write: %s", phase, outcomes);
+      if (outcomes.substr(0, 0) != "d" || outcomes.substr(7, 7) != "w")
+        fail($sformatf("ahb: clear at phase %0d, the words do not step across the landing (%s)", phase, outcomes));
+    end
   endtask
 
   // test mode

@@ -47,6 +47,7 @@ module ufd_ingress (
   logic [31:0] hit;
   logic [31:0] write;
   logic [31:0] drop;
+  logic [31:0] error_set;
   logic [31:0] window_done;
   logic [ENTRIES-1:0] release_hit;
   logic [31:0] patch_clear;
@@ -90,6 +91,7 @@ module ufd_ingress (
     assign write[p] = hit[p] && !error_q[p] && expected_round[p] == word_round
                       && !occupancy[2*p][4] && !occupancy[2*p+1][4];
     assign drop[p] = hit[p] && !write[p];
+    assign error_set[p] = hit[p] && !error_q[p] && !write[p];
     assign window_done[p] = write[p] && phase[p] == PHASE_BITS'(WINDOW_ROUNDS - 1);
   end
 
@@ -147,8 +149,9 @@ module ufd_ingress (
       if (patch_clear[p]) begin
         error_q[p] <= 1'b0;
       end else begin
-        // a set in the cycle of the clearing write wins
-        error_q[p] <= (error_q[p] && !error_clear[p]) || drop[p];
+        // A set in the cycle of the clearing write wins. A word dropped only
+        // because the bit is still set sets nothing, so that it cannot undo the clear.
+        error_q[p] <= (error_q[p] && !error_clear[p]) || error_set[p];
       end
     end
 
