@@ -474,7 +474,10 @@ fabric side starts a copy after any write to PATCH_ENABLE, BACKLOG_CREDIT,
 PREEMPT_THRESHOLD or a DEADLINE_BUDGET register, even one that leaves the value
 as it was, after a write of 1 to a PATCH_ERROR bit, after a fabric reset, and
 when the core reports that its copy is not valid. A write in the cycle in which
-a copy starts is carried by the next copy.
+a copy starts is carried by the next copy. No copy starts while ``ahb_hresetn``
+is low. A copy cut short by a fabric reset drops its request at the first reset
+edge, and the hold register loads again two ahb_hclk cycles later at the
+earliest, after the core's synchronized request has fallen.
 
 The request rises one ahb_hclk cycle after the data phase of the write, and
 the core copy lands 2 to 3 core_clk cycles later. The handshake is idle again
@@ -483,11 +486,15 @@ most 10 ahb_hclk cycles from the data phase at the nominal periods. After a
 core reset, a pending copy lands 2 to 9 core_clk cycles after the request.
 
 Status and counters cross the other way by the same handshake, started by the
-core whenever the fabric side has acknowledged the previous snapshot. A
-snapshot takes at most 6 ahb_hclk plus 7 core_clk cycles, so a read returns
-values at most 9 ahb_hclk plus 7 core_clk cycles old. A PATCH_ERROR bit
-cleared by software reads as clear from the second snapshot after the clear
-has reached the core.
+core whenever the fabric side has acknowledged the previous snapshot. The core
+loads its hold register only at the edge at which it raises the request, and
+never while it is in reset. The fabric's acknowledge takes no reset, because a
+fabric reset that cut it short while the request is still seen would
+acknowledge that request twice, and the core would then reload the hold
+register while the fabric loads from it. A snapshot takes at most 6 ahb_hclk
+plus 7 core_clk cycles, so a read returns values at most 9 ahb_hclk plus 7
+core_clk cycles old. A PATCH_ERROR bit cleared by software reads as clear from
+the second snapshot after the clear has reached the core.
 
 Clocks, resets and modes
 ------------------------
@@ -1079,13 +1086,33 @@ touches the tile.
      - ``+test=ahb`` failed at each of four clock phases when a word of the
        expected round was checked in the core cycle in which the clearing
        copy landed. The word set the bit again and the clear was lost.
+   * - No configuration copy starts while ``ahb_hresetn`` is low. This adds
+       one term to the copy start.
+     - The assertion that each hold register keeps its value while the other
+       side may load it failed in ``+test=reset_both``. With the core in
+       reset, a fabric reset dropped the copy request and loaded the defaults
+       into the hold register one fabric cycle later, while the core's
+       synchronized request was still high.
+   * - The status hold gate stays closed while the core is in reset. This adds
+       one term to its enable.
+     - The same assertion failed in ``+test=reset_core``. A core reset during
+       a snapshot cleared the request, and the gate opened one edge later to
+       load the counters' reset values while the fabric could still load
+       from the hold register.
+   * - The fabric's status acknowledge takes no reset.
+     - The same assertion failed in ``+test=reset_fabric``. A fabric reset
+       cut the acknowledge short while the request was still seen, the
+       fabric acknowledged that request a second time, and from then on the
+       core reloaded the hold register while the fabric loaded from it.
 
 The counts below are those of the tile of the first freeze and of the top
 rebuilt from synthesis after the changes above. The divider and dispatcher
 changes came after run ``2026-12-25-ufd_pool-route``. The rebuild of run
 ``2026-12-25-ufd_pool-rebuild`` carries them through synthesis, placement and
 the clock tree, but it was stopped in global route, so no routed top holds
-them yet. Neither change adds a flop, so the flop count stands.
+them yet. Neither change adds a flop, so the flop count stands. The frame
+port, PATCH_ERROR and hold register changes came after the rebuilt top and
+add no flop either.
 
 .. list-table::
    :header-rows: 1

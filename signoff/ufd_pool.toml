@@ -101,7 +101,7 @@ reason = "acknowledge, copy-valid and request of the four-phase handshakes, into
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.hold_*"]
-reason = "the hold registers stay still from request to acknowledge, and are loaded only when the synchronized request arrives"
+reason = "each hold register keeps its value while the other side's synchronized request is high and not yet acknowledged, under either reset alone too, since no copy starts while ahb_hresetn is low, the status hold gate stays closed while the core is in reset and the fabric's status acknowledge takes no reset; the other side loads from it only in that interval, and an assertion in the register file checks the hold registers' stability in every bench run"
 
 # fabric clock mux
 [[crossing]]

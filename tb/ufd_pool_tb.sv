@@ -1098,6 +1098,7 @@ module ufd_pool_tb;
     logic [31:0] mask;
     longint done_cycle;
     int sweep;
+    real origin;
     watchdog_limit = 80000;
     mask = 32'h1111_1111;
     sweep = 14;
@@ -1150,6 +1151,35 @@ module ufd_pool_tb;
       expect_counters_clear(label);
       expect_register(ADDR_PATCH_IDLE, '1, {label, ": PATCH_IDLE"});
       expect_register(ADDR_PATCH_ERROR, '0, {label, ": PATCH_ERROR"});
+    end
+
+    // The fabric reset inside a longer core reset, while the fabric side requests the copy that the core
+    // cannot acknowledge. The fabric reset starts one more fabric cycle into the core reset in each trial,
+    // with the trials a common period apart, so its first edge meets eight phases of the core clock.
+    origin = $realtime;
+    for (int k = 0; k < 8; k++) begin
+      string label;
+      label = $sformatf("reset_both inside %0d", k);
+      configure_case(mask, label);
+      wait_clock_phase(origin);
+      fork
+        begin
+          frm_pending.delete();
+          core_rst_n = 1'b0;
+          core_cycles(32);
+          core_rst_n = 1'b1;
+          core_release_cycle = core_cycle;
+        end
+        begin
+          ahb_cycles(6 + k);
+          hold_fabric_reset();
+        end
+      join
+      wait_config_valid(label);
+      core_cycles(40);
+      expect_counters_clear(label);
+      expect_register(ADDR_PATCH_ENABLE, '0, {label, ": PATCH_ENABLE default"});
+      expect_register(ADDR_PATCH_IDLE, '1, {label, ": PATCH_IDLE"});
     end
 
     configure_case(mask, "reset_both");

@@ -309,7 +309,9 @@ module ufd_regs (
   end
 
   assign copy_wanted = config_dirty || !core_valid_seen || error_clear_request != 32'd0;
-  assign copy_start = copy_state == COPY_IDLE && !copy_acknowledged && copy_wanted;
+  // No copy starts while the fabric reset is low, so that the hold register
+  // stays still until the core's synchronized request has fallen.
+  assign copy_start = ahb_hresetn && copy_state == COPY_IDLE && !copy_acknowledged && copy_wanted;
   assign copy_done = copy_state == COPY_REQUEST && copy_acknowledged;
 
   always_ff @(posedge fabric_clk) begin
@@ -463,9 +465,11 @@ module ufd_regs (
     end
   end
 
+  // The gate stays closed while the core is in reset, so that the first reload
+  // is the one that raises the request and the fabric never loads a changing value.
   ufd_clock_gate u_status_hold_gate (
     .clk(core_clk),
-    .enable(!status_request && !status_acknowledge_seen),
+    .enable(core_rst_n && !status_request && !status_acknowledge_seen),
     .test_enable(test_enable),
     .gated_clk(status_hold_clock)
   );
@@ -489,10 +493,12 @@ module ufd_regs (
 
   assign status_load = status_request_seen & ~status_acknowledge;
 
+  // The acknowledge takes no reset. A fabric reset that cut it short while the
+  // request is still seen would acknowledge that request a second time, and
+  // the handshake would then run with the core reloading the hold register
+  // while the fabric loads from it.
   always_ff @(posedge fabric_clk) begin
-    if (!ahb_hresetn) begin
-      status_acknowledge <= 1'b0;
-    end else if (status_load) begin
+    if (status_load) begin
       status_acknowledge <= 1'b1;
     end else if (!status_request_seen) begin
       status_acknowledge <= 1'b0;
@@ -523,5 +529,36 @@ module ufd_regs (
       snapshot_rounds_dropped <= hold_rounds_dropped;
     end
   end
+
+  // The checks run once each side has been reset and stop at the first shift,
+  // since shifting loads arbitrary state.
+  logic fabric_reset_seen = 1'b0;
+  logic core_reset_seen = 1'b0;
+
+  always_ff @(posedge fabric_clk) begin
+    if (!ahb_hresetn) begin
+      fabric_reset_seen <= 1'b1;
+    end else if (test_enable) begin
+      fabric_reset_seen <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_reset_seen <= 1'b1;
+    end else if (test_enable) begin
+      core_reset_seen <= 1'b0;
+    end
+  end
+
+  // each hold register keeps its value at every edge of its own clock at which the other side may load it
+  assert property (@(posedge fabric_clk) disable iff (!fabric_reset_seen || !core_reset_seen)
+                   $past(core_load) |-> $stable({hold_patch_enable_inverted, hold_budget_inverted, hold_credit_inverted,
+                                                 hold_threshold_inverted, hold_error_clear_inverted}))
+    else $error("configuration hold register changed while the core could load it");
+
+  assert property (@(posedge core_clk) disable iff (!fabric_reset_seen || !core_reset_seen)
+                   $past(status_load && ahb_hresetn) |-> $stable(status_hold_inverted))
+    else $error("status hold register changed while the fabric could load it");
 
 endmodule
