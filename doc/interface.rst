@@ -156,7 +156,7 @@ Frame port
 ~~~~~~~~~~
 
 A request taken in cycle t is answered in cycle t+4. ``frm_req_ready`` is low
-while the frames are cleared after a core reset (at least 64 cycles after the
+from the moment ``core_rst_n`` falls, while the frames are cleared after a core reset (at least 64 cycles after the
 synchronized release), and in the cycle in which a drain is selected, because
 the drain then reads the frame memory in the cycle that a request taken there
 would. Responses come in request order, one a cycle at most.

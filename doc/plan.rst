@@ -557,8 +557,10 @@ cleared, and ``frm_req_ready`` until the 64 frame rows have been cleared.
 
 ``ahb_hresetn`` resets the fabric registers directly and must stay low for at
 least 2 ahb_hclk cycles. A fabric reset alone restores the default
-configuration, and the core takes it through the crossing. The status snapshot
-restarts after either reset.
+configuration, and the core takes it through the crossing. A core reset
+restarts the status snapshot, whose first reload is the one that raises the
+request. A fabric reset alone leaves the handshake running, so the first
+snapshot after it can hold values taken before the reset.
 
 Core and fabric registers take their reset synchronously, so every one of them
 can become a scan flop. Only the reset synchronizers, the clock-mux flops and
