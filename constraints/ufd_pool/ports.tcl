@@ -22,7 +22,7 @@ set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # core reset
 # core_rst_n is asserted asynchronously and released through the reset
-# synchronizer, and clears the clock controller directly, so it is bounded to
-# one core period and takes no hold check
+# synchronizer, clears the clock controller directly and gates syn_ready and
+# frm_req_ready, so it is bounded to one core period and takes no hold check
 set_max_delay -ignore_clock_latency 1176 -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
