@@ -276,24 +276,22 @@ testbench runs.
        usually the earlier one, against the plan's rule that PREEMPT goes to
        the running job with the latest effective deadline.
      - minor
-     - Open, RTL not changed by this review. The change neither causes nor
-       closes it, because the old dispatch term of ``tile_event`` acted only
-       on dispatches after the strobe. A fix could drop a round's target
-       when its tile has a dispatch or an answer between its sample and the
-       strobe. The pipeline model takes the victim from the current tables,
-       so it does not cover the round's sampled tile data. Results do not
-       change, but S1 pays a save and a reload and can miss its deadline.
-     - Found by reading ``ufd_tournament.sv`` and the dispatcher. No bench
-       case shows it. The monitor found none of the 7 decisions on a tile
-       dispatched after its sample (the closest, in ``credit``, was
-       dispatched two cycles before). A case needs J1's FRAME within three
-       cycles after its tile's sample, no earlier strobe at which S1 is
-       staged while J1 can still be preempted, and S2 claimed at least two
-       cycles before the strobe. With the PREEMPTIONS count as the only
-       check, S1 must also be no later than S2. One draft with S2 as the
-       other type of S1's patch, run only with the monitor, did not reach
-       the window, because S2 was claimed 24 cycles after S1, after the
-       strobe that follows J1's answer. No case is added.
+     - Fixed. A round makes no decision when a tile has gained a job that
+       may be preempted since its sample, seen as a rise of
+       ``tile_candidate`` after the tile's sample. Tiles 0 and 1 are
+       sampled for the next round before the strobe, so their flags are
+       held at that sample. This covers a tile that was idle at its sample
+       as well, and a reload that ends or a slot that is released. The
+       change adds 18 flops, which only the decision register reads.
+     - Case ``victim`` in ``+test=preempt`` reaches the window. 12 X sends
+       its FRAME one cycle after tile 0's sample, 20 Z is dispatched to
+       tile 0 and 22 X claimed three cycles before the strobe. On the
+       previous RTL the dispatcher's assertion that the victim has the
+       latest effective deadline among the jobs that may be preempted
+       fails when the PREEMPT goes to 20 Z. With the fix the round decides
+       nothing and the next one preempts 12 Z. ``dispatcher.m`` takes the
+       victim from the round's sample and, with STALE_ROUND_DECIDES_NOTHING
+       off, gives "PREEMPT sent to a job that replaced the sampled one".
    * - D6
      - Do the plan, the interface specification, the model check notes and
        ``dispatcher.m`` say what the RTL does?
@@ -304,6 +302,6 @@ testbench runs.
        staged job leaves, as the RTL does. The interface row names only the
        dispatch to a freed tile, while the plan also names a disabled patch
        (the drop). The model's strobe may come in any cycle, which includes
-       the RTL's eight-cycle round. The model leaves out the victim's
-       staleness of D5 and the drop, since it has no patch enable.
+       the RTL's eight-cycle round. The model leaves out the drop, since
+       it has no patch enable.
      - Read the four files at the change and the RTL as in D1.

@@ -584,16 +584,13 @@ its figure. Those that concern the chip are:
    * - channels beside the tiles
      - 10.04 um against 10 um
      - none
-   * - a stale preemption victim
-     - found by the design review of the stale-decision fix, not reached by
-       the bench
-     - none at the ports, a job may pay a save and a reload
 
 These figures come from the layout of run ``2026-12-25-ufd_pool-route``,
-which predates the RTL changes for test entry and the stale preemption
-decision. The test entry count is now stated in the test protocol and
-checked by ``make capture-check``, and the netlist capture simulation
-passed on both routed netlists (run ``2026-12-25-ufd_pool-capture``).
+which predates the RTL changes for test entry and for the stale preemption
+decision and victim. The test entry count is now stated in the test
+protocol and checked by ``make capture-check``, and the netlist capture
+simulation passed on both routed netlists (run
+``2026-12-25-ufd_pool-capture``).
 
 Not built by ``make handoff``: layout views of the memories, a Liberty of
 the pool in shift or capture, and an LVS of the pool's GDS against its

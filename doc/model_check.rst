@@ -80,28 +80,33 @@ Pipeline model
 groups of two (group g is patch g), two tiles, and the tables that the
 dispatcher keeps: the phase, backlog, urgency and tile of each entry, the slot
 reservation of each patch, the two tournament registers, the loader's staging
-buffer, the dispatch spacing counter, the PREEMPT decision and the outstanding
-PREEMPT.
+buffer, the dispatch spacing counter, the target round's sample, the PREEMPT
+decision and the outstanding PREEMPT.
 
 Within a cycle, the answers from the tiles are applied first. The staged job
 then goes to the lowest idle tile. The stage-2 winner enters the staging buffer
-when the buffer is empty, four cycles have passed since the previous one and
-the winner is still eligible. At a tournament strobe, in a cycle that starts
-with no idle tile, a PREEMPT of a running job may be decided for the staged
-job. The decision is registered and sent in a later cycle with no idle tile,
-while the victim still runs and its slot is free. It ends when it is sent, at
-any event of the victim's tile, at the next strobe, and when its staged job
-leaves the buffer. A strobe may come in any cycle, which covers the
-eight-cycle round. Stage 1 reads the tables as registered
-at the start of the cycle and stage 2 reads the stage-1 registers, so a winner
-reaches the staging buffer two cycles after the tables it was chosen from.
+when the buffer is empty, no RELOAD is being sent, four cycles have passed
+since the previous one and the winner is still eligible. The target round
+samples a tile whose job may be preempted, from the tables as registered at
+the start of a cycle. At a tournament strobe, in a cycle that starts with no
+idle tile, a PREEMPT of the sampled job may be decided for the staged job,
+unless a tile has gained a job that may be preempted since the sample. The
+decision is registered and sent, to whatever job then holds the sampled tile,
+in a later cycle with no idle tile, while that job runs and its slot is free.
+It ends when it is sent, at any event of the victim's tile, at the next
+strobe, and when its staged job leaves the buffer. A strobe may come in any
+cycle, which covers the eight-cycle round. Stage 1 reads the tables as
+registered at the start of the cycle and stage 2 reads the stage-1 registers,
+so a winner reaches the staging buffer two cycles after the tables it was
+chosen from.
 
 Deadlines are reduced to one urgency bit per entry, which is set when the
 distance to the effective deadline is below PREEMPT_THRESHOLD. It can rise
 between any two cycles and falls when the entry's CARRY arrives. A tie goes to
-the lower entry. The victim may be any running job that is not urgent. A tile
-answers in any cycle it chooses, with FRAME and then CARRY, or after a PREEMPT
-with a SAVE header and then its last beat. A RELOAD ends in any later cycle.
+the lower entry. The sampled job may be any running job that is not urgent at
+the strobe. A tile answers in any cycle it chooses, with FRAME and then CARRY,
+or after a PREEMPT with a SAVE header and then its last beat. A RELOAD ends in
+any later cycle.
 
 .. list-table:: Checks of the pipeline model
    :header-rows: 1
@@ -117,6 +122,9 @@ with a SAVE header and then its last beat. A RELOAD ends in any later cycle.
    * - preempt winner
      - A PREEMPT is sent only for a job that still waits, and a waiting job
        causes one PREEMPT until the victim's tile is idle.
+   * - preempt victim
+     - A PREEMPT goes to the job that the round sampled on its tile, never
+       to a job that has taken the tile since.
    * - ownership
      - Slot reservation and entry phases agree, and every busy tile and its
        entry point at each other.
@@ -130,14 +138,26 @@ staged job in the same cycle, and the cycles in which the loader's beats hold
 the down link are left out, so a decision is sent in the first cycle that
 allows it. No decision is made in a cycle that sends one. The RTL could make
 one there before a decision ended with its staged job, because the
-outstanding PREEMPT is registered, and with strobes in two consecutive cycles
-the model then sends a second PREEMPT for one winner. Since that change a
-decision made at a strobe is sent in the next cycle or never, so the RTL no
-longer reaches the case (Design review, case D4). Patch 0 can hold two
-windows of backlog and patch 1 one,
-against four in the specification. With two for both patches the model had
-4.3 million states and took 275 s, most of it in the liveness proof, before
-the decision became a register.
+outstanding PREEMPT is registered, and a second PREEMPT for one winner could
+follow at strobes in two consecutive cycles. Since that change a decision
+made at a strobe is sent in the next cycle or never, so the RTL no longer
+reaches the case (Design review, case D4).
+
+The RTL samples one tile a cycle, tile k ten cycles less k before the strobe.
+The model samples the target tile alone, in a cycle in which every tile is
+busy, a job is staged and the target's job is not urgent, and its strobe
+comes within two cycles. A gain on any tile after that sample stands for a
+gain after that tile's own sample. Left out are rounds sampled while a tile
+is idle or no job is staged, and rounds longer than two cycles, which is the
+shortest round in which the stale victim arises. With a sample in any cycle
+and a strobe at any later one the model had 2.5 million states and took
+286 s, and with rounds of up to three cycles ``dispatcher_saved_ignored``
+took 285 s.
+
+Patch 0 can hold two windows of backlog and patch 1 one, against four in the
+specification. With two for both patches the model had 4.3 million states
+and took 275 s, most of it in the liveness proof, before the decision became
+a register.
 
 Results
 -------
@@ -197,8 +217,8 @@ Results
      - two SAVE writes queued for one row
    * - dispatcher
      -
-     - 926,052
-     - 101 s
+     - 1,338,099
+     - 158 s
      - no error
    * - dispatcher_no_recheck
      - re-check at dispatch, with spacing 2
@@ -207,38 +227,43 @@ Results
      - stale winner staged twice
    * - dispatcher_result_late
      - result before PREEMPT
-     - 28,528
-     - 1 s
+     - 38,730
+     - 2 s
      - PREEMPT to an answered job
    * - dispatcher_saved_ignored
      - saved entry eligible
-     - 541,594
-     - 143 s
+     - 783,854
+     - 208 s
      - liveness fails
    * - dispatcher_stale_preempt
      - PREEMPT for the staged job
-     - 7,150
-     - 1 s
+     - 124,876
+     - 8 s
      - PREEMPT for a winner already running
    * - dispatcher_second_preempt
      - one PREEMPT outstanding
-     - 39,393
-     - 2 s
+     - 66,237
+     - 5 s
      - second PREEMPT for one winner
    * - dispatcher_outstanding_to_frame
      - outstanding until the tile is idle
-     - 46,940
-     - 3 s
+     - 71,227
+     - 5 s
      - second PREEMPT for one winner
    * - dispatcher_stale_decision
      - decision ends with its staged job
-     - 36,943
-     - 2 s
+     - 51,185
+     - 3 s
      - PREEMPT for a winner already running
+   * - dispatcher_stale_victim
+     - stale round decides nothing
+     - 102,608
+     - 6 s
+     - PREEMPT to a job that replaced the sampled one
 
 With the re-check at dispatch turned off and the specified spacing of four
-cycles, the pipeline model still passes with the same 926,052 states, and with
-a spacing of three it passes too (650,888 states). A two-stage tournament
+cycles, the pipeline model still passes with the same 1,338,099 states, and
+with a spacing of three it passes too (940,982 states). A two-stage tournament
 cannot hand the same winner to the staging buffer twice when dispatches are at
 least three cycles apart. The re-check is still needed
 for a patch disabled while its job is staged, which is the message model's
@@ -302,6 +327,13 @@ named, and ``run.sh`` turns it off to replay the counterexample.
        held in the cycle after, with every tile busy again, and the PREEMPT
        leaves for a job that already runs.
      - A decision ends when its staged job leaves the staging buffer.
+   * - ``STALE_ROUND_DECIDES_NOTHING``
+     - The round samples a tile while its job runs. The job answers, the
+       staged job takes the tile and an urgent job is staged behind it.
+       At the strobe the decision names the sampled tile, and the PREEMPT
+       leaves for the job that has just taken it.
+     - A round makes no decision when a tile has gained a job that may be
+       preempted since the round sampled it.
 
 The models also need entry phases that the specification's list (idle, ready,
 running, preempting, saved, reloading) does not name: staged (held in the
@@ -369,3 +401,10 @@ frame rows against the reference model in every one.
        preempt, and a job that is not urgent is claimed behind it (case
        ``stale``).
      - The staged job takes the freed tile, and no job is preempted.
+   * - tile taken after the round's sample
+     - The running job with the latest deadline ends after the round has
+       sampled its tile, the staged job takes the tile, and an urgent job is
+       staged before the strobe (case ``victim``).
+     - The PREEMPT goes to the running job with the latest effective
+       deadline (RTL assertion in the dispatcher), and each urgent job
+       preempts one job.

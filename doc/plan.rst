@@ -393,6 +393,13 @@ buffer before the PREEMPT is sent, because a tile has freed or its patch was
 disabled, the decision is dropped and the job claimed behind it waits for a
 round of its own.
 
+The round samples the running jobs one tile a cycle, tile k ten cycles less k
+before its decision. A round makes no decision when a tile has gained a job
+that may be preempted since its sample, by a dispatch, the end of a RELOAD or
+a released slot, because the samples may then miss the job with the latest
+deadline or name one that has left its tile. The next round decides on new
+samples.
+
 At most one PREEMPT is outstanding at a time. It stays outstanding until the
 preempted job's tile is idle, whether the job answered with SAVE or with FRAME
 and CARRY. The slot is reserved when the PREEMPT is sent, and it is released
@@ -1065,13 +1072,23 @@ touches the tile.
        urgent 17 Z was decided to preempt, 17 Z took tile 0, and the PREEMPT
        still left three cycles later with 21 X staged, which was not urgent
        (PREEMPTIONS read 5, expected 4).
+   * - A round makes no PREEMPT decision when a tile has gained a job that
+       may be preempted since the round sampled it. This adds 18 flops to
+       the top.
+     - The victim case failed. 12 X, the running job with the latest
+       deadline, ended after the round had sampled tile 0, 20 Z took tile 0
+       and the urgent 22 X was staged before the strobe. The PREEMPT went to
+       20 Z, whose deadline is earlier than that of 12 Z on tile 1, and the
+       dispatcher's assertion on the victim's effective deadline fired.
 
 The counts below are those of the tile of the first freeze and of the top
 rebuilt from synthesis after the changes above. The divider and dispatcher
 changes came after run ``2026-12-25-ufd_pool-route``. The rebuild of run
 ``2026-12-25-ufd_pool-rebuild`` carries them through synthesis, placement and
 the clock tree, but it was stopped in global route, so no routed top holds
-them yet. Neither change adds a flop, so the flop count stands.
+them yet. Neither change adds a flop, so the flop count stands. The change
+for the stale victim came after that rebuild. It adds 18 flops, which no run
+holds yet.
 
 .. list-table::
    :header-rows: 1

@@ -364,6 +364,36 @@ def case_stale():
     return stimulus, config(sorted(checks), 0, 2000, budgets, 1)
 
 
+# Patch 12 completes first with the latest deadline, so 12 X takes tile 0 and 12 Z, which is long, tile 1.
+# 13 to 15 and 20 X fill the other tiles. 20 Z, far from its deadline, is then staged with every tile busy,
+# and 22 X, within the threshold, waits behind it. 12 X, drawn to a length that ends it there, sends its
+# FRAME one cycle after the target round has sampled tile 0, so that 20 Z takes tile 0 and 22 X is staged
+# before that round's strobe. The running job with the latest deadline is then 12 Z. 12 X is taken at a
+# fixed point of a round, so its FRAME keeps its place in the round whatever the cycle in which the case
+# starts.
+VICTIM_X_CYCLES = 288
+VICTIM_FILL_GAP = 60
+VICTIM_STAGED_GAP = 100
+VICTIM_URGENT_GAP = 30
+
+
+def case_victim():
+    rng = random.Random(1616)
+    fill = [13, 14, 15]
+    checks = {patch: long_window(rng, 0.85, 0.85, 560, 560)[0] for patch in fill + [20, 22]}
+    x_words = sized_window(rng, 0.4, 0, (VICTIM_X_CYCLES, VICTIM_X_CYCLES), (0, 10))
+    z_words = long_window(rng, 0, 0.85, 0, 560)[0]
+    checks[12] = [x | z for x, z in zip(x_words, z_words)]
+    stimulus = window_words(checks, 12, 60)
+    stimulus += interleave(checks, fill, range(model.WINDOW_ROUNDS),
+                           lambda n, patch: VICTIM_FILL_GAP if n == 0 and patch == fill[0] else 0)
+    stimulus += window_words(checks, 20, VICTIM_STAGED_GAP)
+    stimulus += window_words(checks, 22, VICTIM_URGENT_GAP)
+    budgets = {patch: 6000 for patch in fill}
+    budgets.update({12: 8000, 20: 5000, 22: 1500})
+    return stimulus, config(sorted(checks), 0, 2000, budgets, 1)
+
+
 # Every job holds the single-qubit errors on qubits 0 and 12 from round 2. Qubit 12 gives a defect pair across
 # space edge 110, which merges in the first step, and qubit 0 a defect next to the boundary, whose boundary
 # edge in group 6 merges a step later. The first job of each tile meets the peel unit's leaf flags as they
@@ -407,6 +437,7 @@ CASES = {
     "tie": case_tie,
     "claim": case_claim,
     "stale": case_stale,
+    "victim": case_victim,
     "cold_start": case_cold_start,
     "time_pairs": case_time_pairs,
 }

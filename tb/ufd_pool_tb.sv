@@ -885,6 +885,17 @@ module ufd_pool_tb;
     // and 21 X, claimed behind it and not urgent, must not inherit the decision
     check_no_preemption("stale", "a decision whose staged job took a freed tile");
 
+    // 12 X, the running job with the latest deadline, frees tile 0 just after the round samples it, and 20 Z
+    // takes the tile with 22 X staged urgent behind it before the strobe. 22 X and then 22 Z each preempt the
+    // running job with the latest deadline, which is 12 Z first and never 20 Z.
+    wait_status_fresh();
+    ahb_read(ADDR_PREEMPTIONS, preemptions);
+    start_next_case("victim", jobs_before);
+    wait_jobs(int'(jobs_before) + expected_jobs, 20000, "victim", done_cycle);
+    check_frames("victim");
+    expect_no_drops("victim");
+    expect_register(ADDR_PREEMPTIONS, preemptions + 2, "victim: PREEMPTIONS after two urgent jobs");
+
   endtask
 
   task automatic test_dense();

@@ -6,6 +6,7 @@ const
   TILE_COUNT: 2;
   BACKLOG_LIMIT: 2;
   DISPATCH_INTERVAL: 4;
+  ROUND_CYCLES: 2;
 
   -- rules stated by the specification, each turned off once by run.sh to show that the checks see it
   RECHECK_AT_DISPATCH: true;
@@ -14,6 +15,7 @@ const
   PREEMPT_FOR_STAGED_JOB: true;
   ONE_PREEMPT_OUTSTANDING: true;
   DECISION_ENDS_WITH_STAGED_JOB: true;
+  STALE_ROUND_DECIDES_NOTHING: true;
 
   -- rule chosen where the specification is open, turned off once by run.sh to replay its counterexample
   OUTSTANDING_UNTIL_TILE_IDLE: true;
@@ -23,6 +25,7 @@ type
   group_t: 0..GROUP_COUNT - 1;
   patch_t: 0..PATCH_COUNT - 1;
   tile_t: 0..TILE_COUNT - 1;
+  sample_t: 0..TILE_COUNT;
 
   entry_phase_t: enum { IDLE, STAGED, RUNNING, PREEMPTING, ANSWERED, SAVING, SAVED, RELOADING };
 
@@ -48,6 +51,16 @@ type
     valid: boolean;
     winner: entry_t;
     tile: tile_t;
+    victim: entry_t;
+  end;
+
+  -- the target round's sample of the tile that holds the running job with the latest deadline
+  target_t: record
+    sampled: boolean;
+    age: 0..ROUND_CYCLES;
+    stale: boolean;
+    tile: tile_t;
+    entry: entry_t;
   end;
 
   staged_t: record
@@ -81,6 +94,7 @@ var
   preempt_tile: tile_t;
   last_preempt: preempt_record_t;
   decided: decision_t;
+  target: target_t;
 
 -- table views
 
@@ -120,6 +134,12 @@ begin
   return phase = RUNNING | phase = PREEMPTING | phase = ANSWERED | phase = SAVING | phase = RELOADING;
 end;
 
+function preemptable(tile: tile_state_t; table: array [entry_t] of entry_state_t;
+                     slot_table: array [patch_t] of slot_t): boolean;
+begin
+  return tile.busy & table[tile.entry].phase = RUNNING & !slot_table[patch_of(tile.entry)].reserved;
+end;
+
 function event_possible(t: tile_t; event: event_t): boolean;
 begin
   if event = 0 then
@@ -148,6 +168,16 @@ begin
   decided.valid := false;
   undefine decided.winner;
   undefine decided.tile;
+  undefine decided.victim;
+end;
+
+procedure end_round();
+begin
+  target.sampled := false;
+  undefine target.age;
+  undefine target.stale;
+  undefine target.tile;
+  undefine target.entry;
 end;
 
 procedure forget_preempt();
@@ -194,13 +224,22 @@ end;
 
 -- one clock cycle
 
-ruleset event_0: event_t; event_1: event_t; victim_tile: tile_t; strobe: boolean do
+-- The target round's sample comes in a cycle before its strobe. The RTL samples one tile a cycle, so
+-- the model takes the sample of the target tile, which it chooses then, and a gain of a preemptable job
+-- on any tile after that sample stands for a gain after that tile's own sample. A round is kept only
+-- while it can decide: every tile busy and a job staged at the sample, a target job that may be
+-- preempted and is not urgent, no staleness, and a strobe within ROUND_CYCLES cycles.
+
+ruleset event_0: event_t; event_1: event_t; sample: sample_t; strobe: boolean do
   rule "cycle"
     event_possible(0, event_0) & event_possible(1, event_1)
+    & (sample < TILE_COUNT -> (!strobe & !target.sampled))
+    & ((target.sampled & target.age = ROUND_CYCLES) -> strobe)
   ==>
   var
     before: array [entry_t] of entry_state_t;
     tiles_before: array [tile_t] of tile_state_t;
+    slots_before: array [patch_t] of slot_t;
     check: array [entry_t] of entry_state_t;
     tile_event: array [tile_t] of boolean;
     staged_left: boolean;
@@ -214,7 +253,20 @@ ruleset event_0: event_t; event_1: event_t; victim_tile: tile_t; strobe: boolean
   begin
     before := entries;
     tiles_before := tiles;
+    slots_before := slots;
     waiting := staged;
+
+    -- target round sample from the registered tables
+    if sample < TILE_COUNT then
+      if preemptable(tiles[sample], entries, slots) & !entries[tiles[sample].entry].urgent
+         & forall t: tile_t do tiles[t].busy end & staged.valid then
+        target.sampled := true;
+        target.age := 0;
+        target.stale := false;
+        target.tile := sample;
+        target.entry := tiles[sample].entry;
+      end;
+    end;
 
     -- tournament stage 1 from the registered tables
     for g: group_t do
@@ -315,10 +367,11 @@ ruleset event_0: event_t; event_1: event_t; victim_tile: tile_t; strobe: boolean
       undefine staged.reload;
     end;
 
-    -- stage 2 winner into the staging buffer
+    -- stage 2 winner into the staging buffer, which the loader leaves empty while it sends a RELOAD
     if !staged.valid
        & since_dispatch = DISPATCH_INTERVAL - 1
        & stage2.valid
+       & !exists e: entry_t do entries[e].phase = RELOADING end
        & (!RECHECK_AT_DISPATCH | eligible(entries[stage2.entry])) then
       winner := stage2.entry;
       assert eligible(entries[winner]) "stale winner dispatched while staged, running or reloading";
@@ -345,6 +398,7 @@ ruleset event_0: event_t; event_1: event_t; victim_tile: tile_t; strobe: boolean
         assert entries[victim].phase = RUNNING "PREEMPT sent to a job whose answer has arrived";
         assert entries[winner].phase = STAGED | eligible(entries[winner]) "PREEMPT sent for a winner that no longer waits";
         assert !(last_preempt.valid & last_preempt.winner = winner) "second PREEMPT for one winner";
+        assert victim = decided.victim "PREEMPT sent to a job that replaced the sampled one";
         entries[victim].phase := PREEMPTING;
         slots[patch_of(victim)].reserved := true;
         slots[patch_of(victim)].owner := victim;
@@ -365,11 +419,26 @@ ruleset event_0: event_t; event_1: event_t; victim_tile: tile_t; strobe: boolean
       end_decision();
     end;
 
-    -- a new decision at a tournament strobe, in a cycle that starts with no idle tile
+    -- a tile that gains a preemptable job after the sample makes the round stale
+    if target.sampled then
+      if target.age < ROUND_CYCLES then
+        target.age := target.age + 1;
+      end;
+      for t: tile_t do
+        if !preemptable(tiles_before[t], before, slots_before) & preemptable(tiles[t], entries, slots) then
+          target.stale := true;
+        end;
+      end;
+      if STALE_ROUND_DECIDES_NOTHING & target.stale then
+        end_round();
+      end;
+    end;
+
+    -- a new decision at a tournament strobe, in a cycle that starts with no idle tile, on the round's sample
     if strobe then
       end_decision();
       if !idle_tile.valid
-         & tiles[victim_tile].busy
+         & target.sampled
          & !(ONE_PREEMPT_OUTSTANDING & preempt_pending)
          & (PREEMPT_FOR_STAGED_JOB -> waiting.valid)
          & (!PREEMPT_FOR_STAGED_JOB -> stage2.valid) then
@@ -378,16 +447,15 @@ ruleset event_0: event_t; event_1: event_t; victim_tile: tile_t; strobe: boolean
         else
           winner := stage2.entry;
         end;
-        victim := tiles[victim_tile].entry;
-        if check[winner].urgent
-           & check[victim].phase = RUNNING
-           & !check[victim].urgent
-           & !slots[patch_of(victim)].reserved then
+        victim := target.entry;
+        if check[winner].urgent & !check[victim].urgent then
           decided.valid := true;
           decided.winner := winner;
-          decided.tile := victim_tile;
+          decided.tile := target.tile;
+          decided.victim := victim;
         end;
       end;
+      end_round();
     end;
 
     stage1 := next_stage1;
@@ -423,6 +491,7 @@ begin
   end_preempt();
   forget_preempt();
   end_decision();
+  end_round();
 end;
 
 -- ownership

@@ -121,9 +121,11 @@ expect_error dispatcher_outstanding_to_frame 'second PREEMPT for one winner' \
   dispatcher.m off OUTSTANDING_UNTIL_TILE_IDLE=false
 expect_error dispatcher_stale_decision 'PREEMPT sent for a winner that no longer waits' \
   dispatcher.m off DECISION_ENDS_WITH_STAGED_JOB=false
+expect_error dispatcher_stale_victim 'PREEMPT sent to a job that replaced the sampled one' \
+  dispatcher.m off STALE_ROUND_DECIDES_NOTHING=false
 
 if [ "$misses" -ne 0 ]; then
-  echo "MODEL FAIL: $misses of 17 runs missed"
+  echo "MODEL FAIL: $misses of 18 runs missed"
   exit 1
 fi
 echo "MODEL PASS"

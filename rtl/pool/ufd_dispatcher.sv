@@ -188,6 +188,11 @@ module ufd_dispatcher (
   logic staged_distance_current;
   logic urgent;
   logic [TILES-1:0] tile_event;
+  logic [TILES-1:0] candidate_previous;
+  logic [TILES-1:0] candidate_gained;
+  logic [TILES-1:0] sample_stale;
+  logic [1:0] sample_stale_held;
+  logic round_stale;
 
   // cycle stamp
   always_ff @(posedge clk) begin
@@ -652,11 +657,32 @@ module ufd_dispatcher (
     end
   end
 
+  // A tile's sample goes stale when the tile gains a job that may be preempted,
+  // since the round's target may then have left its tile or not be the latest
+  // job. Tiles 0 and 1 are sampled for the next round before the strobe, so
+  // their flags for this strobe are held at that sample.
+  assign candidate_gained = tile_candidate & ~candidate_previous;
+
+  always_ff @(posedge clk) begin
+    candidate_previous <= tile_candidate;
+    for (int k = 0; k < TILES; k++) begin
+      sample_stale[k] <= !group_select[k] && (sample_stale[k] || candidate_gained[k]);
+    end
+    for (int k = 0; k < 2; k++) begin
+      if (group_select[k]) begin
+        sample_stale_held[k] <= sample_stale[k] || candidate_gained[k];
+      end
+    end
+  end
+
+  // no decision on a stale sample
+  assign round_stale = |sample_stale || |sample_stale_held;
+
   // preemption, decided once a round for the staged job
   assign urgent = staged_distance[19] || staged_distance < $signed({1'b0, config_threshold[18:0]})
                   || config_threshold[19];
   assign preempt_wanted = staged_valid && staged_distance_current && tile_busy == '1 && tile_preempted == '0
-                          && target_valid && urgent && target_distance > staged_distance;
+                          && !round_stale && target_valid && urgent && target_distance > staged_distance;
 
   // the staged distance trails a claim by one cycle, so that round's decision is skipped
   always_ff @(posedge clk) begin
@@ -756,5 +782,38 @@ module ufd_dispatcher (
 
   assign patch_active = active;
   assign patch_idle = idle;
+
+  // The checks run from a reset on and stop at the first shift, since a
+  // netlist run can start from any state and shifting loads arbitrary state.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (test_enable) begin
+      reset_seen <= 1'b0;
+    end
+  end
+
+  // distance of each running job to its effective deadline
+  logic signed [19:0] check_distance [TILES];
+
+  always_comb begin
+    for (int k = 0; k < TILES; k++) begin
+      case (entry_backlog[tile_entry[k]])
+        3'd0, 3'd1: check_distance[k] = tile_deadline[k] - now;
+        3'd2: check_distance[k] = tile_deadline[k] - config_credit - now;
+        3'd3: check_distance[k] = tile_deadline[k] - {config_credit[18:0], 1'b0} - now;
+        default: check_distance[k] = tile_deadline[k] - {config_credit[18:0], 1'b0} - config_credit - now;
+      endcase
+    end
+  end
+
+  // a PREEMPT goes to the preemptable job with the latest effective deadline
+  for (genvar k = 0; k < TILES; k++) begin : g_victim_check
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+                     !(preempt_sent && tile_candidate[k] && check_distance[k] > check_distance[preempt_tile]))
+      else $error("PREEMPT to tile %0d while tile %0d holds a later effective deadline", preempt_tile, k);
+  end
 
 endmodule

@@ -27,7 +27,8 @@ figures of run 2026-12-25-ufd_tile-signoff). The top's last signed-off
 layout (run 2026-12-25-ufd_pool-route) ended its whole sign-off in SIGNOFF
 OPEN, with slack, clocks and electrical open, and it no longer matches the
 RTL: the clock controller's divider and the dispatcher's preemption
-decision have changed since, each with a failing test as its reason.
+decision and choice of victim have changed since, each with a failing test
+as its reason. No layout holds the change to the choice of victim yet.
 
 The top's third rebuild from the committed tree (run
 2026-12-25-ufd_pool-rebuild-3) holds only the clock path of the controller
