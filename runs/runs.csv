@@ -64,3 +64,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 2026-12-25-ufd_pool-cts-ph0-2,ufd_pool,cts,-0.024,-0.309,-0.012,,,11918,"as run 2026-12-25-ufd_pool-cts-ph0 without raising split copies: shift_ph0 spread at the tree 223.8 to 165.8 ps at SS on the platform estimate, 16,181 of 16,189 pins within 100 ps; register mean 8 ps later; 7492 hold buffers (6.39%); FF not read; not routed"
 2026-12-26-ufd_pool-route,ufd_pool,signoff,-0.046,-1.266,-0.039,,,13066,"sign-off with --only slack,clocks,electrical,drc on a final database made from the grid stage without an ECO: setup -45.9 ps on 76 endpoints (tournament), hold -38.7 ps at FF (154 endpoints in shift), 2 clock-path slew misses (512 and 493 ps); own clock phases: shift_ph0 spread 284.8 ps at SS and 237.6 ps at FF, phases 1 to 3 pass"
 2026-12-26-ufd_tile-rebuild,ufd_tile,signoff,0.093,0.000,0.010,,0,3499,"tile rebuilt from synthesis on a new machine in 1 h 0 min; whole sign-off PASS in 21 min at -j 6, figures equal to run 2026-12-25-ufd_tile-signoff"
+2026-12-26-ufd_pool-rebuild-4,ufd_pool,cts,-0.014,-0.033,-0.001,,,11721,"top rebuilt from synthesis with the frame port, PATCH_ERROR, hold register and victim changes: register tree 783.2 ps at SS, 16198 scan flops, 4823 hold buffers (4.18%); global route not finished"

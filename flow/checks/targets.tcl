@@ -496,7 +496,9 @@ if {$stage eq "floorplan" && $level eq "ufd_pool"} {
 
 # memories after placement
 # A memory's pins face the cells that it serves: the centre of its signal
-# nets' other cells lies beyond the edge that holds its pins.
+# nets' other cells lies beyond the edge that holds its pins. Clock nets are
+# left out, since before the tree the clock pin shares one net with thousands
+# of registers across the die.
 foreach macro $macros {
   if {$stage eq "floorplan"} continue
   set frame [box_of [$macro getBBox]]
@@ -505,6 +507,7 @@ foreach macro $macros {
   set ys {}
   foreach iterm [$macro getITerms] {
     if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+    if {[[$iterm getNet] getSigType] eq "CLOCK"} continue
     lappend edges [edge_of [box_of [$iterm getBBox]] $frame]
     foreach other [[$iterm getNet] getITerms] {
       set inst [$other getInst]

@@ -1,0 +1,60 @@
+Top rebuilt from synthesis with the frame port, PATCH_ERROR, hold register and victim changes
+=============================================================================================
+
+The top was rebuilt from synthesis on commit ``4afc13c``, which carries the
+RTL changes listed in the specification's RTL freeze table after the stale
+decision fix: ``frm_req_ready`` gated by ``core_rst_n``, the PATCH_ERROR bit
+set only by a wrong round or an overflow, no configuration copy while
+``ahb_hresetn`` is low, the status hold gate closed during a core reset, the
+fabric's status acknowledge without reset, and no PREEMPT decision on a
+stale tile sample. The flow constraints now cut hold only from the five
+scan enable registers. The tile was that of run
+``2026-12-26-ufd_tile-rebuild``. Synthesis, the floorplan and the placement
+stages ran on 8 threads, with ``make -f flow/flow.mk ufd_pool-cts``.
+
+::
+
+    synthesis: 49103 cells
+    floorplan: utilization 52.3% of the free area
+    scan: 16198 scan flops on 50 chains of 323 to 324 flops; pool-wide 323 to 328
+    place: 54265 cells, 9997.3 um2, 6.8% SLVT
+    balance: registers' tree at 783.2 ps at SS, 1 branches raised, 305 of 536 gates and leaves delayed by 481 buffers
+    tree: setup WNS -0.455 ns, TNS -94.437 ns, hold WNS -0.563 ns, TNS -79.958 ns
+    cts: 63769 cells, 11720.6 um2, 7.3% SLVT, 4823 hold buffers, 4.18% of cell area
+    cts: setup WNS -0.014 ns, TNS -0.033 ns, hold WNS -0.001 ns, TNS -0.001 ns
+
+The 18 flops of the victim change show in the scan count (16,198 against
+16,180 on the previous RTL). The tree stage's setup repair ended at
+-13.8 ps on 7 endpoints, the worst into ``u_dispatcher.taken_effective[18]``
+in the tournament, where the previous rebuild ended at -8 ps. Its hold
+repair left -1 ps with 4,823 hold buffers, where the previous rebuild left
+-145 ps with 4,963 (run ``2026-12-25-ufd_pool-rebuild-3``). Synthesis took
+5 minutes, the floorplan to placement 7 minutes and the tree stage 41
+minutes.
+
+The top's target check at the floorplan, which now judges the memories,
+passed all 19 items on this run's scan database. The reset check passed on
+the synthesis netlist of this tree before the victim change was merged
+(``syn_ready`` and ``frm_req_ready`` high 200 core cycles after reset, no
+control output unknown).
+
+``make targets`` on this run's placed database failed 8 items. Seven were
+the memory side items, which took in the clock pin's net, at this stage
+one net with 2,291 loads across the die, and so put every memory's cells at
+the die's centre. The check now leaves clock nets out, and 20 items then
+pass. Two fail and stay open:
+
+::
+
+    FAIL  utilization: 54.6% of 31622 um2 (target 52 +- 2)
+    FAIL  macro_side/u_ring.g_macro\[0\].u_ram.u_macro: R0, pins on the west edge, its cells centred at (15.9, 28.1) um
+
+The utilization target is the floorplan's, where it reads 52.6%, and the
+placed figure includes the buffers of placement's repair. The first ring
+memory's pins face west at x = 13.08 um, but the mean of its nets' cells
+lies 2.8 um east of that edge, since its write and read data cells are
+spread between the column in front of it and the ingress above it.
+
+Not run: global route was started on 8 threads and is the next stage. The
+detailed route, ECO, final stage, whole sign-off and own checks of this
+layout are still to run.

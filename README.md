@@ -12,8 +12,8 @@ OpenROAD-flow-scripts through synthesis and own Tcl stages after it.
 
 ![Placement of the rebuilt top after its detailed route, cells coloured by unit](runs/2026-12-26-ufd_pool-route.png)
 
-Placement of the rebuilt top after its detailed route and before its ECO
-(run 2026-12-26-ufd_pool-route), north up, drawn by `make ufd_pool-picture`
+Placement of the rebuilt top on the previous RTL after its detailed route
+and before its ECO (run 2026-12-26-ufd_pool-route), north up, drawn by `make ufd_pool-picture`
 with the power grid and signal wires left out. The tiles stand in two
 columns beside the spine, the four context memories in the middle of the
 spine, and the ring and frame memories in the south-west pocket. The 60 um
@@ -22,17 +22,21 @@ bump sites. Cells that synthesis left without a name are drawn in the unit
 of the nearest register or memory that they feed.
 
 **The design is not signed off.** The tile passed its whole sign-off on
-the committed tree (SIGNOFF PASS, run 2026-12-26-ufd_tile-signoff, with the
-figures of run 2026-12-25-ufd_tile-signoff). The top's last signed-off
-layout (run 2026-12-25-ufd_pool-route) ended its whole sign-off in SIGNOFF
-OPEN, with slack, clocks and electrical open, and it no longer matches the
-RTL: the clock controller's divider and the dispatcher's preemption
-decision and choice of victim have changed since, each with a failing test
-as its reason. No layout holds the change to the choice of victim yet.
+the committed tree (SIGNOFF PASS, run 2026-12-26-ufd_tile-rebuild, built
+again from synthesis with the figures of run 2026-12-25-ufd_tile-signoff).
+No routed layout of the top holds its current RTL. Since the top's last
+layouts, the frame port, the PATCH_ERROR set, the crossing hold registers
+under reset and the dispatcher's choice of PREEMPT victim have changed,
+each with a failing test as its reason (the specification, RTL freeze). The
+top rebuilt from synthesis with these changes has reached its clock tree:
+register tree at 783.2 ps at SS, setup -13.8 ps on 7 endpoints and hold
+-1 ps on placement estimates, hold cells at 4.18% of the cell area (run
+2026-12-26-ufd_pool-rebuild-4). Its global route, detailed route, ECO and
+whole sign-off are still to run.
 
-The top's third rebuild from the committed tree (run
-2026-12-25-ufd_pool-rebuild-3) holds only the clock path of the controller
-at its pins. Its register tree is at 787.6 ps at SS, and after the global
+On the previous RTL, the top's third rebuild (run
+2026-12-25-ufd_pool-rebuild-3) held only the clock path of the controller
+at its pins. Its register tree was at 787.6 ps at SS, and after the global
 route stage's repair setup and hold read +4 ps on the global-route wires,
 with hold buffers at 7.17% of the cell area. Its detailed route took 2 h 26
 min on 14 threads and ended with one M4 spacing marker between the keep-out
