@@ -227,7 +227,12 @@ and ``ODB`` in the environment, ``TILE_ODB`` for the top, and
        south to north, and no channel wider than 10 um
    * - memories
      -
-     - fixed, with their pins on one edge that faces the cells on their nets
+     - at the floorplan, every memory fixed and unrotated with its pins on
+       its west edge, the ring and frame memories in one row at the south
+       edge below the west tile column, and the context memories in one
+       column in the spine, centred on the die height within 2 um; once
+       placed, the pin edge faces the cells on the memory's nets other than
+       its clock
    * - layers
      - pins and supply wires up to M6, signals routed up to M6
      - signal pins up to M7, supplies up to M9, signals routed up to M7
@@ -250,8 +255,9 @@ and ``ODB`` in the environment, ``TILE_ODB`` for the top, and
 Chains are traced backward from each ``scan_out`` bit through buffers,
 inverters, AND gates with ``test_mode`` and the tiles, and a check that
 finds no chain fails. On the top's floorplan the memories' cells and the
-chains do not exist yet. The check says so on a separate line, and judges
-them on the placed top in ``make targets``.
+chains do not exist yet, so the memories are judged by their place and
+orientation there, and the side that their cells take and the chains on
+the placed top in ``make targets``. The check says so on a separate line.
 
 Constraints
 -----------
