@@ -1144,7 +1144,8 @@ changes came after run ``2026-12-25-ufd_pool-route``. The rebuild of run
 the clock tree, but it was stopped in global route, so no routed top holds
 them yet. Neither change adds a flop, so the flop count stands. The frame
 port, PATCH_ERROR, hold register and stale victim changes came after that
-rebuild. The stale victim change adds 18 flops, which no run holds yet, and
+rebuild. The stale victim change adds 18 flops, which run
+``2026-12-26-ufd_pool-rebuild-4`` carries to the clock tree so far, and
 the others add none.
 
 .. list-table::
