@@ -55,6 +55,35 @@ memory's pins face west at x = 13.08 um, but the mean of its nets' cells
 lies 2.8 um east of that edge, since its write and read data cells are
 spread between the column in front of it and the ingress above it.
 
-Not run: global route was started on 8 threads and is the next stage. The
-detailed route, ECO, final stage, whole sign-off and own checks of this
-layout are still to run.
+Global route
+------------
+
+The global route stage's first global route, after the clock leaf step,
+ended with congestion and stopped the stage after 22 minutes:
+
+::
+
+    violation type: Horizontal congestion
+        srcs: net:clock_leaf_40
+        comment: capacity:0 usage:1 overflow:1
+        bbox = (124.8300, 481.6500) - (125.4000, 482.2200) on Layer -
+
+All three overflows were on two leaf nets of the clock leaf step, in the
+global-route cells at the keep-out's west edge (x = 124.90 um), which have
+no capacity on M4 to M7, the clock nets' layers. The step puts each new
+leaf buffer at the centre of its registers' clock pins, and two of those
+centres lay against the keep-out. The step now moves a leaf that comes
+within 1.5 um of the keep-out to 1.5 um outside it, on the nearer side.
+With that change the stage's first global route ended without overflow:
+
+::
+
+    grt-clocks-before: 64002 cells, 11780.2 um2, 7.3% SLVT, 4865 hold buffers, 4.20% of cell area
+    grt-clocks-before: setup WNS -0.650 ns, TNS -99.775 ns, hold WNS -0.590 ns, TNS -30.933 ns
+
+The previous rebuild read -734 ps of setup and -235 ps of hold at the same
+point. The stage went on to its repair on 8 threads and had not finished
+when the work was landed, so it wrote no database.
+
+Not run: the rest of the global route stage, the detailed route, ECO, final
+stage, whole sign-off and own checks of this layout.

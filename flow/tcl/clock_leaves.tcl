@@ -19,6 +19,49 @@ set slew_limit 50.0
 set group_span 30.0
 set group_size 8
 
+# The keep-out is obstructed on M1 to M7, and clock nets route on M4 and
+# above, so a leaf buffer at its groups' centre must not stand against it.
+# On run 2026-12-26-ufd_pool-rebuild-4 two leaves stood at the keep-out's
+# west edge, whose global-route cells have no M4 to M7 capacity, and the
+# first global route ended with congestion on their nets. A leaf within
+# 1.5 um of the keep-out moves out to 1.5 um on the nearer side.
+set keepout {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M4"} {
+    set keepout [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set keepout_clearance [expr {round(1.5 * $dbu)}]
+
+proc clear_of_keepout {x y master} {
+  global keepout keepout_clearance
+  if {![llength $keepout]} {
+    return [list $x $y]
+  }
+  lassign $keepout kx0 ky0 kx1 ky1
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set gap $keepout_clearance
+  if {$x + $width <= $kx0 - $gap || $x >= $kx1 + $gap || $y + $height <= $ky0 - $gap || $y >= $ky1 + $gap} {
+    return [list $x $y]
+  }
+  set moves [list \
+    [list [expr {$kx0 - $gap - $width}] $y] [list [expr {$kx1 + $gap}] $y] \
+    [list $x [expr {$ky0 - $gap - $height}]] [list $x [expr {$ky1 + $gap}]]]
+  set best {}
+  set best_distance {}
+  foreach move $moves {
+    lassign $move new_x new_y
+    set distance [expr {abs($new_x - $x) + abs($new_y - $y)}]
+    if {![llength $best] || $distance < $best_distance} {
+      set best $move
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 proc pin_point {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -89,7 +132,7 @@ for {set round 0} {$round < 2} {incr round} {
       set prefix clock_leaf_${added}
       if {$driver ne "NULL"} {
         set copy [odb::dbInst_create $block [$driver getMaster] $prefix]
-        $copy setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+        $copy setLocation {*}[clear_of_keepout [expr {$x / [llength $group]}] [expr {$y / [llength $group]}] [$driver getMaster]]
         $copy setPlacementStatus PLACED
         set output [odb::dbNet_create $block $prefix]
         [$copy findITerm A] connect [[$driver findITerm A] getNet]
@@ -99,8 +142,9 @@ for {set round 0} {$round < 2} {incr round} {
           $iterm connect $output
         }
       } else {
-        lappend buffered [list $prefix [expr {double($x) / [llength $group] / $dbu}] \
-          [expr {double($y) / [llength $group] / $dbu}] \
+        lassign [clear_of_keepout [expr {$x / [llength $group]}] [expr {$y / [llength $group]}] \
+          [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]] x y
+        lappend buffered [list $prefix [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
           [lmap iterm $group {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
       }
       incr added
