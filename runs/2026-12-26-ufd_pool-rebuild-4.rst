@@ -82,8 +82,25 @@ With that change the stage's first global route ended without overflow:
     grt-clocks-before: setup WNS -0.650 ns, TNS -99.775 ns, hold WNS -0.590 ns, TNS -30.933 ns
 
 The previous rebuild read -734 ps of setup and -235 ps of hold at the same
-point. The stage went on to its repair on 8 threads and had not finished
-when the work was landed, so it wrote no database.
+point. The setup repair that follows reached -69.5 ps, with 56 endpoints
+left under its 40 ps margin, and the clock edits then gave each down-spine
+gate one delay buffer, the most that the 25 ps window above the register
+tree allows:
+
+::
+
+    eco clocks: down-spine gate 2, enable setup -60.2 ps before, -38.5 ps after 1 buffers, 26.2 ps later
+    eco clocks: down-spine gate 3, enable setup -33.4 ps before, -13.0 ps after 1 buffers, 24.7 ps later
+    eco clocks: down-spine gate 7, enable setup -69.5 ps before, -50.1 ps after 1 buffers, 23.3 ps later
+    grt-clocks-edits: setup WNS -0.050 ns, TNS -0.177 ns, hold WNS -0.590 ns, TNS -31.157 ns
+
+The other five gates end between +24.8 and +60.4 ps, short of the step's
+100 ps target. On the previous rebuild every gate reached its target and the
+edits ended at +35 ps. The down-spine enables of tiles 2, 3 and 7 are
+therefore the paths to read first when this layout reaches sign-off, since
+they lost 78 ps from global route to the extracted wires on an earlier
+layout. The stage went on to the long-wire cuts on 8 threads and had not
+finished when the work was landed, so it wrote no database.
 
 Not run: the rest of the global route stage, the detailed route, ECO, final
 stage, whole sign-off and own checks of this layout.
