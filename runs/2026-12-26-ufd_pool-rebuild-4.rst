@@ -99,8 +99,9 @@ The other five gates end between +24.8 and +60.4 ps, short of the step's
 edits ended at +35 ps. The down-spine enables of tiles 2, 3 and 7 are
 therefore the paths to read first when this layout reaches sign-off, since
 they lost 78 ps from global route to the extracted wires on an earlier
-layout. The stage went on to the long-wire cuts on 8 threads and had not
-finished when the work was landed, so it wrote no database.
+layout. The stage then spent over an hour in the long-wire cuts on 8
+threads, and was stopped there at 17:45, 2 h 5 min after its start, when the
+work was landed, so it wrote no database.
 
 Not run: the rest of the global route stage, the detailed route, ECO, final
 stage, whole sign-off and own checks of this layout.
