@@ -1010,6 +1010,68 @@ module ufd_pool_tb;
     expect_register(ADDR_ROUNDS_DROPPED, '0, {label, ": ROUNDS_DROPPED after core reset"});
   endtask
 
+  // One trial of the status sweep, which starts with every patch drained and every status value at its
+  // reset value, so that the first reset changes nothing that a snapshot holds. That reset is long enough
+  // for the status handshake to come to rest, and patch 0 is enabled while it lasts. Once the core holds
+  // the enable, a word of patch 0 with a wrong round is dropped, so that the next snapshots hold counts
+  // that differ from their reset values. A core reset at its minimum length then falls at the given core
+  // edge after the word was taken, or none when the offset is negative.
+  task automatic status_reset_trial(real origin, int offset, string label);
+    logic [63:0] words [$];
+    wait_clock_phase(origin);
+    @(negedge core_clk);
+    frm_pending.delete();
+    core_rst_n = 1'b0;
+    ahb_write(ADDR_PATCH_ENABLE, 32'h1);
+    core_cycles(32);
+    core_rst_n = 1'b1;
+    core_release_cycle = core_cycle;
+    wait_config_valid(label);
+    words.push_back(syndrome_word(0, 5, '0));
+    send_words(words);
+    if (offset >= 0) begin
+      core_cycles(offset);
+      hold_core_reset();
+    end
+    wait_config_valid(label);
+    core_cycles(40);
+  endtask
+
+  task automatic drain_status(string label);
+    ahb_write(ADDR_PATCH_ENABLE, '0);
+    wait_config_valid(label);
+    wait_register_bits(ADDR_PATCH_IDLE, '1, '1, 4000, {label, ": patch 0 drains"});
+  endtask
+
+  // A core reset in each core cycle of a status snapshot, so that the register file's assertion checks
+  // the hold register at every one of them. The trials are alike up to the second reset, which falls one
+  // core edge later in each. The 32 edges span more than two rounds of the status handshake, so the reset
+  // meets every cycle of a snapshot whose hold register differs from its reset values.
+  task automatic sweep_status_resets();
+    real origin;
+    logic [31:0] dropped;
+    logic [31:0] error;
+    origin = $realtime;
+    for (int offset = 0; offset < 32; offset++) begin
+      string label;
+      label = $sformatf("reset_core status %0d", offset);
+      status_reset_trial(origin, offset, label);
+      expect_counters_clear(label);
+      expect_register(ADDR_PATCH_ERROR, '0, {label, ": PATCH_ERROR after core reset"});
+      drain_status(label);
+    end
+    $display("reset_core: a core reset at each of the 32 core edges after a dropped word");
+
+    // the same trial without the second reset counts the word
+    status_reset_trial(origin, -1, "reset_core status");
+    wait_status_fresh();
+    ahb_read(ADDR_ROUNDS_DROPPED, dropped);
+    ahb_read(ADDR_PATCH_ERROR, error);
+    if (dropped != 32'd1 || error != 32'h1)
+      fail($sformatf("reset_core status: ROUNDS_DROPPED %0d and PATCH_ERROR 0x%08h after a wrong round, expected 1 and 0x00000001",
+                     dropped, error));
+  endtask
+
   // core reset alone in mid-traffic; the case then starts again from its first word
   task automatic test_reset_core();
     logic [31:0] mask;
@@ -1018,6 +1080,7 @@ module ufd_pool_tb;
     watchdog_limit = 60000;
     mask = 32'h0F0F_0F0F;
     power_up();
+    sweep_status_resets();
     load_case("sat");
     build_schedule(mask);
     configure_case(mask, "reset_core");
