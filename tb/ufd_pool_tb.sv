@@ -1438,7 +1438,13 @@ module ufd_pool_tb;
     real origin;
     int expected_round;
     int dropped;
-    watchdog_limit = 20000;
+    longint write_cycle;
+    int first_written;
+    int landing_offsets [int];
+    int landing_edges [int];
+    string landings;
+    int first_offset;
+    watchdog_limit = 30000;
     power_up();
     wait_config_valid("ahb");
 
@@ -1631,9 +1637,11 @@ module ufd_pool_tb;
     origin = $realtime;
     expected_round = 1;
     dropped = 1;
-    for (int phase = 0; phase < 4; phase++) begin
+    for (int phase = 0; phase < 8; phase++) begin
       string outcomes;
       outcomes = "";
+      first_written = -1;
+      first_offset = -1;
       for (int offset = 0; offset < 8; offset++) begin
         string label;
         label = $sformatf("ahb: clear at phase %0d, word at core edge %0d after the write", phase, offset);
@@ -1647,6 +1655,7 @@ module ufd_pool_tb;
         core_cycles(4);
         ahb_write(ADDR_PATCH_ERROR, 32'h0000_0008);
         @(posedge ahb_hclk);
+        write_cycle = core_cycle;
         core_cycles(offset);
         schedule.delete();
         schedule.push_back({16'd0, syndrome_word(3, expected_round, '0)});
@@ -1662,6 +1671,10 @@ module ufd_pool_tb;
         end else if (value == 32'(dropped)) begin
           expected_round++;
           outcomes = {outcomes, "w"};
+          if (first_written < 0) begin
+            first_written = int'(last_accept_cycle - write_cycle);
+            first_offset = offset;
+          end
         end else begin
           fail($sformatf("%s: ROUNDS_DROPPED %0d, expected %0d or %0d", label, value, dropped, dropped + 1));
           outcomes = {outcomes, "?"};
@@ -1670,10 +1683,27 @@ module ufd_pool_tb;
       end
 
       // the offsets must step across the landing, from dropped words to written ones
-      $display("ahb: clear at phase %0d, words at core edges 0 to 7 after the write: %s", phase, outcomes);
+      $display("ahb: clear at phase %0d, words at core edges 0 to 7 after the write: %s, the first written word checked at rising core edge %0d",
+               phase, outcomes, first_written);
       if (outcomes.substr(0, 0) != "d" || outcomes.substr(7, 7) != "w")
         fail($sformatf("ahb: clear at phase %0d, the words do not step across the landing (%s)", phase, outcomes));
+      landing_offsets[first_offset]++;
+      landing_edges[first_written]++;
     end
+
+    // The copy lands on one of two rising core edges after the write, by the phase of the clocks. The words
+    // are offered after falling edges, and whether the first of those comes before the first rising edge
+    // depends on that phase as well, so the two counts of the landing differ. The phases must reach both
+    // landing edges in each count.
+    landings = "ahb: phases by the first written word, at core edge";
+    foreach (landing_offsets[offset])
+      landings = {landings, $sformatf(" %0d in %0d,", offset, landing_offsets[offset])};
+    landings = {landings, " checked at rising core edge"};
+    foreach (landing_edges[checked_edge])
+      landings = {landings, $sformatf(" %0d in %0d,", checked_edge, landing_edges[checked_edge])};
+    $display("%s", landings.substr(0, landings.len() - 2));
+    if (landing_offsets.num() < 2 || landing_edges.num() < 2)
+      fail("ahb: the phases reach only one of the two landing edges in one of the counts");
   endtask
 
   // test mode
