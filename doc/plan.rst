@@ -1107,9 +1107,9 @@ touches the tile.
    * - A PATCH_ERROR bit is set only by a word with a wrong round or one that
        would overflow the ring, not by a word dropped because the bit is
        already set.
-     - ``+test=ahb`` failed at each of four clock phases when a word of the
-       expected round was checked in the core cycle in which the clearing
-       copy landed. The word set the bit again and the clear was lost.
+     - ``+test=ahb`` failed at each of its eight clock phases, on both of the
+       clearing copy's landing edges, when a word of the expected round was
+       checked in the core cycle in which the copy landed. The word set the bit again and the clear was lost.
    * - No configuration copy starts while ``ahb_hresetn`` is low. This adds
        one term to the copy start.
      - The assertion that each hold register keeps its value while the other
