@@ -31,6 +31,12 @@ set eco_port_offset 30.0
 # 50 ps ahead of them and the tiles within 20 ps).
 set eco_chain_window 25.0
 
+# the wall-clock time at the end of each step, for the run record
+proc stage_time {step} {
+  puts "stage time: $step done at [clock format [clock seconds] -format %H:%M:%S]"
+}
+stage_time "steps ahead of the clock edits"
+
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $build/grt_congestion_clocks.rpt
 estimate_parasitics -global_routing
@@ -39,10 +45,15 @@ report_stage grt-clocks-before
 # Setup is repaired first, as the stage does, so that each chain is only as
 # long as the clock latency needs: on the unrepaired wires the chains came
 # to 7 to 11 buffers, against 3 to 8 after the repair.
+stage_time "first global route"
 global_route -start_incremental
 repair_timing -setup -setup_margin 40 -repair_tns 100
+stage_time "setup repair"
 source flow/tcl/eco_clocks.tcl
 report_stage grt-clocks-edits
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/grt_congestion_edits.rpt
+stage_time "clock edits"
 
 # Slew: 48 pins read over 0.32 ns at SS on the previous layout's extracted
 # wires, the worst the inputs of the repeaters that carry the link buses
@@ -51,9 +62,14 @@ report_stage grt-clocks-edits
 # the neighbouring bus bits, which global route does not estimate. Nets are
 # cut at 100 um (2,590 buffers on 2,369 nets in run
 # 2026-12-24-ufd_pool-grt-2), and slew is held to 70% of the limit.
+# The cuts are made on the placement estimate, outside the incremental global
+# route: inside it every cut rerouted its nets, and the step had not ended
+# after more than an hour on 8 threads (run 2026-12-26-ufd_pool-rebuild-4).
+# The stage routes every net again right after this step, and repairs slew
+# on those wires with its own margin.
+estimate_parasitics -placement
 repair_design -max_wire_length 100 -slew_margin 30 -cap_margin 20
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/grt_congestion_wires.rpt
-estimate_parasitics -global_routing
-report_stage grt-clocks
-report_checks -path_delay max -group_path_count 12 -endpoint_path_count 1 -format end -digits 1
+estimate_parasitics -placement
+report_stage grt-clocks-cuts
+stage_time "long-wire cuts"
