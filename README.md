@@ -31,8 +31,11 @@ each with a failing test as its reason (the specification, RTL freeze). The
 top rebuilt from synthesis with these changes has reached its clock tree:
 register tree at 783.2 ps at SS, setup -13.8 ps on 7 endpoints and hold
 -1 ps on placement estimates, hold cells at 4.18% of the cell area (run
-2026-12-26-ufd_pool-rebuild-4). Its global route, detailed route, ECO and
-whole sign-off are still to run.
+2026-12-26-ufd_pool-rebuild-4). Its global route stage, with the long-wire
+cuts on the placement estimate, read setup -683 ps at its own global route
+and its setup repair ended at -120.5 ps. It was stopped in its hold repair
+(run 2026-12-26-ufd_pool-grt). The end of that stage, the detailed route,
+ECO and whole sign-off are still to run.
 
 On the previous RTL, the top's third rebuild (run
 2026-12-25-ufd_pool-rebuild-3) held only the clock path of the controller
