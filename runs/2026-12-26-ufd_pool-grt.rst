@@ -29,7 +29,7 @@ in the column between the channel beside tile 2 and context memory 3
 (x = 77.5 um, y = 354.5 um), on tile 3's link-buffer entry clocks. The
 global route ended at 20:10 with no overflow. The slew repair then took
 about 25 minutes and the setup repair about 40 minutes. The hold repair
-began at about 22:16 and had not ended at 00:55, when the work was landed.
+began at about 22:16 and had not ended at 01:20, when the work was landed.
 The stage was stopped there and wrote no database.
 
 Results

@@ -65,4 +65,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 2026-12-26-ufd_pool-route,ufd_pool,signoff,-0.046,-1.266,-0.039,,,13066,"sign-off with --only slack,clocks,electrical,drc on a final database made from the grid stage without an ECO: setup -45.9 ps on 76 endpoints (tournament), hold -38.7 ps at FF (154 endpoints in shift), 2 clock-path slew misses (512 and 493 ps); own clock phases: shift_ph0 spread 284.8 ps at SS and 237.6 ps at FF, phases 1 to 3 pass"
 2026-12-26-ufd_tile-rebuild,ufd_tile,signoff,0.093,0.000,0.010,,0,3499,"tile rebuilt from synthesis on a new machine in 1 h 0 min; whole sign-off PASS in 21 min at -j 6, figures equal to run 2026-12-25-ufd_tile-signoff"
 2026-12-26-ufd_pool-rebuild-4,ufd_pool,cts,-0.014,-0.033,-0.001,,,11721,"top rebuilt from synthesis with the frame port, PATCH_ERROR, hold register and victim changes: register tree 783.2 ps at SS, 16198 scan flops, 4823 hold buffers (4.18%); global route not finished"
-2026-12-26-ufd_pool-grt,ufd_pool,grt,-0.683,-432.802,-0.352,0,,12429,"global route stage on the tree of run 2026-12-26-ufd_pool-rebuild-4 with the long-wire cuts on the placement estimate (1.4 min, 3068 buffers): figures at the stage's global route before repair; setup repair to -120.5 ps with its 40 ps margin (tile 6 down-spine enable); stopped in its hold repair (4340 endpoints) after 2 h 40 min, no database"
+2026-12-26-ufd_pool-grt,ufd_pool,grt,-0.683,-432.802,-0.352,0,,12429,"global route stage on the tree of run 2026-12-26-ufd_pool-rebuild-4 with the long-wire cuts on the placement estimate (1.4 min, 3068 buffers): figures at the stage's global route before repair; setup repair to -120.5 ps with its 40 ps margin (tile 6 down-spine enable); stopped in its hold repair (4340 endpoints) after 3 h 4 min, no database"
