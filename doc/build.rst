@@ -44,6 +44,13 @@ Make targets
        chains sized on the edited clocks then go ahead of inputs with long
        hold (``hold_ports.tcl``), and after the stage's repair the tile
        inputs are held to 30 ps of hold margin (``hold_tile_inputs.tcl``).
+       The top's stage runs in two parts, each with its own database:
+       ``ufd_pool-grt-setup`` makes the steps above, the global route and
+       the slew and setup repair (``route_global_setup.tcl``,
+       ``grt_setup.odb``), and ``ufd_pool-grt`` repairs hold with every net
+       on its global route's parasitics, written out and read back, and only
+       the nets that the repair changes estimated from placement
+       (``route_global_hold.tcl``). The tile runs ``route_global.tcl``.
    * - ``LEVEL-route``
      - Detailed route (``route.odb``). At the top ``ufd_pool-grid`` then
        redraws M8, which carries only the grid, with 2 um straps at a

@@ -7,7 +7,7 @@ LEVELS = ufd_tile ufd_pool
 PYTHON_EXE ?= python3
 
 .PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-scan $(level)-gpl $(level)-stitch \
-	$(level)-place $(level)-cts $(level)-grt $(level)-route $(level)-final $(level)-report $(level)-picture) ufd_tile-eco ufd_tile-views ufd_tile-abstract ufd_pool-grid ufd_pool-eco
+	$(level)-place $(level)-cts $(level)-grt $(level)-route $(level)-final $(level)-report $(level)-picture) ufd_tile-eco ufd_tile-views ufd_tile-abstract ufd_pool-grid ufd_pool-eco ufd_pool-grt-setup
 
 # sources and constraints
 ufd_tile_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/tile/*.sv))
@@ -84,7 +84,7 @@ ufd_pool_CTS_STEPS = flow/tcl/cts_memories.tcl flow/tcl/cts_balance.tcl flow/tcl
 ufd_pool_VIEWS = $(BUILD)/ufd_tile/views/ufd_tile_slow.lib $(BUILD)/ufd_tile/views/ufd_tile_fast.lib
 
 # global route and repair on its wires
-$(LEVELS:%=%-grt): %-grt: %-cts
+ufd_tile-grt: %-grt: %-cts
 	$(STAGE) $(BUILD)/$*/grt.stamp $(BUILD)/$*/grt.odb -- \
 	  $(BUILD)/$*/cts.odb flow/tcl/load.tcl flow/tcl/route_global.tcl flow/tcl/hold_cells.tcl $($*_GRT_STEPS) $($*_GRT_REPAIR_STEPS) $($*_GRT_INPUTS) \
 	  $($*_SDC) $(wildcard constraints/$*/*.tcl) -- \
@@ -97,6 +97,24 @@ $(LEVELS:%=%-grt): %-grt: %-cts
 ufd_pool_GRT_STEPS = flow/tcl/clock_leaves.tcl flow/tcl/hold_controller.tcl flow/tcl/grt_clocks.tcl flow/tcl/hold_ports.tcl
 ufd_pool_GRT_REPAIR_STEPS = flow/tcl/hold_tile_inputs.tcl
 ufd_pool_GRT_INPUTS = flow/tcl/eco_clocks.tcl
+# The top's stage runs in two parts, each ending in a database: its steps
+# ahead of global routing, the global route and the slew and setup repair
+# (grt_setup.odb), then its hold repair (grt.odb), so that the hold repair can
+# run again without the two hours ahead of it.
+ufd_pool-grt-setup: ufd_pool-cts
+	$(STAGE) $(BUILD)/ufd_pool/grt_setup.stamp $(BUILD)/ufd_pool/grt_setup.odb -- \
+	  $(BUILD)/ufd_pool/cts.odb flow/tcl/load.tcl flow/tcl/route_global_setup.tcl $(ufd_pool_GRT_STEPS) $(ufd_pool_GRT_INPUTS) \
+	  $(ufd_pool_SDC) $(wildcard constraints/ufd_pool/*.tcl) -- \
+	  "BUILD=$(BUILD) LEVEL=ufd_pool SDC_FILE=$(ufd_pool_SDC) CORNERS='slow fast' DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	   GRT_STEPS='$(ufd_pool_GRT_STEPS)' \
+	   $(OPENROAD) -log $(BUILD)/ufd_pool/grt_setup.log flow/tcl/route_global_setup.tcl"
+ufd_pool-grt: ufd_pool-grt-setup
+	$(STAGE) $(BUILD)/ufd_pool/grt.stamp $(BUILD)/ufd_pool/grt.odb -- \
+	  $(BUILD)/ufd_pool/grt_setup.odb flow/tcl/load.tcl flow/tcl/route_global_hold.tcl flow/tcl/hold_cells.tcl $(ufd_pool_GRT_REPAIR_STEPS) \
+	  $(ufd_pool_SDC) $(wildcard constraints/ufd_pool/*.tcl) -- \
+	  "BUILD=$(BUILD) LEVEL=ufd_pool SDC_FILE=$(ufd_pool_SDC) CORNERS='slow fast' DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	   GRT_REPAIR_STEPS='$(ufd_pool_GRT_REPAIR_STEPS)' \
+	   $(OPENROAD) -log $(BUILD)/ufd_pool/grt.log flow/tcl/route_global_hold.tcl"
 
 # detailed route
 $(LEVELS:%=%-route): %-route: %-grt
