@@ -49,8 +49,10 @@ Make targets
        the slew and setup repair (``route_global_setup.tcl``,
        ``grt_setup.odb``), and ``ufd_pool-grt`` repairs hold with every net
        on its global route's parasitics, written out and read back, and only
-       the nets that the repair changes estimated from placement
-       (``route_global_hold.tcl``). The tile runs ``route_global.tcl``.
+       the nets that the repair changes estimated from placement, inside an
+       incremental global route that routes the changed nets when the
+       repair ends (``route_global_hold.tcl``). The tile runs
+       ``route_global.tcl``.
    * - ``LEVEL-route``
      - Detailed route (``route.odb``). At the top ``ufd_pool-grid`` then
        redraws M8, which carries only the grid, with 2 um straps at a

@@ -60,15 +60,18 @@ foreach corner {slow fast} {
   read_spef -corner $corner [file rootname $spef]_$corner.spef
 }
 report_stage grt-setup-spef
+# The repair runs inside an incremental global route, which takes in the nets
+# that it makes and routes only the changed nets when it ends. Every net
+# routed again after the repair, from scratch, lost the setup repair's work
+# (setup -138 to -520 ps, run 2026-12-27-ufd_pool-grt), and an incremental
+# route begun only after the repair stopped with a segmentation fault in the
+# global router, whose net list lacked the new nets (a trial on the tree
+# stage's database).
+global_route -start_incremental
 repair_timing -hold -hold_margin 15 -max_buffer_percent 40
 stage_time "hold repair"
-# The hold cells are legalized, and every net is routed again: an
-# incremental route after a repair on placement estimates stopped with a
-# segmentation fault in the global router, whose net list lacked the new
-# nets (a trial on the tree stage's database).
 detailed_placement
-pin_access
-global_route -congestion_iterations 30 -congestion_report_file $build/grt_congestion_hold.rpt
+global_route -end_incremental -congestion_report_file $build/grt_congestion_hold.rpt
 estimate_parasitics -global_routing
 report_stage grt-hold
 stage_time "hold cells routed"

@@ -31,11 +31,18 @@ each with a failing test as its reason (the specification, RTL freeze). The
 top rebuilt from synthesis with these changes has reached its clock tree:
 register tree at 783.2 ps at SS, setup -13.8 ps on 7 endpoints and hold
 -1 ps on placement estimates, hold cells at 4.18% of the cell area (run
-2026-12-26-ufd_pool-rebuild-4). Its global route stage, with the long-wire
-cuts on the placement estimate, read setup -683 ps at its own global route
-and its setup repair ended at -120.5 ps. It was stopped in its hold repair
-(run 2026-12-26-ufd_pool-grt). The end of that stage, the detailed route,
-ECO and whole sign-off are still to run.
+2026-12-26-ufd_pool-rebuild-4). Its global route stage now runs in two
+parts with a database between them. The first part (3 h 11 min on 8
+threads) ended at setup -138 ps and hold -353 ps on the global-route
+wires (run 2026-12-27-ufd_pool-grt). The second part's hold repair, on the
+global route's parasitics read back from SPEF, repaired 4,492 endpoints in
+8.5 minutes, where the repair on the global route's own estimate had not
+ended after 3 h (run 2026-12-26-ufd_pool-grt). The hold misses come from
+the clock tree: 51 clock nets read over 100 ps of slew at SS on the global
+route, the worst 1.2 ns on a net that feeds the clock leaf step's copies
+along tile 0's up spine, and about half of the tree's wiring lies on M2
+and M3. The tree must be mended before that layout is worth routing. The
+detailed route, ECO and whole sign-off are still to run.
 
 On the previous RTL, the top's third rebuild (run
 2026-12-25-ufd_pool-rebuild-3) held only the clock path of the controller
