@@ -50,8 +50,9 @@ Second part, first try: every net routed again after the hold repair
 
 Read back from SPEF, with the 893 nets that bear an instance's name renamed
 first, the database read setup -132 ps and hold -354 ps, against -138 ps and
--353 ps on the global route's own estimate. The hold repair then took
-8.5 minutes:
+-353 ps on the global route's own estimate. From the end of reading the
+database (06:06:10) to the end of the hold repair (06:28:39) took 22.5
+minutes, the SPEF written and read back among them:
 
 ::
 

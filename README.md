@@ -27,18 +27,21 @@ again from synthesis with the figures of run 2026-12-25-ufd_tile-signoff).
 No routed layout of the top holds its current RTL. Since the top's last
 layouts, the frame port, the PATCH_ERROR set, the crossing hold registers
 under reset and the dispatcher's choice of PREEMPT victim have changed,
-each with a failing test as its reason (the specification, RTL freeze). The
-top rebuilt from synthesis with these changes has reached its clock tree:
-register tree at 783.2 ps at SS, setup -13.8 ps on 7 endpoints and hold
--1 ps on placement estimates, hold cells at 4.18% of the cell area (run
-2026-12-26-ufd_pool-rebuild-4). Its global route stage now runs in two
-parts with a database between them. The first part (3 h 11 min on 8
-threads) ended at setup -138 ps and hold -353 ps on the global-route
-wires (run 2026-12-27-ufd_pool-grt). The second part's hold repair, on the
-global route's parasitics read back from SPEF, repaired 4,492 endpoints in
-8.5 minutes, where the repair on the global route's own estimate had not
-ended after 3 h (run 2026-12-26-ufd_pool-grt). The hold misses come from
-the clock tree: 51 clock nets read over 100 ps of slew at SS on the global
+each with a failing test as its reason (the specification, RTL freeze).
+The top rebuilt from synthesis with these changes has reached its clock
+tree: register tree at 783.2 ps at SS, setup -13.8 ps on 7 endpoints and
+hold -1 ps on placement estimates, hold cells at 4.18% of the cell area
+(run 2026-12-26-ufd_pool-rebuild-4). Its global route stage now runs in
+two parts with a database between them. The first part (3 h 11 min on 8
+threads) ended at setup -138 ps and hold -353 ps on the global-route wires
+(run 2026-12-27-ufd_pool-grt). The second part's hold repair, on the
+global route's parasitics read back from SPEF, repaired 4,492 endpoints;
+from reading the database to the repair's end took 22.5 minutes, where the
+repair on the global route's own estimate had not ended after 3 h (run
+2026-12-26-ufd_pool-grt). Run inside an incremental global route, the
+repair kept setup at -138 ps and met hold, with hold cells at 9.33% of the
+cell area, over the requirement of under 8%. The hold misses come from the
+clock tree: 51 clock nets read over 100 ps of slew at SS on the global
 route, the worst 1.2 ns on a net that feeds the clock leaf step's copies
 along tile 0's up spine, and about half of the tree's wiring lies on M2
 and M3. The tree must be mended before that layout is worth routing. The
