@@ -142,6 +142,16 @@ have an M2 or M3 guide longer than one cell. The tree builder estimates its
 wires as M5 (19 ohm/um, ``cts.tcl``). Which nets the global router takes
 for clock nets was not looked up.
 
+The same count on the tree stage's database (``cts.odb``), globally routed
+on its own before any of the stage's steps, found 37 clock nets over
+100 ps of slew at SS, the worst 236 ps
+(``clknet_1_0_0_u_dispatcher.g_entry_state[16].u_entry.entry_clock``), and
+1,780 of its 3,796 clock nets with M2 or M3 guides longer than one cell
+(about 17,000 um on M2 and 33,000 um on M3). The tree thus reads slow on
+the global route before the stage's steps, and the clock leaf step's
+copies, fed from their parents' nets, make the worst nets (1.2 ns on tile
+0's up spine, 658 ps on the dispatcher's taken clock).
+
 Neither the slew repair nor the setup and hold repair change a clock net,
 so a layout built on this tree carries these slews into detailed routing,
 and the hold repair pads thousands of paths against them (4,184 buffers,
