@@ -1444,7 +1444,12 @@ module ufd_pool_tb;
     int landing_edges [int];
     string landings;
     int first_offset;
-    watchdog_limit = 30000;
+    int landing;
+    int wrong_checked;
+    int pairs_before;
+    int pairs_in;
+    int pairs_after;
+    watchdog_limit = 40000;
     power_up();
     wait_config_valid("ahb");
 
@@ -1637,9 +1642,14 @@ module ufd_pool_tb;
     origin = $realtime;
     expected_round = 1;
     dropped = 1;
+    pairs_before = 0;
+    pairs_in = 0;
+    pairs_after = 0;
     for (int phase = 0; phase < 8; phase++) begin
       string outcomes;
+      string pair_outcomes;
       outcomes = "";
+      pair_outcomes = "";
       first_written = -1;
       first_offset = -1;
       for (int offset = 0; offset < 8; offset++) begin
@@ -1689,6 +1699,86 @@ module ufd_pool_tb;
         fail($sformatf("ahb: clear at phase %0d, the words do not step across the landing (%s)", phase, outcomes));
       landing_offsets[first_offset]++;
       landing_edges[first_written]++;
+
+      // The same clear against two words back to back, round e + 5 and then the expected round e, with
+      // the wrong round checked from two cycles before the landing cycle to two after it. The landing
+      // cycle is the one before the first written word above, since the bit clears at its end. A wrong
+      // round checked before that cycle is cleared with the bit, and a later word of round e is written.
+      // In the landing cycle or after it, the wrong round sets the bit. The word of round e is dropped
+      // in every trial, so each pair adds two to ROUNDS_DROPPED.
+      landing = first_written - 1;
+      for (int offset = first_offset - 3; offset <= first_offset + 1; offset++) begin
+        string label;
+        logic [31:0] expected_error;
+        if (offset < 0 || offset > 7)
+          continue;
+        label = $sformatf("ahb: clear at phase %0d, pair at core edge %0d after the write", phase, offset);
+        wait_clock_phase(origin);
+        ahb_cycles(phase);
+        schedule.delete();
+        schedule.push_back({16'd0, syndrome_word(3, expected_round + 2, '0)});
+        start_traffic(0);
+        wait (!traffic_busy);
+        dropped++;
+        core_cycles(4);
+        ahb_write(ADDR_PATCH_ERROR, 32'h0000_0008);
+        @(posedge ahb_hclk);
+        write_cycle = core_cycle;
+        core_cycles(offset);
+        schedule.delete();
+        schedule.push_back({16'd0, syndrome_word(3, expected_round + 5, '0)});
+        schedule.push_back({16'd0, syndrome_word(3, expected_round, '0)});
+        first_accept_cycle = -1;
+        start_traffic(0);
+        wait (!traffic_busy);
+        wrong_checked = int'(first_accept_cycle - write_cycle);
+        if (last_accept_cycle != first_accept_cycle + 1)
+          fail($sformatf("%s: the two words are taken %0d cycles apart", label, last_accept_cycle - first_accept_cycle));
+        core_cycles(20);
+        wait_status_fresh();
+        wait_status_fresh();
+
+        ahb_read(ADDR_ROUNDS_DROPPED, value);
+        if (value != 32'(dropped + 2)) begin
+          fail($sformatf("%s, wrong round checked %0d cycles from the landing: ROUNDS_DROPPED %0d, expected %0d",
+                         label, wrong_checked - landing, value, dropped + 2));
+          if (value == 32'(dropped + 1))
+            expected_round++;
+        end
+        dropped = int'(value);
+
+        expected_error = wrong_checked >= landing ? 32'h0000_0008 : '0;
+        ahb_read(ADDR_PATCH_ERROR, value);
+        if (value !== expected_error)
+          fail($sformatf("%s, wrong round checked %0d cycles from the landing: PATCH_ERROR 0x%08h, expected 0x%08h",
+                         label, wrong_checked - landing, value, expected_error));
+        pair_outcomes = {pair_outcomes, $sformatf(" %0d%s", wrong_checked - landing, value[3] ? "s" : "c")};
+        if (wrong_checked < landing)
+          pairs_before++;
+        else if (wrong_checked == landing)
+          pairs_in++;
+        else
+          pairs_after++;
+
+        // a clear bit takes the next word of the expected round
+        if (value[3] == 1'b0) begin
+          schedule.delete();
+          schedule.push_back({16'd0, syndrome_word(3, expected_round, '0)});
+          start_traffic(0);
+          wait (!traffic_busy);
+          core_cycles(20);
+          wait_status_fresh();
+          wait_status_fresh();
+          ahb_read(ADDR_ROUNDS_DROPPED, value);
+          if (value != 32'(dropped))
+            fail($sformatf("%s: the word of round %0d after the clear is dropped", label, expected_round));
+          else
+            expected_round++;
+          dropped = int'(value);
+        end
+      end
+      $display("ahb: clear at phase %0d, pairs by the cycle of the wrong round from the landing (c clear, s set):%s",
+               phase, pair_outcomes);
     end
 
     // The copy lands on one of two rising core edges after the write, by the phase of the clocks. The words
@@ -1704,6 +1794,12 @@ module ufd_pool_tb;
     $display("%s", landings.substr(0, landings.len() - 2));
     if (landing_offsets.num() < 2 || landing_edges.num() < 2)
       fail("ahb: the phases reach only one of the two landing edges in one of the counts");
+
+    // the pairs must place the wrong round before, in and after the landing cycle
+    $display("ahb: pairs with the wrong round checked before the landing cycle %0d, in it %0d, after it %0d",
+             pairs_before, pairs_in, pairs_after);
+    if (pairs_before == 0 || pairs_in == 0 || pairs_after == 0)
+      fail("ahb: the pairs miss the cycles before, in or after the landing");
   endtask
 
   // test mode

@@ -91,7 +91,8 @@ module ufd_ingress (
     assign write[p] = hit[p] && !error_q[p] && expected_round[p] == word_round
                       && !occupancy[2*p][4] && !occupancy[2*p+1][4];
     assign drop[p] = hit[p] && !write[p];
-    assign error_set[p] = hit[p] && !error_q[p] && !write[p];
+    assign error_set[p] = hit[p] && (expected_round[p] != word_round
+                                     || occupancy[2*p][4] || occupancy[2*p+1][4]);
     assign window_done[p] = write[p] && phase[p] == PHASE_BITS'(WINDOW_ROUNDS - 1);
   end
 
@@ -149,8 +150,9 @@ module ufd_ingress (
       if (patch_clear[p]) begin
         error_q[p] <= 1'b0;
       end else begin
-        // A set in the cycle of the clearing write wins. A word dropped only
-        // because the bit is still set sets nothing, so that it cannot undo the clear.
+        // A wrong round or an overflow sets the bit whatever it holds, so that
+        // a set in the cycle of a clear wins. A word dropped only because the
+        // bit is set sets nothing, so that it cannot undo the clear.
         error_q[p] <= (error_q[p] && !error_clear[p]) || error_set[p];
       end
     end
