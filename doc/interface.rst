@@ -225,12 +225,10 @@ Registers are 32 bits wide at word addresses on the AHB-Lite port. Reset
 values apply after ``ahb_hresetn``. Status registers are snapshots of the
 core (see the specification, Registers and crossings). After a fabric reset
 alone they read their reset values until the first snapshot after the release
-arrives, which can be as early as the first read after the release. That
-snapshot can hold values taken before the reset began, older than the reset
-was long, because the core's snapshot request waits through the reset with
-its hold register loaded. From 6 ahb_hclk plus 6 core_clk cycles after the
-release, a read again returns values at most 9 ahb_hclk plus 7 core_clk cycles
-old.
+arrives, which can be as early as the first read after the release. The
+handshake runs on through the reset, so that snapshot is no older than any
+other snapshot. From 6 ahb_hclk plus 6 core_clk cycles after the release, a
+read again returns values at most 9 ahb_hclk plus 7 core_clk cycles old.
 
 .. list-table::
    :header-rows: 1
