@@ -300,7 +300,8 @@ read again returns values at most 9 ahb_hclk plus 7 core_clk cycles old.
      - ROUNDS_DROPPED
      - RO
      - 0
-     - words dropped for round order or overflow
+     - words of enabled patches dropped for round order, for overflow or
+       while the patch's PATCH_ERROR bit is set
    * - 0x080 + 4 p
      - DEADLINE_BUDGET[p]
      - RW
@@ -309,8 +310,10 @@ read again returns values at most 9 ahb_hclk plus 7 core_clk cycles old.
        below 0x80000. Larger values are not allowed.
 
 Counters clear on a core reset. PATCH_ERROR bit p is set by the core and
-cleared by writing 1. A set that arrives in the cycle of the clearing write
-wins.
+cleared by writing 1. The clear reaches the core with the configuration copy
+that the write starts (see the specification, Registers and crossings). A word
+that sets the bit in the core cycle in which the clear lands wins, and the bit
+stays set. A word dropped only because the bit is set does not set it.
 
 A read of PATCH_ERROR between the clearing write and the second snapshot after
 the clear has reached the core may return the bit set or clear.

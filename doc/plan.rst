@@ -334,9 +334,13 @@ equals the patch's expected round (0 after the patch is enabled, then counting
 modulo 256), and the ring row it would overwrite is no longer needed. A word
 of a disabled patch is dropped without an error. A word with a wrong round, or
 one that would overwrite a needed row, is dropped, sets the patch's bit in
-PATCH_ERROR and counts in ROUNDS_DROPPED. A patch with its error bit set drops
-every later word until the bit is cleared, and those words count in
-ROUNDS_DROPPED too. Its expected round does not advance on a dropped word.
+PATCH_ERROR and counts in ROUNDS_DROPPED. It sets the bit whatever the bit
+holds, so such a word checked in the core cycle in which a clear of the bit
+lands keeps the bit set. A patch with its error bit set drops every later word
+until the bit is cleared, and those words count in ROUNDS_DROPPED too. A word
+dropped only because the bit is set does not set it, so it cannot undo a clear
+that lands in the cycle in which it is checked. A patch's expected round does
+not advance on a dropped word.
 
 Every D-th round written completes a window. Both entries of the patch (X and
 Z) then gain one window of backlog, and the window's completion stamp is the
@@ -1104,12 +1108,16 @@ touches the tile.
        ``test_mode``. A request held through the reset was taken at that
        edge, at which the synchronized reset clears the request pipe, and was
        never answered.
-   * - A PATCH_ERROR bit is set only by a word with a wrong round or one that
-       would overflow the ring, not by a word dropped because the bit is
-       already set.
+   * - A PATCH_ERROR bit is set by a word with a wrong round or one that
+       would overflow the ring, whatever the bit holds, and not by a word
+       dropped only because the bit is set.
      - ``+test=ahb`` failed at each of its eight clock phases, on both of the
-       clearing copy's landing edges, when a word of the expected round was
-       checked in the core cycle in which the copy landed. The word set the bit again and the clear was lost.
+       clearing copy's landing edges, in two ways. When every dropped word
+       set the bit, a word of the expected round checked in the core cycle
+       in which the copy landed set it again and the clear was lost. When no
+       word set the bit while it was set, a wrong round checked in that cycle
+       lost against the clear, and the word of the expected round after it
+       was written.
    * - No configuration copy starts while ``ahb_hresetn`` is low. This adds
        one term to the copy start.
      - The assertion that each hold register keeps its value while the other
