@@ -394,6 +394,33 @@ def case_victim():
     return stimulus, config(sorted(checks), 0, 2000, budgets, 1)
 
 
+# Patch 5 completes first with the latest deadline, so 5 X takes tile 0 and 5 Z tile 1, and 8 to 10 fill
+# the other tiles. 13, urgent, is then staged with every tile busy, and a round decides to preempt 5 X.
+# The second window of 5 lowers the effective deadlines of both its jobs by one credit, below those of 8
+# to 10, which lie below that of 13. Its gap lands that change two cycles before the round's sample of
+# tile 0, and the bench delays it further, one cycle more in each trial.
+BACKLOG_CREDIT = 2000
+BACKLOG_FILL_GAP = 60
+BACKLOG_STAGED_GAP = 180
+BACKLOG_SECOND_GAP = 7
+
+
+def case_backlog():
+    rng = random.Random(1717)
+    fill = [8, 9, 10]
+    checks = {patch: long_window(rng, 0.85, 0.85, 560, 560)[0] for patch in fill + [13]}
+    checks[5] = long_window(rng, 0.85, 0.85, 560, 560)[0] + long_window(rng, 0.85, 0.85, 560, 560)[0]
+    stimulus = window_words(checks, 5, 60)
+    stimulus += interleave(checks, fill, range(model.WINDOW_ROUNDS),
+                           lambda n, patch: BACKLOG_FILL_GAP if n == 0 and patch == fill[0] else 0)
+    stimulus += window_words(checks, 13, BACKLOG_STAGED_GAP)
+    stimulus += interleave(checks, [5], range(model.WINDOW_ROUNDS, 2 * model.WINDOW_ROUNDS),
+                           lambda n, patch: BACKLOG_SECOND_GAP if n == model.WINDOW_ROUNDS else 0)
+    budgets = {patch: 6500 for patch in fill}
+    budgets.update({5: 8000, 13: 7000})
+    return stimulus, config(sorted(checks), BACKLOG_CREDIT, 100000, budgets, 1) | {"windows": 6}
+
+
 # Every job holds the single-qubit errors on qubits 0 and 12 from round 2. Qubit 12 gives a defect pair across
 # space edge 110, which merges in the first step, and qubit 0 a defect next to the boundary, whose boundary
 # edge in group 6 merges a step later. The first job of each tile meets the peel unit's leaf flags as they
@@ -438,6 +465,7 @@ CASES = {
     "claim": case_claim,
     "stale": case_stale,
     "victim": case_victim,
+    "backlog": case_backlog,
     "cold_start": case_cold_start,
     "time_pairs": case_time_pairs,
 }

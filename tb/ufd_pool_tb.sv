@@ -549,6 +549,7 @@ module ufd_pool_tb;
     ahb_hresetn = 1'b1;
     @(negedge core_clk);
     core_rst_n = 1'b1;
+    core_release_cycle = core_cycle;
     bench_armed = 1'b1;
     read_window_rounds();
   endtask
@@ -691,7 +692,7 @@ module ufd_pool_tb;
 
   // a further case once the last one has finished: every patch drains first, so the case's own patches
   // start at round 0 with cleared rows and every other row keeps its frame
-  task automatic start_next_case(string name, output logic [31:0] jobs_before);
+  task automatic load_next_case(string name, output logic [31:0] jobs_before);
     logic [63:0] kept [FRAME_ROWS];
     for (int row = 0; row < row_count; row++)
       kept[row] = expected_frames[row];
@@ -705,6 +706,10 @@ module ufd_pool_tb;
       if (!case_config[0][row / 2])
         expected_frames[row] = kept[row];
     end
+  endtask
+
+  task automatic start_next_case(string name, output logic [31:0] jobs_before);
+    load_next_case(name, jobs_before);
     configure_case('1, name);
     start_traffic(0);
     wait (!traffic_busy);
@@ -878,7 +883,7 @@ module ufd_pool_tb;
     longint done_cycle;
     logic [31:0] preemptions;
     logic [31:0] jobs_before;
-    watchdog_limit = 40000;
+    watchdog_limit = 50000;
     power_up();
     run_case("preempt", '1, done_cycle);
     expect_no_drops("preempt");
@@ -924,6 +929,74 @@ module ufd_pool_tb;
     expect_no_drops("victim");
     expect_register(ADDR_PREEMPTIONS, preemptions + 2, "victim: PREEMPTIONS after two urgent jobs");
 
+    sweep_backlog();
+  endtask
+
+  // In case backlog, 13 X waits staged with every tile busy and a round decides to preempt 5 X on tile 0,
+  // the running job with the latest effective deadline. The second window of 5 lowers the effective
+  // deadlines of both jobs of 5 by one credit, below those of the other running jobs, so the PREEMPT may
+  // leave only before that change. Each trial starts the traffic at the same point of a tournament round
+  // and delays that window by one more cycle, so the change lands one cycle later each time. The trials
+  // must step once from none to some preemptions. The last trial without one then lands the change in
+  // the cycle of the send, the one before it in the cycle of the strobe, and the nine before those in
+  // the cycles between the round's sample of tile 0, ten cycles before the strobe, and the strobe.
+  localparam int BACKLOG_TRIALS = 16;
+
+  task automatic sweep_backlog();
+    logic [31:0] preemptions;
+    logic [31:0] after;
+    logic [31:0] jobs_before;
+    longint done_cycle;
+    int second;
+    int quiet;
+    bit stepped;
+    string outcomes;
+    outcomes = "";
+    for (int delay = 0; delay < BACKLOG_TRIALS; delay++) begin
+      string label;
+      label = $sformatf("backlog: second window of patch 5 delayed by %0d", delay);
+      wait_status_fresh();
+      ahb_read(ADDR_PREEMPTIONS, preemptions);
+      load_next_case("backlog", jobs_before);
+      second = -1;
+      foreach (schedule[i]) begin
+        if (second < 0 && schedule[i][60:56] == 5'd5 && schedule[i][55:48] == 8'(window_rounds))
+          second = i;
+      end
+      if (second < 0) begin
+        fail("backlog: no second window of patch 5 in the case");
+        return;
+      end
+      schedule[second][79:64] += 16'(delay);
+      configure_case('1, "backlog");
+      while ((core_cycle - core_release_cycle) % 8 != 0)
+        @(negedge core_clk);
+      start_traffic(0);
+      wait (!traffic_busy);
+      wait_jobs(int'(jobs_before) + expected_jobs, 20000, label, done_cycle);
+      check_frames(label);
+      expect_no_drops(label);
+      wait_status_fresh();
+      ahb_read(ADDR_PREEMPTIONS, after);
+      outcomes = {outcomes, after == preemptions ? "n" : "p"};
+    end
+
+    // n for none, p for some
+    quiet = 0;
+    while (quiet < BACKLOG_TRIALS && outcomes[quiet] == "n")
+      quiet++;
+    stepped = quiet < BACKLOG_TRIALS;
+    for (int delay = quiet; delay < BACKLOG_TRIALS; delay++)
+      stepped &= outcomes[delay] == "p";
+    $display("backlog: preemptions by delay of the second window, 0 to %0d cycles: %s", BACKLOG_TRIALS - 1,
+             outcomes);
+    if (!stepped)
+      fail("backlog: the trials do not step once from no preemption to preemption");
+    else if (quiet < 12)
+      fail($sformatf("backlog: only %0d trials before the send, too few to reach back to the sample", quiet));
+    else
+      $display("backlog: change in the send cycle at delay %0d, in the strobe cycle at %0d, between the sample of tile 0 and the strobe at %0d to %0d",
+               quiet - 1, quiet - 2, quiet - 11, quiet - 3);
   endtask
 
   task automatic test_dense();

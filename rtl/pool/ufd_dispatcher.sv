@@ -190,6 +190,12 @@ module ufd_dispatcher (
   logic [TILES-1:0] tile_event;
   logic [TILES-1:0] candidate_previous;
   logic [TILES-1:0] candidate_gained;
+  logic [TILES-1:0] backlog_grown;
+  logic [19:0] credit_previous;
+  logic credit_changed;
+  logic credit_settling;
+  logic [TILES-1:0] stale_event;
+  logic stale_now;
   logic [TILES-1:0] sample_stale;
   logic [1:0] sample_stale_held;
   logic round_stale;
@@ -658,25 +664,44 @@ module ufd_dispatcher (
   end
 
   // A tile's sample goes stale when the tile gains a job that may be preempted,
-  // since the round's target may then have left its tile or not be the latest
-  // job. Tiles 0 and 1 are sampled for the next round before the strobe, so
-  // their flags for this strobe are held at that sample.
+  // when the backlog of such a job's entry grows, or when BACKLOG_CREDIT
+  // changes, since the round's target may then have left its tile or not be
+  // the latest job. Tiles 0 and 1 are sampled for the next round before the
+  // strobe, so their flags for this strobe are held at that sample.
   assign candidate_gained = tile_candidate & ~candidate_previous;
+  assign credit_changed = config_credit != credit_previous;
 
+  // a complete hit counts in the cycle in which its backlog shows
   always_ff @(posedge clk) begin
     candidate_previous <= tile_candidate;
+    credit_previous <= config_credit;
+    credit_settling <= credit_changed;
     for (int k = 0; k < TILES; k++) begin
-      sample_stale[k] <= !group_select[k] && (sample_stale[k] || candidate_gained[k]);
+      backlog_grown[k] <= x2_apply && x2_patch == tile_entry[k][5:1];
+    end
+  end
+
+  // A credit change counts for two cycles, since the tournament's reference
+  // for four or more windows of backlog takes the credit one cycle late.
+  assign stale_event = candidate_gained | (tile_candidate & backlog_grown)
+                       | {TILES{credit_changed || credit_settling}};
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < TILES; k++) begin
+      sample_stale[k] <= !group_select[k] && (sample_stale[k] || stale_event[k]);
     end
     for (int k = 0; k < 2; k++) begin
       if (group_select[k]) begin
-        sample_stale_held[k] <= sample_stale[k] || candidate_gained[k];
+        sample_stale_held[k] <= sample_stale[k] || stale_event[k];
       end
     end
   end
 
-  // no decision on a stale sample
-  assign round_stale = |sample_stale || |sample_stale_held;
+  // An event also counts in the cycle in which it is seen, before its flag
+  // holds it, so that no decision is made and no PREEMPT is sent on a stale
+  // sample.
+  assign stale_now = |stale_event;
+  assign round_stale = |sample_stale || |sample_stale_held || stale_now;
 
   // preemption, decided once a round for the staged job
   assign urgent = staged_distance[19] || staged_distance < $signed({1'b0, config_threshold[18:0]})
@@ -697,7 +722,7 @@ module ufd_dispatcher (
       preempt_pending <= 1'b0;
     end else if (target_strobe) begin
       preempt_pending <= preempt_wanted;
-    end else if (preempt_sent || dispatch_valid || drop_valid || tile_event[preempt_pending_tile]) begin
+    end else if (preempt_sent || dispatch_valid || drop_valid || tile_event[preempt_pending_tile] || stale_now) begin
       preempt_pending <= 1'b0;
     end
   end
@@ -708,7 +733,7 @@ module ufd_dispatcher (
     end
   end
 
-  assign preempt_valid = preempt_pending && tile_candidate[preempt_pending_tile] && tile_busy == '1;
+  assign preempt_valid = preempt_pending && tile_candidate[preempt_pending_tile] && tile_busy == '1 && !stale_now;
   assign preempt_tile = preempt_pending_tile;
 
   // patch enable, drain and re-enable
