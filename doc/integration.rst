@@ -587,12 +587,6 @@ its figure. Those that concern the chip are:
    * - channels beside the tiles
      - 10.04 um against 10 um
      - none
-   * - a PREEMPT victim off by one credit
-     - a running job's effective deadline moves by BACKLOG_CREDIT when its
-       patch completes another window after the round's sample, so the
-       victim can be a job whose effective deadline is up to one credit
-       earlier than the latest; not reached by the bench
-     - none at the ports, a job may pay a save and a reload
 
 These figures come from the layout of run ``2026-12-25-ufd_pool-route``,
 which predates the RTL changes for test entry and for the stale preemption

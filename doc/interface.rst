@@ -358,11 +358,13 @@ Where two requests meet on one resource, the outcome is as follows.
        in a later tournament round.
    * - running jobs of the tiles
      - a job that may now be preempted on a tile (after a dispatch, the end
-       of a RELOAD or a released slot), and the tournament round that
-       sampled the tile before it
-     - The round makes no PREEMPT decision, so the victim is never chosen
-       from a sample that misses a running job. The next round samples the
-       tile again.
+       of a RELOAD or a released slot), a grown backlog of such a job's
+       entry or a new BACKLOG_CREDIT, and the tournament round that sampled
+       the tile before it
+     - The round makes no PREEMPT decision, and a decided PREEMPT not yet
+       sent is dropped, so the victim is never chosen from a sample that
+       misses a running job or its effective deadline. The next round
+       samples the tile again.
    * - AHB register and its core copy
      - a write while a copy is in flight
      - The copy in flight keeps its values, and a new copy follows with the

@@ -400,11 +400,15 @@ disabled, the decision is dropped and the job claimed behind it waits for a
 round of its own.
 
 The round samples the running jobs one tile a cycle, tile k ten cycles less k
-before its decision. A round makes no decision when a tile has gained a job
-that may be preempted since its sample, by a dispatch, the end of a RELOAD or
-a released slot, because the samples may then miss the job with the latest
-deadline or name one that has left its tile. The next round decides on new
-samples.
+before its decision. A round makes no decision when, since a tile's sample,
+the tile has gained a job that may be preempted (by a dispatch, the end of a
+RELOAD or a released slot), the backlog of such a job's entry has grown, or
+BACKLOG_CREDIT has changed, because the samples may then miss the job with the
+latest effective deadline or name one that has left its tile. The next round
+decides on new samples. Such a change counts from the cycle in which it is
+seen, including the cycle of the decision. Seen after the decision and before
+the PREEMPT has been sent, it drops the decision in that same cycle, so a
+PREEMPT never leaves on a distance that has changed since its sample.
 
 At most one PREEMPT is outstanding at a time. It stays outstanding until the
 preempted job's tile is idle, whether the job answered with SAVE or with FRAME
@@ -1128,14 +1132,19 @@ touches the tile.
        cut the acknowledge short while the request was still seen, the
        fabric acknowledged that request a second time, and from then on the
        core reloaded the hold register while the fabric loaded from it.
-   * - A round makes no PREEMPT decision when a tile has gained a job that
-       may be preempted since the round sampled it. This adds 18 flops to
-       the top.
+   * - A round makes no PREEMPT decision when, since the round sampled a
+       tile, the tile has gained a job that may be preempted, the backlog of
+       such a job's entry has grown or BACKLOG_CREDIT has changed. A change
+       counts in the cycle in which it is seen as well, and one seen before
+       the PREEMPT leaves drops the decision. This adds 47 flops to the top.
      - The victim case failed. 12 X, the running job with the latest
        deadline, ended after the round had sampled tile 0, 20 Z took tile 0
        and the urgent 22 X was staged before the strobe. The PREEMPT went to
        20 Z, whose deadline is earlier than that of 12 Z on tile 1, and the
-       dispatcher's assertion on the victim's effective deadline fired.
+       dispatcher's assertion on the victim's effective deadline fired. The
+       backlog sweep of ``+test=preempt`` fired the same assertion when the
+       second window of the victim's patch landed in a cycle from tile 0's
+       sample to the send of the PREEMPT.
 
 The counts below are those of the tile of the first freeze and of the top
 rebuilt from synthesis after the changes above. The divider and dispatcher
@@ -1144,9 +1153,9 @@ changes came after run ``2026-12-25-ufd_pool-route``. The rebuild of run
 the clock tree, but it was stopped in global route, so no routed top holds
 them yet. Neither change adds a flop, so the flop count stands. The frame
 port, PATCH_ERROR, hold register and stale victim changes came after that
-rebuild. The stale victim change adds 18 flops, which run
-``2026-12-26-ufd_pool-rebuild-4`` carries to the clock tree so far, and
-the others add none.
+rebuild. The stale victim change adds 47 flops, and the others add none. Run
+``2026-12-26-ufd_pool-rebuild-4`` carries 18 of them, those for a gained
+job, to the clock tree so far.
 
 .. list-table::
    :header-rows: 1
