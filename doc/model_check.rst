@@ -84,29 +84,33 @@ buffer, the dispatch spacing counter, the target round's sample, the PREEMPT
 decision and the outstanding PREEMPT.
 
 Within a cycle, the answers from the tiles are applied first. The staged job
-then goes to the lowest idle tile. The stage-2 winner enters the staging buffer
-when the buffer is empty, no RELOAD is being sent, four cycles have passed
-since the previous one and the winner is still eligible. The target round
-samples a tile whose job may be preempted, from the tables as registered at
-the start of a cycle. At a tournament strobe, in a cycle that starts with no
-idle tile, a PREEMPT of the sampled job may be decided for the staged job,
-unless a tile has gained a job that may be preempted since the sample. The
-decision is registered and sent, to whatever job then holds the sampled tile,
-in a later cycle with no idle tile, while that job runs and its slot is free.
-It ends when it is sent, at any event of the victim's tile, at the next
-strobe, and when its staged job leaves the buffer. A strobe may come in any
-cycle, which covers the eight-cycle round. Stage 1 reads the tables as
-registered at the start of the cycle and stage 2 reads the stage-1 registers,
-so a winner reaches the staging buffer two cycles after the tables it was
-chosen from.
+then goes to the lowest idle tile. The stage-2 winner enters the staging
+buffer when the buffer is empty, no RELOAD is being sent, four cycles have
+passed since the previous one and the winner is still eligible. The target
+round samples a tile whose job may be preempted, from the tables as registered
+at the start of a cycle. At a tournament strobe, in a cycle that starts with
+no idle tile, a PREEMPT of the sampled job may be decided for the staged job,
+unless a tile has gained a job that may be preempted since the sample, or the
+backlog of such a job's entry has grown. The decision is registered and sent,
+to whatever job then holds the sampled tile, in a later cycle with no idle
+tile, while that job runs and its slot is free. It ends when it is sent, at
+any event of the victim's tile, at the next strobe, when its staged job leaves
+the buffer, and in the cycle in which the backlog of a preemptable job's entry
+is seen to grow, before it can be sent. A strobe may come in any cycle, which
+covers the eight-cycle round. Stage 1 reads the tables as registered at the
+start of the cycle and stage 2 reads the stage-1 registers, so a winner
+reaches the staging buffer two cycles after the tables it was chosen from.
 
 Deadlines are reduced to one urgency bit per entry, which is set when the
 distance to the effective deadline is below PREEMPT_THRESHOLD. It can rise
-between any two cycles and falls when the entry's CARRY arrives. A tie goes to
-the lower entry. The sampled job may be any running job that is not urgent at
-the strobe. A tile answers in any cycle it chooses, with FRAME and then CARRY,
-or after a PREEMPT with a SAVE header and then its last beat. A RELOAD ends in
-any later cycle.
+between any two cycles and falls when the entry's CARRY arrives. A window that
+completes between two cycles is seen in the next one, and it moves the
+effective deadline of each job of its patch. The model notes whether the
+sampled job's backlog has changed since the sample, and carries that into the
+decision. A tie goes to the lower entry. The sampled job may be any running
+job that is not urgent at the strobe. A tile answers in any cycle it chooses,
+with FRAME and then CARRY, or after a PREEMPT with a SAVE header and then its
+last beat. A RELOAD ends in any later cycle.
 
 .. list-table:: Checks of the pipeline model
    :header-rows: 1
@@ -124,7 +128,8 @@ any later cycle.
        causes one PREEMPT until the victim's tile is idle.
    * - preempt victim
      - A PREEMPT goes to the job that the round sampled on its tile, never
-       to a job that has taken the tile since.
+       to a job that has taken the tile since, nor to one whose backlog has
+       changed since the sample.
    * - ownership
      - Slot reservation and entry phases agree, and every busy tile and its
        entry point at each other.
@@ -145,14 +150,19 @@ reaches the case (Design review, case D4).
 
 The RTL samples one tile a cycle, tile k ten cycles less k before the strobe.
 The model samples the target tile alone, in a cycle in which every tile is
-busy, a job is staged and the target's job is not urgent, and its strobe
-comes within two cycles. A gain on any tile after that sample stands for a
-gain after that tile's own sample. Left out are rounds sampled while a tile
-is idle or no job is staged, and rounds longer than two cycles, which is the
-shortest round in which the stale victim arises. With a sample in any cycle
-and a strobe at any later one the model had 2.5 million states and took
-286 s, and with rounds of up to three cycles ``dispatcher_saved_ignored``
-took 285 s.
+busy, a job is staged and the target's job is not urgent, and its strobe comes
+within two cycles. A gain on any tile after that sample stands for a gain
+after that tile's own sample, as does a backlog change of a preemptable job. A
+change of BACKLOG_CREDIT is left out, since the RTL takes it as a backlog
+change on every tile. The model ends a round at a gain in the cycle before the
+RTL sees it, where the RTL decides at that strobe and drops the decision in
+the next cycle. After a strobe the model does not drop a decision at a gain,
+which the RTL does, so the model may send a PREEMPT that the RTL holds back,
+never the reverse. Left out are rounds sampled while a tile is idle or no job
+is staged, and rounds longer than two cycles, which is the shortest round in
+which the stale victim arises. With a sample in any cycle and a strobe at any
+later one the model had 2.5 million states and took 286 s, and with rounds of
+up to three cycles ``dispatcher_saved_ignored`` took 285 s.
 
 Patch 0 can hold two windows of backlog and patch 1 one, against four in the
 specification. With two for both patches the model had 4.3 million states
@@ -217,8 +227,8 @@ Results
      - two SAVE writes queued for one row
    * - dispatcher
      -
-     - 1,338,099
-     - 158 s
+     - 1,395,171
+     - 175 s
      - no error
    * - dispatcher_no_recheck
      - re-check at dispatch, with spacing 2
@@ -227,43 +237,53 @@ Results
      - stale winner staged twice
    * - dispatcher_result_late
      - result before PREEMPT
-     - 38,730
-     - 2 s
+     - 39,097
+     - 3 s
      - PREEMPT to an answered job
    * - dispatcher_saved_ignored
      - saved entry eligible
-     - 783,854
-     - 208 s
+     - 818,910
+     - 251 s
      - liveness fails
    * - dispatcher_stale_preempt
      - PREEMPT for the staged job
-     - 124,876
-     - 8 s
+     - 131,852
+     - 10 s
      - PREEMPT for a winner already running
    * - dispatcher_second_preempt
      - one PREEMPT outstanding
-     - 66,237
+     - 68,919
      - 5 s
      - second PREEMPT for one winner
    * - dispatcher_outstanding_to_frame
      - outstanding until the tile is idle
-     - 71,227
+     - 74,233
      - 5 s
      - second PREEMPT for one winner
    * - dispatcher_stale_decision
      - decision ends with its staged job
-     - 51,185
-     - 3 s
+     - 52,484
+     - 4 s
      - PREEMPT for a winner already running
    * - dispatcher_stale_victim
      - stale round decides nothing
-     - 102,608
-     - 6 s
+     - 112,953
+     - 8 s
      - PREEMPT to a job that replaced the sampled one
+   * - dispatcher_backlog_ignored
+     - backlog change makes the sample stale
+     - 69,017
+     - 5 s
+     - PREEMPT to a job whose effective deadline moved
+   * - dispatcher_backlog_flags_only
+     - change counts in the cycle in which it is seen
+     - 52,429
+     - 4 s
+     - PREEMPT to a job whose effective deadline moved
 
 With the re-check at dispatch turned off and the specified spacing of four
-cycles, the pipeline model still passes with the same 1,338,099 states, and
-with a spacing of three it passes too (940,982 states). A two-stage tournament
+cycles, the pipeline model still passes with the same 1,395,171 states, and
+with a spacing of three it passes too (980,678 states). A two-stage tournament
 cannot hand the same winner to the staging buffer twice when dispatches are at
 least three cycles apart. The re-check is still needed
 for a patch disabled while its job is staged, which is the message model's
@@ -334,6 +354,18 @@ named, and ``run.sh`` turns it off to replay the counterexample.
        leaves for the job that has just taken it.
      - A round makes no decision when a tile has gained a job that may be
        preempted since the round sampled it.
+   * - ``BACKLOG_CHANGE_STALE``
+     - A window of the sampled job's patch completes after the round's
+       sample. The strobe decides on the sampled backlog, and the PREEMPT
+       leaves for a job whose effective deadline has moved by a credit.
+     - A round makes no decision when the backlog of a preemptable job's
+       entry has grown since the round sampled it.
+   * - ``STALE_EVENT_AT_ONCE``
+     - The stale flags are registered, so a backlog change seen in the cycle
+       of the strobe, or after it and before the send, reaches neither the
+       decision nor the PREEMPT.
+     - A change also counts in the cycle in which it is seen. It keeps that
+       cycle's strobe from deciding and drops a decision not yet sent.
 
 The models also need entry phases that the specification's list (idle, ready,
 running, preempting, saved, reloading) does not name: staged (held in the
@@ -408,3 +440,11 @@ frame rows against the reference model in every one.
      - The PREEMPT goes to the running job with the latest effective
        deadline (RTL assertion in the dispatcher), and each urgent job
        preempts one job.
+   * - backlog change after the round's sample
+     - A PREEMPT is decided for the running job with the latest deadline,
+       and a window of its patch lowers its effective deadline by a credit,
+       below the other running jobs, in each cycle from before the round's
+       sample to after the send (case ``backlog``).
+     - No job is preempted while the change comes before the PREEMPT leaves,
+       and the PREEMPT goes to the running job with the latest effective
+       deadline (RTL assertion in the dispatcher).

@@ -16,6 +16,8 @@ const
   ONE_PREEMPT_OUTSTANDING: true;
   DECISION_ENDS_WITH_STAGED_JOB: true;
   STALE_ROUND_DECIDES_NOTHING: true;
+  BACKLOG_CHANGE_STALE: true;
+  STALE_EVENT_AT_ONCE: true;
 
   -- rule chosen where the specification is open, turned off once by run.sh to replay its counterexample
   OUTSTANDING_UNTIL_TILE_IDLE: true;
@@ -52,15 +54,18 @@ type
     winner: entry_t;
     tile: tile_t;
     victim: entry_t;
+    moved: boolean;
   end;
 
-  -- the target round's sample of the tile that holds the running job with the latest deadline
+  -- The target round's sample of the tile that holds the running job with the latest deadline. Moved
+  -- is set when the sampled job's backlog changes after the sample, and a decision takes it over.
   target_t: record
     sampled: boolean;
     age: 0..ROUND_CYCLES;
     stale: boolean;
     tile: tile_t;
     entry: entry_t;
+    moved: boolean;
   end;
 
   staged_t: record
@@ -95,6 +100,7 @@ var
   last_preempt: preempt_record_t;
   decided: decision_t;
   target: target_t;
+  change_seen: boolean;
 
 -- table views
 
@@ -169,6 +175,7 @@ begin
   undefine decided.winner;
   undefine decided.tile;
   undefine decided.victim;
+  undefine decided.moved;
 end;
 
 procedure end_round();
@@ -178,6 +185,7 @@ begin
   undefine target.stale;
   undefine target.tile;
   undefine target.entry;
+  undefine target.moved;
 end;
 
 procedure forget_preempt();
@@ -201,6 +209,22 @@ end;
 
 -- ingress and the passing of time change the tables between two clock edges
 
+-- A window completes for patch p. The new backlog is seen in the next cycle, and it moves the effective
+-- deadline of each job of p. It is noted only while a round's sample or a decision could rest on the old one.
+procedure backlog_change(p: patch_t);
+begin
+  if exists t: tile_t do preemptable(tiles[t], entries, slots) & patch_of(tiles[t].entry) = p end
+     & (target.sampled | decided.valid) then
+    change_seen := true;
+  end;
+  if target.sampled & patch_of(target.entry) = p then
+    target.moved := true;
+  end;
+  if decided.valid & patch_of(decided.victim) = p then
+    decided.moved := true;
+  end;
+end;
+
 ruleset p: patch_t do
   rule "window completes"
     entries[2 * p].backlog < backlog_limit(p) & entries[2 * p + 1].backlog < backlog_limit(p)
@@ -208,6 +232,7 @@ ruleset p: patch_t do
   begin
     entries[2 * p].backlog := entries[2 * p].backlog + 1;
     entries[2 * p + 1].backlog := entries[2 * p + 1].backlog + 1;
+    backlog_change(p);
   end;
 end;
 
@@ -226,9 +251,10 @@ end;
 
 -- The target round's sample comes in a cycle before its strobe. The RTL samples one tile a cycle, so
 -- the model takes the sample of the target tile, which it chooses then, and a gain of a preemptable job
--- on any tile after that sample stands for a gain after that tile's own sample. A round is kept only
--- while it can decide: every tile busy and a job staged at the sample, a target job that may be
--- preempted and is not urgent, no staleness, and a strobe within ROUND_CYCLES cycles.
+-- on any tile after that sample stands for a gain after that tile's own sample, as does a change of a
+-- preemptable job's backlog. A round is kept only while it can decide: every tile busy and a job staged
+-- at the sample, a target job that may be preempted and is not urgent, no staleness, and a strobe
+-- within ROUND_CYCLES cycles.
 
 ruleset event_0: event_t; event_1: event_t; sample: sample_t; strobe: boolean do
   rule "cycle"
@@ -250,11 +276,16 @@ ruleset event_0: event_t; event_1: event_t; sample: sample_t; strobe: boolean do
     idle_tile: candidate_t;
     winner: entry_t;
     victim: entry_t;
+    seen: boolean;
+    sampled_before: boolean;
   begin
     before := entries;
     tiles_before := tiles;
     slots_before := slots;
     waiting := staged;
+    seen := change_seen;
+    sampled_before := target.sampled;
+    change_seen := false;
 
     -- target round sample from the registered tables
     if sample < TILE_COUNT then
@@ -265,6 +296,7 @@ ruleset event_0: event_t; event_1: event_t; sample: sample_t; strobe: boolean do
         target.stale := false;
         target.tile := sample;
         target.entry := tiles[sample].entry;
+        target.moved := false;
       end;
     end;
 
@@ -384,6 +416,11 @@ ruleset event_0: event_t; event_1: event_t; sample: sample_t; strobe: boolean do
       since_dispatch := since_dispatch + 1;
     end;
 
+    -- a backlog change seen in this cycle drops a decision before its PREEMPT leaves
+    if STALE_EVENT_AT_ONCE & seen then
+      end_decision();
+    end;
+
     -- PREEMPT of the decision registered in an earlier cycle, in a cycle with no idle tile
     if RESULT_BEFORE_PREEMPT then
       check := entries;
@@ -399,6 +436,7 @@ ruleset event_0: event_t; event_1: event_t; sample: sample_t; strobe: boolean do
         assert entries[winner].phase = STAGED | eligible(entries[winner]) "PREEMPT sent for a winner that no longer waits";
         assert !(last_preempt.valid & last_preempt.winner = winner) "second PREEMPT for one winner";
         assert victim = decided.victim "PREEMPT sent to a job that replaced the sampled one";
+        assert !decided.moved "PREEMPT sent to a job whose effective deadline moved after the sample";
         entries[victim].phase := PREEMPTING;
         slots[patch_of(victim)].reserved := true;
         slots[patch_of(victim)].owner := victim;
@@ -434,6 +472,11 @@ ruleset event_0: event_t; event_1: event_t; sample: sample_t; strobe: boolean do
       end;
     end;
 
+    -- a backlog change seen in the cycle of the strobe keeps it from deciding
+    if STALE_EVENT_AT_ONCE & seen & strobe then
+      end_round();
+    end;
+
     -- a new decision at a tournament strobe, in a cycle that starts with no idle tile, on the round's sample
     if strobe then
       end_decision();
@@ -453,8 +496,14 @@ ruleset event_0: event_t; event_1: event_t; sample: sample_t; strobe: boolean do
           decided.winner := winner;
           decided.tile := target.tile;
           decided.victim := victim;
+          decided.moved := target.moved;
         end;
       end;
+      end_round();
+    end;
+
+    -- the stale flags register the change, so no later strobe decides on this sample
+    if BACKLOG_CHANGE_STALE & seen & sampled_before & target.sampled then
       end_round();
     end;
 
@@ -488,6 +537,7 @@ begin
   undefine staged.entry;
   undefine staged.reload;
   since_dispatch := DISPATCH_INTERVAL - 1;
+  change_seen := false;
   end_preempt();
   forget_preempt();
   end_decision();

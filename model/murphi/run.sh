@@ -123,9 +123,13 @@ expect_error dispatcher_stale_decision 'PREEMPT sent for a winner that no longer
   dispatcher.m off DECISION_ENDS_WITH_STAGED_JOB=false
 expect_error dispatcher_stale_victim 'PREEMPT sent to a job that replaced the sampled one' \
   dispatcher.m off STALE_ROUND_DECIDES_NOTHING=false
+expect_error dispatcher_backlog_ignored 'PREEMPT sent to a job whose effective deadline moved after the sample' \
+  dispatcher.m off BACKLOG_CHANGE_STALE=false
+expect_error dispatcher_backlog_flags_only 'PREEMPT sent to a job whose effective deadline moved after the sample' \
+  dispatcher.m off STALE_EVENT_AT_ONCE=false
 
 if [ "$misses" -ne 0 ]; then
-  echo "MODEL FAIL: $misses of 18 runs missed"
+  echo "MODEL FAIL: $misses of 20 runs missed"
   exit 1
 fi
 echo "MODEL PASS"
