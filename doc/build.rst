@@ -26,16 +26,19 @@ Make targets
        (``stitch.odb``), then detailed placement (``place.odb``).
    * - ``LEVEL-cts``
      - Clock tree, then repair of setup at SS and hold at FF (``cts.odb``).
-       At the top the stage also builds the memory taps, balances the tiles,
+       At the top the stage also builds the memory taps, splits and buffers
+       the clock nets whose pins read over 50 ps of slew at SS (leaf nets
+       estimated as M3, on which global route lays them, and the nets above
+       as M5) and chains the long nets above the trees' roots
+       (``clock_leaves.tcl``, ``eco_clock_nets.tcl``), balances the tiles,
        the fabric and the root (``cts_memories.tcl``, ``cts_balance.tcl``),
        and puts the top's chains in order of their flops' clock leaves
        (``scan_reorder.tcl``). The top's hold repair may use the RVT HB delay
        cells, which the platform otherwise bars (``hold_cells.tcl``).
    * - ``LEVEL-grt``
      - Global route and repair on its wires (``grt.odb``). At the top the
-       stage first splits clock leaves over 50 ps of slew
-       (``clock_leaves.tcl``) and puts delay chains ahead of the clock muxes'
-       test inputs (``hold_controller.tcl``). On a first global route it
+       stage first puts delay chains ahead of the clock muxes' test inputs
+       (``hold_controller.tcl``). On a first global route it
        repairs setup, cuts nets at 100 um with slew held to 70% of the limit,
        and makes the closing ECO's clock edits with targets raised by what
        global route missed on the previous layout (enables to 100 ps of
@@ -47,7 +50,8 @@ Make targets
        The top's stage runs in two parts, each with its own database:
        ``ufd_pool-grt-setup`` makes the steps above, the global route and
        the slew and setup repair (``route_global_setup.tcl``,
-       ``grt_setup.odb``), and ``ufd_pool-grt`` repairs hold with every net
+       ``grt_setup.odb``), and reports the clock pins over 60 ps of slew at
+       SS on the global-route wires, and ``ufd_pool-grt`` repairs hold with every net
        on its global route's parasitics, written out and read back, and only
        the nets that the repair changes estimated from placement, inside an
        incremental global route that routes the changed nets when the

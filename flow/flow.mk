@@ -80,7 +80,8 @@ $(LEVELS:%=%-cts): %-cts: %-place
 	  "BUILD=$(BUILD) LEVEL=$* SDC_FILE=$($*_SDC) CORNERS='slow fast' DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	   $(OPENROAD) -log $(BUILD)/$*/cts.log flow/tcl/cts.tcl"
 ufd_pool-cts: ufd_tile-views
-ufd_pool_CTS_STEPS = flow/tcl/cts_memories.tcl flow/tcl/cts_balance.tcl flow/tcl/scan_procs.tcl flow/tcl/scan_reorder.tcl
+ufd_pool_CTS_STEPS = flow/tcl/cts_memories.tcl flow/tcl/cts_balance.tcl flow/tcl/clock_leaves.tcl flow/tcl/eco_clock_nets.tcl \
+  flow/tcl/scan_procs.tcl flow/tcl/scan_reorder.tcl
 ufd_pool_VIEWS = $(BUILD)/ufd_tile/views/ufd_tile_slow.lib $(BUILD)/ufd_tile/views/ufd_tile_fast.lib
 
 # global route and repair on its wires
@@ -94,7 +95,7 @@ ufd_tile-grt: %-grt: %-cts
 # Input hold chains are sized after the clock edits, which delay the clock of
 # the down-spine registers that the scan inputs reach (scan_in[69] missed
 # hold by 26.5 ps at SS in shift on run 2026-12-25-ufd_pool-route).
-ufd_pool_GRT_STEPS = flow/tcl/clock_leaves.tcl flow/tcl/hold_controller.tcl flow/tcl/grt_clocks.tcl flow/tcl/hold_ports.tcl
+ufd_pool_GRT_STEPS = flow/tcl/hold_controller.tcl flow/tcl/grt_clocks.tcl flow/tcl/hold_ports.tcl
 ufd_pool_GRT_REPAIR_STEPS = flow/tcl/hold_tile_inputs.tcl
 ufd_pool_GRT_INPUTS = flow/tcl/eco_clocks.tcl
 # The top's stage runs in two parts, each ending in a database: its steps

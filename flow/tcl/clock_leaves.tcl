@@ -1,30 +1,33 @@
-# clock leaves over the slew limit
-# The tree builder gives each gated group of the dispatcher a few BUFx24
-# leaves whose registers lie over much of the spine, and sign-off holds clock
-# pins to 60 ps at TT, which the builder does not know. On the first tree of
-# this flow 58 register clock pins on eight such nets read up to 166 ps on the
-# placement estimate (about the same at SS as at TT, since the wire dominates).
-# Each net that drives a clock pin over 50 ps at SS gets its loads split into
-# compact groups. Each group gets a copy of the net's buffer at its centre,
-# fed from that buffer's input, and the buffer itself goes, so that the
-# registers keep their depth in the tree. A BUFx12 added behind the net
-# instead, as on run 2026-12-25-ufd_pool-route, made 2,000 registers and the
-# gates among them about 25 ps later than the rest of the tree at SS after
-# routing. A net that no buffer drives, such as a gate's output, still gets a
-# buffer in front of each group.
+# clock nets longer than their wires allow
+# The tree builder stops dividing a clock net's sinks at 15 of them, however
+# far apart they lie, and the dispatcher's gated groups stand in a column
+# 30 um wide and 530 um tall. On the tree of run 2026-12-26-ufd_pool-rebuild-4
+# the registers of one tile job's clock spread over 170 um on one BUFx12.
+# Global route lays such leaf nets on M2 and M3 (about 40 ohm/um) where the
+# builder estimates M5 (19 ohm/um), and sign-off holds clock pins to 60 ps
+# at TT.
+#
+# Each net whose register or memory clock pins read over 50 ps at SS, with
+# its wires estimated as M3, gets its loads split into compact groups. Each
+# group gets a copy of the net's buffer at its centre, fed from that
+# buffer's input, so that the registers keep their depth in the tree. The
+# net above then drives the copies over the whole spread, so it is judged
+# the same way with its wires estimated as M5, where global route lays the
+# tree's own nets, and split in turn, up to the tree's root. A net that no
+# buffer drives, such as a clock gate's output, gets a buffer in front of
+# each group instead. The balance step that follows brings every branch to
+# one arrival.
+#
+# The copies stay 1.5 um clear of the keep-out, which is obstructed on M1 to
+# M7 and whose edges have no clock layers (run 2026-12-26-ufd_pool-rebuild-4).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-estimate_parasitics -placement
 set slew_limit 50.0
-set group_span 30.0
+set leaf_span 30.0
+set tree_span 60.0
 set group_size 8
+set levels 8
 
-# The keep-out is obstructed on M1 to M7, and clock nets route on M4 and
-# above, so a leaf buffer at its groups' centre must not stand against it.
-# On run 2026-12-26-ufd_pool-rebuild-4 two leaves stood at the keep-out's
-# west edge, whose global-route cells have no M4 to M7 capacity, and the
-# first global route ended with congestion on their nets. A leaf within
-# 1.5 um of the keep-out moves out to 1.5 um on the nearer side.
 set keepout {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
@@ -68,13 +71,13 @@ proc pin_point {iterm} {
 }
 
 # recursive halving along the longer side
-proc clock_groups {iterms} {
-  global dbu group_span group_size
+proc clock_groups {iterms span} {
+  global dbu group_size
   set xs [lmap iterm $iterms {lindex [pin_point $iterm] 0}]
   set ys [lmap iterm $iterms {lindex [pin_point $iterm] 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $iterms] <= $group_size && ($width + $height) <= $group_span * $dbu} {
+  if {[llength $iterms] <= $group_size && ($width + $height) <= $span * $dbu} {
     return [list $iterms]
   }
   set axis [expr {$width >= $height ? 0 : 1}]
@@ -82,94 +85,293 @@ proc clock_groups {iterms} {
   set half [expr {[llength $sorted] / 2}]
   set lower [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 0}]
   set upper [lmap entry [lrange $sorted $half end] {lindex $entry 0}]
-  return [concat [clock_groups $lower] [clock_groups $upper]]
+  return [concat [clock_groups $lower $span] [clock_groups $upper $span]]
 }
 
-proc slow_clock_nets {} {
-  global block slew_limit
+proc is_clock_sink {iterm} {
+  return [[[$iterm getInst] getMaster] isSequential]
+}
+
+# Nets go by name, since a split can remove a net that is listed.
+proc find_nets {names} {
+  global block
+  set nets {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# worst slew at each net's loads, with the clock wires estimated on one layer
+proc slow_nets {names layer} {
+  global slew_limit
+  set_wire_rc -clock -layer $layer
+  estimate_parasitics -placement
+  set slow {}
+  foreach net [find_nets $names] {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq "NULL"} continue
+      set slew [get_property $pin slew_max]
+      if {[string is double -strict $slew] && $slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$worst > $slew_limit} {
+      lappend slow [$net getName]
+    }
+  }
+  set_wire_rc -clock -layer M5
+  return $slow
+}
+
+proc leaf_nets {} {
+  global block
   set nets [dict create]
   foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ni {CLK clk}} continue
-      set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
-      if {$pin eq "NULL"} continue
-      set slew [get_property $pin slew_max]
-      if {[string is double -strict $slew] && $slew > $slew_limit} {
-        dict set nets [[$iterm getNet] getName] [$iterm getNet]
+      if {![$iterm isInputSignal] || ![is_clock_sink $iterm]} continue
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        dict set nets [$net getName] 1
       }
     }
   }
-  return [dict values $nets]
+  return [dict keys $nets]
 }
 
+proc is_buffer {inst} {
+  return [string match BUFx* [[$inst getMaster] getName]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc group_centre {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [pin_point $iterm] pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+# Splits one net's loads. Returns the net above a cloned buffer, or NULL.
 set added 0
-for {set round 0} {$round < 2} {incr round} {
-  set nets [slow_clock_nets]
-  if {![llength $nets]} break
-  set buffered {}
-  foreach net $nets {
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
+proc split_net {net span} {
+  global block dbu added buffered
+  set loads {}
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
     }
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [string match BUFx* [[[$iterm getInst] getMaster] getName]]} {
-        set driver [$iterm getInst]
-      }
+  }
+  set groups [clock_groups $loads $span]
+  set parent NULL
+  if {$driver ne "NULL" && [is_buffer $driver] && ![llength [$net getBTerms]]} {
+    set parent [[$driver findITerm A] getNet]
+    set above [net_driver $parent]
+    if {$above eq "NULL" || ![is_buffer $above]} {
+      set parent NULL
     }
-    set groups [clock_groups $loads]
-    foreach group $groups {
-      set x 0
-      set y 0
+  }
+  # one compact group moves its buffer to it, if the buffer stands away
+  if {[llength $groups] == 1} {
+    if {$parent eq "NULL"} {
+      return NULL
+    }
+    lassign [group_centre [lindex $groups 0]] x y
+    lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) <= $span * $dbu / 2} {
+      return NULL
+    }
+  }
+  set entry {}
+  foreach group $groups {
+    lassign [group_centre $group] x y
+    set prefix clock_leaf_${added}
+    if {$parent ne "NULL"} {
+      set copy [odb::dbInst_create $block [$driver getMaster] $prefix]
+      $copy setLocation {*}[clear_of_keepout $x $y [$driver getMaster]]
+      $copy setPlacementStatus PLACED
+      set output [odb::dbNet_create $block $prefix]
+      $output setSigType CLOCK
+      [$copy findITerm A] connect $parent
+      [$copy findITerm Y] connect $output
       foreach iterm $group {
-        lassign [pin_point $iterm] pin_x pin_y
-        incr x $pin_x
-        incr y $pin_y
+        $iterm disconnect
+        $iterm connect $output
       }
-      set prefix clock_leaf_${added}
-      if {$driver ne "NULL"} {
-        set copy [odb::dbInst_create $block [$driver getMaster] $prefix]
-        $copy setLocation {*}[clear_of_keepout [expr {$x / [llength $group]}] [expr {$y / [llength $group]}] [$driver getMaster]]
-        $copy setPlacementStatus PLACED
-        set output [odb::dbNet_create $block $prefix]
-        [$copy findITerm A] connect [[$driver findITerm A] getNet]
-        [$copy findITerm Y] connect $output
-        foreach iterm $group {
-          $iterm disconnect
-          $iterm connect $output
-        }
-      } else {
-        lassign [clear_of_keepout [expr {$x / [llength $group]}] [expr {$y / [llength $group]}] \
-          [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]] x y
-        lappend buffered [list $prefix [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
-          [lmap iterm $group {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
-      }
-      incr added
+    } else {
+      lassign [clear_of_keepout $x $y [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]] x y
+      lappend entry [list $prefix [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+        [lmap iterm $group {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
     }
-    if {$driver ne "NULL"} {
-      set output [[$driver findITerm Y] getNet]
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $output
-    }
+    incr added
   }
+  if {[llength $entry]} {
+    lappend buffered [list [expr {$driver ne "NULL" && [is_buffer $driver]}] $entry]
+  }
+  if {$parent ne "NULL"} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
+  return $parent
+}
 
-  # insert_buffer stops on the estimate of nets edited in the database
-  # (EST-0104), so the buffered groups follow a fresh estimate
-  estimate_parasitics -placement
-  foreach entry $buffered {
-    lassign $entry prefix x y pins
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -location [list $x $y] -load_pins $pins \
-      -buffer_name $prefix -net_name $prefix
-  }
-  estimate_parasitics -placement
-  puts "clock leaves: round $round, [llength $nets] nets over $slew_limit ps, $added buffers so far"
+# A buffer in front of each group, and a tree of buffers above them, halved
+# along the longer side until each of its nets spans no more than the tree
+# span. insert_buffer stops on the estimate of nets edited in the database
+# (EST-0104), so the buffers follow a fresh estimate.
+proc place_buffer {prefix x y pins} {
+  global block
+  set buffer [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -location [list $x $y] -load_pins $pins \
+    -buffer_name $prefix -net_name $prefix]
+  set buffer [$block findInst [get_full_name $buffer]]
+  [[$buffer findITerm Y] getNet] setSigType CLOCK
+  return [list [$buffer getName]/A $x $y]
 }
-foreach net [$block getNets] {
-  if {[string match clock_leaf_* [$net getName]]} {
-    $net setSigType CLOCK
+
+proc feed_tree {inputs} {
+  global tree_span group_size added
+  set xs [lmap input $inputs {lindex $input 1}]
+  set ys [lmap input $inputs {lindex $input 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $inputs] <= $group_size && $width + $height <= $tree_span} {
+    return $inputs
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $inputs]
+  set half [expr {[llength $sorted] / 2}]
+  set fed {}
+  foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+    set below [feed_tree $part]
+    set x [expr {[tcl::mathop::+ {*}[lmap input $part {lindex $input 1}]] / [llength $part]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap input $part {lindex $input 2}]] / [llength $part]}]
+    lappend fed [place_buffer clock_leaf_$added $x $y [lmap input $below {lindex $input 0}]]
+    incr added
+  }
+  return $fed
+}
+
+proc place_top_buffer {inputs} {
+  global block dbu added
+  set first [$block findInst [string range [lindex $inputs 0 0] 0 end-2]]
+  set driver [net_driver [[$first findITerm A] getNet]]
+  if {$driver eq "NULL"} {
+    return
+  }
+  set box [$driver getBBox]
+  place_buffer clock_leaf_$added [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [lmap input $inputs {lindex $input 0}]
+  incr added
+}
+
+proc insert_group_buffers {} {
+  global buffered block
+  estimate_parasitics -placement
+  foreach item $buffered {
+    lassign $item driven entry
+    set inputs {}
+    foreach group $entry {
+      lassign $group prefix x y pins
+      lappend inputs [place_buffer $prefix $x $y $pins]
+    }
+    set inputs [feed_tree $inputs]
+    # a gate or a port drives the tree through a buffer of its own
+    if {!$driven && [llength $inputs] > 1} {
+      place_top_buffer $inputs
+    }
+  }
+  set buffered {}
+}
+
+# Nets of the tree above the leaves that the tree builder or this step made,
+# other than those into a tile, whose arrival the balance step sets. The
+# nets ahead of the clock muxes and their delay chains are left to it too.
+proc tree_nets {} {
+  global block
+  set leaves [dict create]
+  foreach name [leaf_nets] {
+    dict set leaves $name 1
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![string match clknet_* $name] && ![string match clock_leaf_* $name]} continue
+    if {[$net getSigType] ne "CLOCK" || [dict exists $leaves $name] || [llength [$net getBTerms]]
+        || [net_driver $net] eq "NULL"} continue
+    set into_block 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+        set into_block 1
+      }
+    }
+    if {!$into_block} {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
+}
+
+# Splits the slow nets, then each net above a cloned buffer that is then
+# over the limit, level by level.
+proc split_levels {slow span} {
+  global levels added slew_limit tree_span
+  for {set level 0} {$level < $levels && [llength $slow]} {incr level} {
+    set parents [dict create]
+    foreach net [find_nets $slow] {
+      set parent [split_net $net $span]
+      if {$parent ne "NULL"} {
+        dict set parents [$parent getName] 1
+      }
+    }
+    insert_group_buffers
+    set names [dict keys $parents]
+    set slow [slow_nets $names M5]
+    puts "clock leaves: level $level, $added buffers so far, [llength $slow] of [llength $names] nets above over $slew_limit ps with M5 wires"
+    set span $tree_span
   }
 }
-puts "clock leaves: $added buffers, [llength [slow_clock_nets]] nets still over $slew_limit ps"
+
+# leaves and the nets above them, then the tree's other nets
+set buffered {}
+set names [leaf_nets]
+set slow [slow_nets $names M3]
+puts "clock leaves: [llength $slow] of [llength $names] leaf nets over $slew_limit ps with M3 wires"
+split_levels $slow $leaf_span
+set names [tree_nets]
+set slow [slow_nets $names M5]
+puts "clock leaves: [llength $slow] of [llength $names] tree nets over $slew_limit ps with M5 wires"
+foreach name [lrange $slow 0 9] {
+  puts "  $name"
+}
+split_levels $slow $tree_span
+
+set names [leaf_nets]
+set slow [slow_nets $names M3]
+puts "clock leaves: $added buffers, [llength $slow] of [llength $names] leaf nets over $slew_limit ps with M3 wires"
+set names [tree_nets]
+set slow [slow_nets $names M5]
+puts "clock leaves: [llength $slow] of [llength $names] tree nets over $slew_limit ps with M5 wires"
+foreach name [lrange $slow 0 9] {
+  puts "  $name"
+}
+estimate_parasitics -placement

@@ -105,6 +105,15 @@ foreach inst $chains {
 estimate_parasitics -placement
 puts "balance: [llength $chains] delay buffers taken out ahead of the clock muxes"
 
+# clock nets split and buffered to their wires, ahead of the balance below
+# The tree builder takes each clock mux's output OR to the centre of its
+# tree, up to 130 um from the mux's gates, and leaves the branches between
+# them unbuffered (201 ps of slew at SS on run 2026-12-26-ufd_pool-rebuild-4).
+# Those branches get the ECO's chains of clock buffers here, at 60 ps.
+source flow/tcl/clock_leaves.tcl
+set ::eco_net_slew_limit 60.0
+source flow/tcl/eco_clock_nets.tcl
+
 # gate groups and register leaves to one arrival
 # The tree builder joins the clock gates' own tree to the registers' tree by
 # whole delay buffers on its own estimate. On the tree of run
@@ -144,15 +153,6 @@ proc registers_below {net} {
     }
   }
   return $found
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
 }
 
 proc register_latencies {} {

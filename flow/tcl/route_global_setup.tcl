@@ -23,11 +23,34 @@ foreach step $::env(GRT_STEPS) {
   source $step
 }
 
+# Clock pins over 60 ps at SS on the global-route wires, the worst first.
+# Sign-off holds them to 60 ps at TT, where a wire-bound slew reads about
+# the same.
+proc report_clock_slews {stage} {
+  set slews {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isSequential] && [[$inst getMaster] getType] ne "BLOCK"} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} continue
+      set name [$inst getName]/[[$iterm getMTerm] getName]
+      set slew [get_property [sta::find_pin $name] slew_max]
+      if {[string is double -strict $slew] && $slew > 60.0} {
+        lappend slews [list $name $slew]
+      }
+    }
+  }
+  puts "$stage: [llength $slews] clock pins over 60 ps at SS"
+  foreach entry [lrange [lsort -real -decreasing -index 1 $slews] 0 9] {
+    puts [format "  %.1f ps %s" [lindex $entry 1] [lindex $entry 0]]
+  }
+}
+
 # global route
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $build/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage grt
+report_clock_slews grt
 
 # repair on the routed wires
 # Slew and capacitance are repaired with a margin of 20%, as on the tile,
@@ -53,3 +76,4 @@ write_db $build/grt_setup.odb
 
 estimate_parasitics -global_routing
 report_stage grt-setup
+report_clock_slews grt-setup
