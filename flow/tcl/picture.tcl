@@ -1,5 +1,7 @@
 set level $::env(LEVEL)
-read_db $::env(BUILD)/$level/final.odb
+# PICTURE_SOURCE names an earlier stage's database, such as grt
+set source [expr {[info exists ::env(PICTURE_SOURCE)] ? $::env(PICTURE_SOURCE) : "final"}]
+read_db $::env(BUILD)/$level/$source.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -139,7 +139,7 @@ set piece {}
 set placed 0
 set index 1
 foreach members $units {
-  lappend piece {*}$members
+  lappend piece $members
   incr placed [llength $members]
   if {$index < $chains && $placed >= round(double($index) * $total / $chains)} {
     lappend pieces $piece
@@ -171,11 +171,14 @@ foreach port $ports piece $pieces {
   lassign $port position bit input output load tie
   set start [center [$input getBBox]]
   set end [center [$output getBBox]]
-  set first [center [[lindex $piece 0] getBBox]]
-  set last [center [[lindex $piece end] getBBox]]
+  # A piece is a list of units, so that a reversed piece keeps each
+  # synchronizer's two stages in their order.
+  set first [center [[lindex $piece 0 0] getBBox]]
+  set last [center [[lindex $piece end end] getBBox]]
   if {[distance $start $last] + [distance $first $end] < [distance $start $first] + [distance $last $end]} {
     set piece [lreverse $piece]
   }
+  set piece [concat {*}$piece]
 
   # scan input
   set net [$input getNet]
@@ -228,7 +231,7 @@ foreach port $ports piece $pieces {
 }
 global_connect
 
-set sizes [lsort -integer -unique [lmap piece $pieces {llength $piece}]]
+set sizes [lsort -integer -unique [lmap piece $pieces {llength [concat {*}$piece]}]]
 puts [format "scan: %d chains of %s flops, %d test_mode gates, %.0f um of chain links by distance" \
   $chains [join $sizes " or "] $gated [expr {double($wire) / $dbu}]]
 write_db $build/stitch.odb
