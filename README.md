@@ -10,42 +10,47 @@ Pauli frame per patch and check type, which the control sequencer reads. It
 is built in ASAP7 for 850 MHz at the slow corner, with RTL in SystemVerilog,
 OpenROAD-flow-scripts through synthesis and own Tcl stages after it.
 
-![Placement of the rebuilt top after its detailed route, cells coloured by unit](runs/2026-12-26-ufd_pool-route.png)
+![Placement of the rebuilt top at its global route, cells coloured by unit](runs/2026-12-27-ufd_pool-rebuild.png)
 
-Placement of the rebuilt top on the previous RTL after its detailed route
-and before its ECO (run 2026-12-26-ufd_pool-route), north up, drawn by `make ufd_pool-picture`
-with the power grid and signal wires left out. The tiles stand in two
-columns beside the spine, the four context memories in the middle of the
-spine, and the ring and frame memories in the south-west pocket. The 60 um
-keep-out is at the north-east corner, and the rings mark the VDD and VSS
-bump sites. Cells that synthesis left without a name are drawn in the unit
-of the nearest register or memory that they feed.
+Placement of the top on its current RTL at the global route (run
+2026-12-27-ufd_pool-rebuild, before the stitch was mended), north up, drawn
+by `flow/tcl/picture.tcl` with `PICTURE_SOURCE=grt` and `flow/picture.py`
+(`make ufd_pool-picture` draws the routed database the same way), with the
+power grid and signal wires left out. The tiles stand in two columns beside
+the spine, the four context memories in the middle of the spine, and the
+ring and frame memories in the south-west pocket. The 60 um keep-out is at
+the north-east corner, and the rings mark the VDD and VSS bump sites. Cells
+that synthesis left without a name are drawn in the unit of the nearest
+register or memory that they feed.
 
 **The design is not signed off.** The tile passed its whole sign-off on
 the committed tree (SIGNOFF PASS, run 2026-12-26-ufd_tile-rebuild, built
 again from synthesis with the figures of run 2026-12-25-ufd_tile-signoff).
 No routed layout of the top holds its current RTL. Since the top's last
-layouts, the frame port, the PATCH_ERROR set, the crossing hold registers
-under reset and the dispatcher's choice of PREEMPT victim have changed,
-each with a failing test as its reason (the specification, RTL freeze).
-The top rebuilt from synthesis with these changes has reached its clock
-tree: register tree at 783.2 ps at SS, setup -13.8 ps on 7 endpoints and
-hold -1 ps on placement estimates, hold cells at 4.18% of the cell area
-(run 2026-12-26-ufd_pool-rebuild-4). Its global route stage now runs in
-two parts with a database between them. The first part (3 h 11 min on 8
-threads) ended at setup -138 ps and hold -353 ps on the global-route wires
-(run 2026-12-27-ufd_pool-grt). The second part's hold repair, on the
-global route's parasitics read back from SPEF, repaired 4,492 endpoints;
-from reading the database to the repair's end took 22.5 minutes, where the
-repair on the global route's own estimate had not ended after 3 h (run
-2026-12-26-ufd_pool-grt). Run inside an incremental global route, the
-repair kept setup at -138 ps and met hold, with hold cells at 9.33% of the
-cell area, over the requirement of under 8%. The hold misses come from the
-clock tree: 51 clock nets read over 100 ps of slew at SS on the global
-route, the worst 1.2 ns on a net that feeds the clock leaf step's copies
-along tile 0's up spine, and about half of the tree's wiring lies on M2
-and M3. The tree must be mended before that layout is worth routing. The
-detailed route, ECO and whole sign-off are still to run.
+routed layout, the frame port, the PATCH_ERROR set, the crossing hold
+registers under reset and the dispatcher's choice of PREEMPT victim have
+changed, each with a failing test as its reason (the specification, RTL
+freeze).
+
+The top's tree stage now splits and buffers the clock nets that are too
+long for their wires, ahead of its balance. Global route lays the nets
+that drive registers on M2 and M3, and the tree builder left some of the
+dispatcher's gated groups spread over 170 um on one buffer. On the previous
+tree the global route read 51 clock nets over 100 ps of slew at SS, the
+worst 1.2 ns (run 2026-12-27-ufd_pool-grt). The top rebuilt from synthesis
+with the current RTL and this tree stage read 17 clock pins over 60 ps at
+SS on its global route, the worst 96.4 ps on the clock controller's own mux
+flops, and setup -135 ps and hold -97 ps before repair, against -683 ps and
+-352 ps. Its global route stage's first part took 1 h 11 min, against 3 h 11 min,
+and ended at setup -29 ps and hold -45 ps on the global-route wires. The
+hold cells still take 9.38% of the cell area, over the requirement of under
+8%: the tree's register latency rose from 783 to 874 ps at SS, and the
+tiles' scan inputs took 1,042 port chain cells (run
+2026-12-27-ufd_pool-rebuild). That layout was not routed: the target check
+found two synchronizers whose stages the stitch had put on their chain in
+reverse order. The stitch is mended, and the top is being built again from
+its stitch. The detailed route, ECO and whole sign-off of the top are still
+to run.
 
 On the previous RTL, the top's third rebuild (run
 2026-12-25-ufd_pool-rebuild-3) held only the clock path of the controller
