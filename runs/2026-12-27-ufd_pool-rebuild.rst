@@ -149,3 +149,41 @@ After the mend, the top was started again from its stitch on commit
 ``5873b86``. Its placed database passed ``chain_ends``; the utilization and
 the ring memory's side remain the check's two failures (20 passed, 2
 failed).
+
+Restart from the stitch, and the tree stage's split held to one level
+---------------------------------------------------------------------
+
+The restart from the mended stitch reached the end of its tree stage at
+14:22 with the figures of the first tree (register tree at 873.6 ps at SS,
+hold cells 5.31%, setup -1 ps and hold -346 ps on the placement estimate).
+
+Read on the first run's ``grt_setup.odb`` at FF on its global-route wires,
+2,609 endpoints were within the hold repair's 15 ps margin: 696 in
+``u_regs``, 598 in ``u_dispatcher``, 150 in ``u_result`` and the rest in
+the links. A sampled path, from ``g_tile[6].u_link.u_buffer.write_select[5]``
+to its entry's clock gate, had its launch and capture clocks 175 ps apart at
+FF, through buffers that the split had added near the register tree's root
+(``clock_leaf_348``, 139.5 ps at FF, and ``clock_leaf_350``, 133.4 ps). The
+split had climbed the register tree from its leaves to its root, and its
+second pass split every slow net of the tree above the leaves.
+
+Two variants of the tree stage were run side by side on the restart's
+placed database, each with the tree builder, the split and the balance,
+then a global route alone (``ctsbal.tcl`` outside the tree, 4 threads each):
+
+::
+
+    variant                                   split buffers  register tree  tiles' delay buffers  hold at the tree (WNS, TNS)
+    split to the root, then the tree's nets   357            873.6 ps       17 to 23              -0.773 ns, -267.6 ns
+    split once above the leaves               112            786.0 ps       7 to 14               -0.563 ns, -119.3 ns
+
+    on the global route alone                 clock pins over 60 ps at SS  setup (WNS, TNS)       hold (WNS, TNS)       endpoints within 15 ps of hold at FF
+    split to the root, then the tree's nets   14                           -0.307 ns, -91.8 ns    -0.824 ns, -344.8 ns  15,668
+    split once above the leaves               16                           -0.277 ns, -84.0 ns    -0.616 ns, -166.3 ns  12,004
+
+The figures are before any repair. Split once above the leaves, the clock
+pins stay within two of the full split on the global route, and the hold
+misses fall by half. The tree stage now splits once above the leaves
+(``clock_leaves.tcl``), so the restart's tree database no longer matches the
+committed flow, and the top must run its tree stage again before its global
+route.

@@ -7,16 +7,22 @@
 # builder estimates M5 (19 ohm/um), and sign-off holds clock pins to 60 ps
 # at TT.
 #
-# Each net whose register or memory clock pins read over 50 ps at SS, with
-# its wires estimated as M3, gets its loads split into compact groups. Each
-# group gets a copy of the net's buffer at its centre, fed from that
-# buffer's input, so that the registers keep their depth in the tree. The
-# net above then drives the copies over the whole spread, so it is judged
-# the same way with its wires estimated as M5, where global route lays the
-# tree's own nets, and split in turn, up to the tree's root. A net that no
-# buffer drives, such as a clock gate's output, gets a buffer in front of
-# each group instead. The balance step that follows brings every branch to
-# one arrival.
+# Each net whose register clock pins read over 50 ps at SS, with its wires
+# estimated as M3, gets its loads split into compact groups. Each group gets
+# a copy of the net's buffer at its centre, fed from that buffer's input, so
+# that the registers keep their depth in the tree. The net above then drives
+# the copies over the whole spread, so it is judged the same way with its
+# wires estimated as M5, where global route lays the tree's own nets, and
+# split in turn once. A net that no buffer drives, such as a clock gate's
+# output, or whose driver a gate, a mux or a port drives, gets a buffer in
+# front of each group and a tree of buffers above them instead. The balance
+# step that follows brings every branch to one arrival.
+#
+# Splitting further up, to the tree's root, and splitting every slow net of
+# the tree above the leaves took the register tree from 786 to 874 ps at SS
+# and the tiles' clock delay chains from 7 to 14 buffers to 17 to 23, and
+# the global route stage's hold repair then took the hold cells to 9.38% of
+# the cell area (run 2026-12-27-ufd_pool-rebuild).
 #
 # The copies stay 1.5 um clear of the keep-out, which is obstructed on M1 to
 # M7 and whose edges have no clock layers (run 2026-12-26-ufd_pool-rebuild-4).
@@ -26,7 +32,7 @@ set slew_limit 50.0
 set leaf_span 30.0
 set tree_span 60.0
 set group_size 8
-set levels 8
+set levels 2
 
 set keepout {}
 foreach obstruction [$block getObstructions] {
@@ -303,9 +309,8 @@ proc insert_group_buffers {} {
   set buffered {}
 }
 
-# Nets of the tree above the leaves that the tree builder or this step made,
-# other than those into a tile, whose arrival the balance step sets. The
-# nets ahead of the clock muxes and their delay chains are left to it too.
+# nets of the tree above the leaves that the tree builder or this step made,
+# for the report
 proc tree_nets {} {
   global block
   set leaves [dict create]
@@ -351,19 +356,12 @@ proc split_levels {slow span} {
   }
 }
 
-# leaves and the nets above them, then the tree's other nets
+# leaves and the nets above them
 set buffered {}
 set names [leaf_nets]
 set slow [slow_nets $names M3]
 puts "clock leaves: [llength $slow] of [llength $names] leaf nets over $slew_limit ps with M3 wires"
 split_levels $slow $leaf_span
-set names [tree_nets]
-set slow [slow_nets $names M5]
-puts "clock leaves: [llength $slow] of [llength $names] tree nets over $slew_limit ps with M5 wires"
-foreach name [lrange $slow 0 9] {
-  puts "  $name"
-}
-split_levels $slow $tree_span
 
 set names [leaf_nets]
 set slow [slow_nets $names M3]

@@ -48,9 +48,13 @@ hold cells still take 9.38% of the cell area, over the requirement of under
 tiles' scan inputs took 1,042 port chain cells (run
 2026-12-27-ufd_pool-rebuild). That layout was not routed: the target check
 found two synchronizers whose stages the stitch had put on their chain in
-reverse order. The stitch is mended, and the top is being built again from
-its stitch. The detailed route, ECO and whole sign-off of the top are still
-to run.
+reverse order, and the stitch is mended. The hold misses at that global
+route came from skew that the split itself had added near the register
+tree's root, so the split now goes only one level above the leaves. Run on
+the mended stitch and routed globally alone, that tree read 786 ps at SS,
+16 clock pins over 60 ps, and half the hold misses of the full split before
+repair. The top's tree stage, global route, detailed route, ECO and whole
+sign-off are still to run on it.
 
 On the previous RTL, the top's third rebuild (run
 2026-12-25-ufd_pool-rebuild-3) held only the clock path of the controller
