@@ -42,7 +42,8 @@ with the current RTL and this tree stage read 17 clock pins over 60 ps at
 SS on its global route, the worst 96.4 ps on the clock controller's own mux
 flops, and setup -135 ps and hold -97 ps before repair, against -683 ps and
 -352 ps. Its global route stage's first part took 1 h 11 min, against 3 h 11 min,
-and ended at setup -29 ps and hold -45 ps on the global-route wires. The
+and the stage ended at setup -29 ps and hold -45 ps on the global-route
+wires. The
 hold cells still take 9.38% of the cell area, over the requirement of under
 8%: the tree's register latency rose from 783 to 874 ps at SS, and the
 tiles' scan inputs took 1,042 port chain cells (run
@@ -52,8 +53,8 @@ reverse order, and the stitch is mended. The hold misses at that global
 route came from skew that the split itself had added near the register
 tree's root, so the split now goes only one level above the leaves. Run on
 the mended stitch and routed globally alone, that tree read 786 ps at SS,
-16 clock pins over 60 ps, and half the hold misses of the full split before
-repair. The top's tree stage, global route, detailed route, ECO and whole
+16 clock pins over 60 ps, and hold TNS -166 ns before repair, against
+-345 ns with the full split. The top's tree stage, global route, detailed route, ECO and whole
 sign-off are still to run on it.
 
 On the previous RTL, the top's third rebuild (run
