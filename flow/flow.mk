@@ -97,7 +97,7 @@ ufd_tile-grt: %-grt: %-cts
 # hold by 26.5 ps at SS in shift on run 2026-12-25-ufd_pool-route).
 ufd_pool_GRT_STEPS = flow/tcl/hold_controller.tcl flow/tcl/grt_clocks.tcl flow/tcl/hold_ports.tcl
 ufd_pool_GRT_REPAIR_STEPS = flow/tcl/hold_tile_inputs.tcl
-ufd_pool_GRT_INPUTS = flow/tcl/eco_clocks.tcl
+ufd_pool_GRT_INPUTS = flow/tcl/eco_clocks.tcl flow/tcl/eco_clock_slew.tcl
 # The top's stage runs in two parts, each ending in a database: its steps
 # ahead of global routing, the global route and the slew and setup repair
 # (grt_setup.odb), then its hold repair (grt.odb), so that the hold repair can

@@ -1,4 +1,5 @@
-# register clock pins far from their leaf buffer, in the top's ECO
+# register clock pins far from their leaf buffer, in the top's ECO and in
+# the clock edits of its global route stage (grt_clocks.tcl)
 #
 # The clock-pin step of eco_clocks.tcl moves a register whose clock slew at
 # SS is over 55 ps onto a nearby leaf net of its tree, and finds none for

@@ -50,6 +50,14 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 40 -repair_tns 100
 stage_time "setup repair"
 source flow/tcl/eco_clocks.tcl
+# Register clock pins that the clock-pin step found no nearby leaf net for
+# get a clock buffer of their own, as in the closing ECO. On the first
+# rebuild with the current RTL, 17 clock pins read over 60 ps at SS on the
+# stage's global route (run 2026-12-27-ufd_pool-rebuild), the worst the
+# clock controller's five func_on flops at 96.4 ps, whose falling-edge clock
+# an INVx1 drives across 17 um; those pins read 15 ps on the placement
+# estimate, so only a global route shows them.
+source flow/tcl/eco_clock_slew.tcl
 report_stage grt-clocks-edits
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/grt_congestion_edits.rpt
