@@ -421,6 +421,38 @@ def case_backlog():
     return stimulus, config(sorted(checks), BACKLOG_CREDIT, 100000, budgets, 1) | {"windows": 6}
 
 
+# As in case backlog, 5 X holds tile 0 and 5 Z tile 1 with the latest deadline, 8 to 10 fill the other
+# tiles, and 13, urgent, is staged with every tile busy. Here the three later windows of 5 complete before
+# 13 arrives, so both jobs of 5 run with a backlog of four. With no credit a round decides to preempt 5 X.
+# Three credits of BACKLOG_CREDIT_CHANGE, the value that the bench writes later, put the effective
+# deadlines of 5 below those of 8 to 10, which lie below that of 13, so that no job may then be preempted.
+# The later windows of 5 continue the first one at a low defect density, so that their jobs are short.
+BACKLOG_CREDIT_CHANGE = 1000
+CHANGE_FILL_GAP = 60
+CHANGE_LATER_GAP = 20
+CHANGE_STAGED_GAP = 180
+
+
+def case_credit_change():
+    rng = random.Random(1818)
+    fill = [8, 9, 10]
+    checks = {patch: long_window(rng, 0.85, 0.85, 560, 560)[0] for patch in fill}
+    checks[13] = random_words(rng, model.WINDOW_ROUNDS, 0.1, 0.1)
+    first = long_window(rng, 0.85, 0.85, 560, 560)[0]
+    later = random_words(rng, 3 * model.WINDOW_ROUNDS, 0.02, 0.02)
+    checks[5] = first + [first[-1] ^ words for words in later]
+    stimulus = window_words(checks, 5, 60)
+    stimulus += interleave(checks, fill, range(model.WINDOW_ROUNDS),
+                           lambda n, patch: CHANGE_FILL_GAP if n == 0 and patch == fill[0] else 0)
+    stimulus += interleave(checks, [5], range(model.WINDOW_ROUNDS, 4 * model.WINDOW_ROUNDS),
+                           lambda n, patch: CHANGE_LATER_GAP if n == model.WINDOW_ROUNDS else 0)
+    stimulus += window_words(checks, 13, CHANGE_STAGED_GAP)
+    budgets = {patch: 6500 for patch in fill}
+    budgets.update({5: 8000, 13: 7000})
+    assert budgets[5] - 3 * BACKLOG_CREDIT_CHANGE < budgets[fill[0]]
+    return stimulus, config(sorted(checks), 0, 100000, budgets, 1) | {"windows": 8}
+
+
 # Every job holds the single-qubit errors on qubits 0 and 12 from round 2. Qubit 12 gives a defect pair across
 # space edge 110, which merges in the first step, and qubit 0 a defect next to the boundary, whose boundary
 # edge in group 6 merges a step later. The first job of each tile meets the peel unit's leaf flags as they
@@ -466,6 +498,7 @@ CASES = {
     "stale": case_stale,
     "victim": case_victim,
     "backlog": case_backlog,
+    "credit_change": case_credit_change,
     "cold_start": case_cold_start,
     "time_pairs": case_time_pairs,
 }
