@@ -883,7 +883,7 @@ module ufd_pool_tb;
     longint done_cycle;
     logic [31:0] preemptions;
     logic [31:0] jobs_before;
-    watchdog_limit = 50000;
+    watchdog_limit = 80000;
     power_up();
     run_case("preempt", '1, done_cycle);
     expect_no_drops("preempt");
@@ -930,6 +930,7 @@ module ufd_pool_tb;
     expect_register(ADDR_PREEMPTIONS, preemptions + 2, "victim: PREEMPTIONS after two urgent jobs");
 
     sweep_backlog();
+    sweep_credit();
   endtask
 
   // In case backlog, 13 X waits staged with every tile busy and a round decides to preempt 5 X on tile 0,
@@ -997,6 +998,160 @@ module ufd_pool_tb;
     else
       $display("backlog: change in the send cycle at delay %0d, in the strobe cycle at %0d, between the sample of tile 0 and the strobe at %0d to %0d",
                quiet - 1, quiet - 2, quiet - 11, quiet - 3);
+  endtask
+
+  // In case credit_change, 13 X waits staged with every tile busy, and a round decides to preempt 5 X on
+  // tile 0, which runs with a backlog of four and the latest deadline. BACKLOG_CREDIT then rises from 0 to
+  // CREDIT_CHANGE, which puts the effective deadlines of both jobs of 5 below those of 8 to 10 and so
+  // below that of 13. The PREEMPT may therefore leave only before the new credit reaches the core. Each
+  // trial starts from a core reset at its minimum length, which begins one core cycle earlier than in the
+  // trial before, and writes the credit at the same point of the two clocks' common period. The new value
+  // thus lands one core cycle later in each trial, counted from the reset, the traffic and the tournament
+  // rounds, from the cycle before the round's sample of tile 0 to three cycles after the send.
+  //
+  // A trial in which the round preempts gives one preemption more than the first trial, since 5 X later
+  // preempts 13 X once in every trial. The trials must step once from no preemption to preemption. The
+  // victim must be 5 X, so its frame row must change later than in every trial without that preemption.
+  // The last trial without it lands the change in the cycle of the send, the one before it in the cycle
+  // of the strobe, the nine before those between the sample of tile 0, ten cycles before the strobe, and
+  // the strobe, and the rest in or before the cycle of that sample.
+  localparam int CREDIT_TRIALS = 16;
+  localparam logic [31:0] CREDIT_CHANGE = 32'd1000;
+  localparam int CREDIT_TRAFFIC_DELAY = 96;
+  localparam int CREDIT_WRITE_DELAY = 479;
+  localparam int CREDIT_ROW = 10;
+  localparam int CREDIT_ROW_LIMIT = 4000;
+
+  // cycle, counted from the core reset's release, of the first read of a frame row that is not zero
+  task automatic watch_row(int row, longint limit, output longint changed);
+    int next;
+    bit watching;
+    frm_result_rows.delete();
+    frm_result_data.delete();
+    changed = -1;
+    next = 0;
+    watching = 1'b1;
+    fork
+      begin
+        while (watching)
+          frm_request(6'(row));
+      end
+      begin
+        while (changed < 0 && core_cycle - core_release_cycle < limit) begin
+          @(negedge core_clk);
+          while (next < frm_result_data.size()) begin
+            if (changed < 0 && frm_result_data[next] != '0)
+              changed = core_cycle - core_release_cycle;
+            next++;
+          end
+        end
+        watching = 1'b0;
+      end
+    join
+    core_cycles(8);
+  endtask
+
+  task automatic sweep_credit();
+    logic [31:0] jobs_before;
+    logic [31:0] preemptions [CREDIT_TRIALS];
+    longint done_cycle;
+    longint changed [CREDIT_TRIALS];
+    longint quiet_latest;
+    real origin;
+    real start;
+    int quiet;
+    bit stepped;
+    string outcomes;
+    load_next_case("credit_change", jobs_before);
+    configure_case('1, "credit_change");
+
+    // every trial's core reset clears the rows of the other patches
+    for (int row = 0; row < row_count; row++) begin
+      if (!case_config[0][row / 2])
+        expected_frames[row] = '0;
+    end
+
+    // a quarter period after the edge, so that the reset counts whole edges
+    @(negedge core_clk);
+    origin = $realtime + core_period / 4.0;
+    for (int trial = 0; trial < CREDIT_TRIALS; trial++) begin
+      string label;
+      label = $sformatf("credit_change: trial %0d", trial);
+      ahb_write(ADDR_BACKLOG_CREDIT, case_config[1]);
+      wait_config_valid(label);
+
+      // reset, one core cycle earlier in each trial
+      wait_clock_phase(origin);
+      start = $realtime;
+      core_cycles(CREDIT_TRIALS - 1 - trial);
+      frm_pending.delete();
+      core_rst_n = 1'b0;
+      core_cycles(8);
+      core_rst_n = 1'b1;
+      core_release_cycle = core_cycle;
+
+      while (core_cycle - core_release_cycle < CREDIT_TRAFFIC_DELAY)
+        @(negedge core_clk);
+      start_traffic(0);
+      fork
+        begin
+          #(start + core_period * real'(CREDIT_WRITE_DELAY) - $realtime);
+          ahb_write(ADDR_BACKLOG_CREDIT, CREDIT_CHANGE);
+        end
+        watch_row(CREDIT_ROW, CREDIT_ROW_LIMIT, changed[trial]);
+      join
+      wait (!traffic_busy);
+      wait_jobs(expected_jobs, 20000, label, done_cycle);
+      check_frames(label);
+      expect_no_drops(label);
+      ahb_read(ADDR_PREEMPTIONS, preemptions[trial]);
+      $display("%s: %0d preemptions, row %0d changes at cycle %0d after the reset", label, preemptions[trial],
+               CREDIT_ROW, changed[trial]);
+    end
+
+    // n for none, p for the round's preemption
+    outcomes = "";
+    for (int trial = 0; trial < CREDIT_TRIALS; trial++) begin
+      if (preemptions[trial] == preemptions[0])
+        outcomes = {outcomes, "n"};
+      else if (preemptions[trial] == preemptions[0] + 1)
+        outcomes = {outcomes, "p"};
+      else
+        outcomes = {outcomes, "x"};
+    end
+    quiet = 0;
+    while (quiet < CREDIT_TRIALS && outcomes[quiet] == "n")
+      quiet++;
+    stepped = quiet < CREDIT_TRIALS;
+    for (int trial = quiet; trial < CREDIT_TRIALS; trial++)
+      stepped &= outcomes[trial] == "p";
+    $display("credit_change: preemptions by trial, the new credit landing one core cycle later in each: %s",
+             outcomes);
+    if (!stepped) begin
+      fail("credit_change: the trials do not step once from no preemption to preemption");
+      return;
+    end
+
+    // the victim is 5 X
+    quiet_latest = -1;
+    for (int trial = 0; trial < quiet; trial++) begin
+      if (changed[trial] < 0)
+        fail($sformatf("credit_change: row %0d stays zero in trial %0d", CREDIT_ROW, trial));
+      else if (changed[trial] > quiet_latest)
+        quiet_latest = changed[trial];
+    end
+    for (int trial = quiet; trial < CREDIT_TRIALS; trial++) begin
+      if (changed[trial] >= 0 && changed[trial] <= quiet_latest)
+        fail($sformatf("credit_change: trial %0d preempts a job other than 5 X, whose row changes at cycle %0d",
+                       trial, changed[trial]));
+    end
+
+    $display("credit_change: trials with the change before the sample %0d, between the sample and the strobe %0d, in the strobe cycle %0d, in the send cycle %0d, after the send %0d",
+             quiet > 11 ? quiet - 11 : 0, quiet > 11 ? 9 : (quiet > 2 ? quiet - 2 : 0), quiet > 1 ? 1 : 0,
+             quiet > 0 ? 1 : 0, CREDIT_TRIALS - quiet);
+    if (quiet < 12)
+      fail($sformatf("credit_change: only %0d trials before the send, so some cycle class before it was not reached",
+                     quiet));
   endtask
 
   task automatic test_dense();
