@@ -145,11 +145,12 @@ ufd_pool-grid: ufd_pool-route
 # enables need it, clock pins far from their leaf or late at a port move
 # to another net of their tree, clock pins still over the slew limit get a
 # leaf buffer of their own, long clock-path nets above the trees' roots get
-# buffers, and the cell of a marker against the keep-out moves away from it
+# buffers, far groups of loads on the trees' own nets get a buffer and a
+# chain, and the cell of a marker against the keep-out moves away from it
 ufd_tile_ECO_SOURCE = route
 ufd_pool_ECO_SOURCE = grid
 ufd_pool_ECO_STEPS = flow/tcl/eco_clocks.tcl flow/tcl/eco_clock_slew.tcl flow/tcl/eco_clock_nets.tcl \
-  flow/tcl/eco_keepout_clearance.tcl
+  flow/tcl/eco_clock_tree_nets.tcl flow/tcl/eco_keepout_clearance.tcl
 ufd_pool_ECO_INPUTS = $(BUILD)/ufd_pool/route_drc.rpt
 ufd_tile-eco: ufd_tile-route
 ufd_pool-eco: ufd_pool-grid
