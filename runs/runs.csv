@@ -68,3 +68,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 2026-12-26-ufd_pool-grt,ufd_pool,grt,-0.683,-432.802,-0.352,0,,12429,"global route stage on the tree of run 2026-12-26-ufd_pool-rebuild-4 with the long-wire cuts on the placement estimate (1.4 min, 3068 buffers): figures at the stage's global route before repair; setup repair to -120.5 ps with its 40 ps margin (tile 6 down-spine enable); stopped in its hold repair (4340 endpoints) after 3 h 4 min, no database"
 2026-12-27-ufd_pool-grt,ufd_pool,grt,-0.138,-5.404,-0.353,0,,12518,"first part of the two-part global route stage (3 h 11 min, 8 threads): figures after its setup repair on the global-route wires; hold repair on read-back SPEF parasitics repaired 4492 endpoints, 22.5 min from the database read to the repair's end; 51 clock nets over 100 ps of slew at SS on the global route (worst 1.2 ns), no detailed route"
 2026-12-27-ufd_pool-rebuild,ufd_pool,grt,-0.029,-0.261,-0.045,0,,12927,"top rebuilt with the ingress and dispatcher changes and the long clock nets split in the tree stage: register tree 873.6 ps at SS, 13 clock pins over 60 ps at SS on a global route of the tree (worst 100 ps), global route stage 1 h 11 min plus 43 min, hold cells 9.38%; superseded by a rebuild from the mended stitch, not routed"
+2026-12-27-ufd_pool-route,ufd_pool,route,-0.080,-4.278,-0.048,0,0,12706,"top with the current RTL from its tree stage on (one-level clock net split; clock slew step in the global route stage): global route stage 56 min with hold cells 7.54%, detailed route 2 h 2 min on 14 threads without a marker; figures from sign-off before the ECO (slack, clocks, electrical and drc only): every clock item passes, slew over 320 ps on one clock net of the dispatcher; the ECO repair reached +5.1 ps setup and +10.0 ps hold with hold cells at 8.06%, not routed"

@@ -10,52 +10,56 @@ Pauli frame per patch and check type, which the control sequencer reads. It
 is built in ASAP7 for 850 MHz at the slow corner, with RTL in SystemVerilog,
 OpenROAD-flow-scripts through synthesis and own Tcl stages after it.
 
-![Placement of the rebuilt top at its global route, cells coloured by unit](runs/2026-12-27-ufd_pool-rebuild.png)
+![Placement of the routed top, cells coloured by unit](runs/2026-12-27-ufd_pool-route.png)
 
-Placement of the top on its current RTL at the global route (run
-2026-12-27-ufd_pool-rebuild, before the stitch was mended), north up, drawn
-by `flow/tcl/picture.tcl` with `PICTURE_SOURCE=grt` and `flow/picture.py`
-(`make ufd_pool-picture` draws the routed database the same way), with the
-power grid and signal wires left out. The tiles stand in two columns beside
-the spine, the four context memories in the middle of the spine, and the
-ring and frame memories in the south-west pocket. The 60 um keep-out is at
-the north-east corner, and the rings mark the VDD and VSS bump sites. Cells
-that synthesis left without a name are drawn in the unit of the nearest
-register or memory that they feed.
+Placement of the top on its current RTL after its detailed route (run
+2026-12-27-ufd_pool-route, before its ECO), north up, drawn by
+`flow/tcl/picture.tcl` and `flow/picture.py` (`make ufd_pool-picture`),
+with the power grid and signal wires left out. The tiles stand in two
+columns beside the spine, the four context memories in the middle of the
+spine, and the ring and frame memories in the south-west pocket. The 60 um
+keep-out is at the north-east corner, and the rings mark the VDD and VSS
+bump sites. Cells that synthesis left without a name are drawn in the unit
+of the nearest register or memory that they feed.
 
 **The design is not signed off.** The tile passed its whole sign-off on
 the committed tree (SIGNOFF PASS, run 2026-12-26-ufd_tile-rebuild, built
 again from synthesis with the figures of run 2026-12-25-ufd_tile-signoff).
-No routed layout of the top holds its current RTL. Since the top's last
-routed layout, the frame port, the PATCH_ERROR set, the crossing hold
-registers under reset and the dispatcher's choice of PREEMPT victim have
-changed, each with a failing test as its reason (the specification, RTL
-freeze).
+The top's routed layout that holds its current RTL has not had its ECO.
 
-The top's tree stage now splits and buffers the clock nets that are too
-long for their wires, ahead of its balance. Global route lays the nets
-that drive registers on M2 and M3, and the tree builder left some of the
-dispatcher's gated groups spread over 170 um on one buffer. On the previous
-tree the global route read 51 clock nets over 100 ps of slew at SS, the
-worst 1.2 ns (run 2026-12-27-ufd_pool-grt). The top rebuilt from synthesis
-with the current RTL and this tree stage read 17 clock pins over 60 ps at
-SS on its global route, the worst 96.4 ps on the clock controller's own mux
-flops, and setup -135 ps and hold -97 ps before repair, against -683 ps and
--352 ps. Its global route stage's first part took 1 h 11 min, against 3 h 11 min,
-and the stage ended at setup -29 ps and hold -45 ps on the global-route
-wires. The
-hold cells still take 9.38% of the cell area, over the requirement of under
-8%: the tree's register latency rose from 783 to 874 ps at SS, and the
-tiles' scan inputs took 1,042 port chain cells (run
-2026-12-27-ufd_pool-rebuild). That layout was not routed: the target check
-found two synchronizers whose stages the stitch had put on their chain in
-reverse order, and the stitch is mended. The hold misses at that global
-route came from skew that the split itself had added near the register
-tree's root, so the split now goes only one level above the leaves. Run on
-the mended stitch and routed globally alone, that tree read 786 ps at SS,
-16 clock pins over 60 ps, and hold TNS -166 ns before repair, against
--345 ns with the full split. The top's tree stage, global route, detailed route, ECO and whole
-sign-off are still to run on it.
+The top was rebuilt with its current RTL (the frame port, the PATCH_ERROR
+set, the crossing hold registers under reset and the dispatcher's choice
+of PREEMPT victim, each changed with a failing test as its reason) and
+routed (run 2026-12-27-ufd_pool-route). Its tree stage splits the clock
+leaf nets that are too long for their wires once above the leaves, and its
+register tree stands at 786 ps at SS. Its global route stage read 6 clock
+pins over 60 ps at SS, the worst 63.5 ps, and ended at setup -6 ps and hold
++4 ps on the global-route wires with hold cells at 7.54% of the cell area,
+in 56 minutes. The detailed route took 2 h 2 min on 14 threads and ended
+without a marker. Sign-off of that layout before its ECO (slack, clocks,
+electrical and drc only) read:
+
+- setup -79.9 ps at SS in func, on 187 of 34,145 endpoints (the
+  tournament's group select into its deadline registers);
+- hold -42.4 ps at SS and -42.9 ps at FF in func, on 2 and 25 endpoints,
+  from `scan_in[112]` into tile link 4, and -47.7 ps at FF in shift on 213
+  endpoints;
+- slew over 320 ps at three clock buffer inputs on one net of the
+  dispatcher's taken clock (404.6 ps at SS, and over the limit at TT and FF
+  too), which the tree stage's split had left driving three group buffers
+  150 um away, and at 8 signal pins at SS;
+- clock slew within 60 ps at TT at all 16,275 register and memory clock
+  pins (59.2 ps at worst, on a dispatcher tile job's deadline register),
+  and port skew within its limits (34.8 ps at SS on the core clock's port
+  registers, at most 58.8 ps);
+- no marker of the deck in its 206 windows.
+
+The ECO stage now also buffers such clock nets (`eco_clock_tree_nets.tcl`).
+Its extraction and repair ran on the routed layout: setup +5.1 ps and hold
++10.0 ps on the extracted wires, with the hold cells at 8.06% of the cell
+area, over the requirement of under 8%. Its detailed route (about two
+hours), the final stage, the whole sign-off and the own checks on it are
+still to run.
 
 On the previous RTL, the top's third rebuild (run
 2026-12-25-ufd_pool-rebuild-3) held only the clock path of the controller
@@ -79,8 +83,9 @@ worst). Its port skew passed (28.6 ps at SS), and the deck found no marker.
 The own clock phase check read the phase 0 spread at 284.8 ps at SS and
 237.6 ps at FF: tiles 0 and 4 arrive 140 to 160 ps after the top's
 registers, behind core clock mux 1, whose two unbuffered branch nets the
-ECO now buffers (run 2026-12-26-ufd_pool-route). Nothing in the table below
-comes from the rebuilt top.
+ECO now buffers (run 2026-12-26-ufd_pool-route). The table below holds the
+figures of the top's layouts on the previous RTL, and none from either
+rebuilt top.
 
 The ECO stage used to route only the changed nets and hold every other wire
 as special wiring. On the top's previous layout that fixed every hold item
