@@ -54,6 +54,14 @@ electrical and drc only) read:
   registers, at most 58.8 ps);
 - no marker of the deck in its 206 windows.
 
+The own checks on that layout, with the parasitics of that sign-off run,
+passed the hold and SLVT shares (7.53% and 6.8%) and the floorplan, and
+read flat timing as sign-off does. The phase 0 spread of the shift clocks
+was 248.4 ps at SS (under 100 ps). The links' port skew failed at FF
+(85.4 ps, and 109.4 ps at SS, within 58.8 ps) on two registers of tile
+link 1, far from their leaf buffer, that the global route stage's clock
+slew step had put behind a clock buffer of their own.
+
 The ECO stage now also buffers such clock nets (`eco_clock_tree_nets.tcl`).
 Its extraction and repair ran on the routed layout: setup +5.1 ps and hold
 +10.0 ps on the extracted wires, with the hold cells at 8.06% of the cell
